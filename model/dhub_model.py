@@ -1,0 +1,495 @@
+#!/usr/bin/env python3
+"""Reference model of Zofingen-DHUB: link packets, ring placement, fill loop and framelock skew."""
+
+import heapq
+import os
+import random
+import sys
+
+# CHIP PARAMETERS
+LINES = 4
+TAGS = 8
+LINK_PERIOD_NS = 20.0
+PANEL_PERIOD_NS = 17.020
+NOMINAL_INC = 0x80000000
+
+
+# LINK CHECKS
+
+def crc16_update(crc, value, bits):
+    for position in range(bits - 1, -1, -1):
+        feedback = ((crc >> 15) ^ (value >> position)) & 1
+        crc = (crc << 1) & 0xFFFF
+        if feedback:
+            crc ^= 0x1021
+    return crc
+
+
+def crc16_ccitt(words):
+    crc = 0xFFFF
+    for word in words:
+        crc = crc16_update(crc, word & 0xFFFF, 16)
+    return crc
+
+
+def hdr_check(word0, word1_upper11):
+    bits = ((word0 & 0xFFFF) << 11) | (word1_upper11 & 0x7FF)
+    crc = 0x1F
+    for position in range(26, -1, -1):
+        feedback = ((crc >> 4) ^ (bits >> position)) & 1
+        crc = (crc << 1) & 0x1F
+        if feedback:
+            crc ^= 0x05
+    return crc
+
+
+def header_words(vc, line, length, packet_type=0):
+    word0 = ((vc & 3) << 14) | ((packet_type & 3) << 12) | (line & 0xFFF)
+    upper = length & 0x7FF
+    word1 = (upper << 5) | hdr_check(word0, upper)
+    return word0, word1
+
+
+def link_entry(ctl_first, word_first, ctl_second, word_second):
+    return (ctl_first << 33) | ((word_first & 0xFFFF) << 17) | (ctl_second << 16) | (word_second & 0xFFFF)
+
+
+IDLE_ENTRY = link_entry(0, 0, 0, 0)
+
+
+def build_packet(vc, line, pixels):
+    """Entries {ctl, first word, ctl, second word}, first word launched on the rising edge."""
+    if len(pixels) % 2:
+        raise ValueError("payload length must be even")
+    word0, word1 = header_words(vc, line, len(pixels))
+    entries = [link_entry(1, word0, 1, word1)]
+    for index in range(0, len(pixels), 2):
+        entries.append(link_entry(1, pixels[index], 1, pixels[index + 1]))
+    crc = crc16_ccitt([word0, word1] + list(pixels))
+    entries.append(link_entry(1, crc, 1, 0x0000))
+    entries.append(IDLE_ENTRY)
+    return entries
+
+
+# RING PLACEMENT
+
+def ring_modulus(lines=LINES):
+    return 2 * lines * 512
+
+
+def next_frame_base(frame_base, v_active, wpl, lines=LINES):
+    return (frame_base + v_active * wpl) % ring_modulus(lines)
+
+
+def line_position(frame_base, line, wpl, lines=LINES):
+    start = (frame_base + line * wpl) % ring_modulus(lines)
+    end = (start + wpl) % ring_modulus(lines)
+    return start, end
+
+
+def ring_address(position, lines=LINES):
+    return position % (lines * 512)
+
+
+def space_ok(start, reader, wpl, lines=LINES):
+    ring = lines * 512
+    distance = (start - reader) % ring_modulus(lines)
+    return distance < ring and distance + wpl <= ring
+
+
+# FILL LOOP
+
+def clamp(value, low, high):
+    if value < low:
+        return low
+    if value > high:
+        return high
+    return value
+
+
+def loop_step(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max, hold, freeze, increment=None):
+    """One PI update. Returns (integrator, increment); the increment uses the updated integrator."""
+    if freeze:
+        return integrator, increment if increment is not None else nominal
+    error = clamp(fill - ref, -32768, 32767)
+    proportional = kp * error
+    if not hold:
+        integrator = clamp(integrator + ki * error, -i_limit, i_limit)
+    total = nominal + proportional + integrator
+    return integrator, clamp(total, inc_min, inc_max)
+
+
+def fill_level(newest_end, reader, lines=LINES):
+    fill = (newest_end - reader) % ring_modulus(lines)
+    return 0 if fill >= lines * 512 else fill
+
+
+# SKEW SIMULATION
+
+def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl):
+    """Header and commit times of every packet on one link, served round robin over the ready VCs."""
+    slot = (wpl + 3) * LINK_PERIOD_NS
+    queues = []
+    for start in starts:
+        queues.append([(start + (frame * frame_lines + line) * line_period, line)
+                       for frame in range(frames) for line in range(v_active)])
+
+    schedule = []
+    link_free = 0.0
+    last_vc = 2
+    while any(queues):
+        now = max(link_free, min(queue[0][0] for queue in queues if queue))
+        for step in range(1, 4):
+            vc = (last_vc + step) % 3
+            if queues[vc] and queues[vc][0][0] <= now:
+                break
+        ready, line = queues[vc].pop(0)
+        schedule.append((now, vc, line, now + slot))
+        link_free = now + slot
+        last_vc = vc
+    return schedule
+
+
+def new_bank():
+    return {
+        "frame_base": 0, "frame_id": 0, "last_line": 0, "started": False,
+        "tags": [None] * TAGS,
+        "vsync_time": None, "base": 0, "read_id": 0, "line_good": {},
+        "sequence": 0, "output_lines": 0,
+        "dropped": 0, "black": 0, "restarts": 0,
+        "peak": 0, "need": 0,
+    }
+
+
+def reader_position(bank, now, timing, lines):
+    if bank["vsync_time"] is None:
+        return bank["base"]
+    modulus = ring_modulus(lines)
+    wpl = timing["wpl"]
+    offset = now - bank["vsync_time"] - timing["first"]
+    if offset < 0:
+        return bank["base"]
+    line = int(offset // timing["line_time"])
+    if line >= timing["v_active"]:
+        return (bank["base"] + timing["v_active"] * wpl) % modulus
+    ticks = int((offset - line * timing["line_time"]) // timing["tick"])
+    if ticks >= timing["h_active"]:
+        fetched = wpl
+    elif bank["line_good"].get(line, False):
+        fetched = min(wpl, 4 + (ticks + 1) // 2)
+    else:
+        fetched = 0
+    return (bank["base"] + line * wpl + fetched) % modulus
+
+
+def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_active=480, v_blank=20,
+                  source_blank=22, frames=3, porch_ticks=0):
+    """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal."""
+    tick = PANEL_PERIOD_NS * (1 << 32) / NOMINAL_INC
+    timing = {
+        "wpl": h_active // 2, "tick": tick, "line_time": (h_active + h_blank) * tick,
+        "h_active": h_active, "v_active": v_active, "first": (1 + porch_ticks) * tick,
+    }
+    wpl = timing["wpl"]
+    modulus = ring_modulus(lines)
+    line_period = timing["line_time"]
+    lagging = 2 if lead == 0 else 0
+    starts = [skew_lines * line_period / 2] * 3
+    starts[lead] = 0.0
+    starts[lagging] = skew_lines * line_period
+    schedule = link_schedule(starts, line_period, v_active, v_active + source_blank, frames, wpl)
+
+    banks = [new_bank() for _ in range(3)]
+    events = []
+    for header, vc, line, commit in schedule:
+        heapq.heappush(events, (header, 1, vc, "header", line))
+        heapq.heappush(events, (commit, 0, vc, "commit", line))
+
+    round_active = False
+    signalled = set()
+    ignore = set()
+    faults = set()
+    vsyncs = []
+    open_line = [None, None, None]
+
+    def fire_vsync(now):
+        nonlocal round_active
+        round_active = False
+        vsyncs.append(now)
+        for bank in banks:
+            if bank["vsync_time"] is not None:
+                active_end = bank["vsync_time"] + timing["first"] + v_active * line_period
+                if now < active_end:
+                    bank["restarts"] += 1
+            bank["sequence"] += 1
+            bank["vsync_time"] = now
+            bank["base"] = bank["frame_base"]
+            bank["read_id"] = bank["frame_id"]
+            bank["line_good"] = {}
+            for line in range(v_active):
+                heapq.heappush(events, (now + timing["first"] + line * line_period, 2, banks.index(bank),
+                                        "show", (bank["sequence"], line)))
+
+    def frame_start(vc, now):
+        nonlocal round_active
+        if vc in ignore:
+            ignore.discard(vc)
+            return
+        if not round_active:
+            round_active = True
+            ignore.clear()
+            signalled.clear()
+        signalled.add(vc)
+        if signalled == {0, 1, 2}:
+            fire_vsync(now)
+
+    while events:
+        now, _, vc, kind, data = heapq.heappop(events)
+        bank = banks[vc]
+
+        if kind == "header":
+            line = data
+            if not bank["started"] or line < bank["last_line"]:
+                if bank["started"]:
+                    bank["frame_base"] = next_frame_base(bank["frame_base"], v_active, wpl, lines)
+                    bank["frame_id"] = (bank["frame_id"] + 1) % 4
+                bank["started"] = True
+                frame_start(vc, now)
+            bank["last_line"] = line
+            start, end = line_position(bank["frame_base"], line, wpl, lines)
+            reader = reader_position(bank, now, timing, lines)
+            if space_ok(start, reader, wpl, lines):
+                bank["need"] = max(bank["need"], (start - reader) % modulus + wpl)
+                bank["tags"][line % TAGS] = None
+                open_line[vc] = (line, end, bank["frame_id"])
+            else:
+                bank["dropped"] += 1
+                open_line[vc] = None
+
+        elif kind == "commit":
+            if open_line[vc] is None:
+                continue
+            line, end, frame_id = open_line[vc]
+            open_line[vc] = None
+            bank["tags"][line % TAGS] = (line, frame_id)
+            reader = reader_position(bank, now, timing, lines)
+            bank["peak"] = max(bank["peak"], (end - reader) % modulus)
+            if round_active and vc in signalled and line >= lines:
+                missing = {0, 1, 2} - signalled
+                faults.update(missing)
+                ignore.update(missing)
+                fire_vsync(now)
+
+        elif kind == "show":
+            sequence, line = data
+            if sequence != bank["sequence"]:
+                continue
+            tag = bank["tags"][line % TAGS]
+            good = tag == (line, bank["read_id"])
+            bank["line_good"][line] = good
+            bank["output_lines"] += 1
+            if not good:
+                bank["black"] += 1
+
+    return {"banks": banks, "faults": sorted(faults), "vsyncs": len(vsyncs), "wpl": wpl, "lead": lead,
+            "lagging": lagging}
+
+
+def skew_table(cases, porch_ticks):
+    names = "ABC"
+    print("%-6s %-5s %-7s %-5s %-8s %-5s %-5s %-14s %-14s %s" % (
+        "LINES", "ring", "pixels", "skew", "leading", "peak", "need", "dropped A/B/C", "black A/B/C", "skew fault"))
+    for lines, h_active, skew in cases:
+        for lead in (0, 2):
+            result = simulate_skew(lead, skew, lines=lines, h_active=h_active, porch_ticks=porch_ticks)
+            leader = result["banks"][lead]
+            dropped = "/".join(str(bank["dropped"]) for bank in result["banks"])
+            black = "/".join(str(bank["black"]) for bank in result["banks"])
+            faults = "".join(names[vc] for vc in result["faults"]) or "none"
+            print("%-6d %-5d %-7d %-5d %-8s %-5d %-5d %-14s %-14s %s" % (
+                lines, lines * 512, h_active, skew, names[lead], leader["peak"], leader["need"],
+                dropped, black, faults))
+
+
+def skew_report():
+    print("skew runs: 480 active lines, 3 source frames, increment held at NOMINAL_INC")
+    print("line 0 at the first tick after vsync")
+    skew_table([(4, 800, 0), (4, 800, 3), (3, 800, 2), (4, 800, 4), (4, 800, 5), (3, 800, 3),
+                (4, 1024, 3), (4, 1024, 4)], 0)
+    print("line 0 one line (H_ACTIVE + H_BLANK ticks) after vsync")
+    skew_table([(4, 800, 0), (4, 800, 3), (3, 800, 2), (4, 800, 4)], 960)
+
+
+# TEST VECTORS
+
+GENERATED = "generated by model/dhub_model.py, do not edit"
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % GENERATED)
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def crc_vectors(rng):
+    lines = []
+    patterns = [[0x0000] * 16, [0xFFFF] * 16, [1 << (index % 16) for index in range(16)]]
+    for vector in range(64):
+        if vector < len(patterns):
+            words = patterns[vector]
+        else:
+            words = [rng.getrandbits(16) for _ in range(16)]
+        lines.extend("%04x" % word for word in words)
+        lines.append("%04x" % crc16_ccitt(words))
+    return lines
+
+
+def header_vectors(rng):
+    lines = []
+    fixed = [(0x0000, 0x000), (0xFFFF, 0x7FF), (0x0000 | 7, 800), (0x4000 | 479, 800), (0x8000 | 3, 1024)]
+    for vector in range(256):
+        if vector < len(fixed):
+            word0, upper = fixed[vector]
+        else:
+            word0, upper = rng.getrandbits(16), rng.getrandbits(11)
+        word1 = (upper << 5) | hdr_check(word0, upper)
+        lines.append("%04x%04x" % (word0, word1))
+    return lines
+
+
+def loop_vector(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max, hold):
+    i_next, inc_next = loop_step(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max, hold, False)
+    return "%03x%03x%04x%04x%08x%08x%08x%08x%08x%01x%08x%08x" % (
+        fill, ref, kp, ki, nominal, integrator & 0xFFFFFFFF, i_limit, inc_min, inc_max,
+        int(hold), i_next & 0xFFFFFFFF, inc_next)
+
+
+def loop_vectors(rng):
+    lines = []
+    full = 0x7FFFFFFF
+
+    # wrap cases: the unclamped sums leave 32 bits
+    lines.append(loop_vector(2047, 0, 0xFFFF, 0xFFFF, 0xFFFFFFFF, full, full, 0, 0xFFFFFFFF, 0))
+    lines.append(loop_vector(0, 2047, 0xFFFF, 0xFFFF, 0x00000000, -full, full, 0, 0xFFFFFFFF, 0))
+    lines.append(loop_vector(2047, 0, 0xFFFF, 0xFFFF, 0xF0000000, 0x70000000, full, 0x40000000, 0xFFFFFFFF, 1))
+    lines.append(loop_vector(0, 2047, 0xFFFF, 0xFFFF, 0x10000000, -0x70000000, full, 0x00000001, 0xFFFFFFFF, 1))
+    lines.append(loop_vector(1500, 200, 0x8000, 0x4000, 0xC0000000, 0x00FFFFFF, 0x01000000, 0x40000000, 0xE0000000, 0))
+    lines.append(loop_vector(200, 1500, 0x8000, 0x4000, 0x40000000, -0x00FFFFFF, 0x01000000, 0x30000000, 0xE0000000, 0))
+    lines.append(loop_vector(1024, 1024, 0x1234, 0x5678, 0x80000000, 0x00001234, 0x01000000, 0x40000000, 0xFFFFFFFF, 0))
+    lines.append(loop_vector(0, 0, 0, 0, 0x80000000, 0, 0, 0x40000000, 0xFFFFFFFF, 0))
+
+    while len(lines) < 128:
+        kind = len(lines) % 4
+        fill = rng.randrange(2048)
+        ref = rng.randrange(2048)
+        kp = rng.getrandbits(16)
+        ki = rng.getrandbits(16)
+        i_limit = rng.choice([rng.getrandbits(31), rng.getrandbits(24), rng.getrandbits(12)])
+        integrator = rng.randint(-i_limit, i_limit)
+        inc_min = rng.getrandbits(31)
+        inc_max = rng.randint(inc_min, 0xFFFFFFFF)
+        if kind == 0:
+            nominal = rng.getrandbits(32)
+        elif kind == 1:
+            nominal = rng.randint(0xC0000000, 0xFFFFFFFF)
+        elif kind == 2:
+            nominal = rng.randint(0, 0x3FFFFFFF)
+        else:
+            nominal = rng.randint(inc_min, inc_max)
+            kp, ki = rng.getrandbits(6), rng.getrandbits(6)
+        lines.append(loop_vector(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max,
+                                 rng.random() < 0.25))
+    return lines
+
+
+def write_vectors(root):
+    rng = random.Random(0x44480104)
+    cases = os.path.join(root, "tests", "cases")
+    os.makedirs(cases, exist_ok=True)
+    write_lines(os.path.join(cases, "crc16_vectors.hex"), crc_vectors(rng))
+    write_lines(os.path.join(cases, "hdr_vectors.hex"), header_vectors(rng))
+    write_lines(os.path.join(cases, "loop_vectors.hex"), loop_vectors(rng))
+    print("wrote %s/{crc16,hdr,loop}_vectors.hex" % cases)
+
+
+# SELF TEST
+
+def selftest():
+    failures = []
+
+    def expect(name, got, wanted):
+        if got != wanted:
+            failures.append("%s: got %s, expected %s" % (name, got, wanted))
+
+    # The odd last byte of the check string goes in as 8 bits.
+    text = b"123456789"
+    crc = crc16_ccitt([(text[i] << 8) | text[i + 1] for i in range(0, 8, 2)])
+    crc = crc16_update(crc, text[8], 8)
+    expect("crc16 of 123456789", "0x%04X" % crc, "0x29B1")
+
+    rng = random.Random(5)
+    for _ in range(2000):
+        word0, upper = rng.getrandbits(16), rng.getrandbits(11)
+        check = hdr_check(word0, upper)
+        bits = (word0 << 11) | upper
+        for position in range(27):
+            flipped = bits ^ (1 << position)
+            if hdr_check(flipped >> 11, flipped & 0x7FF) == check:
+                failures.append("header flip at bit %d of %04x/%03x not detected" % (position, word0, upper))
+        for position in range(5):
+            if hdr_check(word0, upper) == check ^ (1 << position):
+                failures.append("header check bit flip %d not detected" % position)
+
+    packet = build_packet(1, 7, list(range(800)))
+    expect("packet entries", len(packet), 1 + 400 + 1 + 1)
+    expect("idle entry", packet[-1], 0)
+    payload = [((entry >> 17) & 0xFFFF, entry & 0xFFFF) for entry in packet[1:-2]]
+    words = [word for pair in payload for word in pair]
+    header = packet[0]
+    expect("packet crc", (packet[-2] >> 17) & 0xFFFF,
+           crc16_ccitt([(header >> 17) & 0xFFFF, header & 0xFFFF] + words))
+
+    i_limit, inc_min, inc_max = 0x01000000, 0x40000000, 0xE0000000
+    for _ in range(5000):
+        integrator = rng.randint(-i_limit, i_limit)
+        i_next, inc_next = loop_step(rng.randrange(2048), rng.randrange(2048), rng.getrandbits(16),
+                                     rng.getrandbits(16), rng.getrandbits(32), integrator, i_limit,
+                                     inc_min, inc_max, False, False)
+        if not -i_limit <= i_next <= i_limit or not inc_min <= inc_next <= inc_max:
+            failures.append("clamp broken: %d %08x" % (i_next, inc_next))
+            break
+    expect("hold keeps integrator", loop_step(2000, 0, 1, 0xFFFF, NOMINAL_INC, 5, i_limit, 0, 0xFFFFFFFF,
+                                              True, False)[0], 5)
+    expect("freeze keeps both", loop_step(2000, 0, 9, 9, NOMINAL_INC, 5, i_limit, 0, 0xFFFFFFFF,
+                                          False, True, 0x12345678), (5, 0x12345678))
+
+    expect("frame base carry", next_frame_base(0, 480, 400), 3584)
+    expect("line position", line_position(3584, 2, 400), (288, 688))
+    expect("space at 2000", space_ok(1600, 0, 400), True)
+    expect("space at 2400", space_ok(2000, 0, 400), False)
+    expect("space behind reader", space_ok(100, 200, 400), False)
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("selftest %s (%d failures)" % ("FAIL" if failures else "PASS", len(failures)))
+    return 1 if failures else 0
+
+
+def main(argv):
+    command = argv[1] if len(argv) > 1 else "selftest"
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    if command == "skew":
+        skew_report()
+        return 0
+    if command == "vectors":
+        write_vectors(root)
+        return 0
+    if command == "selftest":
+        return selftest()
+    print("usage: dhub_model.py skew | vectors | selftest")
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
