@@ -1,0 +1,315 @@
+// PI filter from the bank fill level to the phase increment, clamped at every stage that can wind up.
+module fill_loop (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,                // panel reset, synchronous
+  input  logic        link_reset,
+  input  logic        vsync,
+  input  logic [11:0] newest_end,
+  input  logic [11:0] read_position,
+  input  logic        sample,               // line check strobe
+  input  logic        sample_good,
+  input  logic        sample_missing,
+  input  logic        last_line_commit,
+  input  logic [31:0] nominal_inc,
+  input  logic [15:0] kp,
+  input  logic [15:0] ki,
+  input  logic [30:0] i_limit,
+  input  logic [31:0] inc_min,
+  input  logic [31:0] inc_max,
+  output logic [31:0] increment,
+  output logic [11:0] fill_sample,
+  output logic [11:0] fill_ref
+);
+
+  // Latency: fill_sample is loaded at edge 0, the increment at edge 5.
+
+  logic [11:0] fill_distance;
+  logic [11:0] fill_level;
+  logic        frozen;
+  logic        vsync_seen;
+  logic        resume;
+  logic [5:1]  update;
+  logic [3:1]  hold;
+  logic        sample_update;
+  logic        sample_hold;
+  logic [12:0] error_wide;
+  logic [11:0] error_q;
+  logic [33:0] p_rows [7];
+  logic [33:0] i_rows [7];
+  logic [33:0] p_sum;
+  logic [33:0] p_carry;
+  logic [33:0] i_sum;
+  logic [33:0] i_carry;
+  logic [13:0] unused_product_bits;
+  logic [1:0]  unused_merge_bits;
+  logic [27:0] p_sum_q;
+  logic [27:0] p_carry_q;
+  logic [32:0] i_sum_q;
+  logic [32:0] i_carry_q;
+  logic [32:0] integral_sum;
+  logic [32:0] integral_carry;
+  logic [32:0] integral_next;
+  logic [32:0] integral_limit;
+  logic [32:0] integral_floor;
+  logic [31:0] integral;
+  logic [27:0] proportional_wide;
+  logic [31:0] proportional;
+  logic [31:0] proportional_q;
+  logic [33:0] total_sum;
+  logic [33:0] total_carry;
+  logic [33:0] total_q;
+
+  // 3:2 COMPRESSOR ROW
+  function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    logic [33:0] sum;
+    logic [32:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]);
+    return {sum, carry, 1'b0};
+  endfunction
+
+  // RADIX-4 BOOTH ROWS
+  // Six rows of an unsigned gain times the signed error, each sign-extended
+  // to 34 bits, and a seventh row that carries the +1 of every negative row.
+  function automatic logic [7*34-1:0] booth_rows(input logic [15:0] gain, input logic [11:0] error);
+    logic [12:0] bits;
+    logic [33:0] magnitude;
+    logic [33:0] negate_row;
+    logic [7*34-1:0] rows;
+    logic        one;
+    logic        two;
+    logic        negative;
+    bits = {error, 1'b0};
+    negate_row = '0;
+    for (int i = 0; i < 6; i++) begin
+      one = bits[2 * i + 1] ^ bits[2 * i];
+      two = (bits[2 * i + 2] && !bits[2 * i + 1] && !bits[2 * i]) || (!bits[2 * i + 2] && bits[2 * i + 1] && bits[2 * i]);
+      negative = bits[2 * i + 2];
+      magnitude = one ? {18'd0, gain} : two ? {17'd0, gain, 1'b0} : 34'd0;
+      rows[34 * i +: 34] = (negative ? ~magnitude : magnitude) << (2 * i);
+      negate_row[2 * i] = negative;
+    end
+    rows[34 * 6 +: 34] = negate_row;
+    return rows;
+  endfunction
+
+  // FILL LEVEL
+  assign fill_distance = newest_end - read_position;
+  assign fill_level = fill_distance[11] ? 12'd0 : fill_distance;
+
+  // FREEZE
+  // The loop stops at the last line of a source frame and resumes with the
+  // first good output line after the next vsync. Reset enters the same state.
+  assign resume = frozen && vsync_seen && sample_good && !vsync;
+  assign sample_update = sample && (!frozen || resume);
+  assign sample_hold = sample_missing || link_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frozen <= 1'b1;
+      vsync_seen <= 1'b0;
+    end else if (clear) begin
+      frozen <= 1'b1;
+      vsync_seen <= 1'b0;
+    end else if (last_line_commit) begin
+      frozen <= 1'b1;
+      vsync_seen <= 1'b0;
+    end else if (vsync) begin
+      vsync_seen <= frozen;
+    end else if (sample && resume) begin
+      frozen <= 1'b0;
+      vsync_seen <= 1'b0;
+    end
+  end
+
+  // STAGE 0, SAMPLE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_sample <= '0;
+      fill_ref <= '0;
+      update[1] <= 1'b0;
+      hold[1] <= 1'b0;
+    end else if (clear) begin
+      fill_sample <= '0;
+      fill_ref <= '0;
+      update[1] <= 1'b0;
+      hold[1] <= 1'b0;
+    end else begin
+      update[1] <= sample_update;
+      hold[1] <= sample_hold;
+      if (sample) begin
+        fill_sample <= fill_level;
+      end
+      if (vsync) begin
+        fill_ref <= fill_level;
+      end
+    end
+  end
+
+  // STAGE 1, ERROR
+  assign error_wide = {1'b0, fill_sample} - {1'b0, fill_ref};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_q <= '0;
+      update[2] <= 1'b0;
+      hold[2] <= 1'b0;
+    end else if (clear) begin
+      error_q <= '0;
+      update[2] <= 1'b0;
+      hold[2] <= 1'b0;
+    end else begin
+      update[2] <= update[1];
+      hold[2] <= hold[1];
+      if (error_wide[12] == error_wide[11]) begin
+        error_q <= error_wide[11:0];
+      end else if (error_wide[12]) begin
+        error_q <= 12'h800;
+      end else begin
+        error_q <= 12'h7ff;
+      end
+    end
+  end
+
+  // STAGE 2, PRODUCTS IN CARRY-SAVE FORM
+  always_comb begin
+    logic [33:0] level1 [5];
+    logic [33:0] level2 [4];
+    logic [33:0] level3 [3];
+    {p_rows[0], p_rows[1], p_rows[2], p_rows[3], p_rows[4], p_rows[5], p_rows[6]} = booth_rows(kp, error_q);
+    {level1[0], level1[1]} = compress(p_rows[6], p_rows[5], p_rows[4]);
+    {level1[2], level1[3]} = compress(p_rows[3], p_rows[2], p_rows[1]);
+    level1[4] = p_rows[0];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    level2[3] = level1[4];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {p_sum, p_carry} = compress(level3[0], level3[1], level3[2]);
+  end
+
+  always_comb begin
+    logic [33:0] level1 [5];
+    logic [33:0] level2 [4];
+    logic [33:0] level3 [3];
+    {i_rows[0], i_rows[1], i_rows[2], i_rows[3], i_rows[4], i_rows[5], i_rows[6]} = booth_rows(ki, error_q);
+    {level1[0], level1[1]} = compress(i_rows[6], i_rows[5], i_rows[4]);
+    {level1[2], level1[3]} = compress(i_rows[3], i_rows[2], i_rows[1]);
+    level1[4] = i_rows[0];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    level2[3] = level1[4];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {i_sum, i_carry} = compress(level3[0], level3[1], level3[2]);
+  end
+
+  // Only 28 bits of the P product and 33 of the I product carry information.
+  assign unused_product_bits = {p_sum[33:28], p_carry[33:28], i_sum[33], i_carry[33]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_sum_q <= '0;
+      p_carry_q <= '0;
+      i_sum_q <= '0;
+      i_carry_q <= '0;
+      update[3] <= 1'b0;
+      hold[3] <= 1'b0;
+    end else if (clear) begin
+      p_sum_q <= '0;
+      p_carry_q <= '0;
+      i_sum_q <= '0;
+      i_carry_q <= '0;
+      update[3] <= 1'b0;
+      hold[3] <= 1'b0;
+    end else begin
+      p_sum_q <= p_sum[27:0];
+      p_carry_q <= p_carry[27:0];
+      i_sum_q <= i_sum[32:0];
+      i_carry_q <= i_carry[32:0];
+      update[3] <= update[2];
+      hold[3] <= hold[2];
+    end
+  end
+
+  // STAGE 3, INTEGRATOR AND PROPORTIONAL TERM
+  // The Ki product stays in carry-save form and is merged with the integrator
+  // by one 3:2 row, so the loop holds a single carry-propagate add.
+  always_comb begin
+    logic [33:0] merged_sum;
+    logic [33:0] merged_carry;
+    {merged_sum, merged_carry} = compress({{2{integral[31]}}, integral}, {1'b0, i_sum_q}, {1'b0, i_carry_q});
+    integral_sum = merged_sum[32:0];
+    integral_carry = merged_carry[32:0];
+    unused_merge_bits = {merged_sum[33], merged_carry[33]};
+  end
+
+  assign integral_next = integral_sum + integral_carry;
+  assign integral_limit = {2'b00, i_limit};
+  assign integral_floor = -integral_limit;
+  assign proportional_wide = p_sum_q + p_carry_q;
+  assign proportional = {{4{proportional_wide[27]}}, proportional_wide};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+      proportional_q <= '0;
+      update[4] <= 1'b0;
+    end else if (clear) begin
+      integral <= '0;
+      proportional_q <= '0;
+      update[4] <= 1'b0;
+    end else begin
+      proportional_q <= proportional;
+      update[4] <= update[3];
+      if (update[3] && !hold[3]) begin
+        if ($signed(integral_next) > $signed(integral_limit)) begin
+          integral <= integral_limit[31:0];
+        end else if ($signed(integral_next) < $signed(integral_floor)) begin
+          integral <= integral_floor[31:0];
+        end else begin
+          integral <= integral_next[31:0];
+        end
+      end
+    end
+  end
+
+  // STAGE 4, NOMINAL PLUS P PLUS I
+  always_comb begin
+    logic [33:0] proportional_register;
+    proportional_register = {{2{proportional_q[31]}}, proportional_q};
+    {total_sum, total_carry} = compress({2'b00, nominal_inc}, proportional_register, {{2{integral[31]}}, integral});
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_q <= '0;
+      update[5] <= 1'b0;
+    end else if (clear) begin
+      total_q <= '0;
+      update[5] <= 1'b0;
+    end else begin
+      total_q <= total_sum + total_carry;
+      update[5] <= update[4];
+    end
+  end
+
+  // STAGE 5, INCREMENT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= 32'h8000_0000;
+    end else if (clear) begin
+      increment <= nominal_inc;
+    end else if (update[5]) begin
+      if ($signed(total_q) < $signed({2'b00, inc_min})) begin
+        increment <= inc_min;
+      end else if ($signed(total_q) > $signed({2'b00, inc_max})) begin
+        increment <= inc_max;
+      end else begin
+        increment <= total_q[31:0];
+      end
+    end
+  end
+
+endmodule
