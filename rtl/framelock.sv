@@ -1,0 +1,94 @@
+// Frame-start tracking across the three panels and generation of the shared vsync.
+module framelock #(
+  parameter int LINES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             link_reset,     // effective link soft reset
+  input  logic [2:0]       live,           // panels out of reset
+  input  logic [2:0]       frame_start,
+  input  logic [2:0]       commit_pulse,
+  input  logic [2:0][11:0] commit_line,
+
+  output logic             vsync,          // one cycle, registered
+  output logic [2:0]       skew_fault,     // one cycle per flagged panel
+  output logic [2:0]       last_set,
+  output logic [15:0]      frame_count
+);
+
+  logic       active;                      // a round is open
+  logic [2:0] round_set;
+  logic [2:0] started;
+  logic [2:0] ignore;                      // late frame starts of flagged panels
+
+  // ROUND EVALUATION
+  logic [2:0] starts;
+  logic       open_round;
+  logic [2:0] set_now;
+  logic [2:0] started_now;
+  logic [2:0] leader_ahead;
+  logic       all_started;
+  logic       timeout;
+  logic       fire;
+
+  assign starts = frame_start & live & ~ignore;
+  assign open_round = !active && (starts != 3'b000);
+  assign set_now = active ? (round_set & live) : live;
+  assign started_now = ((active ? started : 3'b000) | starts) & set_now;
+
+  // The leader has run LINES lines ahead of a panel that has not started
+  for (genvar p = 0; p < 3; p++) begin : g_ahead
+    assign leader_ahead[p] = started[p] && commit_pulse[p] && (commit_line[p] >= 12'(LINES));
+  end
+
+  assign all_started = (started_now == set_now) && (set_now != 3'b000);
+  assign timeout = active && ((leader_ahead & set_now) != 3'b000);
+  assign fire = (active || open_round) && (all_started || timeout);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      round_set   <= '0;
+      started     <= '0;
+      ignore      <= '0;
+      vsync       <= 1'b0;
+      skew_fault  <= '0;
+      last_set    <= '0;
+      frame_count <= '0;
+    end else if (link_reset) begin
+      active     <= 1'b0;
+      round_set  <= '0;
+      started    <= '0;
+      ignore     <= '0;
+      vsync      <= 1'b0;
+      skew_fault <= '0;
+    end else begin
+      vsync      <= fire;
+      skew_fault <= '0;
+      if (fire) begin
+        active      <= 1'b0;
+        started     <= '0;
+        last_set    <= set_now;
+        frame_count <= frame_count + 1'b1;
+        ignore      <= all_started ? 3'b000 : (set_now & ~started_now);
+        if (!all_started) begin
+          skew_fault <= set_now & ~started_now;
+        end
+      end else if (open_round) begin
+        active    <= 1'b1;
+        round_set <= set_now;
+        started   <= started_now;
+        ignore    <= '0;
+      end else if (active) begin
+        round_set <= set_now;
+        started   <= started_now;
+        if (set_now == 3'b000) begin
+          active <= 1'b0;
+        end
+      end else begin
+        ignore <= ignore & ~frame_start;
+      end
+    end
+  end
+
+endmodule
