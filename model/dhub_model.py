@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of Zofingen-DHUB: link packets, ring placement, fill loop and framelock skew."""
 
 import heapq
 import os
@@ -183,7 +182,7 @@ def reader_position(bank, now, timing, lines):
 
 
 def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_active=480, v_blank=20,
-                  source_blank=22, frames=3, porch_ticks=0):
+                  source_blank=22, frames=3, porch_ticks=0, source_line_ns=None):
     """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal."""
     tick = PANEL_PERIOD_NS * (1 << 32) / NOMINAL_INC
     timing = {
@@ -192,7 +191,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
     }
     wpl = timing["wpl"]
     modulus = ring_modulus(lines)
-    line_period = timing["line_time"]
+    line_period = source_line_ns or timing["line_time"]
     lagging = 2 if lead == 0 else 0
     starts = [skew_lines * line_period / 2] * 3
     starts[lead] = 0.0
@@ -218,7 +217,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         vsyncs.append(now)
         for bank in banks:
             if bank["vsync_time"] is not None:
-                active_end = bank["vsync_time"] + timing["first"] + v_active * line_period
+                active_end = bank["vsync_time"] + timing["first"] + v_active * timing["line_time"]
                 if now < active_end:
                     bank["restarts"] += 1
             bank["sequence"] += 1
@@ -227,7 +226,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             bank["read_id"] = bank["frame_id"]
             bank["line_good"] = {}
             for line in range(v_active):
-                heapq.heappush(events, (now + timing["first"] + line * line_period, 2, banks.index(bank),
+                heapq.heappush(events, (now + timing["first"] + line * timing["line_time"], 2, banks.index(bank),
                                         "show", (bank["sequence"], line)))
 
     def frame_start(vc, now):
