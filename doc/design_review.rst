@@ -1,0 +1,134 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pad
+counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. A second review did the same for the link, port and framelock rules. Each
+fault below was shown with its failing case, and the specification carries its fix. Bench runs are
+named by their ``+test=`` argument of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 33 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With one macro per line, a source 3 lines ahead has its four slots full when the lagging
+       source's line k lands. Its line k+4 then overwrites slot k while that line is still on display.
+       The writer can't stall, so a line tears or is lost.
+     - high
+     - Each bank is one ring of LINES x 512 words. Lines are placed by line number, words are freed
+       as they are read, and the space check drops a line that does not fit (2,000 of 2,048 words
+       at 3 lines of skew).
+     - ``test=skew3`` (3 lines, A and C leading), ``test=skew_beyond``, model skew run at LINES = 4
+       and 3
+   * - DR-2
+     - One fixed fill setpoint for three panels that are 3 lines apart leaves at most one panel at
+       zero error. The others wind up or settle off-rate, and the bank overflows or underruns every
+       frame.
+     - high
+     - The loop regulates against a reference captured at each shared vsync, so each panel settles at
+       its own skew.
+     - ``test=skew3``, ``test=loop``
+   * - DR-3
+     - An SPI reset released by a synchroniser on ``spi_sclk``, which only runs inside a frame, samples
+       the first bits of the first frame in reset. The first access is lost or decoded shifted.
+     - high
+     - SPI frame logic in reset while ``rst_n`` is low or ``spi_cs_n`` is high. The request toggle and
+       its data are outside that reset.
+     - ``test=spi``, ``test=reset_min``
+   * - DR-4
+     - A forwarded clock from the falling edge of ``pclk`` leaves a 1.51 ns window, which becomes
+       -0.23 ns on port C after uncertainty, pad OCV and the scan-out mux.
+     - high
+     - Forwarded clock from a falling-edge ``clk`` register (12.765 ns after launch). Scan-out
+       selection ahead of the port register's D. Port registers at their pads on a balanced tree.
+     - sign-off timing func/mbist
+   * - DR-5
+     - A bank turned to face west puts the macros' Metal4 supply stripes parallel to the Metal5 straps,
+       and a coarse strap pitch misses the 38.8 um ``VDD!`` band.
+     - medium
+     - Macros R0 or MX only. The Metal5 pitch crosses the band and every stripe, and the floorplan
+       script checks vias on every macro supply stripe.
+     - placed-design floorplan check, sign-off timing func/mbist (IR at the macros)
+   * - DR-6
+     - VC, line number and length steer writes before any check. A flipped VC bit writes into the
+       wrong bank, a ``link_ctl`` glitch makes a phantom header, and a link reset or a stopped
+       ``link_clk`` leaves lines open or joined.
+     - high
+     - Header check bits checked before any write. Bad headers and framing errors drop the packet
+       until an idle entry. Lines are tagged by line number, LINK_RESET aborts open lines, and a
+       writer stops at WPL words.
+     - ``test=link_errors``, ``test=resets``
+   * - DR-7
+     - The 12-bit fill never reaches the 16-bit saturation, a link outage ramps the integrator for a
+       frame, and a start-up error wraps the 32-bit increment.
+     - medium
+     - Integrator and increment clamped, never wrapped. Integrator held during underrun and link
+       reset, loop frozen until the first good line after a vsync.
+     - ``test=loop`` (no-wrap and 5-cycle latency assertions), loop vectors
+   * - DR-8
+     - MBIST started during traffic takes all macros for 5,120 cycles. Lines received meanwhile are
+       committed but never written, and the ports show march data.
+     - medium
+     - MBIST starts only with LINK_RESET and all PANEL_RESET bits set, else REFUSED and an interrupt.
+     - ``test=mbist``
+   * - DR-9
+     - A current-density check at 70% on the workload's currents passes a segment that exceeds 70% at
+       1.25 times the power.
+     - medium
+     - Limit of 56% at the workload's current, on wires and cuts.
+     - current-density script
+   * - DR-10
+     - DE held high through the active line while pixels come only on ticks makes a bridge take a
+       pixel on every panel clock, so lines get repeated pixels.
+     - high
+     - DE is a pixel valid per panel clock, high once per tick. Bridges count valid pixels.
+     - ``test=second_review``, ``test=workload``
+   * - DR-11
+     - Pairing each falling-edge capture with the rising-edge capture before it splits every word
+       pair, so the header is read from two entries.
+     - high
+     - A packet starts with a word launched on a rising edge, and the falling-edge capture is paired
+       with the next rising-edge capture.
+     - ``test=workload``, ``test=link_errors``
+   * - DR-12
+     - Through the source's vertical blanking no lines arrive while the reader drains the last ones,
+       so the fill falls and the loop pulls the panel rate every frame.
+     - medium
+     - The loop freezes from the commit of the source's last line until the first good line after
+       the next vsync.
+     - ``test=loop``
+   * - DR-13
+     - One panel without a source, or a lost first line, means its frame start never comes, and vsync
+       stops for all panels.
+     - high
+     - The round's set is the live panels. A leader's commit of line LINES or above fires vsync and
+       flags the missing panels.
+     - ``test=skew_beyond``, ``test=second_review``
+   * - DR-14
+     - With line n placed at n x WPL in every frame, positions jump back at each frame boundary, and
+       the space check sees the leader's new lines as overwriting the lines still on display.
+     - high
+     - ``frame_base`` advances by V_ACTIVE x WPL per frame (12-bit positions), so positions run on.
+     - ``test=skew3``, ``test=workload``
+   * - DR-15
+     - Vertical blank lines placed after vsync delay the first read while the leading source keeps
+       writing, so the leader needs V_BLANK more lines of ring.
+     - high
+     - No vertical back porch: line 0 starts at the first tick after vsync, and all blanking follows
+       the last active line.
+     - ``test=skew3``
+   * - DR-16
+     - With line 0 at the first tick after vsync, the panel whose frame start completes the round
+       checks its line 0 one packet time (8.06 us) before that line commits. At equal line rates
+       every later line is late too, so that panel shows black lines, even at zero skew.
+     - high
+     - Open. The reference model shows that a start of line 0 one line time after vsync shows every
+       line at 0 and 3 lines of skew at LINES = 4.
+     - model skew run

@@ -1,0 +1,705 @@
+===========================
+Zofingen-DHUB specification
+===========================
+
+Zofingen-DHUB is a three-panel display framelock hub, built as a full chip in IHP SG13G2. It receives
+a packet stream from the head unit's link deserializer and drives three panel bridges (A, B and C)
+with regenerated pixel timing, so that the three panels start their frames on one shared vsync. The
+core runs on one clock of 117.5 MHz (8.510 ns). The chip is one flat level, ``dhub`` with core
+``dhub_core``, of about 32,000 standard cells, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and
+98 pads.
+
+What is seen at the pins and registers is given in the Zofingen-DHUB interface document. This
+document gives the architecture, the floorplan and the budgets behind it.
+
+Data flow
+=========
+
+Data moves in one direction, from the west edge to the other three.
+
+#. The link receiver captures ``link_data`` and ``link_ctl`` on both edges of ``link_clk``. It pairs
+   each falling-edge capture with the next rising-edge capture and writes one 34-bit entry per link
+   cycle into an asynchronous FIFO (depth 8, Gray pointers).
+#. The packet parser reads at most one entry per core cycle. It frames packets by ``link_ctl``,
+   checks the header check bits on the first entry before it steers anything, checks the CRC-16
+   over 32 bits per cycle and steers the payload to the line writer of the packet's virtual channel
+   (VC 0, 1 and 2 for panels A, B and C). VC 3 is dropped and counted.
+#. Each panel has a bank of four macros, used as one ring of 2,048 words. A line is placed at the
+   ring position that its line number gives. The writer packs two pixels into each 32-bit word and
+   commits the line with a tag when its CRC word has been checked.
+#. Each line reader prefetches words of the line on display, unpacks them and hands one pixel per
+   tick to the port. A line whose tag is missing or bad is shown black, so a lost packet costs one
+   line and never shifts the lines after it.
+#. Each fill loop samples the bank fill once per output line and steers the phase increment of the
+   panel's 32-bit phase accumulator. The carry of the accumulator is the pixel tick.
+#. Each timing generator counts ticks into lines and frames and produces DE. The framelock
+   controller fires one shared vsync per frame, and the three timing generators restart on it in
+   the same cycle.
+#. Each port registers data and DE on its panel clock (``clk``/2) at the pads, with a forwarded
+   clock from a falling-edge ``clk`` register.
+
+The SPI slave, register file, interrupt, MBIST controller and test control sit in the centre-west.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - name
+     - value
+     - meaning
+   * - LINES
+     - 4
+     - macros per bank, lines buffered per panel
+   * - RING_WORDS
+     - 2,048
+     - LINES x 512 words per bank
+   * - POS_BITS
+     - 12
+     - ring positions are kept modulo 4,096, one bit more than the ring address
+   * - TAGS
+     - 8
+     - tag entries per bank, indexed by line number modulo 8
+
+LINES is the parameter that moves the size most. We keep it at 4, which gives the twelve macros and
+absorbs LINES-1 = 3 lines of source frame skew. LINES = 3 would be taken only if trial synthesis
+showed that the die cannot close at 4. The cell count of the trial synthesis is recorded in the
+runs records.
+
+.. list-table:: Planned cells
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - unit
+     - cells
+     - job
+   * - link_rx, cdc_fifo
+     - 1,300
+     - DDR capture, pairing, FIFO
+   * - pkt_parser, crc16, hdr_check
+     - 1,500
+     - framing, header check, CRC, VC steering, error counts
+   * - line_writer x3
+     - 1,800
+     - ring position, space check, tags, commit
+   * - sram_bank x3, sram_wrap x12
+     - 4,500
+     - arbitration, read registers, MBIST mux and compare
+   * - line_reader x3
+     - 3,000
+     - prefetch, unpacking, black lines, underrun
+   * - fill_loop x3
+     - 7,500
+     - PI filter with two 16 x 16 multiplies and the integrator
+   * - phase_acc x3
+     - 900
+     - 32-bit accumulator and tick
+   * - timing_gen x3
+     - 1,500
+     - line and frame counters, DE, frame restart
+   * - framelock
+     - 400
+     - frame-start rounds, shared vsync, skew fault
+   * - port_out x3
+     - 600
+     - divider, port registers, forwarded clock
+   * - spi_slave
+     - 300
+     - SPI mode 0 frames
+   * - reg_file
+     - 2,800
+     - control, status, counters, interrupt
+   * - mbist
+     - 800
+     - March C- over all twelve macros
+   * - test_ctrl and wrappers
+     - 300
+     - test clock muxes, reset bypass, synchronisers, clock gates
+   * - spare groups, pads
+     - 1,200
+     - ECO spares, 98 pads
+
+The sum is about 28,000 cells before buffering and hold repair, which leaves room within the planned
+32,000.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - pad ``clk``
+     - 8.510 ns (40.0 ns in shift)
+     - core, MBIST, scan
+   * - ``link_clk``
+     - pad ``link_clk``
+     - 20.0 ns
+     - link capture on both edges
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 100.0 ns
+     - SPI mode 0
+   * - ``pa_pclk``, ``pb_pclk``, ``pc_pclk``
+     - divide-by-2 of ``clk``
+     - 17.020 ns
+     - port registers, defined on a buffer after the divider flop
+   * - ``pa_clk``, ``pb_clk``, ``pc_clk``
+     - falling-edge ``clk`` register
+     - 17.020 ns
+     - forwarded clocks, rising 12.765 ns after the data launch
+
+``clk``, ``link_clk`` and ``spi_sclk`` are mutually asynchronous. Every crossing keeps a bound
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), and no clock groups are
+declared.
+
+Each port has its own divide-by-2 flop. The dividers are reset only by the core reset, not by
+PANEL_RESET, so the three panel clocks run in phase whenever the chip is out of reset. The core sees a
+one-bit ``panel_step``, the ``clk``-domain copy of the divider phase. Core registers that feed port
+registers update in the ``clk`` cycle in which ``pclk`` does not rise, so the core-to-port path is a
+plain one-cycle path and needs no multicycle constraint.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist``
+     - ``clk`` period
+   * - func
+     - 0
+     - 0
+     - 0
+     - 8.510 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 40.0 ns
+   * - capture
+     - 1
+     - 0
+     - 0
+     - 8.510 ns
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - 8.510 ns
+
+``mbist`` is the MBIST-running register in the ``mbist`` unit, and the mbist mode sets a case
+analysis on its output net. In test mode, test clock muxes (wrapper ``clock_mux``) put the
+``link_clk``, ``spi_sclk`` and panel-clock registers on ``clk``, and the asynchronous resets come
+from the ``rst_n`` pin through a bypass mux in ``test_ctrl``.
+
+Link and packets
+================
+
+A packet is a sequence of link entries with ``link_ctl`` high in both halves: one header entry,
+L/2 payload entries and one CRC entry, followed by at least one idle entry. The first word of a
+packet is launched on a rising edge of ``link_clk``. Header word 0 carries the VC, the type and the
+12-bit line number, and header word 1 carries the 11-bit length in pixels and a 5-bit header check.
+The header check is a CRC-5 (polynomial 0x05, initial value 0x1F) over the 27 header bits. The CRC
+word is a CRC-16/CCITT-FALSE over both header words and the payload. The bit fields, the validity
+rules and the framing errors are given in the Zofingen-DHUB interface document, section Link.
+
+The parser checks the header before it steers the first payload entry, so a flipped VC bit, a bad
+length or a line number that its panel does not expect never reaches a bank. After any framing
+error or bad header, the parser discards entries until an idle entry is seen.
+
+Throughput
+----------
+
+An 800-pixel line is 400 payload entries plus the header, CRC and idle entries, so it takes 403 link
+cycles (806 words). At 50 MHz the link therefore offers:
+
+    800 / 806 x 100 Mwords/s = 99.26 Mpixel/s
+
+The throughput goal is 98 Mpixel/s of payload committed good (figure ``link_mpps`` of the workload
+run), which leaves a margin of 1.3%. The core drains the FIFO at up to 117.5 M entries/s against
+50 M written, so the FIFO never fills in normal operation. The three ports can take up to
+3 x 58.75 Mpixel/s.
+
+Each bank's single port sees at most 50 M writes/s (one VC streaming at full link rate) and at most
+29.4 M reads/s (one pixel per two core cycles, two pixels per word). That is a load of:
+
+    (50 + 29.375) / 117.5 = 0.68
+
+of the core cycles, even when writer and reader share a macro. The writer wins the arbitration and the
+reader's four-word prefetch FIFO absorbs the lost cycles.
+
+Banks and ring
+==============
+
+Bank p has four macros. Ring word w (11 bits) is macro ``w[10:9]`` at address ``w[8:0]``. A line of
+H_ACTIVE pixels takes WPL = H_ACTIVE/2 words, 256 to 512 words for H_ACTIVE of 512 to 1,024 pixels.
+Each SRAM word is ``{pixel 2i+1, pixel 2i}``, with the first pixel in the low half.
+
+Ring placement
+--------------
+
+Ring positions are 12-bit and count modulo 4,096. The writer keeps ``frame_base`` (12 bits, reset 0),
+``frame_id`` (2 bits, reset 0), ``last_line`` (12 bits) and ``started`` (reset 0). Panel reset and
+link reset both clear them.
+
+* A header-valid line n for this VC starts a new frame when ``started`` is 0 or when n is below
+  ``last_line``. For every new frame except the first after reset, ``frame_base`` advances by
+  V_ACTIVE x WPL (modulo 4,096) and ``frame_id`` by 1. The first line after reset uses
+  ``frame_base`` = 0 and ``frame_id`` = 0. A new frame raises ``frame_start`` to the framelock for
+  one cycle.
+* Line n starts at P = ``frame_base`` + n x WPL and ends at E = P + WPL (both modulo 4,096).
+  Word i of the line is written at ring address (P + i) modulo 2,048, for at most WPL words.
+* ``last_line`` takes n for every header-valid line, accepted or dropped.
+
+The frame base is carried across frames, so positions run on without a jump at the frame boundary.
+At 480 lines of 400 words the base advances by 192,000 modulo 4,096 = 3,584 per frame.
+
+Space check
+-----------
+
+At header time the writer compares the line's start P with the reader's position r. With
+d = (P - r) modulo 4,096, the line is accepted only if d < 2,048 and d + WPL <= 2,048. Otherwise it is
+dropped and counted (LINES_DROPPED), and nothing is written. A dropped line still counts for the
+new-frame detection (``frame_base``, ``frame_id``, ``frame_start`` and ``last_line``).
+
+Tags
+----
+
+Each bank has eight tags ``{valid, good, line[11:0], frame_id[1:0]}``, indexed by n modulo 8. On
+acceptance, ``tag[n mod 8]`` is invalidated. At the commit the tag takes ``{1, crc_ok, n, frame_id}``.
+A line aborted before its CRC entry (framing error or link reset) is never committed and its tag
+stays invalid. Panel reset and link reset clear the tags.
+
+Arbitration
+-----------
+
+Per macro the writer wins and the reader uses the remaining cycles. MBIST owns all twelve macros
+while it runs.
+
+Skew capacity
+-------------
+
+Source frame skew is absorbed by the ring. With three lines of skew and 800-pixel lines, the leading
+panel holds the line on display (400 words), three more lines (1,200) and the line arriving (400)
+when the lagging source delivers its first line:
+
+    400 + 3 x 400 + 400 = 2,000 of 2,048 words
+
+So LINES-1 = 3 lines of skew fit with 48 words to spare. Lines longer than 818 pixels absorb less,
+because five lines of WPL words must fit in 2,048 words. At LINES = 3 (1,536 words) the same count
+for two lines of skew is 1,600 words, which fits only because the reader frees the words of the line
+on display before the writer wraps onto them. The reference model checks both cases with a line-level
+simulation of the three banks (three sources on one link, served round robin, the reader freeing
+words as it reads, the space check, the tags and the framelock rules below). The table below was
+made by ``python3 model/dhub_model.py skew``. *peak* is the largest occupancy of the leading bank at a
+commit, *need* the largest d + WPL of an accepted line, and the *dropped* and *black* columns count
+lines per bank over three frames.
+
+.. code-block:: text
+
+   skew runs: 480 active lines, 3 source frames, increment held at NOMINAL_INC
+   line 0 at the first tick after vsync
+   LINES  ring  pixels  skew  leading  peak  need  dropped A/B/C  black A/B/C    skew fault
+   4      2048  800     0     A        435   553   0/0/0          0/0/1440       none
+   4      2048  800     0     C        400   400   0/0/0          0/0/1440       none
+   4      2048  800     3     A        1478  1600  0/0/0          0/0/1440       none
+   4      2048  800     3     C        1600  1635  0/0/0          1235/0/0       none
+   3      1536  800     2     A        1200  1235  0/0/0          0/0/783        none
+   3      1536  800     2     C        1200  1235  0/0/0          985/0/0        none
+   4      2048  800     4     A        2000  2035  0/0/0          0/0/1075       none
+   4      2048  800     4     C        2000  2035  480/0/0        1432/0/0       A
+   4      2048  800     5     A        2000  2035  0/0/973        0/0/1432       C
+   4      2048  800     5     C        2000  2035  1435/0/0       1435/0/0       A
+   3      1536  800     3     A        1360  1478  922/0/0        922/0/1440     none
+   3      1536  800     3     C        1200  1200  0/0/1431       1235/0/1431    none
+   4      2048  1024    3     A        1893  2048  0/0/0          0/0/1440       none
+   4      2048  1024    3     C        2048  2048  0/0/442        1403/0/442     none
+   4      2048  1024    4     A        2048  2048  1428/0/0       1428/0/1013    none
+   4      2048  1024    4     C        2048  2048  0/0/1428       1440/0/1428    none
+   line 0 one line (H_ACTIVE + H_BLANK ticks) after vsync
+   LINES  ring  pixels  skew  leading  peak  need  dropped A/B/C  black A/B/C    skew fault
+   4      2048  800     0     A        835   953   0/0/0          0/0/0          none
+   4      2048  800     0     C        678   800   0/0/0          0/0/0          none
+   4      2048  800     3     A        1878  2000  0/0/0          0/0/0          none
+   4      2048  800     3     C        2000  2035  0/0/0          0/0/0          none
+   3      1536  800     2     A        1360  1478  1399/44/0      1868/0/0       none
+   3      1536  800     2     C        1241  1360  0/0/1413       0/0/1413       none
+   4      2048  800     4     A        2000  2000  1425/0/0       1425/0/0       none
+   4      2048  800     4     C        2000  2000  470/0/1425     480/0/1425     A
+
+We read the runs as follows.
+
+* The leading bank never drops a line at LINES-1 lines of skew, at LINES = 4 and at LINES = 3, in
+  both VC orders. The ring placement and the space check work as planned.
+* With line 0 at the first tick after vsync, the panel whose frame start completes the round shows
+  its lines black, even at zero skew. Its line 0 is checked at the first tick after vsync, but that
+  vsync was fired by the same line's header, and the line commits one packet time (8.06 us) later.
+  Because the source's line rate equals the panel's, every later line is also late. This is an open
+  point of the framelock and timing generator rules (design review, DR-16).
+  The second table shows that a start of line 0 one line time after vsync shows every line at zero
+  and three lines of skew at LINES = 4 with a need of at most 2,035 words, at the cost of the
+  LINES = 3 case.
+* At exactly LINES lines of skew the outcome depends on the link order. With A leading, the
+  lagging source's first header can come before the leader commits line 4, and then no skew fault
+  is raised. A bench run beyond the limit must therefore use C leading or more than four lines.
+* The timeout of the framelock needs the leader to commit line LINES. At LINES = 3 with 800 pixels,
+  and at LINES = 4 with lines above 818 pixels, that line does not fit before the reader starts, so
+  it is dropped and the timeout never fires. Beyond the limit, vsync then waits for the lagging
+  panel's frame start.
+
+Reader, timing generator and port
+=================================
+
+The timing generator of each panel counts ticks. The registers H_ACTIVE (pixels), H_BLANK (ticks,
+at least 4), V_ACTIVE (lines, 1 to 4,095) and V_BLANK (lines, 0 or more) set the frame.
+
+* On the shared vsync the generator restarts. Line 0 starts at the first tick after vsync, with no
+  vertical back porch, because every blank line after vsync would delay the first read while the
+  leading source keeps writing.
+* Each line is H_ACTIVE active ticks followed by H_BLANK blank ticks. After V_ACTIVE lines the
+  generator counts V_BLANK blank lines and then waits, with DE low, for the next vsync.
+* A vsync during the active lines restarts the frame and is counted (FRAME_RESTARTS). A vsync during
+  the blank lines or the wait starts the next frame without being counted.
+* After panel reset DE stays low until the first vsync.
+
+At the first active tick of output line v (v below V_ACTIVE) the reader checks ``tag[v mod 8]``. The
+line is shown when the tag is valid and good, holds line v and holds the ``frame_id`` latched at
+vsync. The reader then fetches the line's WPL words from ``base`` + v x WPL through a four-word
+prefetch FIFO and unpacks them, low half first. Otherwise the line is shown black (data 0x0000, DE
+still high on every active tick) and counted in LINES_BLACK. A tag that is valid for line v but bad
+counts as bad. An invalid tag or a mismatch of line or frame counts as missing, and a missing line is
+an underrun for the fill loop (UNDERRUNS). An empty prefetch FIFO when a pixel is due shows that pixel
+as 0 and counts an underrun.
+
+At vsync the reader latches ``base`` from the writer's ``frame_base`` and ``frame_id`` from the
+writer's ``frame_id``, which belong to the newest frame that the writer has started. The reader
+position r is ``base`` + v x WPL plus the words already fetched. A black line advances r by WPL at
+its end, and after the last line r = ``base`` + V_ACTIVE x WPL. Panel reset sets r to 0. The writer
+uses r for its space check.
+
+The port registers data and DE on ``pclk``. DE is a pixel valid per panel clock: it is high for exactly
+one panel clock per active tick, with the pixel on data, and between ticks DE is low and data is
+0x0000. The pixel and DE reach the pins a fixed number of panel clocks after the tick.
+
+Fill loop and phase accumulator
+===============================
+
+Each panel's loop holds the bank fill at the level that it had at the last vsync, so every panel
+settles at its own skew and none of them fights the framelock.
+
+* The fill (12 bits, words) is (E_newest - r) modulo 4,096, where E_newest is the end of the newest
+  good committed line of the reader's current frame. The fill is 0 when that result is 2,048 or more,
+  which also covers the case of no good line ahead of r.
+* The fill is sampled at the first active tick of each output line, never in vertical blanking.
+* The reference ``ref`` is the fill captured in the vsync cycle.
+* The error e = fill - ref is a 16-bit signed value, saturated. Its range is -2,048 to 2,048 in use.
+
+With the registers NOMINAL_INC (32 bits), KP and KI (16 bits unsigned), I_LIMIT (31 bits unsigned),
+INC_MIN and INC_MAX (32 bits unsigned), one update is:
+
+* P = KP x e, signed 32 bits, exact.
+* I = clamp(I + KI x e, -I_LIMIT, +I_LIMIT), signed 32 bits. The sum is formed wide enough that it
+  never wraps before the clamp.
+* increment = clamp(NOMINAL_INC + P + I, INC_MIN, INC_MAX), formed at 34 bits signed, where I is the
+  integrator just updated. A sum below INC_MIN gives INC_MIN and a sum above INC_MAX gives INC_MAX.
+
+INC_MIN must not exceed INC_MAX, and INC_MIN must be above 0. The reference model's ``loop_step``
+gives the exact result of one update, and the loop vectors in ``tests/cases`` exercise both clamps,
+including sums that would wrap 32 bits without them.
+
+Hold and freeze
+---------------
+
+* Integrator hold (I unchanged, P still applies): the sampled line is missing (underrun), or the link
+  is in reset.
+* Freeze (increment and I unchanged): from the commit of the source's line V_ACTIVE-1 of a frame
+  (writer signal ``last_line_commit``) until the first good output line after the next vsync. The loop
+  resumes with that line's sample. Without the freeze, the fill falls through the source's vertical
+  blanking while the reader drains the last lines, and the loop would pull the panel rate every frame.
+* Freeze also holds from panel reset release until the first good line after the first vsync.
+* Panel reset sets I = 0, the increment to NOMINAL_INC and the accumulator to 0.
+
+Latency
+-------
+
+The increment register takes the result at most 5 ``clk`` cycles after the fill sample register:
+
+#. error e = fill - ref, saturated to 16 bits
+#. Booth partial products and carry-save trees for KP x e and KI x e
+#. integrator add with the KI product merged in carry-save form, then the clamp (the only loop)
+#. NOMINAL_INC + P + I by a 3:2 row and one carry-propagate add
+#. clamp into the increment register
+
+Phase accumulator
+-----------------
+
+On every panel cycle (``panel_step``) the accumulator adds the increment, ``acc <= acc + increment``,
+and the carry out is the tick. This is a one-cycle 32-bit add, so a port carries at most one pixel
+every two core cycles (58.75 Mpixel/s). At NOMINAL_INC = 0x80000000 a tick comes every second panel
+clock.
+
+Framelock and shared vsync
+==========================
+
+The framelock controller works in rounds. Its inputs are ``frame_start[2:0]`` from the writers,
+``live[2:0]`` (the inverse of each panel's effective reset), the link reset and the commits with
+their line numbers.
+
+* The controller is idle until a live panel raises ``frame_start``. The set of the round is the set of
+  live panels at that moment.
+* vsync fires when every panel of the set has raised ``frame_start`` in this round.
+* vsync also fires (timeout) when a panel of the set that has started commits a line with number
+  LINES or above, because the leader is then LINES lines ahead. The panels that had not started are
+  flagged (SKEW_FAULT per panel, sticky, interrupt), and their late ``frame_start`` before the next
+  round starts is ignored.
+* Panels in reset are not in the set and ignore vsync.
+* FRAME_COUNT (16 bits) counts the vsyncs.
+
+The skew limit is therefore LINES-1 lines. The timeout also keeps the other panels running when one
+panel's source is absent.
+
+vsync is registered in the framelock and then passes two equal register stages per panel, placed near
+each timing generator, so the three timing generators see it in the same cycle.
+
+Resets
+======
+
+Every reset is asserted asynchronously and released synchronously in its own domain. While a domain
+is in reset its port accepts nothing: link words are dropped (the parser then waits for an idle entry
+before it frames a packet), and SPI frames are ignored while ``clk`` is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 28
+
+   * - reset
+     - clears
+     - minimum length
+     - first access after release
+   * - ``rst_n`` pin
+     - everything. ``clk`` and ``link_clk`` domains release through two-flop synchronisers
+       (wrapper ``reset_sync``)
+     - 100 ns, with clocks running or not
+     - first ``spi_cs_n`` fall at least 100 ns after ``rst_n`` rises
+   * - SPI frame reset
+     - SPI frame logic, held while ``rst_n`` is low or ``spi_cs_n`` is high. The write-request toggle
+       and its address and data registers are reset by ``rst_n`` only
+     - ``spi_cs_n`` high for 100 ns between frames
+     - the frame that the ``spi_cs_n`` fall opens
+   * - CONTROL.LINK_RESET (reset 1)
+     - link domain (released after 2 ``link_clk`` edges), the FIFO on both sides, the parser, the
+       writers' open lines (aborted, never committed), writer state and tags
+     - 4 ``link_clk`` cycles, met by any two SPI writes
+     - the first packet after an idle entry
+   * - CONTROL.PANEL_RESET[p] (reset 1)
+     - writer, reader, fill loop, accumulator, timing generator, tags and port of panel p. The port
+       drives DE and data low
+     - 4 ``clk`` cycles
+     - the next header-valid line of the VC, placed at ``frame_base`` 0
+
+The effective soft reset of a domain is its register bit or MBIST busy, so soft resets can't be
+released while MBIST runs. The SPI frame logic is released by the ``spi_cs_n`` fall, which in mode 0
+comes at least half an ``spi_sclk`` period before the first rising edge. A two-flop synchroniser on
+``spi_sclk`` would not work, because ``spi_sclk`` runs only inside a frame. Because the request
+toggle sits outside the ``spi_cs_n`` reset, a frame end or an abort can neither clear nor repeat a
+request.
+
+Test
+====
+
+Scan
+----
+
+* 16 chains, stitched by location. ``scan_in[15:0]`` on ``pa_data[15:0]``, ``scan_en`` on ``pa_de``,
+  ``scan_out[15:0]`` on ``pc_data[15:0]``. The panel A pads are inputs while ``test_mode`` is 1.
+* Shift at 25 MHz (40 ns) on the ``clk`` pad. In test mode every register is on ``clk``.
+* The falling-edge flops (link capture and forwarded clocks) get a lockup latch
+  (``sg13g2_dllrq_1``) where they meet rising-edge flops in a chain, or end their own chain.
+* No chain ends on the first stage of a synchroniser.
+* Clock gates are ``sg13g2_slgcp_1`` with TE on ``scan_en``.
+* The scan-out selection sits ahead of the D input of the ``pc_data`` port registers (or chain k
+  ends at the port register of ``pc_data[k]``), so no mux sits between a port register and its pad.
+
+MBIST
+-----
+
+The MBIST runs March C- on ``clk`` at speed over all twelve macros at once, through the functional
+port via the mux in ``sram_wrap``, so the march also covers the functional pins. The sequence is
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0) with the backgrounds 0x00000000 and
+0xFFFFFFFF. That is 10 x 512 = 5,120 operations plus the pipeline, about 44 us. It starts only while
+LINK_RESET and all PANEL_RESET bits are set and shows march data on no port. The banks end
+all-zero, and the panel resets clear the tags before the banks are used again. A bench run drives
+it, so the gate-level simulation of the sign-off repeats it on the final netlist.
+
+Memories
+========
+
+Each RM_IHPSG13_1P_512x32_c2_bm_bist is 416.64 x 191.34 um, with its pins on one edge and Metal1 to
+Metal4 blocked. A line of up to 1,024 pixels fits one macro's 512 words, and the nominal 800 pixels
+use 400. ``A_DLY`` is tied to 1 and ``A_BM`` to all ones (full-word writes). ``A_BIST_EN`` is tied low
+and the other ``A_BIST_`` inputs are tied off. ``A_DOUT`` goes into a register in ``sram_wrap`` with no
+logic in front, because clock to ``A_DOUT`` is 6.38 ns at the slow corner.
+
+Floorplan
+=========
+
+Pads and die
+------------
+
+The 98 pads are placed by edge as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pads
+     - supply pads
+     - total
+   * - west
+     - 22 (clock, reset, test, interrupt, link)
+     - VDD, VSS, IOVDD
+     - 25
+   * - south
+     - 22 (panel C, SPI)
+     - VDD, VSS, IOVSS
+     - 25
+   * - north
+     - 18 (panel A)
+     - 2 VDD, VSS, 2 IOVDD, IOVSS
+     - 24
+   * - east
+     - 18 (panel B)
+     - VDD, 2 VSS, IOVDD, 2 IOVSS
+     - 24
+
+The longest edge has 25 pads. With 80 um pads, 180 um corner cells and a 140 um offset for the bond
+pads and the seal ring on each side, the die edge is:
+
+    25 x 80 + 2 x 180 + 2 x 140 = 2,640 um
+
+The core is what remains inside the pad ring (180 um), the offset and a 40 um clearance for the core
+power ring on each side:
+
+    2,640 - 2 x (140 + 180 + 40) = 1,920 um
+
+For comparison, a core at 53% utilisation would hold the twelve macros (12 x 416.64 x 191.34 um =
+0.957 mm^2) and about 0.70 mm^2 of standard cells in 1.66 / 0.53 = 3.13 mm^2, an edge of about
+1,770 um. The pad ring therefore sets the outline, a square die of 2,640 um. The outline is fixed at
+RTL freeze.
+
+Keep-out
+--------
+
+The north-east corner of the core, a square of one fifth of the core edge (1,920 / 5 = 384 um), is
+reserved for the process and temperature monitor of the automotive-grade revision. It has a hard
+placement blockage and routing blockages on Metal1 to TopMetal1, so only TopMetal2 crosses it.
+
+Placement
+---------
+
+Core coordinates are given from the lower-left corner of the core.
+
+.. code-block:: text
+
+    y 1920 +----------------------------------+--------+
+           | port A band                      |  keep- |
+           |   [A0][A1]   bank A, pins south  |  out   |
+           |   [A2][A3]                       | 384 um |
+           |   panel A logic                  +--------+
+    west   | link rx,                [B0][B1] port B  |  east
+    pads   | parser,   SPI, regs,    [B2][B3] band    |  pads
+           | framelock, MBIST        panel B logic    |
+           |   panel C logic                          |
+           |   [C0][C1]   bank C, pins north          |
+           |   [C2][C3]   port C band                 |
+    y 0    +------------------------------------------+
+         x 0                                       x 1920
+
+* Each bank is two rows of two macros, with a 50 um channel beside every pin edge and a 40 um gap
+  between the columns. A bank is 2 x 416.64 + 40 = 873 um wide.
+* Macros are placed R0 or MX only, never rotated. Banks A and B face their pins south and bank C
+  faces north. A quarter turn would put the macros' Metal4 supply stripes parallel to the Metal5
+  straps.
+* Bank A sits against the north port band west of the keep-out, bank C against the south port band,
+  and bank B against the east port band below the keep-out, with panel B's logic below it.
+* Each panel's writer, reader, loop, accumulator and timing generator sit on the pin side of their
+  bank. Its port registers and divider sit in a 100 um band along its pad edge.
+* The link receiver sits against the west edge at the link pads, with the ``link_clk`` root and the
+  capture flops within 100 um of their pads. Parser, register file, framelock and MBIST sit in the
+  centre-west, so the write buses to the three banks and the shared vsync run outward from the
+  middle.
+* Spare groups (flops, NAND, NOR, mux, inverters, inputs tied) sit on a grid of at most 350 um pitch,
+  so every cell is within 250 um of one (half the diagonal of a 350 um square is 247 um).
+* Decap of at least 8% of the standard-cell area is spread across the core before detailed routing.
+
+Power grid
+==========
+
+* Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps over the whole core and over the
+  macros, a core ring, and TopMetal2 where it lowers the drop. Each supply pad joins the ring.
+* Five VDD and five VSS core pads feed the grid, on all four edges. The I/O ring has four IOVDD and
+  four IOVSS pads.
+* The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes, and most of ``VDD!``
+  lies in a 38.8 um band at the pin edge. The Metal5 pitch over the macros puts straps of each net
+  across that band and across every full-height stripe, and the floorplan script checks that every
+  macro supply stripe has vias.
+
+The targets apply at 1.25 times the power of the sustained workload. Static IR drop must stay within
+2% per rail at that power. Because the drop scales with the current, the limit at the workload's own
+power is:
+
+    2% / 1.25 = 1.6%, or 19.2 mV at 1.20 V
+
+Current density must stay under 70% of the technology LEF's DCCURRENTDENSITY at 1.25 times the power,
+so the limit at the workload's current is 70% / 1.25 = 56%. It is checked on every wire and cut from
+the sign-off's current files.
+
+Budgets
+=======
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty and 50 ps
+hold uncertainty.
+
+SRAM read
+    8.510 - 0.25 (uncertainty) - 6.48 x 1.05 (access at a realistic clock slew and load, with OCV)
+    - 0.33 (scan-flop setup) = 1.1 ns for wire and skew, so ``A_DOUT`` goes to a register within about
+    100 um. Address and data into the macro have over 4 ns. Their hold of 0.85 to 0.91 ns needs
+    buffering on about 528 pins (12 macros x 44 input pins).
+Phase accumulator
+    One 32-bit add in one cycle, 8.510 - 0.25 = 8.26 ns less 5% OCV. A hand-written prefix adder is
+    used if synthesis does not meet it.
+Fill loop
+    At most 5 cycles from the fill sample register to the increment register, in the five stages
+    above. The integrator add and its clamp (stage 3) is the only loop. A bench assertion checks the
+    latency.
+Shared vsync
+    One register in the framelock and two equal register stages per panel, the last two placed near
+    each timing generator. Each stage has a full cycle, and the three timing generators see vsync in
+    the same cycle.
+Link capture
+    Data is valid from 4.0 ns after each ``link_clk`` edge until 1.0 ns after the next edge. The
+    capturing edge comes 10.0 ns after the launching edge, so setup has 10.0 - 4.0 = 6.0 ns and hold
+    has 1.0 ns, before uncertainty and the clock insertion delay. The capture flops sit at the pads on
+    a short ``link_clk`` tree, and hold is met at the fast corner by data delay, not by a slower
+    clock.
+Panel output
+    The receiver needs data 7.0 ns before and 2.0 ns after the rising edge of ``p?_clk``, so that edge
+    must land between 7.0 and 15.02 ns after the data launch. The falling-edge ``clk`` register puts
+    it at 8.510 + 4.255 = 12.765 ns. Setup has 12.765 - 7.0 = 5.765 ns and hold has
+    17.020 - 12.765 - 2.0 = 2.255 ns. After 0.25 ns uncertainty, 0.43 ns OCV on two 4.3 ns pad delays
+    and about 0.7 ns of extra data-side delay (leaf buffer and clock to output), about 4.4 ns of setup
+    margin remains, and the hold margin is about 2.5 ns (the extra data delay helps hold, the
+    OCV and 0.05 ns uncertainty cost it). A forwarded clock from the falling edge of ``pclk``
+    (8.51 ns) would leave only 1.51 ns of window. Each port register sits at its pad on a balanced
+    ``pclk`` tree and drives identical 16 mA pads into 10 pF.
+Hold
+    Hold is closed at the fast corner with 50 ps uncertainty. The SRAM inputs and the link capture are
+    the known hold paths.
