@@ -41,17 +41,18 @@ module fill_loop (
   logic [33:0] p_carry;
   logic [33:0] i_sum;
   logic [33:0] i_carry;
-  logic [13:0] unused_product_bits;
-  logic [1:0]  unused_merge_bits;
+  logic [11:0] unused_product_bits;
   logic [27:0] p_sum_q;
   logic [27:0] p_carry_q;
-  logic [32:0] i_sum_q;
-  logic [32:0] i_carry_q;
-  logic [32:0] integral_sum;
-  logic [32:0] integral_carry;
-  logic [32:0] integral_next;
-  logic [32:0] integral_limit;
-  logic [32:0] integral_floor;
+  logic [33:0] i_sum_q;
+  logic [33:0] i_carry_q;
+  logic [33:0] integral_sum;
+  logic [33:0] integral_carry;
+  logic [33:0] integral_next;
+  logic        integral_above;
+  logic        integral_below;
+  logic [67:0] unused_total_bits;
+  logic [31:0] integral_floor;
   logic [31:0] integral;
   logic [27:0] proportional_wide;
   logic [31:0] proportional;
@@ -205,8 +206,8 @@ module fill_loop (
     {i_sum, i_carry} = compress(level3[0], level3[1], level3[2]);
   end
 
-  // Only 28 bits of the P product and 33 of the I product carry information.
-  assign unused_product_bits = {p_sum[33:28], p_carry[33:28], i_sum[33], i_carry[33]};
+  // Only 28 bits of the P product carry information.
+  assign unused_product_bits = {p_sum[33:28], p_carry[33:28]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,8 +227,8 @@ module fill_loop (
     end else begin
       p_sum_q <= p_sum[27:0];
       p_carry_q <= p_carry[27:0];
-      i_sum_q <= i_sum[32:0];
-      i_carry_q <= i_carry[32:0];
+      i_sum_q <= i_sum;
+      i_carry_q <= i_carry;
       update[3] <= update[2];
       hold[3] <= hold[2];
     end
@@ -235,19 +236,29 @@ module fill_loop (
 
   // STAGE 3, INTEGRATOR AND PROPORTIONAL TERM
   // The Ki product stays in carry-save form and is merged with the integrator
-  // by one 3:2 row, so the loop holds a single carry-propagate add.
+  // by one 3:2 row. Both clamp tests take the signs of the same sum plus the
+  // limit or its complement, so they run beside the carry-propagate add
+  // instead of after it. The integrator is the only loop in the filter.
   always_comb begin
-    logic [33:0] merged_sum;
-    logic [33:0] merged_carry;
-    {merged_sum, merged_carry} = compress({{2{integral[31]}}, integral}, {1'b0, i_sum_q}, {1'b0, i_carry_q});
-    integral_sum = merged_sum[32:0];
-    integral_carry = merged_carry[32:0];
-    unused_merge_bits = {merged_sum[33], merged_carry[33]};
+    logic [33:0] above_sum;
+    logic [33:0] above_carry;
+    logic [33:0] below_sum;
+    logic [33:0] below_carry;
+    logic [33:0] above_total;
+    logic [33:0] below_total;
+    {integral_sum, integral_carry} = compress({{2{integral[31]}}, integral}, i_sum_q, i_carry_q);
+    {above_sum, above_carry} = compress(integral_sum, integral_carry, ~{3'b000, i_limit});
+    {below_sum, below_carry} = compress(integral_sum, integral_carry, {3'b000, i_limit});
+    above_total = above_sum + above_carry;
+    below_total = below_sum + below_carry;
+    integral_next = integral_sum + integral_carry;
+    integral_above = !above_total[33];
+    integral_below = below_total[33];
+    unused_total_bits = {above_total[32:0], below_total[32:0], integral_next[33:32]};
   end
 
-  assign integral_next = integral_sum + integral_carry;
-  assign integral_limit = {2'b00, i_limit};
-  assign integral_floor = -integral_limit;
+  assign integral_floor = -{1'b0, i_limit};
+
   assign proportional_wide = p_sum_q + p_carry_q;
   assign proportional = {{4{proportional_wide[27]}}, proportional_wide};
 
@@ -264,10 +275,10 @@ module fill_loop (
       proportional_q <= proportional;
       update[4] <= update[3];
       if (update[3] && !hold[3]) begin
-        if ($signed(integral_next) > $signed(integral_limit)) begin
-          integral <= integral_limit[31:0];
-        end else if ($signed(integral_next) < $signed(integral_floor)) begin
-          integral <= integral_floor[31:0];
+        if (integral_above) begin
+          integral <= {1'b0, i_limit};
+        end else if (integral_below) begin
+          integral <= integral_floor;
         end else begin
           integral <= integral_next[31:0];
         end
