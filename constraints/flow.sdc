@@ -1,0 +1,103 @@
+# CORE CLOCK
+create_clock -name clk -period 8.510 [get_ports clk]
+
+# LINK AND SPI CLOCKS
+create_clock -name link_clk -period 20.0 [get_ports link_clk]
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+
+# PANEL CLOCKS
+# Defined on the test clock mux output behind each divider flop, because the tree builder crashes on a clock defined at the flop's own output.
+# The source is the divider's clock pin, so the latency is traced through the divider even where test_mode is left free and clk also passes the mux.
+create_generated_clock -name pa_pclk -source [get_pins -hierarchical *g_port?0?.u_port_out.pclk_state*/CLK] -master_clock clk -divide_by 2 \
+  [get_pins -hierarchical *g_port?0?.u_port_out.u_pclk_mux.u_mux/X]
+# Panel B divider, as panel A
+create_generated_clock -name pb_pclk -source [get_pins -hierarchical *g_port?1?.u_port_out.pclk_state*/CLK] -master_clock clk -divide_by 2 \
+  [get_pins -hierarchical *g_port?1?.u_port_out.u_pclk_mux.u_mux/X]
+# Panel C divider, as panel A
+create_generated_clock -name pc_pclk -source [get_pins -hierarchical *g_port?2?.u_port_out.pclk_state*/CLK] -master_clock clk -divide_by 2 \
+  [get_pins -hierarchical *g_port?2?.u_port_out.u_pclk_mux.u_mux/X]
+
+# FORWARDED PANEL CLOCKS
+# The falling-edge register rises on clk edge 4 (12.765 ns) and falls on edge 6, so the port clock rises 12.765 ns after the pclk rise that launches the data.
+create_generated_clock -name pa_clk -source [get_ports clk] -master_clock clk -edges {4 6 8} [get_ports pa_clk]
+# Panel B forwarded clock, as panel A
+create_generated_clock -name pb_clk -source [get_ports clk] -master_clock clk -edges {4 6 8} [get_ports pb_clk]
+# Panel C forwarded clock, as panel A
+create_generated_clock -name pc_clk -source [get_ports clk] -master_clock clk -edges {4 6 8} [get_ports pc_clk]
+
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# LINK
+# Each word is valid from 4.0 ns after its launching edge until 1.0 ns after the next edge, on both edges.
+set link_inputs [get_ports {link_data* link_ctl}]
+set_input_delay -clock link_clk -max 4.0 $link_inputs
+set_input_delay -clock link_clk -min 1.0 $link_inputs
+set_input_delay -clock link_clk -clock_fall -max 4.0 -add_delay $link_inputs
+set_input_delay -clock link_clk -clock_fall -min 1.0 -add_delay $link_inputs
+
+# SPI
+# Mode 0: the master changes MOSI and chip select after the falling edge and samples MISO on the rising edge.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+# MISO is first sampled in the data phase, 40 sclk periods after chip select falls, so its output enable gets two periods
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# Hold stays on the launch edge of the two-period enable path above
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
+# PANEL PORTS
+foreach panel {pa pb pc} {
+  set panel_outputs [get_ports "${panel}_data* ${panel}_de"]
+  set_output_delay -clock ${panel}_clk -max 7.0 $panel_outputs
+  set_output_delay -clock ${panel}_clk -min -2.0 $panel_outputs
+}
+
+# Each forwarded clock is the reference of its own port's data, so its pin is only bounded, to one core clock from its falling-edge register.
+set_max_delay 8.510 -ignore_clock_latency -to [get_ports {pa_clk pb_clk pc_clk}]
+
+# SCAN ACCESS
+# In test mode the panel A pads carry scan_in and scan_en from the tester, which drives them 2.0 to 4.0 ns after each clk edge. Outside test mode these inputs reach only logic that test_mode blocks.
+set scan_inputs [get_ports {pa_data* pa_de}]
+set_input_delay -clock clk -max 4.0 $scan_inputs
+set_input_delay -clock clk -min 2.0 $scan_inputs
+
+# INTERRUPT
+# irq is a level that the host samples without a clock of ours, so it is bounded from its register instead of timed against a clock.
+set_max_delay 17.020 -ignore_clock_latency -to [get_ports irq]
+
+# RESET
+# rst_n asserts asynchronously and is released through the reset synchronisers, so its paths are bounded by one core clock with no hold check.
+set_max_delay 8.510 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous input, see above
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK DOMAIN CROSSINGS
+# FIFO entries and write pointer into the core, bounded by one core clock with no hold relation
+set_max_delay 8.510 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
+# Read pointer back to the link side, bounded by one core clock
+set_max_delay 8.510 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
+# SPI request toggles and their held address and data, bounded by one core clock
+set_max_delay 8.510 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+# Read value and acknowledge toggle back to SPI, bounded by one core clock
+set_max_delay 8.510 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
