@@ -1,0 +1,278 @@
+  // LINE REGISTRY
+  // Every line put on the link is entered here, so a monitor can tell what a displayed line is and
+  // whether it had to be shown.
+  localparam int ST_GOOD  = 1;   // must be shown once the panel is locked
+  localparam int ST_MAYBE = 2;   // may be shown or black (sent across a reset edge)
+  localparam int ST_NEVER = 3;   // must never be shown
+
+  int     line_status   [longint];
+  longint content_index [longint];
+
+  function automatic longint line_key(int vc, int frame, int line);
+    return (longint'(vc) << 40) | (longint'(frame) << 12) | longint'(line);
+  endfunction
+
+  function automatic longint content_key(int vc, logic [15:0] first, logic [15:0] second);
+    return (longint'(vc) << 32) | (longint'(first) << 16) | longint'(second);
+  endfunction
+
+  function automatic int status_of(int vc, int frame, int line);
+    longint key = line_key(vc, frame, line);
+    return line_status.exists(key) ? line_status[key] : 0;
+  endfunction
+
+  function automatic void set_status(int vc, int frame, int line, int status);
+    longint key = line_key(vc, frame, line);
+    if (!line_status.exists(key) || line_status[key] != ST_NEVER)
+      line_status[key] = status;
+  endfunction
+
+  // PACKET KINDS
+  localparam int K_GOOD       = 0;
+  localparam int K_BAD_CRC    = 1;
+  localparam int K_VC_FLIP    = 2;
+  localparam int K_CTL_GLITCH = 3;
+  localparam int K_OVERLONG   = 4;
+  localparam int K_SHORT      = 5;
+  localparam int K_PHANTOM    = 6;
+  localparam int K_BAD_CHECK  = 7;
+  localparam int K_BAD_LENGTH = 8;
+
+  // LINK QUEUE
+  logic [33:0] link_entries [$];
+  int          link_serials [$];
+  bit          link_heads   [$];
+
+  int     packet_serial = 0;
+  longint serial_key    [int];
+  real    header_time   [int];
+  int     headers_sent  = 0;
+  bit     mark_in_flight = 0;    // packets on the wire while set become ST_MAYBE
+  int     current_serial = -1;   // packet whose entry is on the wire
+
+  function automatic logic [33:0] idle_entry();
+    return {1'b0, 16'($urandom), 1'b0, 16'($urandom)};
+  endfunction
+
+  function automatic void push_entry(logic [33:0] entry, int serial, bit head);
+    link_entries.push_back(entry);
+    link_serials.push_back(serial);
+    link_heads.push_back(head);
+  endfunction
+
+  function automatic void push_idle(int count);
+    for (int i = 0; i < count; i++)
+      push_entry(idle_entry(), -1, 1'b0);
+  endfunction
+
+  // LINK DRIVER
+  // Word 0 of an entry leaves on the rising edge, word 1 on the falling edge, both link_delay late.
+  initial begin
+    logic [33:0] entry;
+    int serial;
+    bit head;
+    link_ctl = 1'b0;
+    link_data = 16'h0000;
+    forever begin
+      @(posedge link_clk);
+      if (link_entries.size() != 0) begin
+        entry = link_entries.pop_front();
+        serial = link_serials.pop_front();
+        head = link_heads.pop_front();
+      end else begin
+        entry = idle_entry();
+        serial = -1;
+        head = 1'b0;
+      end
+      current_serial = serial;
+      if (head) begin
+        header_time[serial] = $realtime;
+        headers_sent++;
+      end
+      if (serial >= 0 && mark_in_flight && serial_key.exists(serial))
+        if (line_status[serial_key[serial]] == ST_GOOD)
+          line_status[serial_key[serial]] = ST_MAYBE;
+      #(link_delay);
+      {link_ctl, link_data} = entry[33:17];
+      @(negedge link_clk);
+      #(link_delay);
+      {link_ctl, link_data} = entry[16:0];
+    end
+  end
+
+  // Drop the rest of the packet on the wire, as a source does when its clock stops mid-packet.
+  function automatic int flush_current_packet();
+    int dropped = 0;
+    while (link_serials.size() != 0 && current_serial >= 0 && link_serials[0] == current_serial) begin
+      void'(link_entries.pop_front());
+      void'(link_serials.pop_front());
+      void'(link_heads.pop_front());
+      dropped++;
+    end
+    return dropped;
+  endfunction
+
+  // PACKET BUILDER
+  task automatic push_packet(int vc, int frame, int line, int length, int kind);
+    logic [15:0] word0;
+    logic [15:0] word1;
+    logic [15:0] crc;
+    logic [15:0] pixels [$];
+    logic [33:0] entry;
+    int serial;
+    int length_field;
+
+    serial = packet_serial++;
+    for (int x = 0; x < length; x++)
+      pixels.push_back(pixel_value(vc, frame, line, x));
+
+    length_field = (kind == K_BAD_LENGTH) ? length - 2 : length;
+    word0 = {2'(vc), 2'b00, 12'(line)};
+    word1 = {11'(length_field), header_check(word0, 11'(length_field))};
+    if (kind == K_BAD_CHECK)
+      word1[4:0] = word1[4:0] ^ 5'h04;
+    if (kind == K_VC_FLIP)
+      word0[14] = ~word0[14];
+
+    crc = 16'hFFFF;
+    crc = crc16_word(crc, word0);
+    crc = crc16_word(crc, word1);
+    foreach (pixels[i])
+      crc = crc16_word(crc, pixels[i]);
+    if (kind == K_BAD_CRC)
+      crc = crc ^ 16'h0100;
+
+    // a lone ctl-high entry in the gap ahead of the packet
+    if (kind == K_PHANTOM) begin
+      push_entry({1'b1, 16'($urandom), 1'b1, 16'($urandom)}, -1, 1'b0);
+      push_idle(1);
+    end
+
+    push_entry({1'b1, word0, 1'b1, word1}, serial, 1'b1);
+    for (int i = 0; i < length / 2; i++) begin
+      if (kind == K_SHORT && i >= length / 2 - 3)
+        break;
+      entry = {1'b1, pixels[2 * i], 1'b1, pixels[2 * i + 1]};
+      if (kind == K_CTL_GLITCH && i == length / 4)
+        entry[16] = 1'b0;
+      push_entry(entry, serial, 1'b0);
+    end
+    if (kind != K_SHORT)
+      push_entry({1'b1, crc, 1'b1, 16'h0000}, serial, 1'b0);
+    if (kind == K_OVERLONG)
+      push_entry({1'b1, 16'($urandom), 1'b1, 16'($urandom)}, serial, 1'b0);
+    push_entry(idle_entry(), serial, 1'b0);
+
+    // registry
+    serial_key[serial] = line_key(vc, frame, line);
+    if (kind == K_GOOD || kind == K_PHANTOM) begin
+      set_status(vc, frame, line, ST_GOOD);
+      content_index[content_key(vc, pixels[0], pixels[1])] = (longint'(frame) << 12) | longint'(line);
+    end else begin
+      line_status[line_key(vc, frame, line)] = ST_NEVER;
+    end
+  endtask
+
+  // A VC 3 packet with a good check and CRC: dropped and counted by the chip.
+  task automatic push_vc3_packet(int length);
+    logic [15:0] word0;
+    logic [15:0] word1;
+    logic [15:0] crc;
+    logic [15:0] pixel;
+    word0 = {2'd3, 2'b00, 12'(5)};
+    word1 = {11'(length), header_check(word0, 11'(length))};
+    crc = crc16_word(crc16_word(16'hFFFF, word0), word1);
+    push_entry({1'b1, word0, 1'b1, word1}, -1, 1'b0);
+    for (int i = 0; i < length / 2; i++) begin
+      pixel = pixel_value(3, 0, 5, 2 * i);
+      crc = crc16_word(crc, pixel);
+      crc = crc16_word(crc, ~pixel);
+      push_entry({1'b1, pixel, 1'b1, ~pixel}, -1, 1'b0);
+    end
+    push_entry({1'b1, crc, 1'b1, 16'h0000}, -1, 1'b0);
+    push_idle(1);
+  endtask
+
+  // SOURCE SCHEDULE
+  // Slot s carries one packet per enabled VC, in link order. VC v sends its line g = s - skew[v]
+  // of a frame of (source_v + source_blank) line times; blank lines and disabled VCs send idle
+  // entries of one packet's length, so the line rate stays fixed.
+  int source_h       = 512;
+  int source_v       = 6;
+  int source_blank   = 1;
+  int skew [3]       = '{0, 0, 0};
+  int order [3]      = '{0, 1, 2};
+  bit vc_on [3]      = '{1, 1, 1};
+  int frame_shift [3] = '{0, 0, 0};
+  int slot           = 0;
+  int inject_kind [longint];
+  int packets_good   = 0;
+  int packets_bad    = 0;
+
+  function automatic int slot_entries();
+    return source_h / 2 + 3;
+  endfunction
+
+  function automatic real slot_ns();
+    return 3.0 * real'(slot_entries()) * LINK_PERIOD;
+  endfunction
+
+  function automatic int source_frame(int vc, int at_slot);
+    int g = at_slot - skew[vc];
+    if (g < 0)
+      return -1;
+    return g / (source_v + source_blank) + frame_shift[vc];
+  endfunction
+
+  function automatic int source_line(int vc, int at_slot);
+    int g = at_slot - skew[vc];
+    if (g < 0)
+      return -1;
+    return g % (source_v + source_blank);
+  endfunction
+
+  task automatic wait_queue_below(int entries);
+    while (link_entries.size() > entries)
+      @(posedge link_clk);
+  endtask
+
+  task automatic stream(int slots);
+    int vc;
+    int frame;
+    int line;
+    int kind;
+    longint key;
+    for (int n = 0; n < slots; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        vc = order[k];
+        wait_queue_below(slot_entries());
+        frame = source_frame(vc, slot);
+        line = source_line(vc, slot);
+        if (!vc_on[vc] || line < 0 || line >= source_v) begin
+          push_idle(slot_entries());
+          continue;
+        end
+        key = line_key(vc, frame, line);
+        kind = inject_kind.exists(key) ? inject_kind[key] : K_GOOD;
+        push_packet(vc, frame, line, source_h, kind);
+        if (kind == K_GOOD || kind == K_PHANTOM)
+          packets_good++;
+        else
+          packets_bad++;
+      end
+      slot++;
+    end
+  endtask
+
+  // Next slot at which VC vc sends line `line`.
+  function automatic int next_slot_of_line(int vc, int line);
+    int s = slot + 1;
+    while (source_line(vc, s) != line)
+      s++;
+    return s;
+  endfunction
+
+  task automatic wait_link_idle();
+    wait_queue_below(0);
+    repeat (4) @(posedge link_clk);
+  endtask

@@ -1,0 +1,293 @@
+  // PANEL SETTINGS MIRROR
+  int          cfg_h       [3] = '{800, 800, 800};
+  int          cfg_hb      [3] = '{160, 160, 160};
+  int          cfg_v       [3] = '{480, 480, 480};
+  int          cfg_vb      [3] = '{20, 20, 20};
+  logic [31:0] cfg_nominal [3] = '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000};
+  logic [31:0] cfg_inc_min [3] = '{32'h4000_0000, 32'h4000_0000, 32'h4000_0000};
+  logic [31:0] cfg_inc_max [3] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  logic [15:0] cfg_kp      [3];
+  logic [15:0] cfg_ki      [3];
+  logic [30:0] cfg_i_limit [3] = '{31'h0100_0000, 31'h0100_0000, 31'h0100_0000};
+
+  // Longest DE-low run inside a line: ceil(2^32 / INC_MIN) - 1 panel clocks.
+  function automatic longint longest_gap(int p);
+    return (TWO_POW_32 + longint'(cfg_inc_min[p]) - 1) / longint'(cfg_inc_min[p]) - 1;
+  endfunction
+
+  // MONITOR STATE
+  wire [2:0]  panel_clk = {pc_clk, pb_clk, pa_clk};
+  wire [2:0]  panel_de  = {pc_de, pb_de, pa_de};
+  wire [15:0] panel_data [3];
+  assign panel_data[0] = pa_data;
+  assign panel_data[1] = pb_data;
+  assign panel_data[2] = pc_data;
+
+  string       panel_name [3] = '{"A", "B", "C"};
+  bit          armed        [3];
+  bit          held         [3];
+  longint      cycle        [3];
+  longint      last_de      [3];
+  longint      line_first   [3];
+  int          count        [3];
+  logic [15:0] line_buffer  [3][1024];
+  real         rate         [3] = '{0.5, 0.5, 0.5};
+  int          row          [3] = '{-1, -1, -1};
+  int          frame_source [3];
+  int          frame_rows   [3];
+  bit          frame_excused [3];
+  bit          black_row    [3][4096];
+  int          last_source  [3] = '{-1, -1, -1};
+  bit          excuse_active [3];
+  int          excuse_left  [3];
+  bit          allow_black  [3];
+  real         frame_first  [3][$];
+
+  int lines_shown     [3];
+  int lines_black     [3];
+  int black_tolerated [3];
+  int frames_checked  [3];
+  int frames_excused  [3];
+
+  // FRAME CLOSE
+  function automatic void finish_frame(int p);
+    if (frame_rows[p] == 0)
+      return;
+    if (!frame_excused[p]) begin
+      if (frame_rows[p] != cfg_v[p])
+        fail($sformatf("panel %s: frame of %0d lines, V_ACTIVE is %0d", panel_name[p], frame_rows[p], cfg_v[p]));
+      if (frame_source[p] < 0) begin
+        fail($sformatf("panel %s: whole frame black (%0d lines)", panel_name[p], frame_rows[p]));
+      end else begin
+        for (int r = 0; r < frame_rows[p]; r++)
+          if (black_row[p][r] && status_of(p, frame_source[p], r) == ST_GOOD) begin
+            if (allow_black[p])
+              black_tolerated[p]++;
+            else
+              fail($sformatf("panel %s: row %0d of source frame %0d shown black, the line was sent good",
+                             panel_name[p], r, frame_source[p]));
+          end
+      end
+      frames_checked[p]++;
+    end else begin
+      frames_excused[p]++;
+    end
+    if (frame_source[p] >= 0)
+      last_source[p] = frame_source[p];
+    frame_rows[p] = 0;
+  endfunction
+
+  function automatic void start_frame(int p);
+    frame_source[p] = -1;
+    frame_rows[p] = 0;
+    for (int r = 0; r < 4096; r++)
+      black_row[p][r] = 1'b0;
+    frame_excused[p] = excuse_active[p] || excuse_left[p] > 0;
+    if (!excuse_active[p] && excuse_left[p] > 0)
+      excuse_left[p]--;
+    row[p] = 0;
+    frame_first[p].push_back($realtime);
+  endfunction
+
+  // LINE CHECK
+  function automatic void finish_line(int p);
+    bit     black;
+    longint key;
+    longint where;
+    int     frame;
+    int     line;
+    int     mismatches;
+    int     first_bad;
+    int     status;
+
+    rate[p] = real'(cfg_h[p] - 1) / real'(last_de[p] - line_first[p]);
+    black = 1'b1;
+    for (int x = 0; x < cfg_h[p]; x++)
+      if (line_buffer[p][x] != 16'h0000)
+        black = 1'b0;
+
+    if (black) begin
+      black_row[p][row[p]] = 1'b1;
+      lines_black[p]++;
+    end else begin
+      key = content_key(p, line_buffer[p][0], line_buffer[p][1]);
+      if (!content_index.exists(key)) begin
+        where = -1;
+        for (int vc = 0; vc < 3; vc++)
+          if (content_index.exists(content_key(vc, line_buffer[p][0], line_buffer[p][1])))
+            where = vc;
+        if (where >= 0)
+          fail($sformatf("panel %s row %0d: shows a line sent on VC %0d", panel_name[p], row[p], where));
+        else
+          fail($sformatf("panel %s row %0d: pixels %04h %04h %04h ... match no line sent on VC %0d",
+                         panel_name[p], row[p], line_buffer[p][0], line_buffer[p][1], line_buffer[p][2], p));
+      end else begin
+        frame = int'(content_index[key] >> 12);
+        line = int'(content_index[key] & 12'hFFF);
+        mismatches = 0;
+        first_bad = -1;
+        for (int x = 0; x < cfg_h[p]; x++)
+          if (line_buffer[p][x] != pixel_value(p, frame, line, x)) begin
+            if (first_bad < 0)
+              first_bad = x;
+            mismatches++;
+          end
+        if (mismatches != 0)
+          fail($sformatf("panel %s row %0d (frame %0d line %0d): %0d pixels wrong, first x=%0d expected %04h seen %04h",
+                         panel_name[p], row[p], frame, line, mismatches, first_bad,
+                         pixel_value(p, frame, line, first_bad), line_buffer[p][first_bad]));
+        status = status_of(p, frame, line);
+        if (status == ST_NEVER)
+          fail($sformatf("panel %s row %0d: shows frame %0d line %0d, which was sent bad or dropped",
+                         panel_name[p], row[p], frame, line));
+        if (line != row[p]) begin
+          if (!frame_excused[p])
+            fail($sformatf("panel %s: row %0d shows line %0d of frame %0d", panel_name[p], row[p], line, frame));
+          if (line < 4096 && line >= 0)
+            row[p] = line;
+        end
+        if (frame_source[p] < 0) begin
+          if (frame <= last_source[p] && !frame_excused[p])
+            fail($sformatf("panel %s: frame %0d shown after frame %0d", panel_name[p], frame, last_source[p]));
+          frame_source[p] = frame;
+        end else if (frame != frame_source[p]) begin
+          fail($sformatf("panel %s row %0d: line of frame %0d inside a frame showing frame %0d",
+                         panel_name[p], row[p], frame, frame_source[p]));
+        end
+        lines_shown[p]++;
+      end
+    end
+    frame_rows[p]++;
+    count[p] = 0;
+  endfunction
+
+  // PIXEL SAMPLE
+  // Sampled on the receiver's edge, the rising edge of the forwarded clock.
+  function automatic void sample(int p, logic de, logic [15:0] data);
+    longint low_run;
+    longint gap;
+    cycle[p]++;
+    if (!armed[p] || rst_n !== 1'b1)
+      return;
+    if ($isunknown(de) || $isunknown(data)) begin
+      fail($sformatf("panel %s: DE or data unknown (de=%b data=%h)", panel_name[p], de, data));
+      return;
+    end
+    if (held[p]) begin
+      if (de || data != 16'h0000)
+        fail($sformatf("panel %s: port drives de=%b data=%04h while the panel is in reset", panel_name[p], de, data));
+      return;
+    end
+    if (!de) begin
+      if (data != 16'h0000)
+        fail($sformatf("panel %s: data %04h while DE is low", panel_name[p], data));
+      return;
+    end
+
+    if (count[p] == 0) begin
+      gap = cycle[p] - last_de[p] - 1;
+      if (row[p] < 0) begin
+        start_frame(p);
+      end else if (row[p] + 1 >= cfg_v[p] || real'(gap) * rate[p] > real'(cfg_hb[p] + cfg_h[p] / 2)) begin
+        finish_frame(p);
+        start_frame(p);
+      end else begin
+        if (gap < cfg_hb[p] && !frame_excused[p])
+          fail($sformatf("panel %s row %0d: line gap of %0d panel clocks, H_BLANK is %0d ticks",
+                         panel_name[p], row[p] + 1, gap, cfg_hb[p]));
+        row[p]++;
+      end
+      line_first[p] = cycle[p];
+    end else begin
+      low_run = cycle[p] - last_de[p] - 1;
+      if (low_run > longest_gap(p))
+        fail($sformatf("panel %s row %0d: %0d panel clocks without a pixel after pixel %0d, longest allowed %0d",
+                       panel_name[p], row[p], low_run, count[p] - 1, longest_gap(p)));
+    end
+
+    line_buffer[p][count[p]] = data;
+    count[p]++;
+    last_de[p] = cycle[p];
+    if (count[p] == cfg_h[p])
+      finish_line(p);
+  endfunction
+
+  for (genvar p = 0; p < 3; p++) begin : monitor
+    always @(posedge panel_clk[p])
+      sample(p, panel_de[p], panel_data[p]);
+  end
+
+  // MONITOR CONTROL
+  function automatic void monitor_arm(int p, int excused_frames);
+    armed[p] = 1'b1;
+    held[p] = 1'b0;
+    count[p] = 0;
+    row[p] = -1;
+    excuse_left[p] = excused_frames;
+  endfunction
+
+  // Called once PANEL_RESET (or rst_n) has reached the panel: the open line and frame are abandoned.
+  function automatic void monitor_hold(int p);
+    frame_excused[p] = 1'b1;
+    finish_frame(p);
+    count[p] = 0;
+    row[p] = -1;
+    held[p] = 1'b1;
+  endfunction
+
+  function automatic void monitor_release(int p, int excused_frames);
+    held[p] = 1'b0;
+    count[p] = 0;
+    row[p] = -1;
+    excuse_left[p] = excused_frames;
+  endfunction
+
+  // Frames that overlap a disturbance are not held to the black-line and frame-length rules,
+  // but every pixel they show must still be right.
+  function automatic void excuse_begin(int p);
+    excuse_active[p] = 1'b1;
+    frame_excused[p] = 1'b1;
+  endfunction
+
+  function automatic void excuse_end(int p, int frames_after);
+    excuse_active[p] = 1'b0;
+    excuse_left[p] = frames_after;
+  endfunction
+
+  function automatic void monitor_report();
+    for (int p = 0; p < 3; p++)
+      $display("panel %s: %0d frames checked, %0d excused, %0d lines shown, %0d black (%0d tolerated)",
+               panel_name[p], frames_checked[p], frames_excused[p], lines_shown[p], lines_black[p],
+               black_tolerated[p]);
+  endfunction
+
+  // SHARED VSYNC
+  // With equal geometry and increment the three accumulators tick together, so line 0 of every
+  // frame must start in the same panel clock on all ports. This sees a vsync skew between timing
+  // generators only when a tick falls between the two arrival cycles; a skew that stays inside one
+  // tick interval is invisible from the ports.
+  function automatic void check_same_frame_start();
+    int matched = 0;
+    foreach (frame_first[0][i]) begin
+      real t = frame_first[0][i];
+      bit in_b = 0;
+      bit in_c = 0;
+      foreach (frame_first[1][j])
+        if (frame_first[1][j] > t - 100.0 && frame_first[1][j] < t + 100.0) begin
+          in_b = 1;
+          if (frame_first[1][j] != t)
+            fail($sformatf("line 0 starts at %0t on panel A and %0t on panel B", t, frame_first[1][j]));
+        end
+      foreach (frame_first[2][j])
+        if (frame_first[2][j] > t - 100.0 && frame_first[2][j] < t + 100.0) begin
+          in_c = 1;
+          if (frame_first[2][j] != t)
+            fail($sformatf("line 0 starts at %0t on panel A and %0t on panel C", t, frame_first[2][j]));
+        end
+      if (in_b && in_c)
+        matched++;
+    end
+    $display("shared vsync: %0d frame starts compared on all three ports", matched);
+    if (matched < 2)
+      fail($sformatf("shared vsync: only %0d frame starts seen on all three ports", matched));
+  endfunction

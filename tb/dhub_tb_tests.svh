@@ -1,0 +1,852 @@
+  // CHIP RESET
+  task automatic pulse_reset(real low_ns);
+    for (int p = 0; p < 3; p++)
+      if (armed[p])
+        monitor_hold(p);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    control = 4'hF;
+    cfg_h = '{800, 800, 800};
+    cfg_hb = '{160, 160, 160};
+    cfg_v = '{480, 480, 480};
+    cfg_vb = '{20, 20, 20};
+    cfg_nominal = '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000};
+    cfg_inc_min = '{32'h4000_0000, 32'h4000_0000, 32'h4000_0000};
+    cfg_inc_max = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    cfg_kp = '{0, 0, 0};
+    cfg_ki = '{0, 0, 0};
+    cfg_i_limit = '{31'h0100_0000, 31'h0100_0000, 31'h0100_0000};
+  endtask
+
+  // PANEL SETUP
+  // Increment that shows one line per source line time, scaled by (1 + faster).
+  function automatic logic [31:0] matched_increment(int h, int hb, real faster);
+    real ticks_per_clock;
+    ticks_per_clock = real'(h + hb) * 2.0 * clk_period / slot_ns() * (1.0 + faster);
+    if (ticks_per_clock >= 1.0)
+      $fatal(1, "panel line of %0d ticks cannot keep up with the source line time", h + hb);
+    return 32'(longint'(ticks_per_clock * 4294967296.0));
+  endfunction
+
+  task automatic write_if_changed(int p, int k, logic [31:0] value, logic [31:0] current);
+    if (value != current)
+      spi_write(panel_reg(p, k), value);
+  endtask
+
+  // Geometry and loop registers; the panel must be held in PANEL_RESET.
+  task automatic setup_panel(int p, int h, int hb, int v, int vb, logic [31:0] nominal,
+                             logic [15:0] kp = 0, logic [15:0] ki = 0,
+                             logic [30:0] i_limit = 31'h0100_0000,
+                             logic [31:0] inc_min = 32'h4000_0000, logic [31:0] inc_max = 32'hFFFF_FFFF);
+    write_if_changed(p, P_H_ACTIVE, h, cfg_h[p]);
+    write_if_changed(p, P_H_BLANK, hb, cfg_hb[p]);
+    write_if_changed(p, P_V_ACTIVE, v, cfg_v[p]);
+    write_if_changed(p, P_V_BLANK, vb, cfg_vb[p]);
+    write_if_changed(p, P_NOMINAL_INC, nominal, cfg_nominal[p]);
+    write_if_changed(p, P_KP, kp, cfg_kp[p]);
+    write_if_changed(p, P_KI, ki, cfg_ki[p]);
+    write_if_changed(p, P_I_LIMIT, i_limit, cfg_i_limit[p]);
+    write_if_changed(p, P_INC_MIN, inc_min, cfg_inc_min[p]);
+    write_if_changed(p, P_INC_MAX, inc_max, cfg_inc_max[p]);
+    cfg_h[p] = h;
+    cfg_hb[p] = hb;
+    cfg_v[p] = v;
+    cfg_vb[p] = vb;
+    cfg_nominal[p] = nominal;
+    cfg_kp[p] = kp;
+    cfg_ki[p] = ki;
+    cfg_i_limit[p] = i_limit;
+    cfg_inc_min[p] = inc_min;
+    cfg_inc_max[p] = inc_max;
+  endtask
+
+  // Start-up: reset, program the three panels alike, arm the monitors, release link and panels.
+  task automatic bring_up(int h, int hb, int v, int vb, int blank_lines, real faster = 0.002);
+    logic [31:0] nominal;
+    source_h = h;
+    source_v = v;
+    source_blank = blank_lines;
+    nominal = matched_increment(h, hb, faster);
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    spi_expect(REG_ID, DESIGN_ID, "ID after reset");
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, h, hb, v, vb, nominal);
+    for (int p = 0; p < 3; p++) begin
+      monitor_arm(p, 1);
+      held[p] = 1'b1;
+    end
+    write_control(1'b0, 3'b000);
+    for (int p = 0; p < 3; p++)
+      monitor_release(p, 1);
+  endtask
+
+  task automatic hold_panels(logic [2:0] mask, bit link_reset = 0);
+    write_control(control[0] | link_reset, control[3:1] | mask);
+    #(200.0);
+    for (int p = 0; p < 3; p++)
+      if (mask[p])
+        monitor_hold(p);
+  endtask
+
+  task automatic release_panels(logic [2:0] mask, int excused_frames);
+    write_control(control[0], control[3:1] & ~mask);
+    for (int p = 0; p < 3; p++)
+      if (mask[p])
+        monitor_release(p, excused_frames);
+  endtask
+
+  // Runs the source for whole frames of the given VC pattern.
+  task automatic stream_frames(int frames);
+    stream(frames * (source_v + source_blank));
+  endtask
+
+  // Waits until every panel has finished its frame and the link is quiet.
+  task automatic drain();
+    wait_link_idle();
+    #(2.0 * slot_ns());
+  endtask
+
+  // COUNTER CHECKS
+  task automatic read_counter(input logic [6:0] address, output int value);
+    logic [31:0] word;
+    spi_read(address, word);
+    value = int'(word[15:0]);
+  endtask
+
+  // LINES_BLACK must agree with the black lines seen at the port since the counters were cleared.
+  task automatic check_black_counters();
+    int value;
+    for (int p = 0; p < 3; p++) begin
+      read_counter(panel_reg(p, P_BLACK), value);
+      if (value != lines_black[p])
+        fail($sformatf("panel %s: LINES_BLACK reads %0d, %0d black lines seen at the port",
+                       panel_name[p], value, lines_black[p]));
+    end
+  endtask
+
+  task automatic expect_counter(logic [6:0] address, int low, int high, string what);
+    int value;
+    read_counter(address, value);
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic require_frames(int minimum);
+    for (int p = 0; p < 3; p++)
+      if (frames_checked[p] < minimum)
+        fail($sformatf("panel %s: only %0d frames checked, at least %0d needed", panel_name[p],
+                       frames_checked[p], minimum));
+  endtask
+
+  // Reads INCREMENT of every panel and holds it to INC_MIN..INC_MAX.
+  task automatic check_increments();
+    logic [31:0] value;
+    for (int p = 0; p < 3; p++) begin
+      if (control[1 + p])
+        continue;
+      spi_read(panel_reg(p, P_INCREMENT), value);
+      if (value < cfg_inc_min[p] || value > cfg_inc_max[p])
+        fail($sformatf("panel %s: INCREMENT 0x%08h outside 0x%08h..0x%08h", panel_name[p], value,
+                       cfg_inc_min[p], cfg_inc_max[p]));
+    end
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int value;
+    int first_packet;
+    real window_start;
+    real window_ns;
+    int window_packets;
+    real figure;
+
+    // 800-pixel lines back to back on VCs 0, 1, 2, one blank line time per source frame.
+    bring_up(800, 160, 6, 0, 1);
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0001);
+
+    stream_frames(1);
+    window_ns = 0.0;
+    window_packets = 0;
+    for (int f = 0; f < 3; f++) begin
+      first_packet = packet_serial;
+      stream_frames(1);
+      wait (headers_sent > first_packet + 3 * (source_v - 1));
+      // Window: the back-to-back packets of one frame, from the header of line 0 on VC 0 to the
+      // header of the last line on VC 0, so the source's own blank line time is left out.
+      window_start = header_time[first_packet];
+      window_ns += header_time[first_packet + 3 * (source_v - 1)] - window_start;
+      window_packets += 3 * (source_v - 1);
+    end
+    stream_frames(1);
+    drain();
+
+    figure = real'(window_packets) * real'(source_h) / (window_ns / 1000.0);
+    $display("link window: %0d packets of %0d pixels in %0.3f us", window_packets, source_h, window_ns / 1000.0);
+    $display("FIGURE link_mpps %0.2f", figure);
+    if (figure < 98.0)
+      fail($sformatf("link throughput %0.2f Mpixel/s below 98.0", figure));
+
+    // nothing lost
+    read_counter(REG_LINES_ACCEPTED, value);
+    if (value != packets_good)
+      fail($sformatf("LINES_ACCEPTED reads %0d, %0d good packets sent", value, packets_good));
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS");
+    expect_counter(REG_HEADER_ERRORS, 0, 0, "HEADER_ERRORS");
+    expect_counter(REG_FRAMING_ERRORS, 0, 0, "FRAMING_ERRORS");
+    spi_expect(REG_LINK_STATUS, 32'h0, "LINK_STATUS");
+    for (int p = 0; p < 3; p++) begin
+      expect_counter(panel_reg(p, P_DROPPED), 0, 0, $sformatf("panel %s LINES_DROPPED", panel_name[p]));
+      expect_counter(panel_reg(p, P_RESTARTS), 0, 0, $sformatf("panel %s FRAME_RESTARTS", panel_name[p]));
+      spi_expect(panel_reg(p, P_INCREMENT), cfg_nominal[p], $sformatf("panel %s INCREMENT with KP = KI = 0", panel_name[p]));
+    end
+    check_black_counters();
+    require_frames(3);
+    check_same_frame_start();
+
+    // vsync interrupt
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.VSYNC enabled after frames");
+    spi_write(REG_IRQ_STATUS, 32'h0000_0001);
+    if (irq !== 1'b0)
+      fail("irq still high after IRQ_STATUS.VSYNC was cleared with no traffic");
+  endtask
+
+  task automatic test_skew3();
+    logic [31:0] fill;
+    int error;
+    int band;
+
+    // A leads C by exactly LINES-1 lines; B sits in between.
+    bring_up(800, 160, 6, 0, 1);
+    skew = '{0, 1, 3};
+    slot = 0;
+    stream_frames(2);
+    band = cfg_h[0] / 2;
+    for (int k = 0; k < 3; k++) begin
+      stream(2);
+      for (int p = 0; p < 3; p++) begin
+        spi_read(panel_reg(p, P_FILL), fill);
+        error = int'(fill[11:0]) - int'(fill[27:16]);
+        if (error > band || error < -band)
+          fail($sformatf("skew 3, A leading: panel %s fill %0d against reference %0d, band +/-%0d",
+                         panel_name[p], fill[11:0], fill[27:16], band));
+      end
+    end
+    stream_frames(1);
+    drain();
+    expect_counter(panel_reg(0, P_DROPPED), 0, 0, "skew 3, A leading: panel A LINES_DROPPED");
+    for (int p = 0; p < 3; p++)
+      expect_counter(panel_reg(p, P_UNDERRUNS), 0, 0, $sformatf("skew 3, A leading: panel %s UNDERRUNS", panel_name[p]));
+    check_black_counters();
+    require_frames(2);
+
+    // C leads A by three lines, with V_BLANK at its largest setting: every vsync then lands in the
+    // blank lines and must start the next frame without a restart.
+    hold_panels(3'b111, 1'b1);
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, 800, 160, 6, 4095, cfg_nominal[p]);
+    for (int p = 0; p < 3; p++) begin
+      spi_write(panel_reg(p, P_BLACK), 0);
+      spi_write(panel_reg(p, P_UNDERRUNS), 0);
+      lines_black[p] = 0;
+      frames_checked[p] = 0;
+    end
+    skew = '{3, 2, 0};
+    frame_shift = '{100, 100, 100};
+    slot = 0;
+    write_control(1'b0, 3'b000);
+    for (int p = 0; p < 3; p++)
+      monitor_release(p, 1);
+    stream_frames(4);
+    drain();
+    expect_counter(panel_reg(2, P_DROPPED), 0, 0, "skew 3, C leading: panel C LINES_DROPPED");
+    for (int p = 0; p < 3; p++)
+      expect_counter(panel_reg(p, P_RESTARTS), 0, 0, $sformatf("V_BLANK 4095: panel %s FRAME_RESTARTS", panel_name[p]));
+    check_black_counters();
+    require_frames(2);
+  endtask
+
+  task automatic test_skew_beyond();
+    logic [31:0] value;
+    int dropped;
+    int frames_before [3];
+
+    // C leads A by LINES = 4 lines: lines are dropped, A is flagged late.
+    bring_up(800, 160, 6, 0, 2);
+    skew = '{4, 2, 0};
+    slot = 0;
+    for (int p = 0; p < 3; p++)
+      allow_black[p] = 1'b1;
+    stream_frames(3);
+    drain();
+    dropped = 0;
+    for (int p = 0; p < 3; p++) begin
+      read_counter(panel_reg(p, P_DROPPED), value);
+      dropped += int'(value);
+    end
+    if (dropped == 0)
+      fail("skew 4: no line dropped");
+    spi_read(REG_FRAMELOCK, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("skew 4, C leading: FRAMELOCK_STATUS 0x%08h, SKEW_FAULT of panel A not set", value));
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("skew 4: IRQ_STATUS 0x%08h, SKEW_FAULT not set", value));
+    check_black_counters();
+
+    // Panel B held in PANEL_RESET: vsync must keep coming for A and C.
+    hold_panels(3'b111, 1'b1);
+    spi_write(REG_FRAMELOCK, 32'h7);
+    for (int p = 0; p < 3; p++) begin
+      allow_black[p] = 1'b0;
+      spi_write(panel_reg(p, P_BLACK), 0);
+      lines_black[p] = 0;
+    end
+    skew = '{0, 0, 0};
+    frame_shift = '{100, 100, 100};
+    slot = 0;
+    write_control(1'b0, 3'b010);
+    monitor_release(0, 1);
+    monitor_release(2, 1);
+    frames_before = frames_checked;
+    stream_frames(4);
+    drain();
+    for (int p = 0; p < 3; p += 2)
+      if (frames_checked[p] - frames_before[p] < 2)
+        fail($sformatf("panel B in reset: panel %s checked %0d frames, vsync stopped", panel_name[p],
+                       frames_checked[p] - frames_before[p]));
+
+    // A lost line 0 on VC 2: its frame start comes with line 1.
+    release_panels(3'b010, 1);
+    frame_shift = '{200, 200, 200};
+    slot = 0;
+    inject_kind[line_key(2, 201, 0)] = K_VC_FLIP;
+    inject_kind[line_key(2, 202, 0)] = K_BAD_CHECK;
+    frames_before = frames_checked;
+    stream_frames(5);
+    drain();
+    for (int p = 0; p < 3; p++)
+      if (frames_checked[p] - frames_before[p] < 3)
+        fail($sformatf("lost line 0: panel %s checked %0d frames", panel_name[p], frames_checked[p] - frames_before[p]));
+    check_black_counters();
+  endtask
+
+  task automatic test_link_errors();
+    int good_before;
+    int value;
+    int maybe;
+
+    bring_up(512, 64, 6, 0, 1);
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0008);
+
+    // single-line faults, one per line
+    inject_kind[line_key(0, 1, 1)] = K_VC_FLIP;
+    inject_kind[line_key(1, 1, 2)] = K_CTL_GLITCH;
+    inject_kind[line_key(2, 1, 1)] = K_BAD_CRC;
+    inject_kind[line_key(0, 2, 2)] = K_OVERLONG;
+    inject_kind[line_key(1, 2, 1)] = K_SHORT;
+    inject_kind[line_key(2, 2, 3)] = K_PHANTOM;
+    inject_kind[line_key(0, 2, 4)] = K_BAD_CHECK;
+    inject_kind[line_key(1, 2, 4)] = K_BAD_LENGTH;
+    stream_frames(4);
+
+    // VC 3 packets in place of blank lines
+    for (int k = 0; k < 3; k++)
+      push_vc3_packet(source_h);
+    stream(2);
+
+    // LINK_RESET in mid-packet
+    for (int p = 0; p < 3; p++)
+      excuse_begin(p);
+    mark_in_flight = 1;
+    fork
+      stream(3);
+      begin
+        #(0.3 * slot_ns());
+        write_control(1'b1, control[3:1]);
+        write_control(1'b0, control[3:1]);
+        #(1000.0);
+        mark_in_flight = 0;
+      end
+    join
+    for (int p = 0; p < 3; p++)
+      excuse_end(p, 1);
+    stream_frames(2);
+
+    // link_clk stopped in mid-packet: the rest of that packet is lost and the next one follows
+    // with no idle entry between, so the parser sees one packet of more than WPL words.
+    for (int p = 0; p < 3; p++)
+      excuse_begin(p);
+    mark_in_flight = 1;
+    fork
+      stream(3);
+      begin
+        #(0.5 * slot_ns());
+        @(posedge link_clk);
+        link_run = 0;
+        #(2000.0);
+        void'(flush_current_packet());
+        link_run = 1;
+        repeat (2 * slot_entries()) @(posedge link_clk);
+        mark_in_flight = 0;
+      end
+    join
+    for (int p = 0; p < 3; p++)
+      excuse_end(p, 1);
+    stream_frames(3);
+    drain();
+
+    // counters
+    maybe = 0;
+    foreach (line_status[key])
+      if (line_status[key] == ST_MAYBE)
+        maybe++;
+    read_counter(REG_LINES_ACCEPTED, value);
+    if (value > packets_good || value < packets_good - maybe)
+      fail($sformatf("LINES_ACCEPTED reads %0d, %0d good packets sent, %0d across a reset", value, packets_good, maybe));
+    expect_counter(REG_CRC_ERRORS, 1, 4, "CRC_ERRORS");
+    expect_counter(REG_HEADER_ERRORS, 3, 6, "HEADER_ERRORS");
+    expect_counter(REG_FRAMING_ERRORS, 2, 8, "FRAMING_ERRORS");
+    expect_counter(REG_VC3_PACKETS, 3, 3, "VC3_PACKETS");
+    if (irq !== 1'b1)
+      fail("irq low after link errors with IRQ_ENABLE.LINK_ERROR set");
+    require_frames(5);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+
+    bring_up(512, 64, 4, 0, 1);
+    stream_frames(3);
+
+    // LINK_RESET alone, mid-packet; the release is followed at once by traffic
+    for (int p = 0; p < 3; p++)
+      excuse_begin(p);
+    mark_in_flight = 1;
+    fork
+      stream(3);
+      begin
+        #(0.4 * slot_ns());
+        write_control(1'b1, 3'b000);
+        write_control(1'b0, 3'b000);
+        #(1000.0);
+        mark_in_flight = 0;
+      end
+    join
+    for (int p = 0; p < 3; p++)
+      excuse_end(p, 1);
+    stream_frames(3);
+
+    // each PANEL_RESET alone, mid-frame
+    for (int p = 0; p < 3; p++) begin
+      fork
+        stream(4);
+        begin
+          #(0.6 * slot_ns());
+          hold_panels(3'(1 << p));
+          #(slot_ns());
+          release_panels(3'(1 << p), 1);
+        end
+      join
+      stream_frames(2);
+    end
+    require_frames(3);
+
+    // rst_n alone in mid-traffic; the first access comes at the minimum gap
+    fork
+      stream(3);
+      begin
+        #(0.5 * slot_ns());
+        pulse_reset(RESET_MIN);
+        #(RESET_MIN);
+        spi_read(REG_CONTROL, value);
+        if (value !== 32'h0000_000F)
+          fail($sformatf("first read after rst_n: CONTROL 0x%08h, expected 0x0000000F", value));
+      end
+    join
+    drain();
+    for (int p = 0; p < 3; p++)
+      if (panel_de[p] !== 1'b0)
+        fail($sformatf("panel %s: DE high after rst_n with PANEL_RESET set", panel_name[p]));
+
+    // back to traffic
+    frames_checked = '{0, 0, 0};
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, 512, 64, 4, 0, matched_increment(512, 64, 0.002));
+    frame_shift = '{100, 100, 100};
+    slot = 0;
+    write_control(1'b0, 3'b000);
+    for (int p = 0; p < 3; p++)
+      monitor_release(p, 1);
+    stream_frames(3);
+    drain();
+    require_frames(2);
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] value;
+    real offset;
+
+    // random start: clocks and link noise run before the first reset
+    #(200.0 + real'($urandom_range(800)));
+    pulse_reset(RESET_MIN);
+    #(RESET_MIN);
+    spi_expect(REG_CONTROL, 32'h0000_000F, "CONTROL after a minimum rst_n");
+
+    // rst_n at its minimum with the clocks stopped
+    clk_run = 0;
+    link_run = 0;
+    #(50.0);
+    pulse_reset(RESET_MIN);
+    #(20.0);
+    clk_run = 1;
+    link_run = 1;
+    #(RESET_MIN);
+    spi_expect(REG_CONTROL, 32'h0000_000F, "CONTROL after rst_n with stopped clocks");
+
+    // rst_n in each clk cycle of a write crossing into the clk domain
+    for (int k = 0; k < 12; k++) begin
+      offset = real'(k) * clk_period + real'($urandom_range(1000)) / 1000.0 * clk_period;
+      fork
+        spi_write(REG_CONTROL, 32'h0000_0000);
+        begin
+          // 48th rising edge of the frame, then k cycles
+          #(47.5 * SPI_PERIOD + offset);
+          pulse_reset(RESET_MIN);
+        end
+      join
+      #(RESET_MIN);
+      spi_read(REG_CONTROL, value);
+      if (value !== 32'h0000_000F)
+        fail($sformatf("rst_n %0.2f ns after the write's last bit: CONTROL 0x%08h after reset, expected 0x0000000F",
+                       offset, value));
+    end
+
+    // soft resets at their minimum (two SPI writes) alone and together, in traffic
+    bring_up(512, 64, 4, 0, 1);
+    stream_frames(2);
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 3; p++)
+        excuse_begin(p);
+      mark_in_flight = 1;
+      fork
+        stream(3);
+        begin
+          #(0.3 * slot_ns());
+          case (k)
+            0: write_control(1'b1, 3'b000);
+            1: write_control(1'b0, 3'b111);
+            default: write_control(1'b1, 3'b111);
+          endcase
+          write_control(1'b0, 3'b000);
+          for (int p = 0; p < 3; p++)
+            if (k != 0) begin
+              count[p] = 0;
+              row[p] = -1;
+            end
+          #(1000.0);
+          mark_in_flight = 0;
+        end
+      join
+      for (int p = 0; p < 3; p++)
+        excuse_end(p, 1);
+      stream_frames(2);
+    end
+    drain();
+    require_frames(3);
+  endtask
+
+  task automatic test_loop();
+    logic [31:0] nominal;
+
+    // small gains: the loop trims the rate without leaving the matched increment by much
+    source_h = 512;
+    source_v = 6;
+    source_blank = 1;
+    nominal = matched_increment(512, 64, 0.002);
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, 512, 64, 6, 0, nominal, 16'h0400, 16'h0040, 31'h0200_0000,
+                  nominal - (nominal >> 4), nominal + (nominal >> 4));
+    for (int p = 0; p < 3; p++)
+      monitor_arm(p, 1);
+    write_control(1'b0, 3'b000);
+    stream_frames(3);
+    check_increments();
+
+    // link stopped for a frame, then restored
+    for (int p = 0; p < 3; p++)
+      excuse_begin(p);
+    vc_on = '{0, 0, 0};
+    fork
+      stream_frames(1);
+      begin
+        #(0.5 * slot_ns());
+        check_increments();
+        #(1.5 * slot_ns());
+        check_increments();
+      end
+    join
+    vc_on = '{1, 1, 1};
+    for (int p = 0; p < 3; p++)
+      excuse_end(p, 2);
+    stream_frames(3);
+    check_increments();
+
+    // panel A released into a full bank
+    hold_panels(3'b001);
+    stream_frames(1);
+    release_panels(3'b001, 2);
+    stream_frames(3);
+    check_increments();
+
+    // panel C with gains that would carry the sum out of 32 bits: the clamps must hold it
+    hold_panels(3'b100);
+    setup_panel(2, 512, 64, 6, 0, 32'hF000_0000, 16'hFFFF, 16'hFFFF, 31'h7FFF_FFFF,
+                32'h4000_0000, 32'hFFFF_FFFF);
+    release_panels(3'b100, 1000);
+    for (int k = 0; k < 6; k++) begin
+      stream(2);
+      check_increments();
+    end
+    drain();
+    require_frames(2);
+  endtask
+
+  task automatic test_spi();
+    logic [47:0] rx;
+    logic [31:0] value;
+
+    // first access after rst_n at the minimum gap: a write, then a read
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    spi_write(REG_IRQ_ENABLE, 32'h0000_002A);
+    spi_expect(REG_IRQ_ENABLE, 32'h0000_002A, "IRQ_ENABLE written as the first access after rst_n");
+    pulse_reset(RESET_MIN);
+    #(RESET_MIN);
+    spi_expect(REG_ID, DESIGN_ID, "ID read as the first access after rst_n");
+    spi_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+
+    // reset values
+    spi_expect(REG_CONTROL, 32'h0000_000F, "CONTROL reset value");
+    spi_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS reset value");
+    spi_expect(REG_FRAMELOCK, 32'h0, "FRAMELOCK_STATUS reset value");
+    spi_expect(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT reset value");
+    spi_expect(REG_LINK_STATUS, 32'h0, "LINK_STATUS reset value");
+    spi_expect(7'h0E, 32'h0, "unlisted address 0x0E");
+    spi_expect(7'h7F, 32'h0, "unlisted address 0x7F");
+    spi_expect(panel_reg(1, P_H_ACTIVE), 32'd800, "panel B H_ACTIVE reset value");
+    spi_expect(panel_reg(1, P_H_BLANK), 32'd160, "panel B H_BLANK reset value");
+    spi_expect(panel_reg(1, P_V_ACTIVE), 32'd480, "panel B V_ACTIVE reset value");
+    spi_expect(panel_reg(1, P_V_BLANK), 32'd20, "panel B V_BLANK reset value");
+    spi_expect(panel_reg(1, P_NOMINAL_INC), 32'h8000_0000, "panel B NOMINAL_INC reset value");
+    spi_expect(panel_reg(1, P_I_LIMIT), 32'h0100_0000, "panel B I_LIMIT reset value");
+    spi_expect(panel_reg(1, P_INC_MIN), 32'h4000_0000, "panel B INC_MIN reset value");
+    spi_expect(panel_reg(1, P_INC_MAX), 32'hFFFF_FFFF, "panel B INC_MAX reset value");
+    spi_expect(panel_reg(1, P_INCREMENT), 32'h8000_0000, "panel B INCREMENT after reset");
+
+    // register widths
+    for (int p = 0; p < 3; p++) begin
+      spi_write(panel_reg(p, P_H_ACTIVE), 32'hFFFF_FFFF);
+      spi_expect(panel_reg(p, P_H_ACTIVE), 32'h0000_07FF, "H_ACTIVE width");
+      spi_write(panel_reg(p, P_V_BLANK), 32'hFFFF_FFFF);
+      spi_expect(panel_reg(p, P_V_BLANK), 32'h0000_0FFF, "V_BLANK width");
+      spi_write(panel_reg(p, P_KI), 32'hFFFF_FFFF);
+      spi_expect(panel_reg(p, P_KI), 32'h0000_FFFF, "KI width");
+      spi_write(panel_reg(p, P_I_LIMIT), 32'hFFFF_FFFF);
+      spi_expect(panel_reg(p, P_I_LIMIT), 32'h7FFF_FFFF, "I_LIMIT width");
+      spi_write(panel_reg(p, P_INC_MIN), 32'h1234_5678 + p);
+      spi_expect(panel_reg(p, P_INC_MIN), 32'h1234_5678 + p, "INC_MIN");
+    end
+    spi_write(REG_ID, 32'h0);
+    spi_expect(REG_ID, DESIGN_ID, "ID after a write");
+
+    // frames aborted in every bit position do nothing, and the next frame works
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0015);
+    for (int bits = 1; bits < 48; bits++) begin
+      spi_frame({1'b0, REG_IRQ_ENABLE, 8'h00, 32'h0000_002A}, bits, rx);
+      spi_read(REG_IRQ_ENABLE, value);
+      if (value !== 32'h0000_0015)
+        fail($sformatf("write aborted after %0d bits: IRQ_ENABLE reads 0x%08h, expected 0x00000015", bits, value));
+    end
+    for (int bits = 8; bits < 48; bits += 13) begin
+      spi_frame({1'b1, REG_ID, 8'h00, 32'h0}, bits, rx);
+      spi_expect(REG_ID, DESIGN_ID, "ID after an aborted read");
+    end
+
+    // bits after the 48th are ignored
+    spi_frame({1'b0, REG_IRQ_ENABLE, 8'h00, 32'h0000_0033}, 53, rx);
+    spi_expect(REG_IRQ_ENABLE, 32'h0000_0033, "IRQ_ENABLE after a 53-bit write frame");
+
+    // W1C: IRQ_STATUS clears by bit
+    spi_write(REG_MBIST_CTRL, 32'h1);
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[5] !== 1'b0)
+      fail($sformatf("MBIST start with every soft reset at its reset value refused: IRQ_STATUS 0x%08h", value));
+    #(60000.0);
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[2] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%08h: MBIST_DONE not set after a run", value));
+    if (irq !== 1'b0)
+      fail("irq high with MBIST_DONE not enabled");
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0004);
+    if (irq !== 1'b1)
+      fail("irq low with MBIST_DONE set and enabled");
+    spi_write(REG_IRQ_STATUS, 32'h0000_0004);
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[2] !== 1'b0)
+      fail($sformatf("IRQ_STATUS 0x%08h after writing 1 to MBIST_DONE", value));
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+
+    // test mode: the panel A pads become inputs
+    test_mode = 1'b1;
+    #(20.0);
+    pa_de_in = 1'b1;
+    pa_data_in = 16'hA5C3;
+    pa_drive = 1'b1;
+    #(20.0);
+    if (pa_de !== 1'b1 || pa_data !== 16'hA5C3)
+      fail($sformatf("test mode: pa_de/pa_data read %b/%04h against a driven 1/a5c3, the pads still drive",
+                     pa_de, pa_data));
+    pa_drive = 1'b0;
+    test_mode = 1'b0;
+    #(20.0);
+    pulse_reset(RESET_MIN);
+    #(RESET_MIN);
+    spi_expect(REG_ID, DESIGN_ID, "ID after test mode and rst_n");
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] value;
+    int polls;
+
+    bring_up(512, 64, 4, 0, 1);
+    stream_frames(2);
+
+    // START in mid-traffic is refused and nothing is disturbed
+    fork
+      stream_frames(2);
+      begin
+        #(slot_ns());
+        spi_write(REG_MBIST_CTRL, 32'h1);
+        spi_read(REG_MBIST_STATUS, value);
+        if (value[2:0] !== 3'b100)
+          fail($sformatf("MBIST start in traffic: MBIST_STATUS 0x%08h, expected REFUSED only", value));
+        spi_read(REG_IRQ_STATUS, value);
+        if (value[5] !== 1'b1)
+          fail($sformatf("MBIST start in traffic: IRQ_STATUS 0x%08h, MBIST_REFUSED not set", value));
+      end
+    join
+    drain();
+    require_frames(2);
+
+    // proper start with every soft reset set; a release during the run is deferred
+    hold_panels(3'b111, 1'b1);
+    spi_write(REG_MBIST_CTRL, 32'h1);
+    spi_read(REG_MBIST_STATUS, value);
+    if (value[0] !== 1'b1 || value[2] !== 1'b0)
+      fail($sformatf("MBIST start: MBIST_STATUS 0x%08h, expected BUSY and REFUSED clear", value));
+    write_control(1'b0, 3'b000);
+    polls = 0;
+    do begin
+      #(5000.0);
+      spi_read(REG_MBIST_STATUS, value);
+      polls++;
+    end while (value[1] !== 1'b1 && polls < 30);
+    if (value[1] !== 1'b1)
+      fail($sformatf("MBIST not done after %0d polls: MBIST_STATUS 0x%08h", polls, value));
+    if (value[27:16] !== 12'h000)
+      fail($sformatf("MBIST FAIL bits 0x%03h", value[27:16]));
+    if (value[15:4] !== 12'hFFF)
+      fail($sformatf("MBIST per-macro DONE bits 0x%03h", value[15:4]));
+    if (value[0] !== 1'b0)
+      fail("MBIST BUSY still set with DONE");
+
+    // the first line after MBIST
+    for (int p = 0; p < 3; p++)
+      monitor_release(p, 0);
+    frame_shift = '{100, 100, 100};
+    slot = 0;
+    stream_frames(3);
+    drain();
+    require_frames(3);
+  endtask
+
+  task automatic test_second_review();
+    logic [31:0] nominal;
+
+    // 800-pixel lines, 5 lines a frame: frame bases 0, 2000, 4000, 1904 ... so lines straddle the
+    // ring's end at frame boundaries. Panel B runs at its INC_MIN, so its longest pixel gap is the
+    // limit itself; panel A runs near one pixel per panel clock.
+    source_h = 800;
+    source_v = 5;
+    source_blank = 1;
+    link_delay = 1.0;
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    nominal = matched_increment(800, 160, 0.002);
+    setup_panel(0, 800, 4, 5, 0, matched_increment(800, 4, 0.002) | 32'h0);
+    setup_panel(1, 800, 160, 5, 0, nominal, 0, 0, 31'h0100_0000, nominal, 32'hFFFF_FFFF);
+    setup_panel(2, 800, 160, 5, 1, nominal);
+    for (int p = 0; p < 3; p++)
+      monitor_arm(p, 1);
+    write_control(1'b0, 3'b000);
+    stream_frames(3);
+
+    // latest data launch allowed
+    wait_link_idle();
+    link_delay = 4.0;
+    stream_frames(3);
+    require_frames(3);
+
+    // panel B absent: vsync goes on for A and C
+    hold_panels(3'b010);
+    stream_frames(2);
+    drain();
+    check_black_counters();
+  endtask
+
+  // RUN
+  initial begin
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    pa_drive = 1'b0;
+    pa_de_in = 1'b0;
+    pa_data_in = 16'h0000;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #0;
+    if (test_name == "reset_min") begin
+      // the chip starts from whatever state it powers up in
+      rst_n = 1'b1;
+    end
+    #(1.0);
+    $display("test %s, seed %0d, clk %0.3f ns, link data delay %0.2f ns", test_name, seed, clk_period, link_delay);
+    case (test_name)
+      "workload":      test_workload();
+      "resets":        test_resets();
+      "reset_min":     test_reset_min();
+      "link_errors":   test_link_errors();
+      "skew3":         test_skew3();
+      "skew_beyond":   test_skew_beyond();
+      "loop":          test_loop();
+      "spi":           test_spi();
+      "mbist":         test_mbist();
+      "second_review": test_second_review();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    monitor_report();
+    finished = 1;
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
