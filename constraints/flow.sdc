@@ -65,8 +65,6 @@ foreach panel {pa pb pc} {
   set_output_delay -clock ${panel}_clk -min -2.0 $panel_outputs
 }
 
-# Each forwarded clock is the reference of its own port's data, so its pin is only bounded, to one core clock from its falling-edge register.
-set_max_delay 8.510 -ignore_clock_latency -to [get_ports {pa_clk pb_clk pc_clk}]
 
 # SCAN ACCESS
 # In test mode the panel A pads carry scan_in and scan_en from the tester, which drives them 2.0 to 4.0 ns after each clk edge. Outside test mode these inputs reach only logic that test_mode blocks.

@@ -1,0 +1,14 @@
+# SCAN SHIFT CLOCK
+create_clock -name clk -period 40.0 [get_ports clk]
+
+# SHIFT MODE
+# test_mode high puts every register on clk and every asynchronous reset on the rst_n pin
+set_case_analysis 1 [get_ports test_mode]
+# The DE pad's input is the scan enable, held high while the chains shift
+set_case_analysis 1 [get_pins -hierarchical *_pa_de/p2c]
+
+# TESTER OUTPUTS
+# The tester strobes the outputs 10 ns before the next shift edge, so scan_out on the panel C data pins has 30 ns from the clk edge
+set tester_outputs [all_outputs]
+set_output_delay -clock clk -max 10.0 $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs

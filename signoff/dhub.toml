@@ -1,0 +1,136 @@
+include = "signoff/dhub.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dhub/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dhub/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dhub/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/flow.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/test.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/test.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flow.sdc", "constraints/mbist.sdc"]
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION
+[[timing.port]]
+name = "pa_data*"
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name = "pa_de"
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift", "capture"]
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["shift", "capture"]
+input_ns = [2.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# PAD RING
+[[timing.macro_pin]]
+name = ["u_pad_n_pa_*/pad", "u_pad_e_pb_*/pad", "u_pad_s_pc_*/pad", "u_pad_w_irq/pad", "u_pad_s_spi_miso/pad"]
+reason = "The board loads every output pad with 10 pF, above the pads' Liberty capacitance limit but inside their delay tables."
+
+# SCAN
+[[inserted]]
+hold = { test_mode = 0, "u_pad_n_pa_de/p2c" = 0 }
+ports = ["pa_data*"]
+stage = "layout"
+reason = "Scan chains are stitched after placement, from the panel A data pads to the panel C data port registers, with the DE pad as scan enable."
+
+# POWER
+[power]
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In scan test the reset bypass puts the rst_n pin on every asynchronous reset, and the tester holds it high while the chains shift and capture."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "mbist"]
+reason = "The SPI registers release straight from rst_n because spi_sclk is stopped then: the first chip select comes at least 100 ns after rst_n rises."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_file.link_reset"]
+modes = ["func", "mbist"]
+reason = "rst_n and the link soft reset assert asynchronously and release through the core and link reset synchronisers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cdc_fifo.write_gray", "u_core.u_cdc_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cdc_fifo.overflow"]
+reason = "Sticky overflow flag, a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.write_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_reg_file.read_ack"]
+reason = "SPI request and acknowledge toggles, one change per frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cdc_fifo.memory"]
+reason = "FIFO entries are read only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.address", "u_core.u_spi_slave.write_data"]
+reason = "Address and write data are held from the request toggle until the next frame, and used on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.read_value"]
+reason = "The read value is held from the acknowledge toggle and taken at the turnaround only when the synchronised acknowledge matches"
