@@ -89,12 +89,6 @@ workload = "test=workload"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "In scan test the reset bypass puts the rst_n pin on every asynchronous reset, and the tester holds it high while the chains shift and capture."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "mbist"]
 reason = "The SPI registers release straight from rst_n because spi_sclk is stopped then: the first chip select comes at least 100 ns after rst_n rises."
@@ -107,8 +101,8 @@ reason = "rst_n and the link soft reset assert asynchronously and release throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cdc_fifo.write_gray", "u_core.u_cdc_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per entry"
+from = ["u_core.u_cdc_fifo.write_gray", "u_core.u_cdc_fifo.read_gray", "u_core.u_cdc_fifo.*_pointer[3]"]
+reason = "Gray-coded FIFO pointers, one bit changing per entry. Synthesis merges the top Gray bit with the equal top bit of the binary pointer."
 
 [[crossing]]
 scheme = "synchroniser"
