@@ -65,7 +65,6 @@ foreach panel {pa pb pc} {
   set_output_delay -clock ${panel}_clk -min -2.0 $panel_outputs
 }
 
-
 # SCAN ACCESS
 # In test mode the panel A pads carry scan_in and scan_en from the tester, which drives them 2.0 to 4.0 ns after each clk edge. Outside test mode these inputs reach only logic that test_mode blocks.
 set scan_inputs [get_ports {pa_data* pa_de}]
