@@ -76,8 +76,7 @@ reason = "The board loads every output pad with 10 pF, above the pads' Liberty c
 
 # SCAN
 [[inserted]]
-hold = { test_mode = 0, "u_pad_n_pa_de/p2c" = 0 }
-ports = ["pa_data*"]
+hold = { "u_pad_n_pa_de/p2c" = 0 }
 stage = "layout"
 reason = "Scan chains are stitched after placement, from the panel A data pads to the panel C data port registers, with the DE pad as scan enable."
 
