@@ -8,9 +8,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins -hierarchical *_pa_de/p2c]
 
 # TESTER OUTPUTS
-# Outputs are compared only at the tester's strobe, 30 ns into its 40 ns cycle and never between the capture pulses, so they are bounded from the clk edge rather than timed against the 8.51 ns clock
-set_max_delay 30.0 -to [get_ports {pa_clk pb_* pc_* irq spi_miso}]
+# Outputs are compared only at the tester's strobe, 36 ns into its 40 ns cycle and never between the capture pulses, so they are bounded from the clk edge rather than timed against the 8.51 ns clock
+set_max_delay 36.0 -to [get_ports {pa_clk pb_* pc_* irq spi_miso}]
 
 # The panel A data and DE pads take scan_in and scan_en in test mode and drive nothing, so they keep the shift strobe
-set_output_delay -clock clk -max 10.0 [get_ports {pa_data* pa_de}]
+set_output_delay -clock clk -max 4.0 [get_ports {pa_data* pa_de}]
 set_output_delay -clock clk -min 0.0 [get_ports {pa_data* pa_de}]

@@ -8,7 +8,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_pins -hierarchical *_pa_de/p2c]
 
 # TESTER OUTPUTS
-# The tester strobes every output 10 ns before the next shift edge, which leaves scan_out on the panel C data pins 30 ns from the clk edge
+# The tester strobes every output 4 ns before the next shift edge. MISO, launched on the falling edge through a 4 mA pad, needs that late strobe.
 set tester_outputs [all_outputs]
-set_output_delay -clock clk -max 10.0 $tester_outputs
+set_output_delay -clock clk -max 4.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs

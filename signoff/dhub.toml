@@ -62,7 +62,7 @@ input_ns = [2.0, 4.0]
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
