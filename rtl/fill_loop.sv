@@ -99,11 +99,13 @@ module fill_loop (
   assign fill_distance = newest_end - read_position;
   assign fill_level = fill_distance[11] ? 12'd0 : fill_distance;
 
-  // FREEZE
-  // The loop stops at the last line of a source frame and resumes with the
-  // first good output line after the next vsync. Reset enters the same state.
+  // FREEZE AND REFERENCE
+  // The loop stops at the last line of a source frame, and every vsync stops
+  // it as well. The first good output line after the vsync loads the
+  // reference and makes no update, because its error is zero by definition.
+  // Updates resume with the next sample. Reset enters the same state.
   assign resume = frozen && vsync_seen && sample_good && !vsync;
-  assign sample_update = sample && (!frozen || resume);
+  assign sample_update = sample && !frozen;
   assign sample_hold = sample_missing || link_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,7 +119,8 @@ module fill_loop (
       frozen <= 1'b1;
       vsync_seen <= 1'b0;
     end else if (vsync) begin
-      vsync_seen <= frozen;
+      frozen <= 1'b1;
+      vsync_seen <= 1'b1;
     end else if (sample && resume) begin
       frozen <= 1'b0;
       vsync_seen <= 1'b0;
@@ -142,7 +145,7 @@ module fill_loop (
       if (sample) begin
         fill_sample <= fill_level;
       end
-      if (vsync) begin
+      if (sample && resume) begin
         fill_ref <= fill_level;
       end
     end

@@ -15,6 +15,7 @@ module line_reader (
   // writer
   input  logic [11:0] frame_base,
   input  logic [1:0]  frame_id,
+  input  logic [2:0]  tag_offset,
   output logic [2:0]  tag_index,
   input  logic        tag_valid,
   input  logic        tag_good,
@@ -43,6 +44,7 @@ module line_reader (
   localparam int DELAY = 3;                 // panel cycles from pixel_de to the output stage
 
   logic [1:0]  frame_latched;
+  logic [2:0]  display_slot;               // tag slot of the displayed line
   logic        tag_present;
   logic        tag_match;
   logic        line_ok;
@@ -70,7 +72,9 @@ module line_reader (
 
 
   // TAG CHECK
-  assign tag_index = line_number[2:0];
+  // The slot starts at the writer's tag offset and steps at every line end,
+  // so the tag select comes straight from a register and not from an adder.
+  assign tag_index = display_slot;
   assign tag_present = tag_valid && (tag_line == line_number) && (tag_frame == frame_latched);
   assign tag_match = tag_present && tag_good;
 
@@ -82,6 +86,7 @@ module line_reader (
       check_missing <= 1'b0;
       black_event <= 1'b0;
       frame_latched <= '0;
+      display_slot <= '0;
     end else if (clear) begin
       line_ok <= 1'b0;
       check_strobe <= 1'b0;
@@ -89,6 +94,7 @@ module line_reader (
       check_missing <= 1'b0;
       black_event <= 1'b0;
       frame_latched <= '0;
+      display_slot <= '0;
     end else begin
       check_strobe <= line_begin && !vsync;
       check_good <= tag_match;
@@ -97,8 +103,14 @@ module line_reader (
       if (vsync) begin
         line_ok <= 1'b0;
         frame_latched <= frame_id;
-      end else if (line_begin) begin
-        line_ok <= tag_match;
+        display_slot <= tag_offset;
+      end else begin
+        if (line_begin) begin
+          line_ok <= tag_match;
+        end
+        if (line_end) begin
+          display_slot <= display_slot + 3'd1;
+        end
       end
     end
   end

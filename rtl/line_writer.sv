@@ -23,6 +23,7 @@ module line_writer (
   output logic [1:0]  tag_frame,
   output logic [11:0] frame_base,
   output logic [1:0]  frame_id,
+  output logic [2:0]  tag_offset,           // tag slot of line 0 of the newest frame
   output logic [11:0] newest_end,           // end of the newest good line
   // bank
   output logic        write_enable,
@@ -49,6 +50,8 @@ module line_writer (
   logic [11:0] position_carry;
   logic        header_q;
   logic [11:0] line_q;
+  logic [2:0]  line_slot;
+  logic [2:0]  next_offset;
   logic [11:0] position_sum_q;
   logic [11:0] position_carry_q;
   logic [11:0] line_position;
@@ -110,6 +113,12 @@ module line_writer (
     {position_sum, position_carry} = compress(level5[0], level5[1], line_base);
   end
 
+  // TAG SLOT
+  // Tags are indexed by the line's place in the line sequence, not by its
+  // line number, so that the first lines of a frame never take the tags of
+  // the previous frame's last lines when V_ACTIVE is not a multiple of 8.
+  assign next_offset = (new_frame && started) ? tag_offset + v_active[2:0] : tag_offset;
+
   // SPACE CHECK
   assign line_position = position_sum_q + position_carry_q;
   assign read_distance = line_position - read_position;
@@ -122,9 +131,11 @@ module line_writer (
       last_line <= '0;
       frame_base <= '0;
       frame_id <= '0;
+      tag_offset <= '0;
       frame_start <= 1'b0;
       header_q <= 1'b0;
       line_q <= '0;
+      line_slot <= '0;
       position_sum_q <= '0;
       position_carry_q <= '0;
     end else if (clear) begin
@@ -132,9 +143,11 @@ module line_writer (
       last_line <= '0;
       frame_base <= '0;
       frame_id <= '0;
+      tag_offset <= '0;
       frame_start <= 1'b0;
       header_q <= 1'b0;
       line_q <= '0;
+      line_slot <= '0;
       position_sum_q <= '0;
       position_carry_q <= '0;
     end else begin
@@ -146,9 +159,11 @@ module line_writer (
         started <= 1'b1;
         last_line <= line_number;
         line_q <= line_number;
+        line_slot <= line_number[2:0] + next_offset;
         if (new_frame && started) begin
           frame_base <= next_base;
           frame_id <= frame_id + 2'd1;
+          tag_offset <= next_offset;
         end
       end
     end
@@ -264,12 +279,12 @@ module line_writer (
         frame_table[k] <= '0;
       end
     end else if (commit_accepted) begin
-      valid_table[line_q[2:0]] <= 1'b1;
-      good_table[line_q[2:0]] <= good_q;
-      line_table[line_q[2:0]] <= line_q;
-      frame_table[line_q[2:0]] <= line_frame;
+      valid_table[line_slot] <= 1'b1;
+      good_table[line_slot] <= good_q;
+      line_table[line_slot] <= line_q;
+      frame_table[line_slot] <= line_frame;
     end else if (header_q && space_ok) begin
-      valid_table[line_q[2:0]] <= 1'b0;
+      valid_table[line_slot] <= 1'b0;
     end
   end
 

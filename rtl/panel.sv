@@ -73,6 +73,7 @@ module panel #(
   logic [1:0]  tag_frame;
   logic [11:0] frame_base;
   logic [1:0]  frame_id;
+  logic [2:0]  tag_offset;
   logic [11:0] newest_end;
   logic [11:0] read_position;
   logic        last_line_commit;
@@ -131,6 +132,7 @@ module panel #(
     .tag_frame        (tag_frame),
     .frame_base       (frame_base),
     .frame_id         (frame_id),
+    .tag_offset       (tag_offset),
     .newest_end       (newest_end),
     .write_enable     (write_enable),
     .write_address    (write_address),
@@ -179,6 +181,7 @@ module panel #(
     .line_number    (display_line),
     .frame_base     (frame_base),
     .frame_id       (frame_id),
+    .tag_offset     (tag_offset),
     .tag_index      (tag_index),
     .tag_valid      (tag_valid),
     .tag_good       (tag_good),

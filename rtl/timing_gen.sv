@@ -19,9 +19,10 @@ module timing_gen (
 );
 
   typedef enum logic [1:0] {
-    WAIT_VSYNC    = 2'd0,
-    ACTIVE_LINES  = 2'd1,
-    VERTICAL_BLANK = 2'd2
+    WAIT_VSYNC     = 2'd0,
+    ACTIVE_LINES   = 2'd1,
+    VERTICAL_BLANK = 2'd2,
+    LEADING_BLANK  = 2'd3             // one line, so line 0 can commit first
   } frame_state_t;
 
   frame_state_t frame_state;
@@ -60,7 +61,7 @@ module timing_gen (
       h_count <= '0;
       v_count <= '0;
     end else if (vsync) begin
-      frame_state <= ACTIVE_LINES;
+      frame_state <= LEADING_BLANK;
       horizontal_blank <= 1'b0;
       h_count <= '0;
       v_count <= '0;
@@ -77,7 +78,9 @@ module timing_gen (
       end else begin
         horizontal_blank <= 1'b0;
         h_count <= '0;
-        if (frame_state == ACTIVE_LINES) begin
+        if (frame_state == LEADING_BLANK) begin
+          frame_state <= ACTIVE_LINES;
+        end else if (frame_state == ACTIVE_LINES) begin
           if (!last_active_line) begin
             v_count <= v_count_next;
           end else if (v_blank == 12'd0) begin
