@@ -76,9 +76,9 @@ reason = "The board loads every output pad with 10 pF, above the pads' Liberty c
 
 # SCAN
 [[inserted]]
-hold = { "u_pad_n_pa_de/p2c" = 0 }
+hold = { test_mode = 0 }
 stage = "layout"
-reason = "Scan chains are stitched after placement, from the panel A data pads to the panel C data port registers, with the DE pad as scan enable."
+reason = "Scan chains are stitched after placement, from the panel A data pads to the panel C data port registers, with the DE pad as scan enable. Holding test_mode low holds that enable low through test control."
 
 # POWER
 [power]
