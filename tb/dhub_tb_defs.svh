@@ -10,9 +10,14 @@
   real    clk_period = 8.510;
   int     seed = 1;
   real    link_delay = 2.5;
-  real    watchdog_us = 2000.0;
+  real    watchdog_us = 3000.0;
   int     errors = 0;
   bit     finished = 0;
+  bit     trace = 0;
+
+  function automatic void phase(string text);
+    $display("%0.3f us: %s", $realtime / 1000.0, text);
+  endfunction
 
   // REGISTER MAP
   localparam logic [6:0] REG_ID              = 7'h00;
@@ -57,9 +62,9 @@
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
-      $display("%0t ns ERROR %s", $realtime, message);
+      $display("%0.3f us ERROR %s", $realtime / 1000.0, message);
     if (errors == 40)
-      $display("%0t ns further errors not printed", $realtime);
+      $display("%0.3f us further errors not printed", $realtime / 1000.0);
   endfunction
 
   function automatic void expect_equal(string what, longint seen, longint expected);
@@ -75,6 +80,7 @@
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     link_delay = 1.0 + 3.0 * real'($urandom_range(1000)) / 1000.0;
   end

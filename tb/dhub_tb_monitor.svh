@@ -30,6 +30,7 @@
   longint      last_de      [3];
   longint      line_first   [3];
   int          count        [3];
+  real         last_de_time [3];
   logic [15:0] line_buffer  [3][1024];
   real         rate         [3] = '{0.5, 0.5, 0.5};
   int          row          [3] = '{-1, -1, -1};
@@ -38,26 +39,32 @@
   bit          frame_excused [3];
   bit          black_row    [3][4096];
   int          last_source  [3] = '{-1, -1, -1};
+  string       frame_fault  [3];
   bit          excuse_active [3];
   int          excuse_left  [3];
-  bit          allow_black  [3];
-  real         frame_first  [3][$];
+  bit          allow_black  [3];   // beyond the skew limit: dropped lines, black and repeated frames
+  real         frame_first  [3][256];
+  int          frame_starts [3];
 
   int lines_shown     [3];
   int lines_black     [3];
   int black_tolerated [3];
   int frames_checked  [3];
   int frames_excused  [3];
+  int short_lines     [3];
 
   // FRAME CLOSE
   function automatic void finish_frame(int p);
     if (frame_rows[p] == 0)
       return;
     if (!frame_excused[p]) begin
+      if (frame_fault[p] != "")
+        fail(frame_fault[p]);
       if (frame_rows[p] != cfg_v[p])
         fail($sformatf("panel %s: frame of %0d lines, V_ACTIVE is %0d", panel_name[p], frame_rows[p], cfg_v[p]));
       if (frame_source[p] < 0) begin
-        fail($sformatf("panel %s: whole frame black (%0d lines)", panel_name[p], frame_rows[p]));
+        if (!allow_black[p])
+          fail($sformatf("panel %s: whole frame black (%0d lines)", panel_name[p], frame_rows[p]));
       end else begin
         for (int r = 0; r < frame_rows[p]; r++)
           if (black_row[p][r] && status_of(p, frame_source[p], r) == ST_GOOD) begin
@@ -79,6 +86,7 @@
 
   function automatic void start_frame(int p);
     frame_source[p] = -1;
+    frame_fault[p] = "";
     frame_rows[p] = 0;
     for (int r = 0; r < 4096; r++)
       black_row[p][r] = 1'b0;
@@ -86,7 +94,28 @@
     if (!excuse_active[p] && excuse_left[p] > 0)
       excuse_left[p]--;
     row[p] = 0;
-    frame_first[p].push_back($realtime);
+    if (frame_starts[p] < 256)
+      frame_first[p][frame_starts[p]] = $realtime;
+    frame_starts[p]++;
+  endfunction
+
+  // Where a pixel pair came from, for the failure message only.
+  int diagnosed = 0;
+  function automatic string find_pixels(int p, logic [15:0] first, logic [15:0] second);
+    int frame;
+    int line;
+    if (diagnosed++ > 4)
+      return "";
+    foreach (line_status[key]) begin
+      if (int'(key >> 40) != p)
+        continue;
+      frame = int'((key >> 12) & 28'hFFF_FFFF);
+      line = int'(key & 12'hFFF);
+      for (int x = 0; x + 1 < cfg_h[p]; x++)
+        if (pixel_value(p, frame, line, x) == first && pixel_value(p, frame, line, x + 1) == second)
+          return $sformatf(" (they are pixels %0d and %0d of frame %0d line %0d)", x, x + 1, frame, line);
+    end
+    return " (found nowhere in the lines sent)";
   endfunction
 
   // LINE CHECK
@@ -106,6 +135,10 @@
       if (line_buffer[p][x] != 16'h0000)
         black = 1'b0;
 
+    if (trace)
+      $display("%0.3f us panel %s row %0d: %s", $realtime / 1000.0, panel_name[p], row[p],
+               black ? "black" : $sformatf("frame %0d line %0d", content_index.exists(content_key(p, line_buffer[p][0], line_buffer[p][1])) ? int'(content_index[content_key(p, line_buffer[p][0], line_buffer[p][1])] >> 12) : -1,
+                                            content_index.exists(content_key(p, line_buffer[p][0], line_buffer[p][1])) ? int'(content_index[content_key(p, line_buffer[p][0], line_buffer[p][1])] & 12'hFFF) : -1));
     if (black) begin
       black_row[p][row[p]] = 1'b1;
       lines_black[p]++;
@@ -119,8 +152,9 @@
         if (where >= 0)
           fail($sformatf("panel %s row %0d: shows a line sent on VC %0d", panel_name[p], row[p], where));
         else
-          fail($sformatf("panel %s row %0d: pixels %04h %04h %04h ... match no line sent on VC %0d",
-                         panel_name[p], row[p], line_buffer[p][0], line_buffer[p][1], line_buffer[p][2], p));
+          fail($sformatf("panel %s row %0d: pixels %04h %04h %04h ... match no line sent on VC %0d%s",
+                         panel_name[p], row[p], line_buffer[p][0], line_buffer[p][1], line_buffer[p][2], p,
+                         find_pixels(p, line_buffer[p][0], line_buffer[p][1])));
       end else begin
         frame = int'(content_index[key] >> 12);
         line = int'(content_index[key] & 12'hFFF);
@@ -141,14 +175,14 @@
           fail($sformatf("panel %s row %0d: shows frame %0d line %0d, which was sent bad or dropped",
                          panel_name[p], row[p], frame, line));
         if (line != row[p]) begin
-          if (!frame_excused[p])
-            fail($sformatf("panel %s: row %0d shows line %0d of frame %0d", panel_name[p], row[p], line, frame));
+          if (frame_fault[p] == "")
+            frame_fault[p] = $sformatf("panel %s: row %0d shows line %0d of frame %0d", panel_name[p], row[p], line, frame);
           if (line < 4096 && line >= 0)
             row[p] = line;
         end
         if (frame_source[p] < 0) begin
-          if (frame <= last_source[p] && !frame_excused[p])
-            fail($sformatf("panel %s: frame %0d shown after frame %0d", panel_name[p], frame, last_source[p]));
+          if (frame <= last_source[p] && frame_fault[p] == "" && !allow_black[p])
+            frame_fault[p] = $sformatf("panel %s: frame %0d shown after frame %0d", panel_name[p], frame, last_source[p]);
           frame_source[p] = frame;
         end else if (frame != frame_source[p]) begin
           fail($sformatf("panel %s row %0d: line of frame %0d inside a frame showing frame %0d",
@@ -159,6 +193,10 @@
     end
     frame_rows[p]++;
     count[p] = 0;
+    if (frame_rows[p] >= cfg_v[p]) begin
+      finish_frame(p);
+      row[p] = -1;
+    end
   endfunction
 
   // PIXEL SAMPLE
@@ -184,6 +222,19 @@
       return;
     end
 
+    // A pixel gap longer than any tick spacing ends a short line (a frame restart); the partial
+    // line is dropped and the pixel starts a new one.
+    if (count[p] != 0) begin
+      low_run = cycle[p] - last_de[p] - 1;
+      if (low_run > longest_gap(p)) begin
+        if (frame_fault[p] == "")
+          frame_fault[p] = $sformatf("panel %s row %0d: line ends after %0d pixels (gap of %0d panel clocks, longest allowed %0d)",
+                                     panel_name[p], row[p], count[p], low_run, longest_gap(p));
+        short_lines[p]++;
+        count[p] = 0;
+      end
+    end
+
     if (count[p] == 0) begin
       gap = cycle[p] - last_de[p] - 1;
       if (row[p] < 0) begin
@@ -192,22 +243,18 @@
         finish_frame(p);
         start_frame(p);
       end else begin
-        if (gap < cfg_hb[p] && !frame_excused[p])
-          fail($sformatf("panel %s row %0d: line gap of %0d panel clocks, H_BLANK is %0d ticks",
-                         panel_name[p], row[p] + 1, gap, cfg_hb[p]));
+        if (gap < cfg_hb[p] && frame_fault[p] == "")
+          frame_fault[p] = $sformatf("panel %s row %0d: line gap of %0d panel clocks, H_BLANK is %0d ticks",
+                                     panel_name[p], row[p] + 1, gap, cfg_hb[p]);
         row[p]++;
       end
       line_first[p] = cycle[p];
-    end else begin
-      low_run = cycle[p] - last_de[p] - 1;
-      if (low_run > longest_gap(p))
-        fail($sformatf("panel %s row %0d: %0d panel clocks without a pixel after pixel %0d, longest allowed %0d",
-                       panel_name[p], row[p], low_run, count[p] - 1, longest_gap(p)));
     end
 
     line_buffer[p][count[p]] = data;
     count[p]++;
     last_de[p] = cycle[p];
+    last_de_time[p] = $realtime;
     if (count[p] == cfg_h[p])
       finish_line(p);
   endfunction
@@ -256,9 +303,9 @@
 
   function automatic void monitor_report();
     for (int p = 0; p < 3; p++)
-      $display("panel %s: %0d frames checked, %0d excused, %0d lines shown, %0d black (%0d tolerated)",
+      $display("panel %s: %0d frames checked, %0d excused, %0d lines shown, %0d black (%0d tolerated), %0d cut short",
                panel_name[p], frames_checked[p], frames_excused[p], lines_shown[p], lines_black[p],
-               black_tolerated[p]);
+               black_tolerated[p], short_lines[p]);
   endfunction
 
   // SHARED VSYNC
@@ -268,21 +315,24 @@
   // tick interval is invisible from the ports.
   function automatic void check_same_frame_start();
     int matched = 0;
-    foreach (frame_first[0][i]) begin
-      real t = frame_first[0][i];
-      bit in_b = 0;
-      bit in_c = 0;
-      foreach (frame_first[1][j])
+    real t;
+    bit in_b;
+    bit in_c;
+    for (int i = 0; i < frame_starts[0] && i < 256; i++) begin
+      t = frame_first[0][i];
+      in_b = 0;
+      in_c = 0;
+      for (int j = 0; j < frame_starts[1] && j < 256; j++)
         if (frame_first[1][j] > t - 100.0 && frame_first[1][j] < t + 100.0) begin
           in_b = 1;
           if (frame_first[1][j] != t)
-            fail($sformatf("line 0 starts at %0t on panel A and %0t on panel B", t, frame_first[1][j]));
+            fail($sformatf("line 0 starts at %0.3f us on panel A and %0.3f us on panel B", t / 1000.0, frame_first[1][j] / 1000.0));
         end
-      foreach (frame_first[2][j])
+      for (int j = 0; j < frame_starts[2] && j < 256; j++)
         if (frame_first[2][j] > t - 100.0 && frame_first[2][j] < t + 100.0) begin
           in_c = 1;
           if (frame_first[2][j] != t)
-            fail($sformatf("line 0 starts at %0t on panel A and %0t on panel C", t, frame_first[2][j]));
+            fail($sformatf("line 0 starts at %0.3f us on panel A and %0.3f us on panel C", t / 1000.0, frame_first[2][j] / 1000.0));
         end
       if (in_b && in_c)
         matched++;

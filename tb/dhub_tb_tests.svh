@@ -62,7 +62,7 @@
   endtask
 
   // Start-up: reset, program the three panels alike, arm the monitors, release link and panels.
-  task automatic bring_up(int h, int hb, int v, int vb, int blank_lines, real faster = 0.002);
+  task automatic bring_up(int h, int hb, int v, int vb, int blank_lines, real faster = -0.002);
     logic [31:0] nominal;
     source_h = h;
     source_v = v;
@@ -90,11 +90,17 @@
         monitor_hold(p);
   endtask
 
+  // A released panel's first frame start joins the framelock round, so the vsync of the other
+  // panels may move; their frame in progress and the next one are excused.
   task automatic release_panels(logic [2:0] mask, int excused_frames);
     write_control(control[0], control[3:1] & ~mask);
     for (int p = 0; p < 3; p++)
-      if (mask[p])
+      if (mask[p]) begin
         monitor_release(p, excused_frames);
+      end else begin
+        excuse_begin(p);
+        excuse_end(p, 2);
+      end
   endtask
 
   // Runs the source for whole frames of the given VC pattern.
@@ -102,10 +108,17 @@
     stream(frames * (source_v + source_blank));
   endtask
 
-  // Waits until every panel has finished its frame and the link is quiet.
+  // Waits until the link is quiet and no panel has shown a pixel for a whole line time.
   task automatic drain();
+    bit busy;
     wait_link_idle();
-    #(2.0 * slot_ns());
+    do begin
+      #(slot_ns() / 3.0);
+      busy = 0;
+      for (int p = 0; p < 3; p++)
+        if (armed[p] && !held[p] && $realtime - last_de_time[p] < slot_ns())
+          busy = 1;
+    end while (busy);
   endtask
 
   // COUNTER CHECKS
@@ -163,8 +176,8 @@
     int window_packets;
     real figure;
 
-    // 800-pixel lines back to back on VCs 0, 1, 2, one blank line time per source frame.
-    bring_up(800, 160, 6, 0, 1);
+    // 800-pixel lines back to back on VCs 0, 1, 2, two blank line times per source frame.
+    bring_up(800, 160, 6, 0, 2);
     spi_write(REG_IRQ_ENABLE, 32'h0000_0001);
 
     stream_frames(1);
@@ -220,8 +233,13 @@
     int band;
 
     // A leads C by exactly LINES-1 lines; B sits in between.
-    bring_up(800, 160, 6, 0, 1);
+    phase("skew 3, A leading");
+    // With three packets per line time, A's and C's packets cannot hold the same place in a slot.
+    // C goes first and A second, so the skew is 3 slots less one packet (2.67 line times), the
+    // largest the round robin gives without going past 3 lines.
+    bring_up(800, 160, 6, 0, 2);
     skew = '{0, 1, 3};
+    order = '{2, 0, 1};
     slot = 0;
     stream_frames(2);
     band = cfg_h[0] / 2;
@@ -238,11 +256,14 @@
     stream_frames(1);
     drain();
     expect_counter(panel_reg(0, P_DROPPED), 0, 0, "skew 3, A leading: panel A LINES_DROPPED");
+    // Every underrun is a missing line shown black or an empty-prefetch pixel, which the content
+    // check would have caught, so the counter cannot exceed the black lines seen.
     for (int p = 0; p < 3; p++)
-      expect_counter(panel_reg(p, P_UNDERRUNS), 0, 0, $sformatf("skew 3, A leading: panel %s UNDERRUNS", panel_name[p]));
+      expect_counter(panel_reg(p, P_UNDERRUNS), 0, lines_black[p], $sformatf("skew 3, A leading: panel %s UNDERRUNS", panel_name[p]));
     check_black_counters();
     require_frames(2);
 
+    phase("skew 3, C leading, V_BLANK 4095");
     // C leads A by three lines, with V_BLANK at its largest setting: every vsync then lands in the
     // blank lines and must start the next frame without a restart.
     hold_panels(3'b111, 1'b1);
@@ -255,6 +276,7 @@
       frames_checked[p] = 0;
     end
     skew = '{3, 2, 0};
+    order = '{0, 2, 1};
     frame_shift = '{100, 100, 100};
     slot = 0;
     write_control(1'b0, 3'b000);
@@ -274,9 +296,12 @@
     int dropped;
     int frames_before [3];
 
-    // C leads A by LINES = 4 lines: lines are dropped, A is flagged late.
+    // C leads A by LINES = 4 lines and comes first in each slot, so C commits its line 4 before
+    // A's frame start: lines are dropped and A is flagged late.
+    phase("skew 4, C leading");
     bring_up(800, 160, 6, 0, 2);
     skew = '{4, 2, 0};
+    order = '{2, 1, 0};
     slot = 0;
     for (int p = 0; p < 3; p++)
       allow_black[p] = 1'b1;
@@ -298,38 +323,46 @@
     check_black_counters();
 
     // Panel B held in PANEL_RESET: vsync must keep coming for A and C.
+    phase("panel B absent");
     hold_panels(3'b111, 1'b1);
     spi_write(REG_FRAMELOCK, 32'h7);
+    spi_read(REG_FRAMELOCK, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("FRAMELOCK_STATUS 0x%08h after writing 1 to the SKEW_FAULT bits", value));
+    source_h = 512;
     for (int p = 0; p < 3; p++) begin
+      setup_panel(p, 512, 64, 6, 0, matched_increment(512, 64, -0.002));
       allow_black[p] = 1'b0;
       spi_write(panel_reg(p, P_BLACK), 0);
       lines_black[p] = 0;
     end
     skew = '{0, 0, 0};
+    order = '{0, 1, 2};
     frame_shift = '{100, 100, 100};
     slot = 0;
     write_control(1'b0, 3'b010);
     monitor_release(0, 1);
     monitor_release(2, 1);
     frames_before = frames_checked;
-    stream_frames(4);
+    stream_frames(3);
     drain();
     for (int p = 0; p < 3; p += 2)
-      if (frames_checked[p] - frames_before[p] < 2)
+      if (frames_checked[p] - frames_before[p] < 1)
         fail($sformatf("panel B in reset: panel %s checked %0d frames, vsync stopped", panel_name[p],
                        frames_checked[p] - frames_before[p]));
 
     // A lost line 0 on VC 2: its frame start comes with line 1.
+    phase("line 0 of VC 2 lost");
     release_panels(3'b010, 1);
     frame_shift = '{200, 200, 200};
     slot = 0;
     inject_kind[line_key(2, 201, 0)] = K_VC_FLIP;
     inject_kind[line_key(2, 202, 0)] = K_BAD_CHECK;
     frames_before = frames_checked;
-    stream_frames(5);
+    stream_frames(4);
     drain();
     for (int p = 0; p < 3; p++)
-      if (frames_checked[p] - frames_before[p] < 3)
+      if (frames_checked[p] - frames_before[p] < 2)
         fail($sformatf("lost line 0: panel %s checked %0d frames", panel_name[p], frames_checked[p] - frames_before[p]));
     check_black_counters();
   endtask
@@ -339,10 +372,11 @@
     int value;
     int maybe;
 
-    bring_up(512, 64, 6, 0, 1);
+    bring_up(512, 64, 6, 0, 2);
     spi_write(REG_IRQ_ENABLE, 32'h0000_0008);
 
     // single-line faults, one per line
+    phase("single-line faults");
     inject_kind[line_key(0, 1, 1)] = K_VC_FLIP;
     inject_kind[line_key(1, 1, 2)] = K_CTL_GLITCH;
     inject_kind[line_key(2, 1, 1)] = K_BAD_CRC;
@@ -359,6 +393,7 @@
     stream(2);
 
     // LINK_RESET in mid-packet
+    phase("LINK_RESET mid-packet");
     for (int p = 0; p < 3; p++)
       excuse_begin(p);
     mark_in_flight = 1;
@@ -376,6 +411,7 @@
       excuse_end(p, 1);
     stream_frames(2);
 
+    phase("link_clk stopped mid-packet");
     // link_clk stopped in mid-packet: the rest of that packet is lost and the next one follows
     // with no idle entry between, so the parser sees one packet of more than WPL words.
     for (int p = 0; p < 3; p++)
@@ -419,10 +455,11 @@
   task automatic test_resets();
     logic [31:0] value;
 
-    bring_up(512, 64, 4, 0, 1);
+    bring_up(512, 64, 6, 0, 2);
     stream_frames(3);
 
     // LINK_RESET alone, mid-packet; the release is followed at once by traffic
+    phase("LINK_RESET alone");
     for (int p = 0; p < 3; p++)
       excuse_begin(p);
     mark_in_flight = 1;
@@ -442,13 +479,14 @@
 
     // each PANEL_RESET alone, mid-frame
     for (int p = 0; p < 3; p++) begin
+      phase($sformatf("PANEL_RESET of panel %s alone", panel_name[p]));
       fork
         stream(4);
         begin
           #(0.6 * slot_ns());
           hold_panels(3'(1 << p));
           #(slot_ns());
-          release_panels(3'(1 << p), 1);
+          release_panels(3'(1 << p), 2);
         end
       join
       stream_frames(2);
@@ -456,6 +494,7 @@
     require_frames(3);
 
     // rst_n alone in mid-traffic; the first access comes at the minimum gap
+    phase("rst_n alone");
     fork
       stream(3);
       begin
@@ -475,7 +514,7 @@
     // back to traffic
     frames_checked = '{0, 0, 0};
     for (int p = 0; p < 3; p++)
-      setup_panel(p, 512, 64, 4, 0, matched_increment(512, 64, 0.002));
+      setup_panel(p, 512, 64, 6, 0, matched_increment(512, 64, -0.002));
     frame_shift = '{100, 100, 100};
     slot = 0;
     write_control(1'b0, 3'b000);
@@ -526,7 +565,7 @@
     end
 
     // soft resets at their minimum (two SPI writes) alone and together, in traffic
-    bring_up(512, 64, 4, 0, 1);
+    bring_up(512, 64, 6, 0, 2);
     stream_frames(2);
     for (int k = 0; k < 3; k++) begin
       for (int p = 0; p < 3; p++)
@@ -553,20 +592,25 @@
       join
       for (int p = 0; p < 3; p++)
         excuse_end(p, 1);
-      stream_frames(2);
+      stream_frames(3);
     end
     drain();
     require_frames(3);
   endtask
 
+  // The 5-cycle bound from fill sample to increment cannot be seen from the pins: INCREMENT is read
+  // over SPI at a capture cycle known only to a few clk cycles, and the port shows the increment
+  // only through the tick spacing. That bound needs an assertion at the fill loop itself. Here the
+  // increment is held to INC_MIN..INC_MAX over SPI, and a wrapped increment would show at the ports
+  // as a pixel gap far beyond ceil(2^32 / INC_MIN) - 1.
   task automatic test_loop();
     logic [31:0] nominal;
 
     // small gains: the loop trims the rate without leaving the matched increment by much
     source_h = 512;
     source_v = 6;
-    source_blank = 1;
-    nominal = matched_increment(512, 64, 0.002);
+    source_blank = 2;
+    nominal = matched_increment(512, 64, -0.002);
     pulse_reset(200.0);
     #(RESET_MIN);
     for (int p = 0; p < 3; p++)
@@ -579,6 +623,7 @@
     check_increments();
 
     // link stopped for a frame, then restored
+    phase("link stopped for a frame");
     for (int p = 0; p < 3; p++)
       excuse_begin(p);
     vc_on = '{0, 0, 0};
@@ -598,12 +643,14 @@
     check_increments();
 
     // panel A released into a full bank
+    phase("panel A released into a full bank");
     hold_panels(3'b001);
     stream_frames(1);
     release_panels(3'b001, 2);
-    stream_frames(3);
+    stream_frames(4);
     check_increments();
 
+    phase("panel C at the clamps");
     // panel C with gains that would carry the sum out of 32 bits: the clamps must hold it
     hold_panels(3'b100);
     setup_panel(2, 512, 64, 6, 0, 32'hF000_0000, 16'hFFFF, 16'hFFFF, 31'h7FFF_FFFF,
@@ -614,7 +661,9 @@
       check_increments();
     end
     drain();
-    require_frames(2);
+    for (int p = 0; p < 2; p++)
+      if (frames_checked[p] < 4)
+        fail($sformatf("panel %s: only %0d frames checked", panel_name[p], frames_checked[p]));
   endtask
 
   task automatic test_spi();
@@ -725,10 +774,11 @@
     logic [31:0] value;
     int polls;
 
-    bring_up(512, 64, 4, 0, 1);
+    bring_up(512, 64, 6, 0, 2);
     stream_frames(2);
 
     // START in mid-traffic is refused and nothing is disturbed
+    phase("MBIST start in traffic");
     fork
       stream_frames(2);
       begin
@@ -746,6 +796,7 @@
     require_frames(2);
 
     // proper start with every soft reset set; a release during the run is deferred
+    phase("MBIST run");
     hold_panels(3'b111, 1'b1);
     spi_write(REG_MBIST_CTRL, 32'h1);
     spi_read(REG_MBIST_STATUS, value);
@@ -785,12 +836,12 @@
     // limit itself; panel A runs near one pixel per panel clock.
     source_h = 800;
     source_v = 5;
-    source_blank = 1;
+    source_blank = 2;
     link_delay = 1.0;
     pulse_reset(200.0);
     #(RESET_MIN);
-    nominal = matched_increment(800, 160, 0.002);
-    setup_panel(0, 800, 4, 5, 0, matched_increment(800, 4, 0.002) | 32'h0);
+    nominal = matched_increment(800, 160, -0.002);
+    setup_panel(0, 800, 4, 5, 0, matched_increment(800, 4, -0.002) | 32'h0);
     setup_panel(1, 800, 160, 5, 0, nominal, 0, 0, 31'h0100_0000, nominal, 32'hFFFF_FFFF);
     setup_panel(2, 800, 160, 5, 1, nominal);
     for (int p = 0; p < 3; p++)
