@@ -33,12 +33,13 @@ module mbist #(
 
   // CLOCK GATE
   // The controller idles except for one test per power-up, so its state runs on a gated clock.
+  // The gate stays open during reset, so the reset values also load on a clock edge.
   logic gated_clk;
 
   clock_gate u_gate (
     .clk         (clk),
     .enable      (running | start),
-    .test_enable (test_enable),
+    .test_enable (test_enable | !rst_n),
     .gated_clk   (gated_clk)
   );
 

@@ -249,7 +249,12 @@ module reg_file (
   end
 
   // PANEL SETTINGS
-  // Each register has its own clock gate, opened only by an SPI write to its address.
+  // Each register has its own clock gate, opened by an SPI write to its address. The gates also
+  // open during reset, so the reset values load on a clock edge even where no reset edge is seen.
+  logic gate_force;
+
+  assign gate_force = test_enable | !rst_n;
+
   for (genvar p = 0; p < 3; p++) begin : g_settings
     logic [9:0] load;
     logic [9:0] load_clk;
@@ -270,7 +275,7 @@ module reg_file (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (load[k]),
-        .test_enable (test_enable),
+        .test_enable (gate_force),
         .gated_clk   (load_clk[k])
       );
     end
