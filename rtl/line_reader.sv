@@ -3,6 +3,7 @@ module line_reader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,                // panel reset, synchronous
+  input  logic        link_reset,
   input  logic        step,
   input  logic        vsync,
   input  logic [9:0]  words_per_line,     // H_ACTIVE / 2
@@ -44,6 +45,9 @@ module line_reader (
   localparam int DELAY = 3;                 // panel cycles from pixel_de to the output stage
 
   logic [1:0]  frame_latched;
+  logic        frame_consumed;             // a line of the latched frame has begun
+  logic        frame_repeat;
+  logic        frame_stale;                // latched frame was already shown
   logic [2:0]  display_slot;               // tag slot of the displayed line
   logic        tag_present;
   logic        tag_match;
@@ -75,8 +79,31 @@ module line_reader (
   // The slot starts at the writer's tag offset and steps at every line end,
   // so the tag select comes straight from a register and not from an adder.
   assign tag_index = display_slot;
-  assign tag_present = tag_valid && (tag_line == line_number) && (tag_frame == frame_latched);
+  assign tag_present = tag_valid && (tag_line == line_number) && (tag_frame == frame_latched) && !frame_stale;
   assign tag_match = tag_present && tag_good;
+
+  // STALE FRAME
+  // A source that has not started a new frame since the last vsync still
+  // offers the frame already shown, whose first lines its own last lines may
+  // have overwritten once the reader had passed them. That frame is shown
+  // black and the read position is kept, so it never moves back over words
+  // the writer has been given.
+  assign frame_repeat = frame_consumed && (frame_id == frame_latched);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_consumed <= 1'b0;
+      frame_stale <= 1'b0;
+    end else if (clear || link_reset) begin
+      frame_consumed <= 1'b0;
+      frame_stale <= 1'b0;
+    end else if (vsync) begin
+      frame_consumed <= frame_repeat;
+      frame_stale <= frame_repeat;
+    end else if (line_begin) begin
+      frame_consumed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +146,7 @@ module line_reader (
   // The read position moves by one word per granted read and by a whole
   // line at the end of a black line, so it always points at the next word
   // of the frame in display order.
-  assign black_skip = line_end && !line_ok;
+  assign black_skip = line_end && !line_ok && !frame_stale;
   assign read_request = (words_to_fetch != 11'd0) && ({1'b0, fifo_count} + {2'b00, in_flight} < 4'd4);
   assign read_address = read_position[10:0];
   assign read_flush = vsync;
@@ -134,7 +161,9 @@ module line_reader (
       words_to_fetch <= '0;
       in_flight <= '0;
     end else if (vsync) begin
-      read_position <= frame_base;
+      if (!frame_repeat) begin
+        read_position <= frame_base;
+      end
       words_to_fetch <= '0;
       in_flight <= '0;
     end else begin

@@ -171,6 +171,7 @@ module panel #(
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (panel_reset),
+    .link_reset     (link_reset),
     .step           (panel_step),
     .vsync          (vsync_stage2),
     .words_per_line (words_per_line),
