@@ -34,16 +34,16 @@ module fill_loop (
   logic        sample_update;
   logic        sample_hold;
   logic [12:0] error_wide;
-  logic [11:0] error_q;
-  logic [33:0] p_rows [7];
-  logic [33:0] i_rows [7];
+  logic [12:0] error_q;
+  logic [33:0] p_rows [8];
+  logic [33:0] i_rows [8];
   logic [33:0] p_sum;
   logic [33:0] p_carry;
   logic [33:0] i_sum;
   logic [33:0] i_carry;
-  logic [11:0] unused_product_bits;
-  logic [27:0] p_sum_q;
-  logic [27:0] p_carry_q;
+  logic [9:0]  unused_product_bits;
+  logic [28:0] p_sum_q;
+  logic [28:0] p_carry_q;
   logic [33:0] i_sum_q;
   logic [33:0] i_carry_q;
   logic [33:0] integral_sum;
@@ -54,12 +54,14 @@ module fill_loop (
   logic [67:0] unused_total_bits;
   logic [31:0] integral_floor;
   logic [31:0] integral;
-  logic [27:0] proportional_wide;
+  logic [28:0] proportional_wide;
   logic [31:0] proportional;
   logic [31:0] proportional_q;
   logic [33:0] total_sum;
   logic [33:0] total_carry;
   logic [33:0] total_q;
+  logic [2:0]  check_latency;               // assertions only
+  logic        check_updated;               // assertions only
 
   // 3:2 COMPRESSOR ROW
   function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
@@ -71,19 +73,19 @@ module fill_loop (
   endfunction
 
   // RADIX-4 BOOTH ROWS
-  // Six rows of an unsigned gain times the signed error, each sign-extended
-  // to 34 bits, and a seventh row that carries the +1 of every negative row.
-  function automatic logic [7*34-1:0] booth_rows(input logic [15:0] gain, input logic [11:0] error);
-    logic [12:0] bits;
+  // Seven rows of an unsigned gain times the signed error, each sign-extended
+  // to 34 bits, and an eighth row that carries the +1 of every negative row.
+  function automatic logic [8*34-1:0] booth_rows(input logic [15:0] gain, input logic [12:0] error);
+    logic [14:0] bits;
     logic [33:0] magnitude;
     logic [33:0] negate_row;
-    logic [7*34-1:0] rows;
+    logic [8*34-1:0] rows;
     logic        one;
     logic        two;
     logic        negative;
-    bits = {error, 1'b0};
+    bits = {error[12], error, 1'b0};
     negate_row = '0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       one = bits[2 * i + 1] ^ bits[2 * i];
       two = (bits[2 * i + 2] && !bits[2 * i + 1] && !bits[2 * i]) || (!bits[2 * i + 2] && bits[2 * i + 1] && bits[2 * i]);
       negative = bits[2 * i + 2];
@@ -91,13 +93,14 @@ module fill_loop (
       rows[34 * i +: 34] = (negative ? ~magnitude : magnitude) << (2 * i);
       negate_row[2 * i] = negative;
     end
-    rows[34 * 6 +: 34] = negate_row;
+    rows[34 * 7 +: 34] = negate_row;
     return rows;
   endfunction
 
   // FILL LEVEL
   assign fill_distance = newest_end - read_position;
-  assign fill_level = fill_distance[11] ? 12'd0 : fill_distance;
+  // A ring that is exactly full reads 2048, which twelve bits still hold.
+  assign fill_level = (fill_distance <= 12'd2048) ? fill_distance : 12'd0;
 
   // FREEZE AND REFERENCE
   // The loop stops at the last line of a source frame, and every vsync stops
@@ -152,6 +155,7 @@ module fill_loop (
   end
 
   // STAGE 1, ERROR
+  // Both levels lie in 0..2048, so the 13-bit difference is exact and needs no clamp.
   assign error_wide = {1'b0, fill_sample} - {1'b0, fill_ref};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,51 +170,45 @@ module fill_loop (
     end else begin
       update[2] <= update[1];
       hold[2] <= hold[1];
-      if (error_wide[12] == error_wide[11]) begin
-        error_q <= error_wide[11:0];
-      end else if (error_wide[12]) begin
-        error_q <= 12'h800;
-      end else begin
-        error_q <= 12'h7ff;
-      end
+      error_q <= error_wide;
     end
   end
 
   // STAGE 2, PRODUCTS IN CARRY-SAVE FORM
   always_comb begin
-    logic [33:0] level1 [5];
+    logic [33:0] level1 [6];
     logic [33:0] level2 [4];
     logic [33:0] level3 [3];
-    {p_rows[0], p_rows[1], p_rows[2], p_rows[3], p_rows[4], p_rows[5], p_rows[6]} = booth_rows(kp, error_q);
-    {level1[0], level1[1]} = compress(p_rows[6], p_rows[5], p_rows[4]);
-    {level1[2], level1[3]} = compress(p_rows[3], p_rows[2], p_rows[1]);
-    level1[4] = p_rows[0];
+    {p_rows[0], p_rows[1], p_rows[2], p_rows[3], p_rows[4], p_rows[5], p_rows[6], p_rows[7]} = booth_rows(kp, error_q);
+    {level1[0], level1[1]} = compress(p_rows[7], p_rows[6], p_rows[5]);
+    {level1[2], level1[3]} = compress(p_rows[4], p_rows[3], p_rows[2]);
+    level1[4] = p_rows[1];
+    level1[5] = p_rows[0];
     {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    level2[2] = level1[3];
-    level2[3] = level1[4];
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
     {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
     {p_sum, p_carry} = compress(level3[0], level3[1], level3[2]);
   end
 
   always_comb begin
-    logic [33:0] level1 [5];
+    logic [33:0] level1 [6];
     logic [33:0] level2 [4];
     logic [33:0] level3 [3];
-    {i_rows[0], i_rows[1], i_rows[2], i_rows[3], i_rows[4], i_rows[5], i_rows[6]} = booth_rows(ki, error_q);
-    {level1[0], level1[1]} = compress(i_rows[6], i_rows[5], i_rows[4]);
-    {level1[2], level1[3]} = compress(i_rows[3], i_rows[2], i_rows[1]);
-    level1[4] = i_rows[0];
+    {i_rows[0], i_rows[1], i_rows[2], i_rows[3], i_rows[4], i_rows[5], i_rows[6], i_rows[7]} = booth_rows(ki, error_q);
+    {level1[0], level1[1]} = compress(i_rows[7], i_rows[6], i_rows[5]);
+    {level1[2], level1[3]} = compress(i_rows[4], i_rows[3], i_rows[2]);
+    level1[4] = i_rows[1];
+    level1[5] = i_rows[0];
     {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    level2[2] = level1[3];
-    level2[3] = level1[4];
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
     {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
     {i_sum, i_carry} = compress(level3[0], level3[1], level3[2]);
   end
 
-  // Only 28 bits of the P product carry information.
-  assign unused_product_bits = {p_sum[33:28], p_carry[33:28]};
+  // Only 29 bits of the P product carry information.
+  assign unused_product_bits = {p_sum[33:29], p_carry[33:29]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,8 +226,8 @@ module fill_loop (
       update[3] <= 1'b0;
       hold[3] <= 1'b0;
     end else begin
-      p_sum_q <= p_sum[27:0];
-      p_carry_q <= p_carry[27:0];
+      p_sum_q <= p_sum[28:0];
+      p_carry_q <= p_carry[28:0];
       i_sum_q <= i_sum;
       i_carry_q <= i_carry;
       update[3] <= update[2];
@@ -263,7 +261,7 @@ module fill_loop (
   assign integral_floor = -{1'b0, i_limit};
 
   assign proportional_wide = p_sum_q + p_carry_q;
-  assign proportional = {{4{proportional_wide[27]}}, proportional_wide};
+  assign proportional = {{3{proportional_wide[28]}}, proportional_wide};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,6 +321,33 @@ module fill_loop (
       end else begin
         increment <= total_q[31:0];
       end
+    end
+  end
+
+  // LOOP CHECKS
+  // These registers feed only the assertions, so synthesis removes them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_latency <= '0;
+      check_updated <= 1'b0;
+    end else if (clear) begin
+      check_latency <= '0;
+      check_updated <= 1'b0;
+    end else begin
+      if (sample_update) begin
+        check_latency <= 3'd1;
+      end else if ((check_latency != 3'd0) && (check_latency != 3'd7)) begin
+        check_latency <= check_latency + 3'd1;
+      end
+      if (update[5]) begin
+        check_updated <= 1'b1;
+      end
+      assert (update[5] == (check_latency == 3'd5))
+        else $error("fill loop: increment update not exactly 5 cycles after its fill sample");
+      assert (!check_updated || ((increment >= inc_min) && (increment <= inc_max)))
+        else $error("fill loop: increment outside INC_MIN..INC_MAX");
+      assert (($signed(integral) <= $signed({1'b0, i_limit})) && ($signed(integral) >= $signed(integral_floor)))
+        else $error("fill loop: integrator outside -I_LIMIT..+I_LIMIT");
     end
   end
 
