@@ -179,8 +179,7 @@ module dhub_core (
   // PANELS
   logic [2:0]       panel_reset;
   logic [2:0]       frame_start;
-  logic [2:0]       commit_pulse;
-  logic [2:0][11:0] commit_line;
+  logic [2:0]       vsync_local;
   logic             vsync;
   logic [2:0]       panel_step;
   logic [2:0]       pix_de;
@@ -229,8 +228,7 @@ module dhub_core (
       .line_good     (line_good),
       .line_abort    (line_abort[p]),
       .frame_start   (frame_start[p]),
-      .commit_pulse  (commit_pulse[p]),
-      .commit_line   (commit_line[p]),
+      .vsync_local   (vsync_local[p]),
       .vsync         (vsync),
       .panel_step    (panel_step[p]),
       .pix_de        (pix_de[p]),
@@ -265,13 +263,44 @@ module dhub_core (
     .link_reset   (link_reset),
     .live         (~panel_reset),
     .frame_start  (frame_start),
-    .commit_pulse (commit_pulse),
-    .commit_line  (commit_line),
+    .header_pulse (line_start),
+    .header_line  (line_number),
     .vsync        (vsync),
     .skew_fault   (skew_fault),
     .last_set     (last_set),
     .frame_count  (frame_count)
   );
+
+  // SHARED VSYNC CHECK
+  // Every panel that has been out of reset for the last three cycles must see the shared vsync in
+  // the same cycle. The registers below feed only the assertion, so synthesis removes them.
+  logic [2:0] live_history_1;
+  logic [2:0] live_history_2;
+  logic [2:0] steady;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      live_history_1 <= '0;
+      live_history_2 <= '0;
+    end else begin
+      live_history_1 <= ~panel_reset;
+      live_history_2 <= live_history_1;
+    end
+  end
+
+  assign steady = ~panel_reset & live_history_1 & live_history_2;
+
+  always_ff @(posedge clk) begin
+    if (steady[0] && steady[1]) begin
+      assert (vsync_local[0] == vsync_local[1]) else $error("shared vsync reaches panels A and B in different cycles");
+    end
+    if (steady[1] && steady[2]) begin
+      assert (vsync_local[1] == vsync_local[2]) else $error("shared vsync reaches panels B and C in different cycles");
+    end
+    if (steady[0] && steady[2]) begin
+      assert (vsync_local[0] == vsync_local[2]) else $error("shared vsync reaches panels A and C in different cycles");
+    end
+  end
 
   // PANEL PORTS
   logic [2:0]       port_clk;

@@ -7,8 +7,8 @@ module framelock #(
   input  logic             link_reset,     // effective link soft reset
   input  logic [2:0]       live,           // panels out of reset
   input  logic [2:0]       frame_start,
-  input  logic [2:0]       commit_pulse,
-  input  logic [2:0][11:0] commit_line,
+  input  logic [2:0]       header_pulse,   // header-valid line, before the space check
+  input  logic [11:0]      header_line,
 
   output logic             vsync,          // one cycle, registered
   output logic [2:0]       skew_fault,     // one cycle per flagged panel
@@ -20,6 +20,9 @@ module framelock #(
   logic [2:0] round_set;
   logic [2:0] started;
   logic [2:0] ignore;                      // late frame starts of flagged panels
+  logic [2:0] near_top;                    // the last header's line number is below LINES
+  logic [2:0] at_top;                      // the last header's line number is 0
+  logic [2:0] joined;                      // a frame start seen since the panel's reset
 
   // ROUND EVALUATION
   logic [2:0] starts;
@@ -31,19 +34,44 @@ module framelock #(
   logic       timeout;
   logic       fire;
 
-  assign starts = frame_start & live & ~ignore;
+  // A frame start counts only from a line below LINES. After its reset a panel's first frame start
+  // counts only from line 0: a panel released mid-frame starts its writer's frame there, which must
+  // not open a round for the other panels.
+  assign starts = frame_start & live & ~ignore & ((joined & near_top) | at_top);
   assign open_round = !active && (starts != 3'b000);
   assign set_now = active ? (round_set & live) : live;
   assign started_now = ((active ? started : 3'b000) | starts) & set_now;
 
-  // The leader has run LINES lines ahead of a panel that has not started
+  // The leader has run LINES lines ahead of a panel that has not started. The header counts
+  // whether or not the line fits the ring, so lines too long to fit still end the round.
   for (genvar p = 0; p < 3; p++) begin : g_ahead
-    assign leader_ahead[p] = started[p] && commit_pulse[p] && (commit_line[p] >= 12'(LINES));
+    assign leader_ahead[p] = started[p] && header_pulse[p] && (header_line >= 12'(LINES));
   end
 
   assign all_started = (started_now == set_now) && (set_now != 3'b000);
   assign timeout = active && ((leader_ahead & set_now) != 3'b000);
   assign fire = (active || open_round) && (all_started || timeout);
+
+  // The writer signals a frame start one cycle after the header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_top <= '0;
+      at_top <= '0;
+      joined <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (header_pulse[p]) begin
+          near_top[p] <= header_line < 12'(LINES);
+          at_top[p] <= header_line == 12'd0;
+        end
+        if (!live[p] || link_reset) begin
+          joined[p] <= 1'b0;
+        end else if (frame_start[p]) begin
+          joined[p] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,8 +31,6 @@ module line_writer (
   output logic [31:0] write_data,
   // events
   output logic        frame_start,
-  output logic        commit_pulse,
-  output logic [11:0] commit_line,
   output logic        last_line_commit,
   output logic        dropped
 );
@@ -248,16 +246,10 @@ module line_writer (
   // COMMIT EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit_pulse <= 1'b0;
-      commit_line <= '0;
       last_line_commit <= 1'b0;
     end else if (clear) begin
-      commit_pulse <= 1'b0;
-      commit_line <= '0;
       last_line_commit <= 1'b0;
     end else begin
-      commit_pulse <= commit_accepted;
-      commit_line <= line_q;
       last_line_commit <= commit_accepted && (line_q + 12'd1 == v_active);
     end
   end

@@ -31,8 +31,7 @@ module panel #(
   input  logic        line_abort,
   // framelock
   output logic        frame_start,
-  output logic        commit_pulse,
-  output logic [11:0] commit_line,
+  output logic        vsync_local,      // the vsync that this panel's timing generator sees
   input  logic        vsync,
   // port
   input  logic        panel_step,
@@ -109,6 +108,8 @@ module panel #(
     end
   end
 
+  assign vsync_local = vsync_stage2;
+
   // WRITER
   line_writer u_writer (
     .clk              (clk),
@@ -138,8 +139,6 @@ module panel #(
     .write_address    (write_address),
     .write_data       (write_data),
     .frame_start      (frame_start),
-    .commit_pulse     (commit_pulse),
-    .commit_line      (commit_line),
     .last_line_commit (last_line_commit),
     .dropped          (ev_dropped)
   );
