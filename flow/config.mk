@@ -1,0 +1,90 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# DESIGN
+export DESIGN_NAME = dhub
+export DESIGN_NICKNAME = dhub
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+export NUM_CORES ?= 8
+export PROJECT_FLOW_DIR = $(FLOW_DIR)
+
+# MACROS AND PADS
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTER = $(SRAM_NAME)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Setting FOOTPRINT_TCL also makes the platform add the pad views to every corner.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+
+# Yosys maps against the slow corner, and slang blackboxes every cell of
+# ADDITIONAL_LIBS, so the pad and SRAM views are listed there.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export IO_CORE_MARGIN = 40
+export IO_SUPPLY_GAP = 5
+export KEEPOUT_FRACTION = 0.2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL = 50
+export MACRO_COLUMN_GAP = 40
+export PORT_BAND = 100
+export MACRO_PLACE_HALO = 10 10
+export RTLMP_ARGS = -halo_width 10 -halo_height 10
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post_global.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export SPARE_PITCH = 340
+export DECAP_FRACTION = 0.08
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FLOORPLAN TARGETS
+export PLACED_UTILISATION_MAX = 0.60
+export SPARE_DISTANCE_MAX = 250

@@ -1,0 +1,117 @@
+# SRAM BANKS
+# Macros are grouped by bank from their instance path (the part before
+# g_macro) and ordered by macro index. Banks A, B and C follow the panel order.
+set block [ord::get_db_block]
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(SRAM_MASTER) } {
+    continue
+  }
+  if { ![regexp {^(.*)\.g_macro\\?\[([0-9]+)\\?\]} [$inst getName] -> bank index] } {
+    utl::error FLW 940 "SRAM [$inst getName] is not in a bank."
+  }
+  dict set banks $bank $index $inst
+}
+set bank_paths [lsort -dictionary [dict keys $banks]]
+if { [llength $bank_paths] != 3 } {
+  utl::error FLW 941 "Expected three SRAM banks, found [llength $bank_paths]."
+}
+foreach letter {A B C} path $bank_paths {
+  utl::info FLW 942 "Bank $letter: $path"
+}
+
+# GRID AND SIZES
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set row_y [lindex [$row getOrigin] 1]
+set core_x [$core xMin]
+
+proc on_sites { x } {
+  global core_x site_width
+  return [expr { $core_x + int(floor(double($x - $core_x) / $site_width)) * $site_width }]
+}
+proc on_rows { y } {
+  global row_y row_height
+  return [expr { $row_y + int(floor(double($y - $row_y) / $row_height)) * $row_height }]
+}
+
+set master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set width [$master getWidth]
+set height [$master getHeight]
+set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+set column_gap [ord::microns_to_dbu $::env(MACRO_COLUMN_GAP)]
+set band [ord::microns_to_dbu $::env(PORT_BAND)]
+set bank_width [expr { 2 * $width + $column_gap }]
+set bank_height [expr { 2 * $height + $channel }]
+
+set keepout_y [$core yMax]
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set keepout_y [expr { min($keepout_y, [[$blockage getBBox] yMin]) }]
+  }
+}
+
+# BANK ORIGINS
+# B sits on the east port band right below the keep-out, pins south.
+# A sits on the north port band west of B, pins south.
+# C sits on the south port band in the middle of the core, pins north.
+set b_x [on_sites [expr { [$core xMax] - $band - $bank_width }]]
+set b_y [on_rows [expr { $keepout_y - $bank_height }]]
+set a_x [on_sites [expr { $b_x - $column_gap - $bank_width }]]
+set a_y [on_rows [expr { [$core yMax] - $band - $bank_height }]]
+set c_x [on_sites [expr { ([$core xMin] + [$core xMax] - $bank_width) / 2 }]]
+set c_y [on_rows [expr { [$core yMin] + $band + $row_height - 1 }]]
+if { $a_x < [$core xMin] } {
+  utl::error FLW 943 "Bank A does not fit west of bank B."
+}
+
+# Each bank is two rows of two. The row next to the pin channel holds
+# macros 0 and 1, the far row macros 2 and 3.
+proc place_bank { bank x y orient } {
+  global width height channel column_gap block
+  set near_y [expr { $orient eq "R0" ? $y : $y + $height + $channel }]
+  set far_y [expr { $orient eq "R0" ? $y + $height + $channel : $y }]
+  foreach index {0 1 2 3} {
+    set inst [dict get $bank $index]
+    set column [expr { $index % 2 }]
+    set macro_x [expr { $x + $column * ($width + $column_gap) }]
+    set macro_y [expr { $index < 2 ? $near_y : $far_y }]
+    $inst setOrient $orient
+    $inst setLocation $macro_x $macro_y
+    $inst setPlacementStatus FIRM
+  }
+
+  # Soft blockages keep the placer out of the channel between the rows and
+  # the gap between the columns, which carry the far row's pins.
+  set inner [odb::dbBlockage_create $block $x [expr { $y + $height }] \
+    [expr { $x + 2 * $width + $column_gap }] [expr { $y + $height + $channel }]]
+  $inner setSoft
+  set gap [odb::dbBlockage_create $block [expr { $x + $width }] $y \
+    [expr { $x + $width + $column_gap }] [expr { $y + 2 * $height + $channel }]]
+  $gap setSoft
+}
+
+place_bank [dict get $banks [lindex $bank_paths 0]] $a_x $a_y R0
+place_bank [dict get $banks [lindex $bank_paths 1]] $b_x $b_y R0
+place_bank [dict get $banks [lindex $bank_paths 2]] $c_x $c_y MX
+
+# The column gap between banks A and B, where their rows overlap, is too
+# narrow for a TopMetal1 strap of each supply, so it gets no rows.
+source $::env(PROJECT_FLOW_DIR)/rows.tcl
+set gap_y1 [expr { max($a_y, $b_y) }]
+set gap_y2 [expr { min($a_y + $bank_height, $b_y + $bank_height) }]
+if { $gap_y2 > $gap_y1 } {
+  set gap_x1 [expr { $a_x + $bank_width }]
+  odb::dbBlockage_create $block $gap_x1 $gap_y1 $b_x $gap_y2
+  cut_rows_in $gap_x1 $gap_y1 $b_x $gap_y2
+}
+
+foreach path $bank_paths {
+  dict for { index inst } [dict get $banks $path] {
+    set box [$inst getBBox]
+    utl::info FLW 944 "[$inst getName] [$inst getOrient] at\
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
+  }
+}

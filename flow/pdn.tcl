@@ -1,0 +1,37 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net {VDD} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -pin_pattern {^VSS$} -ground
+add_global_connection -net {VDD} -inst_pattern .* -pin_pattern {^VDD!$} -power
+add_global_connection -net {VDD} -inst_pattern .* -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net {VSS} -inst_pattern .* -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# CORE GRID
+# The ring lies outside the core, between the pads and the rows, and joins
+# every core supply pad. TopMetal2 straps spread the pad current over the core.
+# Metal5 straps over the rows are left out: with the Metal1 to TopMetal1 via
+# stacks, pdngen's channel repair ran for over half an hour and then failed
+# (PDN-0179), so Metal5 carries supply only over the SRAMs.
+define_pdn_grid -name {core} -voltage_domains {CORE}
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0} \
+  -core_offsets {4.0} -connect_to_pads
+add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
+add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {60.0} -offset {15.0} \
+  -extend_to_core_ring
+add_pdn_stripe -grid {core} -layer {TopMetal2} -width {8.0} -pitch {120.0} -offset {30.0} \
+  -extend_to_core_ring
+add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
+add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The SRAM supplies are upright Metal4 stripes, and most of VDD! sits in a
+# 38.8 um band at the pin edge. Metal5 straps every 10 um (alternating VDD
+# and VSS, 20 um a pair) put two VDD straps in that band in either
+# orientation, and cross every full-height stripe.
+define_pdn_grid -name {sram} -macro -cells $::env(SRAM_MASTER) -voltage_domains {CORE} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -pitch {20.0} -offset {2.0}
+add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
+add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}

@@ -1,0 +1,2 @@
+source $::env(PROJECT_FLOW_DIR)/scan_stitch.tcl
+source $::env(PROJECT_FLOW_DIR)/spares.tcl

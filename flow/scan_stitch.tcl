@@ -1,0 +1,142 @@
+# SCAN STITCHING BY LOCATION
+# Chain k runs from the pa_data[k] pad input to the pc_data[k] port register,
+# through the scan flops of the k-th slice of the core from the west. A chain
+# starts with its falling-edge flops (link capture, forwarded clocks), so no
+# falling-edge flop follows a rising-edge one and no lockup latch is needed.
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set scan_masters [lmap {plain scan} $::env(SCAN_FLOP_MAP) { set scan }]
+
+proc port_pad { block port } {
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" } {
+    utl::error FLW 960 "No port $port."
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] eq "pad" } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 961 "Port $port has no pad."
+}
+
+proc pin_net { block inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Count inverters back from a clock pin through buffers.
+proc falling_edge { inst } {
+  set inversions 0
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 8 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      incr inversions
+    } elseif { ![string match sg13g2_buf_* $master] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr { $inversions % 2 }]
+}
+
+# SCAN ENABLE
+set scan_en "NULL"
+foreach net [$block getNets] {
+  if { [regexp {(^|\.)scan_en$} [$net getName]] && [$net getFirstOutput] != "NULL" } {
+    if { $scan_en == "NULL" || [string length [$net getName]] < [string length [$scan_en getName]] } {
+      set scan_en $net
+    }
+  }
+}
+if { $scan_en == "NULL" } {
+  utl::error FLW 962 "No driven scan_en net."
+}
+utl::info FLW 963 "Scan enable net [$scan_en getName]."
+
+# CHAIN ENDS
+set heads {}
+set tails {}
+for { set k 0 } { $k < $chains } { incr k } {
+  lappend heads [pin_net $block [port_pad $block "pa_data\[$k\]"] p2c]
+  set net [[[port_pad $block "pc_data\[$k\]"] findITerm c2p] getNet]
+  set tail "NULL"
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set inst [[$net getFirstOutput] getInst]
+    if { [[$inst getMaster] getName] in $scan_masters } {
+      set tail $inst
+      break
+    }
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if { $tail == "NULL" } {
+    utl::error FLW 964 "pc_data\[$k\] is not driven by a scan flop."
+  }
+  lappend tails $tail
+}
+
+# SCAN FLOPS BY SLICE
+set flops {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $scan_masters && $inst ni $tails && ![$inst isDoNotTouch] } {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y [falling_edge $inst]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+set band [ord::microns_to_dbu 100]
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+for { set k 0 } { $k < $chains } { incr k } {
+  set slice [lrange $flops [expr { $k * $count / $chains }] [expr { ($k + 1) * $count / $chains - 1 }]]
+
+  # falling-edge flops first, then a serpentine from north to south
+  set falling [lsort -integer -decreasing -index 2 [lsearch -all -inline -index 3 $slice 1]]
+  set rising {}
+  foreach flop [lsearch -all -inline -index 3 $slice 0] {
+    lassign $flop inst x y
+    set row [expr { -($y / $band) }]
+    set key [expr { $row % 2 ? -$x : $x }]
+    lappend rising [list $inst $row $key]
+  }
+  set rising [lsort -integer -index 2 $rising]
+  set rising [lsort -integer -index 1 $rising]
+  set order [concat [lmap flop $falling { lindex $flop 0 }] [lmap flop $rising { lindex $flop 0 }] \
+    [list [lindex $tails $k]]]
+
+  set previous [lindex $heads $k]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $scan_en
+    set previous [pin_net $block $inst Q]
+  }
+  puts $report "chain $k: [llength $order] flops ([llength $falling] falling-edge),\
+    [[lindex $heads $k] getName] to [[lindex $tails $k] getName]"
+}
+close $report
+utl::info FLW 965 "Stitched $chains chains over [expr { $count + $chains }] scan flops."
+
+# CLOCK GATE TEST ENABLES
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    set sce [$inst findITerm SCE]
+    if { [$sce getNet] != $scan_en } {
+      utl::warn FLW 966 "[$inst getName] test enable is not on scan_en; connected."
+      $sce connect $scan_en
+    }
+  }
+}

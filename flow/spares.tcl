@@ -1,0 +1,78 @@
+# SPARE GROUPS
+# One group on every point of a SPARE_PITCH grid, so no cell is more than
+# SPARE_PITCH / sqrt(2) from one. Inputs are tied low and the gates are
+# dont_touch. The flops stay free, because a dont_touch flop stops the tree
+# builder (ODB-0370).
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
+set group_cells {
+  sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
+  sg13g2_mux2_1 sg13g2_inv_2 sg13g2_inv_2
+}
+
+# Grid points that fall on an SRAM or the keep-out move to the nearest free
+# point straight below or above, on the side with the shorter move.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    lappend obstacles [$blockage getBBox]
+  }
+}
+proc free_point { x y } {
+  global obstacles core
+  set margin [ord::microns_to_dbu 15]
+  foreach box $obstacles {
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      set below [expr { [$box yMin] - $margin }]
+      set above [expr { [$box yMax] + $margin }]
+      if { $y - $below <= $above - $y && $below > [$core yMin] || $above >= [$core yMax] } {
+        return [free_point $x $below]
+      }
+      return [free_point $x $above]
+    }
+  }
+  return [list $x $y]
+}
+
+set columns [expr { int(ceil(double([$core dx]) / $pitch)) }]
+set rows [expr { int(ceil(double([$core dy]) / $pitch)) }]
+set groups 0
+for { set i 0 } { $i < $columns } { incr i } {
+  for { set j 0 } { $j < $rows } { incr j } {
+    set x [expr { [$core xMin] + int(($i + 0.5) * [$core dx] / $columns) }]
+    set y [expr { [$core yMin] + int(($j + 0.5) * [$core dy] / $rows) }]
+    lassign [free_point $x $y] x y
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "spare_${i}_${j}_tie"]
+    set low [odb::dbNet_create $block "spare_${i}_${j}_low"]
+    [$tie findITerm L_LO] connect $low
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set index 0
+    foreach cell $group_cells {
+      set master [$db findMaster $cell]
+      set inst [odb::dbInst_create $block $master "spare_${i}_${j}_$index"]
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+          [$inst findITerm [$mterm getName]] connect $low
+        }
+      }
+      $inst setLocation [expr { $x + ($index % 3) * [ord::microns_to_dbu 8] }] \
+        [expr { $y + ($index / 3) * [ord::microns_to_dbu 3.78] }]
+      $inst setPlacementStatus PLACED
+      if { ![string match *df* $cell] } {
+        $inst setDoNotTouch 1
+      }
+      incr index
+    }
+    $tie setDoNotTouch 1
+    incr groups
+  }
+}
+utl::info FLW 970 "Placed $groups spare groups on a [ord::dbu_to_microns $pitch] um grid."

@@ -1,0 +1,263 @@
+# FLOORPLAN AND SCAN CHECKS
+# Holds a placed database and the flow settings to the floorplan and scan
+# targets. Run through the flow's environment (make check-floorplan), with
+# CHECK_ODB naming the database.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set failures 0
+puts "Checking $::env(CHECK_ODB)"
+
+proc fail { message } {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+proc um { value } {
+  return [format %.1f [ord::dbu_to_microns $value]]
+}
+
+# UTILISATION
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] }]
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  if { [$master getType] eq "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { [$master isCore] } {
+    set cell_area [expr { $cell_area + $area }]
+    lappend cells $inst
+  }
+}
+set utilisation [expr { ($cell_area + $macro_area) / $core_area }]
+puts [format "Utilisation %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+  [expr { 100 * $utilisation }] [expr { $cell_area / 1e6 }] [expr { $macro_area / 1e6 }] \
+  [expr { $core_area / 1e6 }]]
+if { $utilisation > $::env(PLACED_UTILISATION_MAX) } {
+  fail "utilisation above $::env(PLACED_UTILISATION_MAX)"
+}
+
+# KEEP-OUT
+set site [[lindex [$block getRows] 0] getSite]
+set edge [expr { min([$core dx], [$core dy]) }]
+set keepout_x [expr { [$core xMax] - int($::env(KEEPOUT_FRACTION) * $edge) + [$site getWidth] }]
+set keepout_y [expr { [$core yMax] - int($::env(KEEPOUT_FRACTION) * $edge) + [$site getHeight] }]
+proc in_keepout { box } {
+  global keepout_x keepout_y core
+  return [expr { [$box xMax] > $keepout_x && [$box yMax] > $keepout_y \
+    && [$box xMin] < [$core xMax] && [$box yMin] < [$core yMax] }]
+}
+foreach inst [$block getInsts] {
+  if { [$inst isPlaced] && [in_keepout [$inst getBBox]] } {
+    fail "[$inst getName] lies in the keep-out"
+  }
+}
+foreach row [$block getRows] {
+  if { [in_keepout [$row getBBox]] } {
+    fail "row [$row getName] runs into the keep-out"
+  }
+}
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] } {
+        set via [$wire getBlockVia]
+        if { $via == "NULL" } {
+          set via [$wire getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$wire getTechLayer] getName]
+      }
+      if { $layer in $keepout_layers && [in_keepout $wire] } {
+        fail "[$net getName] has a $layer shape in the keep-out at [um [$wire xMin]] [um [$wire yMin]]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    foreach shape [$wire getShapes] {
+      if { [$shape isVia] } {
+        continue
+      }
+      if { [[$shape getTechLayer] getName] in $keepout_layers && [in_keepout [$shape getBox]] } {
+        fail "[$net getName] is routed through the keep-out"
+        break
+      }
+    }
+  }
+}
+foreach layer $keepout_layers {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] eq $layer && [$box xMin] <= $keepout_x && [$box yMin] <= $keepout_y } {
+      set covered 1
+    }
+  }
+  if { !$covered } {
+    fail "the keep-out has no $layer routing obstruction"
+  }
+}
+
+# PAD SIDES
+source $::env(PROJECT_FLOW_DIR)/pad_plan.tcl
+set plan [pad_instances $pad_order $supply_masters]
+set die [$block getDieArea]
+set ring [ord::microns_to_dbu [expr { $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) }]]
+dict for { edge names } $plan {
+  set core_supplies 0
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set side [expr { $x < $ring ? "west" : $x > [$die xMax] - $ring ? "east" : \
+      $y < $ring ? "south" : $y > [$die yMax] - $ring ? "north" : "core" }]
+    if { $side ne $edge } {
+      fail "pad $name is on the $side side, not $edge"
+    }
+    if { [regexp {^sg13g2_IOPad(Vdd|Vss)$} [[[$block findInst $name] getMaster] getName]] } {
+      incr core_supplies
+    }
+  }
+  puts "Edge $edge: [llength $names] pads, $core_supplies core supply pads"
+  if { $core_supplies == 0 } {
+    fail "no core supply pad on the $edge edge"
+  }
+}
+
+# MACROS
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" && [$inst getOrient] ni {R0 MX} } {
+    fail "[$inst getName] is placed [$inst getOrient], not R0 or MX"
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from the pa_data pad input through the SCD pins to the
+# register that drives the pc_data pad.
+set chain_count 0
+set lengths {}
+for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
+  set head "NULL"
+  foreach iterm [[[$block findBTerm "pa_data\[$k\]"] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] eq "pad" } {
+      set head [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  set length 0
+  set net $head
+  set last "NULL"
+  while { $net != "NULL" && $length < 100000 } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next == "NULL" } {
+      break
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set tail_ok 0
+  if { $last != "NULL" } {
+    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+      set pad [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "c2p" } {
+        set port_net [[$pad findITerm pad] getNet]
+        foreach bterm [$port_net getBTerms] {
+          if { [$bterm getName] eq "pc_data\[$k\]" } {
+            set tail_ok 1
+          }
+        }
+      }
+    }
+  }
+  if { $length > 0 } {
+    incr chain_count
+    lappend lengths $length
+    if { !$tail_ok } {
+      fail "chain $k does not end on the pc_data\[$k\] port register"
+    }
+  }
+}
+if { $chain_count > 0 } {
+  puts "Scan chains: $chain_count, lengths $lengths"
+  if { $chain_count != $::env(SCAN_CHAINS) } {
+    fail "$chain_count scan chains, not $::env(SCAN_CHAINS)"
+  }
+} else {
+  puts "Scan chains: not stitched yet"
+}
+
+# SPARE DISTANCE
+set spares {}
+foreach inst [$block getInsts] {
+  if { [string match spare_*_tie [$inst getName]] && [$inst isPlaced] } {
+    lassign [$inst getLocation] x y
+    lappend spares [list $x $y]
+  }
+}
+if { [llength $spares] > 0 } {
+  set limit [ord::microns_to_dbu $::env(SPARE_DISTANCE_MAX)]
+  set worst 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set nearest 1e18
+    foreach spare $spares {
+      lassign $spare sx sy
+      set nearest [expr { min($nearest, hypot($x - $sx, $y - $sy)) }]
+    }
+    set worst [expr { max($worst, $nearest) }]
+  }
+  puts "Spare groups: [llength $spares], farthest cell [um $worst] um from one"
+  if { $worst > $limit } {
+    fail "a cell lies [um $worst] um from the nearest spare group"
+  }
+} else {
+  puts "Spare groups: not placed yet"
+}
+
+# ROUTING LAYERS
+set tech [[ord::get_db] getTech]
+set lock [open $::env(PROJECT_DIR)/signoff/dhub.limits.toml]
+regexp {top_layer *= *"([^"]+)"} [read $lock] -> top_layer
+close $lock
+set layers {}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" } {
+    lappend layers [$layer getName]
+  }
+}
+set top_index [lsearch $layers $top_layer]
+if { [lsearch $layers $::env(MIN_ROUTING_LAYER)] < [lsearch $layers Metal1] \
+  || [lsearch $layers $::env(MAX_ROUTING_LAYER)] > $top_index } {
+  fail "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) exceed Metal1 to $top_layer"
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if { ![$shape isVia] && [lsearch $layers [[$shape getTechLayer] getName]] > $top_index } {
+      fail "[$net getName] is routed above $top_layer"
+      break
+    }
+  }
+}
+puts "Routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), top allowed $top_layer"
+
+if { $failures > 0 } {
+  puts "check-floorplan: $failures failures"
+  exit 1
+}
+puts "check-floorplan: all checks passed"
