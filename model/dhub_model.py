@@ -110,7 +110,7 @@ def loop_step(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max,
     """One PI update. Returns (integrator, increment); the increment uses the updated integrator."""
     if freeze:
         return integrator, increment if increment is not None else nominal
-    error = clamp(fill - ref, -32768, 32767)
+    error = fill - ref
     proportional = kp * error
     if not hold:
         integrator = clamp(integrator + ki * error, -i_limit, i_limit)
@@ -120,7 +120,34 @@ def loop_step(fill, ref, kp, ki, nominal, integrator, i_limit, inc_min, inc_max,
 
 def fill_level(newest_end, reader, lines=LINES):
     fill = (newest_end - reader) % ring_modulus(lines)
-    return 0 if fill >= lines * 512 else fill
+    return 0 if fill > lines * 512 else fill
+
+
+class LoopControl:
+    """Freeze and reference of one fill loop, one call per event."""
+
+    def __init__(self):
+        self.frozen = True
+        self.vsync_seen = False
+        self.ref = 0
+
+    def vsync(self):
+        self.frozen = True
+        self.vsync_seen = True
+
+    def last_line_commit(self):
+        self.frozen = True
+        self.vsync_seen = False
+
+    def sample(self, good, fill):
+        """Returns True when this sample makes an update."""
+        if not self.frozen:
+            return True
+        if self.vsync_seen and good:
+            self.ref = fill
+            self.frozen = False
+            self.vsync_seen = False
+        return False
 
 
 # SKEW SIMULATION
@@ -151,17 +178,19 @@ def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl):
 
 def new_bank():
     return {
-        "frame_base": 0, "frame_id": 0, "last_line": 0, "started": False,
-        "tags": [None] * TAGS,
-        "vsync_time": None, "base": 0, "read_id": 0, "line_good": {},
-        "sequence": 0, "output_lines": 0,
-        "dropped": 0, "black": 0, "restarts": 0,
-        "peak": 0, "need": 0,
+        "frame_base": 0, "frame_id": 0, "tag_offset": 0, "last_line": 0, "started": False,
+        "joined": False, "tags": [None] * TAGS, "newest_end": 0,
+        "vsync_time": None, "base": 0, "read_id": 0, "read_offset": 0, "line_good": {},
+        "consumed": False, "stale": False, "sequence": 0, "output_lines": 0,
+        "dropped": 0, "black": 0, "restarts": 0, "stale_frames": 0,
+        "peak": 0, "need": 0, "loop": LoopControl(), "band": 0,
     }
 
 
 def reader_position(bank, now, timing, lines):
     if bank["vsync_time"] is None:
+        return 0
+    if bank["stale"]:
         return bank["base"]
     modulus = ring_modulus(lines)
     wpl = timing["wpl"]
@@ -182,9 +211,10 @@ def reader_position(bank, now, timing, lines):
 
 
 def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_active=480, v_blank=20,
-                  source_blank=22, frames=3, porch_ticks=0, source_line_ns=None):
+                  source_blank=22, frames=3, leading_blank=True, source_line_ns=None):
     """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal."""
     tick = PANEL_PERIOD_NS * (1 << 32) / NOMINAL_INC
+    porch_ticks = h_active + h_blank if leading_blank else 0
     timing = {
         "wpl": h_active // 2, "tick": tick, "line_time": (h_active + h_blank) * tick,
         "h_active": h_active, "v_active": v_active, "first": (1 + porch_ticks) * tick,
@@ -215,22 +245,36 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         nonlocal round_active
         round_active = False
         vsyncs.append(now)
-        for bank in banks:
+        for index, bank in enumerate(banks):
             if bank["vsync_time"] is not None:
-                active_end = bank["vsync_time"] + timing["first"] + v_active * timing["line_time"]
-                if now < active_end:
+                active_start = bank["vsync_time"] + timing["first"]
+                if active_start <= now < active_start + v_active * timing["line_time"]:
                     bank["restarts"] += 1
+            repeat = bank["consumed"] and bank["frame_id"] == bank["read_id"]
+            if repeat:
+                bank["base"] = reader_position(bank, now, timing, lines)
+                bank["stale_frames"] += 1
+            else:
+                bank["base"] = bank["frame_base"]
+            bank["stale"] = repeat
+            bank["consumed"] = repeat
             bank["sequence"] += 1
             bank["vsync_time"] = now
-            bank["base"] = bank["frame_base"]
             bank["read_id"] = bank["frame_id"]
+            bank["read_offset"] = bank["tag_offset"]
             bank["line_good"] = {}
+            bank["loop"].vsync()
             for line in range(v_active):
-                heapq.heappush(events, (now + timing["first"] + line * timing["line_time"], 2, banks.index(bank),
+                heapq.heappush(events, (now + timing["first"] + line * timing["line_time"], 2, index,
                                         "show", (bank["sequence"], line)))
 
-    def frame_start(vc, now):
+    def frame_start(vc, line, now):
         nonlocal round_active
+        bank = banks[vc]
+        first = not bank["joined"]
+        bank["joined"] = True
+        if line >= lines or (first and line != 0):
+            return
         if vc in ignore:
             ignore.discard(vc)
             return
@@ -248,19 +292,26 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
 
         if kind == "header":
             line = data
+            if round_active and vc in signalled and line >= lines:
+                missing = {0, 1, 2} - signalled
+                faults.update(missing)
+                ignore.update(missing)
+                fire_vsync(now)
             if not bank["started"] or line < bank["last_line"]:
                 if bank["started"]:
                     bank["frame_base"] = next_frame_base(bank["frame_base"], v_active, wpl, lines)
                     bank["frame_id"] = (bank["frame_id"] + 1) % 4
+                    bank["tag_offset"] = (bank["tag_offset"] + v_active) % TAGS
                 bank["started"] = True
-                frame_start(vc, now)
+                frame_start(vc, line, now)
             bank["last_line"] = line
             start, end = line_position(bank["frame_base"], line, wpl, lines)
             reader = reader_position(bank, now, timing, lines)
+            slot = (line + bank["tag_offset"]) % TAGS
             if space_ok(start, reader, wpl, lines):
                 bank["need"] = max(bank["need"], (start - reader) % modulus + wpl)
-                bank["tags"][line % TAGS] = None
-                open_line[vc] = (line, end, bank["frame_id"])
+                bank["tags"][slot] = None
+                open_line[vc] = (line, end, bank["frame_id"], slot)
             else:
                 bank["dropped"] += 1
                 open_line[vc] = None
@@ -268,55 +319,61 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         elif kind == "commit":
             if open_line[vc] is None:
                 continue
-            line, end, frame_id = open_line[vc]
+            line, end, frame_id, slot = open_line[vc]
             open_line[vc] = None
-            bank["tags"][line % TAGS] = (line, frame_id)
+            bank["tags"][slot] = (line, frame_id)
+            bank["newest_end"] = end
             reader = reader_position(bank, now, timing, lines)
             bank["peak"] = max(bank["peak"], (end - reader) % modulus)
-            if round_active and vc in signalled and line >= lines:
-                missing = {0, 1, 2} - signalled
-                faults.update(missing)
-                ignore.update(missing)
-                fire_vsync(now)
+            if line == v_active - 1:
+                bank["loop"].last_line_commit()
 
         elif kind == "show":
             sequence, line = data
             if sequence != bank["sequence"]:
                 continue
-            tag = bank["tags"][line % TAGS]
-            good = tag == (line, bank["read_id"])
+            tag = bank["tags"][(line + bank["read_offset"]) % TAGS]
+            good = tag == (line, bank["read_id"]) and not bank["stale"]
+            bank["consumed"] = True
             bank["line_good"][line] = good
             bank["output_lines"] += 1
             if not good:
                 bank["black"] += 1
+            # The sample comes before the line's first word is fetched.
+            reader = bank["base"] if bank["stale"] else (bank["base"] + line * wpl) % modulus
+            fill = fill_level(bank["newest_end"], reader, lines)
+            if bank["loop"].sample(good, fill):
+                bank["band"] = max(bank["band"], abs(fill - bank["loop"].ref))
 
     return {"banks": banks, "faults": sorted(faults), "vsyncs": len(vsyncs), "wpl": wpl, "lead": lead,
             "lagging": lagging}
 
 
-def skew_table(cases, porch_ticks):
+def skew_table(cases, leading_blank):
     names = "ABC"
-    print("%-6s %-5s %-7s %-5s %-8s %-5s %-5s %-14s %-14s %s" % (
-        "LINES", "ring", "pixels", "skew", "leading", "peak", "need", "dropped A/B/C", "black A/B/C", "skew fault"))
+    print("%-6s %-5s %-7s %-5s %-8s %-5s %-5s %-5s %-14s %-14s %s" % (
+        "LINES", "ring", "pixels", "skew", "leading", "peak", "need", "band", "dropped A/B/C", "black A/B/C",
+        "skew fault"))
     for lines, h_active, skew in cases:
         for lead in (0, 2):
-            result = simulate_skew(lead, skew, lines=lines, h_active=h_active, porch_ticks=porch_ticks)
+            result = simulate_skew(lead, skew, lines=lines, h_active=h_active, leading_blank=leading_blank)
             leader = result["banks"][lead]
+            band = max(bank["band"] for bank in result["banks"])
             dropped = "/".join(str(bank["dropped"]) for bank in result["banks"])
             black = "/".join(str(bank["black"]) for bank in result["banks"])
             faults = "".join(names[vc] for vc in result["faults"]) or "none"
-            print("%-6d %-5d %-7d %-5d %-8s %-5d %-5d %-14s %-14s %s" % (
-                lines, lines * 512, h_active, skew, names[lead], leader["peak"], leader["need"],
+            print("%-6d %-5d %-7d %-5d %-8s %-5d %-5d %-5d %-14s %-14s %s" % (
+                lines, lines * 512, h_active, skew, names[lead], leader["peak"], leader["need"], band,
                 dropped, black, faults))
 
 
 def skew_report():
     print("skew runs: 480 active lines, 3 source frames, increment held at NOMINAL_INC")
-    print("line 0 at the first tick after vsync")
-    skew_table([(4, 800, 0), (4, 800, 3), (3, 800, 2), (4, 800, 4), (4, 800, 5), (3, 800, 3),
-                (4, 1024, 3), (4, 1024, 4)], 0)
     print("line 0 one line (H_ACTIVE + H_BLANK ticks) after vsync")
-    skew_table([(4, 800, 0), (4, 800, 3), (3, 800, 2), (4, 800, 4)], 960)
+    skew_table([(4, 800, 0), (4, 800, 3), (3, 800, 2), (4, 800, 4), (4, 800, 5), (3, 800, 3),
+                (4, 1024, 3), (4, 1024, 4)], True)
+    print("line 0 at the first tick after vsync")
+    skew_table([(4, 800, 0), (4, 800, 3)], False)
 
 
 # TEST VECTORS
@@ -462,6 +519,36 @@ def selftest():
                                               True, False)[0], 5)
     expect("freeze keeps both", loop_step(2000, 0, 9, 9, NOMINAL_INC, 5, i_limit, 0, 0xFFFFFFFF,
                                           False, True, 0x12345678), (5, 0x12345678))
+
+    expect("full ring fill", fill_level(2048, 0), 2048)
+    expect("fill past the ring", fill_level(2049, 0), 0)
+    expect("exact error at a full ring", loop_step(2048, 0, 1, 0, 0, 0, 0, 0, 0xFFFFFFFF, True, False)[1], 2048)
+
+    control = LoopControl()
+    expect("frozen before vsync", (control.sample(True, 100), control.frozen), (False, True))
+    control.vsync()
+    expect("missing line keeps the freeze", control.sample(False, 200), False)
+    expect("reference line makes no update", (control.sample(True, 300), control.ref), (False, 300))
+    expect("next line updates", control.sample(True, 350), True)
+    control.last_line_commit()
+    control.vsync()
+    expect("vsync freezes", control.sample(False, 0), False)
+
+    for v_active in (1, 5, 7, 9, 479, 480, 481):
+        sequence = []
+        offset = 0
+        for frame in range(12):
+            if frame:
+                offset = (offset + v_active) % TAGS
+            sequence.extend((line + offset) % TAGS for line in range(v_active))
+        for index in range(len(sequence) - TAGS + 1):
+            if len(set(sequence[index:index + TAGS])) != TAGS:
+                failures.append("tag slots alias at V_ACTIVE %d, sequence index %d" % (v_active, index))
+                break
+
+    zero_skew = simulate_skew(0, 0, frames=2)
+    expect("zero skew black lines", [bank["black"] for bank in zero_skew["banks"]], [0, 0, 0])
+    expect("zero skew vsyncs", zero_skew["vsyncs"], 2)
 
     expect("frame base carry", next_frame_base(0, 480, 400), 3584)
     expect("line position", line_position(3584, 2, 400), (288, 688))
