@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: area and pad
 counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. A second review did the same for the link, port and framelock rules. Each
-fault below was shown with its failing case, and the specification carries its fix. Bench runs are
+design's own hazards. A second review did the same for the link, port and framelock rules, and the
+reference model's skew run showed DR-16. Each fault below was shown with its failing case, and the
+specification carries its fix. Bench runs are
 named by their ``+test=`` argument of the top-level testbench.
 
 .. list-table::
@@ -23,8 +24,8 @@ named by their ``+test=`` argument of the top-level testbench.
        The writer can't stall, so a line tears or is lost.
      - high
      - Each bank is one ring of LINES x 512 words. Lines are placed by line number, words are freed
-       as they are read, and the space check drops a line that does not fit (2,000 of 2,048 words
-       at 3 lines of skew).
+       as they are read, and the space check drops a line that does not fit (at most 2,035 of 2,048
+       words at 3 lines of skew with 800 pixels).
      - ``test=skew3`` (3 lines, A and C leading), ``test=skew_beyond``, model skew run at LINES = 4
        and 3
    * - DR-2
@@ -32,9 +33,10 @@ named by their ``+test=`` argument of the top-level testbench.
        zero error. The others wind up or settle off-rate, and the bank overflows or underruns every
        frame.
      - high
-     - The loop regulates against a reference captured at each shared vsync, so each panel settles at
-       its own skew.
-     - ``test=skew3``, ``test=loop``
+     - The loop regulates against a reference sampled at the first good output line after each
+       shared vsync, so each panel settles at its own skew. After lock ``|fill - ref|`` stays within one
+       line (WPL words) on the samples taken while the loop regulates.
+     - ``test=skew3`` (fill band), ``test=loop``, model skew run (band)
    * - DR-3
      - An SPI reset released by a synchroniser on ``spi_sclk``, which only runs inside a frame, samples
        the first bits of the first frame in reset. The first access is lost or decoded shifted.
@@ -69,9 +71,11 @@ named by their ``+test=`` argument of the top-level testbench.
      - The 12-bit fill never reaches the 16-bit saturation, a link outage ramps the integrator for a
        frame, and a start-up error wraps the 32-bit increment.
      - medium
-     - Integrator and increment clamped, never wrapped. Integrator held during underrun and link
-       reset, loop frozen until the first good line after a vsync.
-     - ``test=loop`` (no-wrap and 5-cycle latency assertions), loop vectors
+     - Integrator and increment clamped, never wrapped. The error is an exact 13-bit difference of
+       fill and reference, both within 0 to 2,048. Integrator held during underrun and link reset,
+       loop frozen until the first good line after a vsync.
+     - ``fill_loop`` assertions in every bench run (update exactly 5 cycles after its sample,
+       increment within INC_MIN..INC_MAX, integrator within +/-I_LIMIT), ``test=loop``, loop vectors
    * - DR-8
      - MBIST started during traffic takes all macros for 5,120 cycles. Lines received meanwhile are
        committed but never written, and the ports show march data.
@@ -88,47 +92,52 @@ named by their ``+test=`` argument of the top-level testbench.
      - DE held high through the active line while pixels come only on ticks makes a bridge take a
        pixel on every panel clock, so lines get repeated pixels.
      - high
-     - DE is a pixel valid per panel clock, high once per tick. Bridges count valid pixels.
+     - Fixed. DE is a pixel valid per panel clock, high once per tick. Bridges count valid pixels.
      - ``test=second_review``, ``test=workload``
    * - DR-11
      - Pairing each falling-edge capture with the rising-edge capture before it splits every word
        pair, so the header is read from two entries.
      - high
-     - A packet starts with a word launched on a rising edge, and the falling-edge capture is paired
-       with the next rising-edge capture.
+     - Fixed. A packet starts with a word launched on a rising edge, and the falling-edge capture is
+       paired with the next rising-edge capture.
      - ``test=workload``, ``test=link_errors``
    * - DR-12
      - Through the source's vertical blanking no lines arrive while the reader drains the last ones,
        so the fill falls and the loop pulls the panel rate every frame.
      - medium
-     - The loop freezes from the commit of the source's last line until the first good line after
-       the next vsync.
-     - ``test=loop``
+     - Fixed. The loop freezes from the commit of the source's last line until the first good line
+       after the next vsync.
+     - ``test=loop``, ``test=skew3`` (fill band)
    * - DR-13
      - One panel without a source, or a lost first line, means its frame start never comes, and vsync
        stops for all panels.
      - high
-     - The round's set is the live panels. A leader's commit of line LINES or above fires vsync and
-       flags the missing panels.
-     - ``test=skew_beyond``, ``test=second_review``
+     - Fixed. The round's set is the live panels. A started panel's header-valid line with number
+       LINES or above, accepted or dropped, fires vsync and flags the missing panels. After a reset
+       a panel's first frame start counts only from line 0.
+     - ``test=skew_beyond``, ``test=second_review``, ``test=resets`` (panels released mid-frame)
    * - DR-14
      - With line n placed at n x WPL in every frame, positions jump back at each frame boundary, and
        the space check sees the leader's new lines as overwriting the lines still on display.
      - high
-     - ``frame_base`` advances by V_ACTIVE x WPL per frame (12-bit positions), so positions run on.
+     - Fixed. ``frame_base`` advances by V_ACTIVE x WPL per frame (12-bit positions), so positions run
+       on.
      - ``test=skew3``, ``test=workload``
    * - DR-15
      - Vertical blank lines placed after vsync delay the first read while the leading source keeps
        writing, so the leader needs V_BLANK more lines of ring.
      - high
-     - No vertical back porch: line 0 starts at the first tick after vsync, and all blanking follows
-       the last active line.
-     - ``test=skew3``
+     - Fixed. One blank line after vsync, not zero, and all other blanking follows the last active
+       line. The leader then needs at most 2,035 of 2,048 words at 3 lines of skew with 800 pixels,
+       and a line-0 start at the first tick would make the panel that completes the round show every
+       line black (DR-16).
+     - ``test=skew3``, model skew run
    * - DR-16
      - With line 0 at the first tick after vsync, the panel whose frame start completes the round
        checks its line 0 one packet time (8.06 us) before that line commits. At equal line rates
        every later line is late too, so that panel shows black lines, even at zero skew.
      - high
-     - Open. The reference model shows that a start of line 0 one line time after vsync shows every
-       line at 0 and 3 lines of skew at LINES = 4.
-     - model skew run
+     - Fixed. The timing generator counts one blank line (H_ACTIVE + H_BLANK ticks) after vsync, so
+       line 0 commits before it is checked. The model shows every line at 0 to 3 lines of skew at
+       LINES = 4.
+     - model skew run, ``test=skew3``

@@ -57,7 +57,8 @@ Reset and bring-up
    entry.
 #. Program each panel's geometry (H_ACTIVE, H_BLANK, V_ACTIVE, V_BLANK) and loop registers
    (NOMINAL_INC, KP, KI, I_LIMIT, INC_MIN, INC_MAX) while its PANEL_RESET is set.
-#. Clear the panel's PANEL_RESET bit. The panel's DE stays low until the first shared vsync.
+#. Clear the panel's PANEL_RESET bit. The panel's DE stays low until the first shared vsync. A panel
+   released while its source is in mid-frame joins the framelock at its source's next line 0.
 #. Enable the wanted interrupts in IRQ_ENABLE, then clear IRQ_STATUS and the counters.
 
 Every soft reset needs two SPI frames between set and clear, which meets the minimum lengths of the
@@ -72,4 +73,8 @@ Software rules
 * H_ACTIVE of a panel must equal the length of its VC's packets, or every header is rejected.
 * The source frame skew must stay within 3 lines at 800 pixels per line. Beyond that, lines are
   dropped and FRAMELOCK_STATUS flags the late panel. Longer lines absorb less skew (below 3 lines
-  above 818 pixels).
+  above 804 pixels).
+* A frame starts on the panels with one blank line after the shared vsync. The rest of the vertical
+  blanking (V_BLANK lines) follows the last active line.
+* After a LINK_RESET the panels show black lines until the next shared vsync.
+* The host must sample ``spi_miso`` only in the data phase of a read (bits 31 to 0).

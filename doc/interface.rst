@@ -258,9 +258,11 @@ the nominal increment 0x80000000.
 * The shortest gap between the last pixel of a line and the first of the next is H_BLANK ticks.
 * Bridges must count valid pixels to find the end of a line. A DE-mode bridge that takes DE low as
   the end of a line is not supported.
-* Vertical blanking (V_BLANK lines, then a wait with DE low for the next vsync) follows the last
-  active line. There is no vertical back porch: the first active line of a frame starts at the first
-  tick after the shared vsync, in the same cycle on all three panels.
+* A frame begins with one blank line after the shared vsync (H_ACTIVE + H_BLANK ticks with DE low).
+  The first pixel of line 0 comes H_ACTIVE + H_BLANK + 1 ticks after the vsync, in the same cycle on
+  all three panels.
+* The remaining vertical blanking (V_BLANK lines, then a wait with DE low for the next vsync) follows
+  the last active line.
 * A line shown black still has H_ACTIVE pixels with DE high, each with data 0x0000.
 
 VS is not a pin. The frame start is seen at the pins as the first pixel after vertical blanking.
@@ -285,8 +287,12 @@ The port is SPI mode 0 (CPOL 0, CPHA 0), at most 10 MHz. MOSI is sampled on the 
    * - 31:0
      - data, MSB first
 
-* ``spi_miso`` is driven only while ``spi_cs_n`` is low. It is 0 during bits 47 to 32. For a read,
-  the first data bit (bit 31) is on MISO after the falling edge that follows the last turnaround bit.
+* ``spi_miso`` is driven only while ``spi_cs_n`` is low, and floats while it is high. The host must
+  sample MISO only in the data phase (bits 31 to 0). The output enable follows ``spi_cs_n`` with a
+  timing budget of two ``spi_sclk`` periods, so MISO is defined from the data phase on. Once driven it
+  is 0 up to the data phase.
+* For a read, the first data bit (bit 31) is on MISO after the falling edge that follows the last
+  turnaround bit.
 * The read value is captured in the ``clk`` domain after the address is complete (bit 40), so it is
   the register value at some cycle between bit 40 and the start of the data phase.
 * A write takes effect only if all 48 bits were received before ``spi_cs_n`` rises. Bits after the
@@ -480,13 +486,18 @@ Fill loop
 The increment follows the PI update of the specification (section Fill loop and phase accumulator).
 For verification the update is:
 
-* e = fill - ref, 16-bit signed, saturated
+* fill = (E_newest - r) modulo 4,096 when that is at most 2,048, else 0 (a full ring reads 2,048)
+* ref = the fill sampled at the first good output line after each vsync, a sample that makes no
+  update
+* e = fill - ref, exact, -2,048 to 2,048
 * I = clamp(I + KI x e, -I_LIMIT, +I_LIMIT), without wrap before the clamp
 * INCREMENT = clamp(NOMINAL_INC + KP x e + I, INC_MIN, INC_MAX), with the new I, without wrap
 
-The increment register takes the result at most 5 ``clk`` cycles after the fill sample. Under hold
+The increment register takes the result exactly 5 ``clk`` cycles after the fill sample. Under hold
 the integrator keeps its value and the proportional term still applies. Under freeze both keep their
-values. After panel reset INCREMENT reads NOMINAL_INC.
+values. Every vsync freezes the loop until the reference sample, and the commit of the source's last
+line freezes it until the reference sample after the next vsync. After panel reset INCREMENT reads
+NOMINAL_INC.
 
 Interrupt
 =========
@@ -538,7 +549,8 @@ Resets
      - 100 ns
      - the frame that ``spi_cs_n`` falling opens
    * - CONTROL.LINK_RESET
-     - link capture, FIFO, parser, the writers' frame state and tags, open lines aborted
+     - link capture, FIFO, parser, the writers' frame state and tags, open lines aborted. The panels
+       show black lines until the next vsync
      - 4 ``link_clk`` cycles (any two SPI writes)
      - the first packet after an idle entry, once 2 ``link_clk`` edges have passed
    * - CONTROL.PANEL_RESET[p]
@@ -593,11 +605,18 @@ Colliding requests
      - The line is dropped and counted in LINES_DROPPED. Nothing is written.
    * - vsync during active lines
      - The frame restarts at line 0 and FRAME_RESTARTS counts it.
-   * - vsync during vertical blanking or the wait
-     - The next frame starts. Nothing is counted.
+   * - vsync during the leading blank line, the trailing blank lines or the wait
+     - The frame restarts with its leading blank line. Nothing is counted.
+   * - vsync while the source has not started a new frame since the last vsync, after a line of the
+       frame has begun
+     - The frame is shown black (lines counted in LINES_BLACK and UNDERRUNS) and the read position
+       stays where it is.
    * - commit of line v and the reader's tag check for line v in one cycle
      - The line is shown or black. The order is free.
-   * - frame start of the last panel of a round and a timeout commit in one cycle
-     - One vsync fires. Whether the panel is flagged is free.
+   * - frame start of the last panel of a round and a timeout header in one cycle
+     - One vsync fires, and the panel is not flagged.
+   * - a panel released from PANEL_RESET in mid-frame
+     - Its first frame start counts for the framelock only from line 0, so it does not open a round
+       for the other panels.
    * - SPI write to a geometry or loop register while the panel runs
      - Not supported. The registers must be written under PANEL_RESET.

@@ -61,7 +61,7 @@ Parameters
      - ring positions are kept modulo 4,096, one bit more than the ring address
    * - TAGS
      - 8
-     - tag entries per bank, indexed by line number modulo 8
+     - tag entries per bank, indexed by the line's place in the line sequence modulo 8
 
 LINES is the parameter that moves the size most. We keep it at 4, which gives the twelve macros and
 absorbs LINES-1 = 3 lines of source frame skew. LINES = 3 would be taken only if trial synthesis
@@ -161,10 +161,12 @@ Clocks and modes
 declared.
 
 Each port has its own divide-by-2 flop. The dividers are reset only by the core reset, not by
-PANEL_RESET, so the three panel clocks run in phase whenever the chip is out of reset. The core sees a
-one-bit ``panel_step``, the ``clk``-domain copy of the divider phase. Core registers that feed port
-registers update in the ``clk`` cycle in which ``pclk`` does not rise, so the core-to-port path is a
-plain one-cycle path and needs no multicycle constraint.
+PANEL_RESET, so the three panel clocks run in phase whenever the chip is out of reset. Beside each
+divider flop sits a twin flop that feeds only the core, and its output is ``panel_step``. It is high
+in the ``clk`` cycle that ends with the fall of ``pclk``. The panel's pixel registers (``pix_de``,
+``pix_data``) and the port hold flag load on that edge, one ``clk`` cycle before ``pclk`` rises and the
+port registers capture them. The core-to-port path is therefore a plain one-cycle path from the
+``clk`` edge to the next ``clk`` edge and needs no multicycle constraint.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -247,14 +249,14 @@ Ring placement
 --------------
 
 Ring positions are 12-bit and count modulo 4,096. The writer keeps ``frame_base`` (12 bits, reset 0),
-``frame_id`` (2 bits, reset 0), ``last_line`` (12 bits) and ``started`` (reset 0). Panel reset and
-link reset both clear them.
+``frame_id`` (2 bits, reset 0), ``tag_offset`` (3 bits, reset 0), ``last_line`` (12 bits) and
+``started`` (reset 0). Panel reset and link reset both clear them.
 
 * A header-valid line n for this VC starts a new frame when ``started`` is 0 or when n is below
   ``last_line``. For every new frame except the first after reset, ``frame_base`` advances by
-  V_ACTIVE x WPL (modulo 4,096) and ``frame_id`` by 1. The first line after reset uses
-  ``frame_base`` = 0 and ``frame_id`` = 0. A new frame raises ``frame_start`` to the framelock for
-  one cycle.
+  V_ACTIVE x WPL (modulo 4,096), ``frame_id`` by 1 and ``tag_offset`` by V_ACTIVE (modulo 8). The
+  first line after reset uses ``frame_base`` = 0, ``frame_id`` = 0 and ``tag_offset`` = 0. A new frame
+  raises ``frame_start`` to the framelock for one cycle.
 * Line n starts at P = ``frame_base`` + n x WPL and ends at E = P + WPL (both modulo 4,096).
   Word i of the line is written at ring address (P + i) modulo 2,048, for at most WPL words.
 * ``last_line`` takes n for every header-valid line, accepted or dropped.
@@ -268,15 +270,20 @@ Space check
 At header time the writer compares the line's start P with the reader's position r. With
 d = (P - r) modulo 4,096, the line is accepted only if d < 2,048 and d + WPL <= 2,048. Otherwise it is
 dropped and counted (LINES_DROPPED), and nothing is written. A dropped line still counts for the
-new-frame detection (``frame_base``, ``frame_id``, ``frame_start`` and ``last_line``).
+new-frame detection (``frame_base``, ``frame_id``, ``tag_offset``, ``frame_start`` and ``last_line``).
 
 Tags
 ----
 
-Each bank has eight tags ``{valid, good, line[11:0], frame_id[1:0]}``, indexed by n modulo 8. On
-acceptance, ``tag[n mod 8]`` is invalidated. At the commit the tag takes ``{1, crc_ok, n, frame_id}``.
-A line aborted before its CRC entry (framing error or link reset) is never committed and its tag
-stays invalid. Panel reset and link reset clear the tags.
+Each bank has eight tags ``{valid, good, line[11:0], frame_id[1:0]}``. Line n of a frame uses slot
+(n + ``tag_offset``) modulo 8, which is the line's place in the sequence of all lines since reset,
+modulo 8. Eight consecutive lines of that sequence therefore never share a slot, across frame
+boundaries too, whatever V_ACTIVE is. With slots taken by n modulo 8 alone, the first lines of a frame
+would take the slots of the previous frame's last lines whenever V_ACTIVE is not a multiple of 8.
+
+On acceptance the line's slot is invalidated. At the commit the slot takes
+``{1, crc_ok, n, frame_id}``. A line aborted before its CRC entry (framing error or link reset) is
+never committed and its slot stays invalid. Panel reset and link reset clear the tags.
 
 Arbitration
 -----------
@@ -287,73 +294,70 @@ while it runs.
 Skew capacity
 -------------
 
-Source frame skew is absorbed by the ring. With three lines of skew and 800-pixel lines, the leading
-panel holds the line on display (400 words), three more lines (1,200) and the line arriving (400)
-when the lagging source delivers its first line:
+Source frame skew is absorbed by the ring. The timing generator counts one blank line after the
+shared vsync before line 0 (section Reader, timing generator and port), and the leading source keeps
+writing through it. With three lines of skew and 800-pixel lines, the leader's line 5 arrives while
+its reader is still in line 0, so that line needs up to 2,035 words ahead of the reader:
 
-    400 + 3 x 400 + 400 = 2,000 of 2,048 words
+    2,035 of 2,048 words
 
-So LINES-1 = 3 lines of skew fit with 48 words to spare. Lines longer than 818 pixels absorb less,
-because five lines of WPL words must fit in 2,048 words. At LINES = 3 (1,536 words) the same count
-for two lines of skew is 1,600 words, which fits only because the reader frees the words of the line
-on display before the writer wraps onto them. The reference model checks both cases with a line-level
-simulation of the three banks (three sources on one link, served round robin, the reader freeing
-words as it reads, the space check, the tags and the framelock rules below). The table below was
-made by ``python3 model/dhub_model.py skew``. *peak* is the largest occupancy of the leading bank at a
-commit, *need* the largest d + WPL of an accepted line, and the *dropped* and *black* columns count
-lines per bank over three frames.
+LINES-1 = 3 lines of skew therefore fit with 13 words to spare. Longer lines absorb less, and above
+804 pixels the leader drops lines at three lines of skew. At LINES = 3 (1,536 words) the blank line
+costs the two lines of skew that the smaller ring would otherwise absorb, which is one more reason to
+keep LINES at 4.
+
+The reference model checks these figures with a line-level simulation of the three banks: three
+sources on one link served round robin, the reader freeing words as it reads, the space check, the
+tags, the stale-frame rule, the framelock rules and the fill loop's freeze and reference. The
+increment is held at NOMINAL_INC. The table below was made by ``python3 model/dhub_model.py skew``.
+*peak* is the largest occupancy of the leading bank at a commit, *need* the largest d + WPL of an
+accepted line, *band* the largest ``|fill - ref|`` of any bank over the samples taken while its loop
+regulates, and the *dropped* and *black* columns count lines per bank over three frames. The last
+block repeats two cases with line 0 at the first tick after vsync.
 
 .. code-block:: text
 
    skew runs: 480 active lines, 3 source frames, increment held at NOMINAL_INC
-   line 0 at the first tick after vsync
-   LINES  ring  pixels  skew  leading  peak  need  dropped A/B/C  black A/B/C    skew fault
-   4      2048  800     0     A        435   553   0/0/0          0/0/1440       none
-   4      2048  800     0     C        400   400   0/0/0          0/0/1440       none
-   4      2048  800     3     A        1478  1600  0/0/0          0/0/1440       none
-   4      2048  800     3     C        1600  1635  0/0/0          1235/0/0       none
-   3      1536  800     2     A        1200  1235  0/0/0          0/0/783        none
-   3      1536  800     2     C        1200  1235  0/0/0          985/0/0        none
-   4      2048  800     4     A        2000  2035  0/0/0          0/0/1075       none
-   4      2048  800     4     C        2000  2035  480/0/0        1432/0/0       A
-   4      2048  800     5     A        2000  2035  0/0/973        0/0/1432       C
-   4      2048  800     5     C        2000  2035  1435/0/0       1435/0/0       A
-   3      1536  800     3     A        1360  1478  922/0/0        922/0/1440     none
-   3      1536  800     3     C        1200  1200  0/0/1431       1235/0/1431    none
-   4      2048  1024    3     A        1893  2048  0/0/0          0/0/1440       none
-   4      2048  1024    3     C        2048  2048  0/0/442        1403/0/442     none
-   4      2048  1024    4     A        2048  2048  1428/0/0       1428/0/1013    none
-   4      2048  1024    4     C        2048  2048  0/0/1428       1440/0/1428    none
    line 0 one line (H_ACTIVE + H_BLANK ticks) after vsync
-   LINES  ring  pixels  skew  leading  peak  need  dropped A/B/C  black A/B/C    skew fault
-   4      2048  800     0     A        835   953   0/0/0          0/0/0          none
-   4      2048  800     0     C        678   800   0/0/0          0/0/0          none
-   4      2048  800     3     A        1878  2000  0/0/0          0/0/0          none
-   4      2048  800     3     C        2000  2035  0/0/0          0/0/0          none
-   3      1536  800     2     A        1360  1478  1399/44/0      1868/0/0       none
-   3      1536  800     2     C        1241  1360  0/0/1413       0/0/1413       none
-   4      2048  800     4     A        2000  2000  1425/0/0       1425/0/0       none
-   4      2048  800     4     C        2000  2000  470/0/1425     480/0/1425     A
+   LINES  ring  pixels  skew  leading  peak  need  band  dropped A/B/C  black A/B/C    skew fault
+   4      2048  800     0     A        835   953   0     0/0/0          0/0/0          none
+   4      2048  800     0     C        678   800   0     0/0/0          0/0/0          none
+   4      2048  800     3     A        1878  2000  0     0/0/0          0/0/0          none
+   4      2048  800     3     C        2000  2035  400   0/0/0          0/0/0          none
+   3      1536  800     2     A        1360  1478  1200  1399/0/0       1399/0/0       none
+   3      1536  800     2     C        1241  1360  1200  0/0/1413       0/0/1413       none
+   4      2048  800     4     A        2000  2000  2000  1425/0/0       1425/0/0       none
+   4      2048  800     4     C        2000  2000  2000  284/0/1425     480/0/1425     A
+   4      2048  800     5     A        2000  2000  2000  1425/0/764     1425/0/1432    C
+   4      2048  800     5     C        2000  2000  2000  764/0/1425     1432/0/1425    A
+   3      1536  800     3     A        1200  1200  1200  1431/0/0       1431/0/0       none
+   3      1536  800     3     C        1200  1200  1200  780/0/1431     952/0/1431     A
+   4      2048  1024    3     A        2048  2048  2048  1428/0/0       1428/0/0       none
+   4      2048  1024    3     C        2048  2048  2048  0/0/1428       0/0/1428       none
+   4      2048  1024    4     A        2048  2048  2048  1428/515/0     1428/515/0     none
+   4      2048  1024    4     C        2048  2048  2048  0/0/1428       0/0/1428       none
+   line 0 at the first tick after vsync
+   LINES  ring  pixels  skew  leading  peak  need  band  dropped A/B/C  black A/B/C    skew fault
+   4      2048  800     0     A        435   553   0     0/0/0          0/0/1440       none
+   4      2048  800     0     C        400   400   0     0/0/0          0/0/1440       none
+   4      2048  800     3     A        1478  1600  0     0/0/0          0/0/1440       none
+   4      2048  800     3     C        1600  1635  400   0/0/0          1235/0/0       none
 
 We read the runs as follows.
 
-* The leading bank never drops a line at LINES-1 lines of skew, at LINES = 4 and at LINES = 3, in
-  both VC orders. The ring placement and the space check work as planned.
+* At LINES = 4 with 800 pixels, no bank drops a line or shows one black up to three lines of skew, in
+  both VC orders, and the fill stays within one line (400 words) of the reference.
 * With line 0 at the first tick after vsync, the panel whose frame start completes the round shows
-  its lines black, even at zero skew. Its line 0 is checked at the first tick after vsync, but that
+  every line black, even at zero skew. Its line 0 is checked at the first tick after vsync, but that
   vsync was fired by the same line's header, and the line commits one packet time (8.06 us) later.
-  Because the source's line rate equals the panel's, every later line is also late. This is an open
-  point of the framelock and timing generator rules (design review, DR-16).
-  The second table shows that a start of line 0 one line time after vsync shows every line at zero
-  and three lines of skew at LINES = 4 with a need of at most 2,035 words, at the cost of the
-  LINES = 3 case.
-* At exactly LINES lines of skew the outcome depends on the link order. With A leading, the
-  lagging source's first header can come before the leader commits line 4, and then no skew fault
-  is raised. A bench run beyond the limit must therefore use C leading or more than four lines.
-* The timeout of the framelock needs the leader to commit line LINES. At LINES = 3 with 800 pixels,
-  and at LINES = 4 with lines above 818 pixels, that line does not fit before the reader starts, so
-  it is dropped and the timeout never fires. Beyond the limit, vsync then waits for the lagging
-  panel's frame start.
+  Because the source's line rate equals the panel's, every later line is late as well. The blank line
+  after vsync removes this (design review, DR-16).
+* Beyond the limit the leader drops lines. At exactly LINES lines of skew the skew fault depends on
+  the link order. With A leading, the lagging source's first header can come before the leader's
+  header of line 4, and then no fault is raised. A bench run beyond the limit must therefore use
+  C leading or more than four lines.
+* The timeout fires on the header of line LINES whether or not that line fits the ring, so it also
+  fires at LINES = 3 and for lines too long to fit (LINES = 3, three lines of skew, C leading).
 
 Reader, timing generator and port
 =================================
@@ -361,14 +365,22 @@ Reader, timing generator and port
 The timing generator of each panel counts ticks. The registers H_ACTIVE (pixels), H_BLANK (ticks,
 at least 4), V_ACTIVE (lines, 1 to 4,095) and V_BLANK (lines, 0 or more) set the frame.
 
-* On the shared vsync the generator restarts. Line 0 starts at the first tick after vsync, with no
-  vertical back porch, because every blank line after vsync would delay the first read while the
-  leading source keeps writing.
+* On the shared vsync the generator restarts and counts one blank line (H_ACTIVE + H_BLANK ticks,
+  DE low). The first active tick of line 0 comes H_ACTIVE + H_BLANK + 1 ticks after the vsync
+  reaches the generator.
 * Each line is H_ACTIVE active ticks followed by H_BLANK blank ticks. After V_ACTIVE lines the
-  generator counts V_BLANK blank lines and then waits, with DE low, for the next vsync.
+  generator counts the remaining vertical blanking, V_BLANK blank lines, and then waits with DE low
+  for the next vsync.
 * A vsync during the active lines restarts the frame and is counted (FRAME_RESTARTS). A vsync during
-  the blank lines or the wait starts the next frame without being counted.
+  the leading blank line, the trailing blank lines or the wait restarts the frame without being
+  counted.
 * After panel reset DE stays low until the first vsync.
+
+The leading blank line is there for the panel whose frame start completes a round. Its vsync is
+fired by the header of its own line 0, which commits one packet time (8.06 us) later. With line 0 at
+the first tick after vsync that line, and at equal line rates every later one, would be checked
+before its commit and shown black. One line is the least that covers the packet time, and every
+further blank line after vsync would cost ring space, because the leading source keeps writing.
 
 At the first active tick of output line v (v below V_ACTIVE) the reader checks ``tag[v mod 8]``. The
 line is shown when the tag is valid and good, holds line v and holds the ``frame_id`` latched at
@@ -379,11 +391,23 @@ counts as bad. An invalid tag or a mismatch of line or frame counts as missing, 
 an underrun for the fill loop (UNDERRUNS). An empty prefetch FIFO when a pixel is due shows that pixel
 as 0 and counts an underrun.
 
-At vsync the reader latches ``base`` from the writer's ``frame_base`` and ``frame_id`` from the
-writer's ``frame_id``, which belong to the newest frame that the writer has started. The reader
-position r is ``base`` + v x WPL plus the words already fetched. A black line advances r by WPL at
-its end, and after the last line r = ``base`` + V_ACTIVE x WPL. Panel reset sets r to 0. The writer
-uses r for its space check.
+At vsync the reader latches ``base``, ``frame_id`` and ``tag_offset`` from the writer, which belong to
+the newest frame that the writer has started. Output line v then checks slot
+(v + ``tag_offset``) modulo 8. The reader position r is ``base`` + v x WPL plus the words already
+fetched. Before the first vsync r is 0, and during the leading blank line r is ``base``. A black line
+advances r by WPL at its end, and after the last line r = ``base`` + V_ACTIVE x WPL. Panel reset sets
+r to 0. The writer uses r for its space check.
+
+A frame can be stale at a vsync. That is the case when the writer has not started a new frame since
+the last vsync (its ``frame_id`` equals the latched one) and a line of the latched frame has already
+begun on the port. The source's last lines of that frame may have overwritten its first lines once
+the reader had passed them, so the frame is shown black, every line counted as missing. r is kept
+where it is, with no rewind to ``base``, and the black lines of a stale frame do not advance it. The
+frame after it is latched as usual at the next vsync.
+
+LINK_RESET clears the writers' frame state (``frame_base``, ``frame_id``, ``tag_offset``) and tags and
+aborts open lines, while the readers keep the frame they latched. The panels therefore show black
+lines until the next vsync re-aligns the readers with the writers.
 
 The port registers data and DE on ``pclk``. DE is a pixel valid per panel clock: it is high for exactly
 one panel clock per active tick, with the pixel on data, and between ticks DE is low and data is
@@ -395,12 +419,14 @@ Fill loop and phase accumulator
 Each panel's loop holds the bank fill at the level that it had at the last vsync, so every panel
 settles at its own skew and none of them fights the framelock.
 
-* The fill (12 bits, words) is (E_newest - r) modulo 4,096, where E_newest is the end of the newest
-  good committed line of the reader's current frame. The fill is 0 when that result is 2,048 or more,
-  which also covers the case of no good line ahead of r.
+* The fill (12 bits, words) is (E_newest - r) modulo 4,096 when that is at most 2,048, and 0
+  otherwise. E_newest is the end of the newest good line that the writer has committed, in any
+  frame. A full ring reads 2,048, and a result above 2,048 (no good line ahead of r) reads 0.
 * The fill is sampled at the first active tick of each output line, never in vertical blanking.
-* The reference ``ref`` is the fill captured in the vsync cycle.
-* The error e = fill - ref is a 16-bit signed value, saturated. Its range is -2,048 to 2,048 in use.
+* The reference ``ref`` is the fill sampled at the first good output line after each vsync. That
+  sample makes no update, because its error is zero by definition.
+* The error e = fill - ref is an exact 13-bit signed difference. Both values lie in 0 to 2,048, so e
+  lies in -2,048 to 2,048 and needs no saturation.
 
 With the registers NOMINAL_INC (32 bits), KP and KI (16 bits unsigned), I_LIMIT (31 bits unsigned),
 INC_MIN and INC_MAX (32 bits unsigned), one update is:
@@ -420,23 +446,36 @@ Hold and freeze
 
 * Integrator hold (I unchanged, P still applies): the sampled line is missing (underrun), or the link
   is in reset.
-* Freeze (increment and I unchanged): from the commit of the source's line V_ACTIVE-1 of a frame
-  (writer signal ``last_line_commit``) until the first good output line after the next vsync. The loop
-  resumes with that line's sample. Without the freeze, the fill falls through the source's vertical
-  blanking while the reader drains the last lines, and the loop would pull the panel rate every frame.
-* Freeze also holds from panel reset release until the first good line after the first vsync.
-* Panel reset sets I = 0, the increment to NOMINAL_INC and the accumulator to 0.
+* Freeze (increment and I unchanged): every vsync freezes the loop until the first good output line
+  after it, whose sample loads ``ref``. Updates start with the next sample.
+* The commit of the source's line V_ACTIVE-1 of a frame (writer signal ``last_line_commit``) also
+  freezes the loop, until the first good line after the next vsync. Without this freeze the fill
+  falls through the source's vertical blanking while the reader drains the last lines, and the loop
+  would pull the panel rate every frame.
+* Reset and panel reset enter the same frozen state, so the loop starts at the first good line after
+  the first vsync. Panel reset sets I = 0, the increment to NOMINAL_INC and the accumulator to 0.
+
+After lock, ``|fill - ref|`` stays within one line (WPL words) on every sample taken while the loop
+regulates. A committed line moves the fill by WPL words at once, so the band can't be narrower.
+Samples taken while the loop is frozen are not judged, because the fill runs down through the
+source's blanking by design. The model's skew run shows a band of at most 400 words with 800-pixel
+lines.
 
 Latency
 -------
 
-The increment register takes the result at most 5 ``clk`` cycles after the fill sample register:
+The increment register takes the result exactly 5 ``clk`` cycles after the fill sample register:
 
-#. error e = fill - ref, saturated to 16 bits
-#. Booth partial products and carry-save trees for KP x e and KI x e
+#. error e = fill - ref, 13 bits exact
+#. radix-4 Booth partial products (seven rows and a row of negation bits) and carry-save trees for
+   KP x e and KI x e
 #. integrator add with the KI product merged in carry-save form, then the clamp (the only loop)
 #. NOMINAL_INC + P + I by a 3:2 row and one carry-propagate add
 #. clamp into the increment register
+
+Assertions in ``fill_loop`` check in every simulation that an update lands exactly 5 cycles after
+its sample, that the increment stays within INC_MIN to INC_MAX and that the integrator stays within
++/-I_LIMIT.
 
 Phase accumulator
 -----------------
@@ -450,16 +489,20 @@ Framelock and shared vsync
 ==========================
 
 The framelock controller works in rounds. Its inputs are ``frame_start[2:0]`` from the writers,
-``live[2:0]`` (the inverse of each panel's effective reset), the link reset and the commits with
-their line numbers.
+``live[2:0]`` (the inverse of each panel's effective reset), the link reset and the header-valid
+lines with their line numbers, taken before the space check.
 
-* The controller is idle until a live panel raises ``frame_start``. The set of the round is the set of
+* A frame start counts only if its line number is below LINES. After a panel's reset (panel or link),
+  its first frame start counts only if its line number is 0. A panel released mid-frame starts its
+  writer's frame on whatever line comes next, and that must not open a round for the others.
+* The controller is idle until a live panel's frame start counts. The set of the round is the set of
   live panels at that moment.
-* vsync fires when every panel of the set has raised ``frame_start`` in this round.
-* vsync also fires (timeout) when a panel of the set that has started commits a line with number
-  LINES or above, because the leader is then LINES lines ahead. The panels that had not started are
-  flagged (SKEW_FAULT per panel, sticky, interrupt), and their late ``frame_start`` before the next
-  round starts is ignored.
+* vsync fires when every panel of the set has started in this round.
+* vsync also fires (timeout) when a started panel of the set receives a header-valid line with number
+  LINES or above, accepted or dropped, because the leader is then LINES lines ahead. The header
+  counts even when the line does not fit the ring, so the timeout also fires for lines too long to
+  be held. The panels that had not started are flagged (SKEW_FAULT per panel, sticky, interrupt), and
+  their late frame start before the next round is ignored.
 * Panels in reset are not in the set and ignore vsync.
 * FRAME_COUNT (16 bits) counts the vsyncs.
 
@@ -467,7 +510,9 @@ The skew limit is therefore LINES-1 lines. The timeout also keeps the other pane
 panel's source is absent.
 
 vsync is registered in the framelock and then passes two equal register stages per panel, placed near
-each timing generator, so the three timing generators see it in the same cycle.
+each timing generator, so the three timing generators see it in the same cycle. An assertion in
+``dhub_core`` checks in every simulation that the panels which have been out of reset for the last
+three cycles see the shared vsync in the same cycle.
 
 Resets
 ======
@@ -496,7 +541,9 @@ before it frames a packet), and SPI frames are ignored while ``clk`` is in reset
      - the frame that the ``spi_cs_n`` fall opens
    * - CONTROL.LINK_RESET (reset 1)
      - link domain (released after 2 ``link_clk`` edges), the FIFO on both sides, the parser, the
-       writers' open lines (aborted, never committed), writer state and tags
+       writers' open lines (aborted, never committed), the writers' frame state (``frame_base``,
+       ``frame_id``, ``tag_offset``) and tags, the framelock round. The panels show black lines until
+       the next vsync
      - 4 ``link_clk`` cycles, met by any two SPI writes
      - the first packet after an idle entry
    * - CONTROL.PANEL_RESET[p] (reset 1)
@@ -677,13 +724,13 @@ Phase accumulator
     One 32-bit add in one cycle, 8.510 - 0.25 = 8.26 ns less 5% OCV. A hand-written prefix adder is
     used if synthesis does not meet it.
 Fill loop
-    At most 5 cycles from the fill sample register to the increment register, in the five stages
-    above. The integrator add and its clamp (stage 3) is the only loop. A bench assertion checks the
-    latency.
+    Exactly 5 cycles from the fill sample register to the increment register, in the five stages
+    above. The integrator add and its clamp (stage 3) is the only loop. The ``fill_loop`` assertions
+    check the latency and both clamps in every bench run.
 Shared vsync
     One register in the framelock and two equal register stages per panel, the last two placed near
     each timing generator. Each stage has a full cycle, and the three timing generators see vsync in
-    the same cycle.
+    the same cycle, which the ``dhub_core`` assertion checks in every bench run.
 Link capture
     Data is valid from 4.0 ns after each ``link_clk`` edge until 1.0 ns after the next edge. The
     capturing edge comes 10.0 ns after the launching edge, so setup has 10.0 - 4.0 = 6.0 ns and hold
