@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/die.tcl flow/pad_plan.tcl flow/pad_ring.t
 GLOBAL_PLACE_INPUTS = flow/config.mk flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = flow/config.mk flow/place_repair.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan cts route gds signoff clean-flow FORCE
+.PHONY: synth floorplan place ci-flow check-floorplan layout-image cts route gds signoff clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -63,9 +63,14 @@ ci-flow: $(STAMPS)/global_place.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
 
 CHECK_ODB ?= $(shell ls -t $(CURDIR)/$(RESULTS)/3_place.odb $(CURDIR)/$(RESULTS)/3_3_place_gp.odb 2>/dev/null | head -1)
-check-floorplan: $(STAMPS)/global_place.done
+check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(CHECK_ODB)
+	  CHECK_ODB=$(CHECK_ODB) PROJECT_DIR=$(CURDIR)
+
+# LAYOUT PICTURE
+layout-image: $(STAMPS)/place.done
+	IMAGE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/dhub_$(FLOW_VARIANT)_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/layout_image.tcl
 
 # LATER STAGES
 cts route gds signoff:

@@ -23,25 +23,29 @@ foreach letter {A B C} path $bank_paths {
 # GRID AND SIZES
 set core [$block getCoreArea]
 set row [lindex [$block getRows] 0]
-set site_width [[$row getSite] getWidth]
-set row_height [[$row getSite] getHeight]
-set row_y [lindex [$row getOrigin] 1]
-set core_x [$core xMin]
+set ::site_width [[$row getSite] getWidth]
+set ::row_height [[$row getSite] getHeight]
+set ::row_y [lindex [$row getOrigin] 1]
+set ::core_x [$core xMin]
+set site_width $::site_width
+set row_height $::row_height
 
 proc on_sites { x } {
-  global core_x site_width
-  return [expr { $core_x + int(floor(double($x - $core_x) / $site_width)) * $site_width }]
+  return [expr { $::core_x + int(floor(double($x - $::core_x) / $::site_width)) * $::site_width }]
 }
 proc on_rows { y } {
-  global row_y row_height
-  return [expr { $row_y + int(floor(double($y - $row_y) / $row_height)) * $row_height }]
+  return [expr { $::row_y + int(floor(double($y - $::row_y) / $::row_height)) * $::row_height }]
 }
 
 set master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
-set width [$master getWidth]
-set height [$master getHeight]
-set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
-set column_gap [ord::microns_to_dbu $::env(MACRO_COLUMN_GAP)]
+set ::width [$master getWidth]
+set ::height [$master getHeight]
+set ::channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+set ::column_gap [ord::microns_to_dbu $::env(MACRO_COLUMN_GAP)]
+set width $::width
+set height $::height
+set channel $::channel
+set column_gap $::column_gap
 set band [ord::microns_to_dbu $::env(PORT_BAND)]
 set bank_width [expr { 2 * $width + $column_gap }]
 set bank_height [expr { 2 * $height + $channel }]
@@ -70,7 +74,11 @@ if { $a_x < [$core xMin] } {
 # Each bank is two rows of two. The row next to the pin channel holds
 # macros 0 and 1, the far row macros 2 and 3.
 proc place_bank { bank x y orient } {
-  global width height channel column_gap block
+  set block [ord::get_db_block]
+  set width $::width
+  set height $::height
+  set channel $::channel
+  set column_gap $::column_gap
   set near_y [expr { $orient eq "R0" ? $y : $y + $height + $channel }]
   set far_y [expr { $orient eq "R0" ? $y + $height + $channel : $y }]
   foreach index {0 1 2 3} {

@@ -13,7 +13,7 @@ proc port_pad { block port } {
     utl::error FLW 960 "No port $port."
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if { [[$iterm getMTerm] getName] eq "pad" } {
+    if { [[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
       return [$iterm getInst]
     }
   }
@@ -51,16 +51,29 @@ proc falling_edge { inst } {
 }
 
 # SCAN ENABLE
+# The clock gates' test enable is the scan enable (test_mode and the pa_de
+# pad input), whatever name synthesis left on it. Without clock gates the net
+# is found by its name.
 set scan_en "NULL"
-foreach net [$block getNets] {
-  if { [regexp {(^|\.)scan_en$} [$net getName]] && [$net getFirstOutput] != "NULL" } {
-    if { $scan_en == "NULL" || [string length [$net getName]] < [string length [$scan_en getName]] } {
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm SCE] getNet]
+    if { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
       set scan_en $net
+      break
     }
   }
 }
 if { $scan_en == "NULL" } {
-  utl::error FLW 962 "No driven scan_en net."
+  foreach net [$block getNets] {
+    if { [regexp {(^|\.)scan_en$} [$net getName]] && [$net getFirstOutput] != "NULL" } {
+      set scan_en $net
+      break
+    }
+  }
+}
+if { $scan_en == "NULL" } {
+  utl::error FLW 962 "No driven scan enable net."
 }
 utl::info FLW 963 "Scan enable net [$scan_en getName]."
 

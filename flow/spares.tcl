@@ -5,40 +5,51 @@
 # builder (ODB-0370).
 set db [ord::get_db]
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+set ::core [$block getCoreArea]
+set core $::core
 set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
 set group_cells {
   sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
   sg13g2_mux2_1 sg13g2_inv_2 sg13g2_inv_2
 }
 
-# Grid points that fall on an SRAM or the keep-out move to the nearest free
-# point straight below or above, on the side with the shorter move.
-set obstacles {}
+# A grid point that falls on an SRAM, the keep-out or a blocked gap moves to
+# the nearest free point straight below or above it. Hooks are sourced
+# inside a procedure, so the shared variables are global by name.
+set ::obstacles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
-    lappend obstacles [$inst getBBox]
+    lappend ::obstacles [$inst getBBox]
   }
 }
 foreach blockage [$block getBlockages] {
   if { ![$blockage isSoft] } {
-    lappend obstacles [$blockage getBBox]
+    lappend ::obstacles [$blockage getBBox]
   }
 }
-proc free_point { x y } {
-  global obstacles core
+proc blocked { x y } {
   set margin [ord::microns_to_dbu 15]
-  foreach box $obstacles {
-    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
-      set below [expr { [$box yMin] - $margin }]
-      set above [expr { [$box yMax] + $margin }]
-      if { $y - $below <= $above - $y && $below > [$core yMin] || $above >= [$core yMax] } {
-        return [free_point $x $below]
-      }
-      return [free_point $x $above]
+  if { $y < [$::core yMin] + $margin || $y > [$::core yMax] - $margin } {
+    return 1
+  }
+  foreach box $::obstacles {
+    if { $x > [$box xMin] - $margin && $x < [$box xMax] + $margin \
+      && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin } {
+      return 1
     }
   }
-  return [list $x $y]
+  return 0
+}
+proc free_point { x y } {
+  set step [ord::microns_to_dbu 5]
+  for { set move 0 } { $move < [$::core dy] } { incr move $step } {
+    foreach candidate [list [expr { $y - $move }] [expr { $y + $move }]] {
+      if { ![blocked $x $candidate] } {
+        return [list $x $candidate]
+      }
+    }
+  }
+  utl::error FLW 971 "No free point for a spare group at x [ord::dbu_to_microns $x]."
 }
 
 set columns [expr { int(ceil(double([$core dx]) / $pitch)) }]

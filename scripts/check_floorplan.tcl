@@ -146,7 +146,7 @@ set lengths {}
 for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   set head "NULL"
   foreach iterm [[[$block findBTerm "pa_data\[$k\]"] getNet] getITerms] {
-    if { [[$iterm getMTerm] getName] eq "pad" } {
+    if { [[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
       set head [[[$iterm getInst] findITerm p2c] getNet]
     }
   }
@@ -214,7 +214,7 @@ if { [llength $spares] > 0 } {
     set nearest 1e18
     foreach spare $spares {
       lassign $spare sx sy
-      set nearest [expr { min($nearest, hypot($x - $sx, $y - $sy)) }]
+      set nearest [expr { min($nearest, int(hypot($x - $sx, $y - $sy))) }]
     }
     set worst [expr { max($worst, $nearest) }]
   }
