@@ -205,6 +205,7 @@
   bit vc_on [3]      = '{1, 1, 1};
   int frame_shift [3] = '{0, 0, 0};
   int slot           = 0;
+  int serial_slot [int];
   int inject_kind [longint];
   int packets_good   = 0;
   int packets_bad    = 0;
@@ -255,6 +256,7 @@
         key = line_key(vc, frame, line);
         kind = inject_kind.exists(key) ? inject_kind[key] : K_GOOD;
         push_packet(vc, frame, line, source_h, kind);
+        serial_slot[packet_serial - 1] = slot;
         if (kind == K_GOOD || kind == K_PHANTOM)
           packets_good++;
         else
@@ -262,6 +264,18 @@
       end
       slot++;
     end
+  endtask
+
+  // Slot of the packet on the wire, -1 between packets of the schedule.
+  function automatic int wire_slot();
+    if (current_serial < 0 || !serial_slot.exists(current_serial))
+      return -1;
+    return serial_slot[current_serial];
+  endfunction
+
+  task automatic wait_wire_slot(int target);
+    while (wire_slot() < target)
+      @(posedge link_clk);
   endtask
 
   // Next slot at which VC vc sends line `line`.

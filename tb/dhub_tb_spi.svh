@@ -1,5 +1,9 @@
   // SPI MASTER
   // Mode 0: MOSI changes while sclk is low, both sides sample on the rising edge.
+  // A comparison with 'z is resolved by the simulator only in a continuous assignment, not inside a
+  // task or function, so the pad state is taken from this net. It also needs a tristate driver on
+  // the net, which the pad cell model provides.
+  wire miso_floating = (spi_miso === 1'bz);
   real spi_gap = 200.0;
   bit  spi_busy = 0;
 
@@ -15,6 +19,8 @@
       spi_sclk = 1'b1;
       if (i < 48)
         rx[47 - i] = spi_miso;
+      if (tx[47] && i >= 16 && i < 48 && miso_floating)
+        fail($sformatf("SPI read of 0x%02h: spi_miso not driven at data bit %0d", tx[46:40], 47 - i));
       #(SPI_PERIOD / 2.0);
       spi_sclk = 1'b0;
     end
@@ -47,11 +53,28 @@
       fail($sformatf("%s (register 0x%02h): expected 0x%08h, read 0x%08h", what, address, expected, value));
   endtask
 
-  // MISO is driven only inside a frame.
-  always @(spi_miso or spi_cs_n)
-    if (rst_n === 1'b1 && spi_cs_n === 1'b1 && spi_miso !== 1'bz)
-      #1 if (spi_cs_n === 1'b1 && spi_miso !== 1'bz && rst_n === 1'b1)
+  // MISO RELEASE
+  // spi_miso must float whenever spi_cs_n is high. A floating net keeps the value 0 in simulation, so
+  // a change of the pad enable alone may raise no event on spi_miso. The pad is therefore looked at
+  // on every clk edge and 1 ns after each spi_cs_n rise.
+  real miso_free_from = 0.0;
+  int  miso_driven = 0;
+
+  function automatic void check_miso_released();
+    if (spi_cs_n === 1'b1 && $realtime >= miso_free_from && !miso_floating) begin
+      miso_driven++;
+      if (miso_driven <= 4)
         fail($sformatf("spi_miso driven (%b) while spi_cs_n is high", spi_miso));
+    end
+  endfunction
+
+  always @(posedge spi_cs_n) begin
+    miso_free_from = $realtime + 1.0;
+    #1 check_miso_released();
+  end
+
+  always @(posedge clk)
+    check_miso_released();
 
   // CONTROL MIRROR
   logic [3:0] control = 4'hF;

@@ -227,33 +227,97 @@
       fail("irq still high after IRQ_STATUS.VSYNC was cleared with no traffic");
   endtask
 
-  task automatic test_skew3();
-    logic [31:0] fill;
-    int error;
-    int band;
+  // FILL BAND
+  // The loop regulates from the first good output line after a vsync until the leader's source
+  // commits its last line; outside that span the fill runs down by design and is not judged. FILL
+  // holds the sample of the latest output line, taken up to one line time before the read, so reads
+  // start only once every source has reached line 2 of its frame and the leader is at most at line
+  // V_ACTIVE-3. A committed line moves the fill by WPL words at once, so the band is one line.
+  int fill_reads = 0;
+  int fill_worst [3];
+  int fill_ref   [3];
 
+  task automatic check_fill_band(int frames, string what);
+    int period;
+    int lag;
+    int slot_first;
+    int slot_last;
+    int line;
+    int band;
+    int error;
+    bit in_span;
+    logic [31:0] fill;
+
+    period = source_v + source_blank;
+    lag = 0;
+    for (int vc = 0; vc < 3; vc++)
+      if (skew[vc] > lag)
+        lag = skew[vc];
+    for (int f = 0; f < frames; f++) begin
+      slot_first = -1;
+      slot_last = -1;
+      for (int s = f * period; s < (f + 1) * period + lag; s++) begin
+        in_span = 1'b1;
+        for (int vc = 0; vc < 3; vc++) begin
+          line = source_line(vc, s);
+          if (source_frame(vc, s) != f + frame_shift[vc] || line < 2 || line > source_v - 3)
+            in_span = 1'b0;
+        end
+        if (in_span && slot_first < 0)
+          slot_first = s;
+        if (in_span)
+          slot_last = s;
+      end
+      if (slot_first < 0) begin
+        fail($sformatf("%s: no slot of frame %0d has every source between line 2 and line %0d",
+                       what, f, source_v - 3));
+        continue;
+      end
+
+      for (int s = slot_first; s <= slot_last; s++) begin
+        wait_wire_slot(s);
+        for (int p = 0; p < 3; p++) begin
+          spi_read(panel_reg(p, P_FILL), fill);
+          band = cfg_h[p] / 2;
+          error = int'(fill[11:0]) - int'(fill[27:16]);
+          fill_reads++;
+          fill_ref[p] = int'(fill[27:16]);
+          if (error > fill_worst[p] || -error > fill_worst[p])
+            fill_worst[p] = (error < 0) ? -error : error;
+          // the line on display is committed, so its own words keep the fill above zero
+          if (fill[11:0] == 12'h000 || fill[27:16] == 12'h000)
+            fail($sformatf("%s: panel %s FILL 0x%08h in slot %0d, fill or reference zero with good lines on display",
+                           what, panel_name[p], fill, s));
+          else if (error > band || error < -band)
+            fail($sformatf("%s: panel %s fill %0d against reference %0d in slot %0d, band +/-%0d",
+                           what, panel_name[p], fill[11:0], fill[27:16], s, band));
+        end
+        if (wire_slot() > s + 1)
+          fail($sformatf("%s: FILL reads begun in slot %0d ended in slot %0d, outside the regulating span",
+                         what, s, wire_slot()));
+      end
+    end
+  endtask
+
+  task automatic test_skew3();
     // A leads C by exactly LINES-1 lines; B sits in between.
     phase("skew 3, A leading");
     // With three packets per line time, A's and C's packets cannot hold the same place in a slot.
     // C goes first and A second, so the skew is 3 slots less one packet (2.67 line times), the
-    // largest the round robin gives without going past 3 lines.
-    bring_up(800, 160, 6, 0, 2);
+    // largest the round robin gives without going past 3 lines. Sixteen lines a frame leave the
+    // loop a regulating span of about ten line times.
+    bring_up(800, 160, 16, 0, 2);
     skew = '{0, 1, 3};
     order = '{2, 0, 1};
     slot = 0;
-    stream_frames(2);
-    band = cfg_h[0] / 2;
-    for (int k = 0; k < 3; k++) begin
-      stream(2);
-      for (int p = 0; p < 3; p++) begin
-        spi_read(panel_reg(p, P_FILL), fill);
-        error = int'(fill[11:0]) - int'(fill[27:16]);
-        if (error > band || error < -band)
-          fail($sformatf("skew 3, A leading: panel %s fill %0d against reference %0d, band +/-%0d",
-                         panel_name[p], fill[11:0], fill[27:16], band));
-      end
-    end
-    stream_frames(1);
+    fork
+      stream_frames(3);
+      check_fill_band(3, "skew 3, A leading");
+    join
+    $display("skew 3, A leading: %0d FILL reads judged, reference A %0d B %0d C %0d, largest |fill - ref| A %0d B %0d C %0d",
+             fill_reads, fill_ref[0], fill_ref[1], fill_ref[2], fill_worst[0], fill_worst[1], fill_worst[2]);
+    if (fill_reads < 60)
+      fail($sformatf("skew 3, A leading: only %0d FILL reads judged", fill_reads));
     drain();
     expect_counter(panel_reg(0, P_DROPPED), 0, 0, "skew 3, A leading: panel A LINES_DROPPED");
     // Every underrun is a missing line shown black or an empty-prefetch pixel, which the content
@@ -267,6 +331,7 @@
     // C leads A by three lines, with V_BLANK at its largest setting: every vsync then lands in the
     // blank lines and must start the next frame without a restart.
     hold_panels(3'b111, 1'b1);
+    source_v = 6;
     for (int p = 0; p < 3; p++)
       setup_panel(p, 800, 160, 6, 4095, cfg_nominal[p]);
     for (int p = 0; p < 3; p++) begin
@@ -893,6 +958,8 @@
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     monitor_report();
+    if (miso_driven > 0)
+      $display("spi_miso seen driven with spi_cs_n high at %0d checks", miso_driven);
     finished = 1;
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors == 0)
