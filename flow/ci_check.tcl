@@ -15,14 +15,15 @@ proc fail { message } {
 
 # CONSTRAINTS
 # A constraint that matches nothing is only a warning of read_sdc.
-tee -quiet -variable sdc_log { read_sdc $::env(SDC_FILE) }
+set sdc_file $::env(SDC_FILE)
+tee -quiet -variable sdc_log "read_sdc $sdc_file"
 foreach line [split $sdc_log "\n"] {
   if { [regexp -nocase {warning|error} $line] } {
     fail "SDC: $line"
   }
 }
 
-tee -quiet -variable setup_log { check_setup -verbose }
+tee -quiet -variable setup_log "check_setup -verbose"
 foreach line [split $setup_log "\n"] {
   if { [regexp {^Warning} $line] } {
     fail "check_setup: $line"

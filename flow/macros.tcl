@@ -47,8 +47,13 @@ set height $::height
 set channel $::channel
 set column_gap $::column_gap
 set band [ord::microns_to_dbu $::env(PORT_BAND)]
+# Gaps are rounded up to whole sites and rows, so every macro of a bank
+# lands on the placement grid.
+set ::column_gap [expr { int(ceil(double($column_gap) / $site_width)) * $site_width }]
+set column_gap $::column_gap
+set ::row_step [expr { int(ceil(double($height + $channel) / $row_height)) * $row_height }]
 set bank_width [expr { 2 * $width + $column_gap }]
-set bank_height [expr { 2 * $height + $channel }]
+set bank_height [expr { $::row_step + $height }]
 
 set keepout_y [$core yMax]
 foreach blockage [$block getBlockages] {
@@ -79,8 +84,8 @@ proc place_bank { bank x y orient } {
   set height $::height
   set channel $::channel
   set column_gap $::column_gap
-  set near_y [expr { $orient eq "R0" ? $y : $y + $height + $channel }]
-  set far_y [expr { $orient eq "R0" ? $y + $height + $channel : $y }]
+  set near_y [expr { $orient eq "R0" ? $y : $y + $::row_step }]
+  set far_y [expr { $orient eq "R0" ? $y + $::row_step : $y }]
   foreach index {0 1 2 3} {
     set inst [dict get $bank $index]
     set column [expr { $index % 2 }]
@@ -94,10 +99,10 @@ proc place_bank { bank x y orient } {
   # Soft blockages keep the placer out of the channel between the rows and
   # the gap between the columns, which carry the far row's pins.
   set inner [odb::dbBlockage_create $block $x [expr { $y + $height }] \
-    [expr { $x + 2 * $width + $column_gap }] [expr { $y + $height + $channel }]]
+    [expr { $x + 2 * $width + $column_gap }] [expr { $y + $::row_step }]]
   $inner setSoft
   set gap [odb::dbBlockage_create $block [expr { $x + $width }] $y \
-    [expr { $x + $width + $column_gap }] [expr { $y + 2 * $height + $channel }]]
+    [expr { $x + $width + $column_gap }] [expr { $y + $::row_step + $height }]]
   $gap setSoft
 }
 
@@ -105,11 +110,11 @@ place_bank [dict get $banks [lindex $bank_paths 0]] $a_x $a_y R0
 place_bank [dict get $banks [lindex $bank_paths 1]] $b_x $b_y R0
 place_bank [dict get $banks [lindex $bank_paths 2]] $c_x $c_y MX
 
-# The column gap between banks A and B, where their rows overlap, is too
-# narrow for a TopMetal1 strap of each supply, so it gets no rows.
+# The column gap between banks A and B, up to the keep-out, is too narrow
+# for a TopMetal1 strap of each supply, so it gets no rows.
 source $::env(PROJECT_FLOW_DIR)/rows.tcl
 set gap_y1 [expr { max($a_y, $b_y) }]
-set gap_y2 [expr { min($a_y + $bank_height, $b_y + $bank_height) }]
+set gap_y2 [expr { min($a_y + $bank_height, $keepout_y) }]
 if { $gap_y2 > $gap_y1 } {
   set gap_x1 [expr { $a_x + $bank_width }]
   odb::dbBlockage_create $block $gap_x1 $gap_y1 $b_x $gap_y2

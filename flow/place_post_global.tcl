@@ -1,2 +1,3 @@
 source $::env(PROJECT_FLOW_DIR)/scan_stitch.tcl
 source $::env(PROJECT_FLOW_DIR)/spares.tcl
+global_connect

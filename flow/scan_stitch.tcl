@@ -51,31 +51,20 @@ proc falling_edge { inst } {
 }
 
 # SCAN ENABLE
-# The clock gates' test enable is the scan enable (test_mode and the pa_de
-# pad input), whatever name synthesis left on it. Without clock gates the net
-# is found by its name.
-set scan_en "NULL"
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-    set net [[$inst findITerm SCE] getNet]
-    if { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
-      set scan_en $net
-      break
-    }
-  }
-}
-if { $scan_en == "NULL" } {
-  foreach net [$block getNets] {
-    if { [regexp {(^|\.)scan_en$} [$net getName]] && [$net getFirstOutput] != "NULL" } {
-      set scan_en $net
-      break
-    }
-  }
-}
-if { $scan_en == "NULL" } {
-  utl::error FLW 962 "No driven scan enable net."
-}
-utl::info FLW 963 "Scan enable net [$scan_en getName]."
+# Synthesis merges test_mode AND the pa_de pad input into the clock gates'
+# enable logic, so no scan enable net survives. The flow builds it again
+# from the two pad inputs with one AND gate.
+set test_mode [pin_net $block [port_pad $block test_mode] p2c]
+set de_input [pin_net $block [port_pad $block pa_de] p2c]
+set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_enable_and]
+set scan_en [odb::dbNet_create $block scan_enable]
+[$and_gate findITerm A] connect $test_mode
+[$and_gate findITerm B] connect $de_input
+[$and_gate findITerm X] connect $scan_en
+set pad_box [[port_pad $block pa_de] getBBox]
+$and_gate setLocation [$pad_box xMin] [expr { [[$block getCoreArea] yMax] - [ord::microns_to_dbu 20] }]
+$and_gate setPlacementStatus PLACED
+utl::info FLW 963 "Scan enable [$scan_en getName] from [$test_mode getName] and [$de_input getName]."
 
 # CHAIN ENDS
 set heads {}
@@ -142,14 +131,3 @@ for { set k 0 } { $k < $chains } { incr k } {
 }
 close $report
 utl::info FLW 965 "Stitched $chains chains over [expr { $count + $chains }] scan flops."
-
-# CLOCK GATE TEST ENABLES
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-    set sce [$inst findITerm SCE]
-    if { [$sce getNet] != $scan_en } {
-      utl::warn FLW 966 "[$inst getName] test enable is not on scan_en; connected."
-      $sce connect $scan_en
-    }
-  }
-}

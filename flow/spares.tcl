@@ -77,13 +77,18 @@ for { set i 0 } { $i < $columns } { incr i } {
       $inst setLocation [expr { $x + ($index % 3) * [ord::microns_to_dbu 8] }] \
         [expr { $y + ($index / 3) * [ord::microns_to_dbu 3.78] }]
       $inst setPlacementStatus PLACED
-      if { ![string match *df* $cell] } {
-        $inst setDoNotTouch 1
-      }
       incr index
     }
-    $tie setDoNotTouch 1
     incr groups
+  }
+}
+
+# Supplies are joined before dont_touch is set, because global_connect
+# leaves dont_touch cells alone.
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![string match *df* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
   }
 }
 utl::info FLW 970 "Placed $groups spare groups on a [ord::dbu_to_microns $pitch] um grid."
