@@ -34,7 +34,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # BOARD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n test_mode link_* spi_sclk spi_cs_n spi_mosi}]
+# The panel A pads drive the board outside test mode. In test mode the tester drives them with its own sharp edges,
+# not through the 10 pF board load that the output side sees.
+set_input_transition 0.5 [get_ports {pa_data* pa_de}]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -65,8 +65,27 @@ modes = ["shift", "capture"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "*"
+name = "clk"
 driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "link_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_sclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
 load_ff = 10000
 
 # PAD RING
