@@ -67,6 +67,20 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CHECK_ODB) PROJECT_DIR=$(CURDIR)
 
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through global placement with its own checks, the early sign-off
+# run on the placed database, and the floorplan and scan targets on that database.
+CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-early
+	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
+
+ci-function:
+	signoff run signoff/dhub.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-early: $(STAMPS)/global_place.done
+	signoff run signoff/dhub.toml --early $(CI_ODB) --out build/ci/early
+
 # LAYOUT PICTURE
 layout-image: $(STAMPS)/place.done
 	IMAGE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/dhub_$(FLOW_VARIANT)_placed.png \

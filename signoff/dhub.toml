@@ -53,11 +53,13 @@ input_ns = [2.0, 4.0]
 name = "link_*"
 modes = ["shift", "capture"]
 input_ns = [2.0, 4.0]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "spi_*"
 modes = ["shift", "capture"]
 input_ns = [2.0, 4.0]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "*"
