@@ -10,7 +10,7 @@
   real    clk_period = 8.510;
   int     seed = 1;
   real    link_delay = 2.5;
-  real    watchdog_us = 3000.0;
+  real    watchdog_us = 6000.0;
   int     errors = 0;
   bit     finished = 0;
   bit     trace = 0;

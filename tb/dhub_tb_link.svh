@@ -193,6 +193,16 @@
     push_idle(1);
   endtask
 
+  // A header with a bad check on VC 0, then one idle entry.
+  function automatic void push_bad_header();
+    logic [15:0] word0;
+    logic [15:0] word1;
+    word0 = {2'd0, 2'b00, 12'(0)};
+    word1 = {11'(source_h), header_check(word0, 11'(source_h)) ^ 5'h01};
+    push_entry({1'b1, word0, 1'b1, word1}, -1, 1'b0);
+    push_entry(idle_entry(), -1, 1'b0);
+  endfunction
+
   // SOURCE SCHEDULE
   // Slot s carries one packet per enabled VC, in link order. VC v sends its line g = s - skew[v]
   // of a frame of (source_v + source_blank) line times; blank lines and disabled VCs send idle

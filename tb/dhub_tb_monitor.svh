@@ -199,6 +199,112 @@
     end
   endfunction
 
+  // TICK TRACKER
+  // With KP = KI = 0 the increment is fixed, so the pixel ticks follow from the accumulator value
+  // at the first pixel alone. The values still consistent with every pixel, and with every DE-low
+  // panel clock between two pixels of a line, are kept as a few intervals. An empty set means the
+  // accumulator did not add the increment exactly.
+  localparam int TRACK_PIECES = 4;
+  bit     track_on     [3];
+  bit     track_failed [3];
+  longint track_origin [3];
+  int     track_count  [3];
+  longint track_low    [3][TRACK_PIECES];
+  longint track_high   [3][TRACK_PIECES];
+  int     track_pixels [3];
+
+  function automatic void track_reset(int p);
+    track_on[p] = 1'b0;
+  endfunction
+
+  function automatic longint track_increment(int p);
+    longint value = longint'(cfg_nominal[p]);
+    if (value < longint'(cfg_inc_min[p]))
+      value = longint'(cfg_inc_min[p]);
+    if (value > longint'(cfg_inc_max[p]))
+      value = longint'(cfg_inc_max[p]);
+    return value;
+  endfunction
+
+  // Narrows the set by one panel clock: a tick when the accumulator before the add lies in
+  // 2^32 - increment .. 2^32 - 1. An observation that would split the set too far is skipped.
+  function automatic void track_step(int p, longint at, bit tick);
+    longint increment;
+    longint offset;
+    longint start;
+    longint length;
+    longint arc_low [2];
+    longint arc_high [2];
+    int     arcs;
+    longint low [2 * TRACK_PIECES];
+    longint high [2 * TRACK_PIECES];
+    int     pieces;
+    string  what;
+
+    increment = track_increment(p);
+    offset = ((at - track_origin[p]) * increment) % TWO_POW_32;
+    if (tick) begin
+      start = (2 * TWO_POW_32 - increment - offset) % TWO_POW_32;
+      length = increment;
+    end else begin
+      start = (TWO_POW_32 - offset) % TWO_POW_32;
+      length = TWO_POW_32 - increment;
+    end
+    arcs = 1;
+    arc_low[0] = start;
+    arc_high[0] = start + length - 1;
+    if (arc_high[0] >= TWO_POW_32) begin
+      arc_high[0] = TWO_POW_32 - 1;
+      arc_low[1] = 0;
+      arc_high[1] = start + length - 1 - TWO_POW_32;
+      arcs = 2;
+    end
+
+    pieces = 0;
+    for (int i = 0; i < track_count[p]; i++)
+      for (int a = 0; a < arcs; a++)
+        if (track_low[p][i] <= arc_high[a] && arc_low[a] <= track_high[p][i]) begin
+          low[pieces] = (track_low[p][i] > arc_low[a]) ? track_low[p][i] : arc_low[a];
+          high[pieces] = (track_high[p][i] < arc_high[a]) ? track_high[p][i] : arc_high[a];
+          pieces++;
+        end
+    if (pieces > TRACK_PIECES)
+      return;
+    if (pieces == 0) begin
+      what = tick ? "pixel" : "DE low inside a line";
+      fail($sformatf("panel %s: %s at panel clock %0d fits no accumulator start with increment 0x%08h (%0d pixels tracked)",
+                     panel_name[p], what, at - track_origin[p], increment, track_pixels[p]));
+      track_failed[p] = 1'b1;
+      track_on[p] = 1'b0;
+      return;
+    end
+    for (int i = 0; i < pieces; i++) begin
+      track_low[p][i] = low[i];
+      track_high[p][i] = high[i];
+    end
+    track_count[p] = pieces;
+  endfunction
+
+  function automatic void track_pixel(int p, bit inside_line);
+    if (cfg_kp[p] != 0 || cfg_ki[p] != 0 || track_failed[p])
+      return;
+    if (!track_on[p]) begin
+      track_on[p] = 1'b1;
+      track_origin[p] = cycle[p];
+      track_count[p] = 1;
+      track_low[p][0] = TWO_POW_32 - track_increment(p);
+      track_high[p][0] = TWO_POW_32 - 1;
+      track_pixels[p] = 1;
+      return;
+    end
+    if (inside_line)
+      for (longint c = last_de[p] + 1; c < cycle[p]; c++)
+        track_step(p, c, 1'b0);
+    if (track_on[p])
+      track_step(p, cycle[p], 1'b1);
+    track_pixels[p]++;
+  endfunction
+
   // PIXEL SAMPLE
   // Sampled on the receiver's edge, the rising edge of the forwarded clock.
   function automatic void sample(int p, logic de, logic [15:0] data);
@@ -221,6 +327,8 @@
         fail($sformatf("panel %s: data %04h while DE is low", panel_name[p], data));
       return;
     end
+
+    track_pixel(p, count[p] != 0 && cycle[p] - last_de[p] - 1 <= longest_gap(p));
 
     // A pixel gap longer than any tick spacing ends a short line (a frame restart); the partial
     // line is dropped and the pixel starts a new one.
@@ -266,6 +374,7 @@
 
   // MONITOR CONTROL
   function automatic void monitor_arm(int p, int excused_frames);
+    track_reset(p);
     armed[p] = 1'b1;
     held[p] = 1'b0;
     count[p] = 0;
@@ -275,6 +384,7 @@
 
   // Called once PANEL_RESET (or rst_n) has reached the panel: the open line and frame are abandoned.
   function automatic void monitor_hold(int p);
+    track_reset(p);
     frame_excused[p] = 1'b1;
     finish_frame(p);
     count[p] = 0;
@@ -283,6 +393,7 @@
   endfunction
 
   function automatic void monitor_release(int p, int excused_frames);
+    track_reset(p);
     held[p] = 1'b0;
     count[p] = 0;
     row[p] = -1;
@@ -303,9 +414,9 @@
 
   function automatic void monitor_report();
     for (int p = 0; p < 3; p++)
-      $display("panel %s: %0d frames checked, %0d excused, %0d lines shown, %0d black (%0d tolerated), %0d cut short",
+      $display("panel %s: %0d frames checked, %0d excused, %0d lines shown, %0d black (%0d tolerated), %0d cut short, %0d pixels in the last tick track",
                panel_name[p], frames_checked[p], frames_excused[p], lines_shown[p], lines_black[p],
-               black_tolerated[p], short_lines[p]);
+               black_tolerated[p], short_lines[p], track_pixels[p]);
   endfunction
 
   // SHARED VSYNC

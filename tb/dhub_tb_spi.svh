@@ -82,4 +82,8 @@
   task automatic write_control(bit link_reset, logic [2:0] panel_reset);
     spi_write(REG_CONTROL, {28'h0, panel_reset, link_reset});
     control = {panel_reset, link_reset};
+    // a panel reset clears the accumulator
+    for (int p = 0; p < 3; p++)
+      if (panel_reset[p])
+        track_reset(p);
   endtask

@@ -284,6 +284,11 @@
           fill_ref[p] = int'(fill[27:16]);
           if (error > fill_worst[p] || -error > fill_worst[p])
             fill_worst[p] = (error < 0) ? -error : error;
+          // Samples fall on line starts and the fill counts whole committed lines, so both halves
+          // are whole lines of WPL words.
+          if (int'(fill[11:0]) % band != 0 || int'(fill[27:16]) % band != 0)
+            fail($sformatf("%s: panel %s FILL 0x%08h in slot %0d, fill %0d or reference %0d not a multiple of WPL = %0d",
+                           what, panel_name[p], fill, s, fill[11:0], fill[27:16], band));
           // the line on display is committed, so its own words keep the fill above zero
           if (fill[11:0] == 12'h000 || fill[27:16] == 12'h000)
             fail($sformatf("%s: panel %s FILL 0x%08h in slot %0d, fill or reference zero with good lines on display",
@@ -450,6 +455,10 @@
     inject_kind[line_key(2, 2, 3)] = K_PHANTOM;
     inject_kind[line_key(0, 2, 4)] = K_BAD_CHECK;
     inject_kind[line_key(1, 2, 4)] = K_BAD_LENGTH;
+    // Frame 3 has tag offset 18 mod 8 = 2, so lines 3 to 5 take slots 5 to 7 while slots 1 to 3
+    // hold good lines.
+    for (int line = 3; line < 6; line++)
+      inject_kind[line_key(1, 3, line)] = K_BAD_CRC;
     stream_frames(4);
 
     // VC 3 packets in place of blank lines
@@ -508,13 +517,26 @@
     read_counter(REG_LINES_ACCEPTED, value);
     if (value > packets_good || value < packets_good - maybe)
       fail($sformatf("LINES_ACCEPTED reads %0d, %0d good packets sent, %0d across a reset", value, packets_good, maybe));
-    expect_counter(REG_CRC_ERRORS, 1, 4, "CRC_ERRORS");
+    expect_counter(REG_CRC_ERRORS, 4, 7, "CRC_ERRORS");
     expect_counter(REG_HEADER_ERRORS, 3, 6, "HEADER_ERRORS");
     expect_counter(REG_FRAMING_ERRORS, 2, 8, "FRAMING_ERRORS");
     expect_counter(REG_VC3_PACKETS, 3, 3, "VC3_PACKETS");
     if (irq !== 1'b1)
       fail("irq low after link errors with IRQ_ENABLE.LINK_ERROR set");
     require_frames(5);
+
+    // HEADER_ERRORS up to 0xFFFF and held there, with the shortest faulty packet: a header with a
+    // bad check and one idle entry
+    phase("HEADER_ERRORS saturation");
+    spi_write(REG_HEADER_ERRORS, 0);
+    for (int k = 0; k < 65534; k++)
+      push_bad_header();
+    wait_link_idle();
+    expect_counter(REG_HEADER_ERRORS, 65534, 65534, "HEADER_ERRORS after 65,534 bad headers");
+    for (int k = 0; k < 3; k++)
+      push_bad_header();
+    wait_link_idle();
+    expect_counter(REG_HEADER_ERRORS, 65535, 65535, "HEADER_ERRORS after 65,537 bad headers");
   endtask
 
   task automatic test_resets();
@@ -663,6 +685,66 @@
     require_frames(3);
   endtask
 
+  // Every panel runs 12% slower than the source, so within a frame the reader falls behind, the fill
+  // rises above its reference and the error never goes negative while the loop regulates. With small
+  // gains the panel stays slow, so the integrator only grows: INCREMENT never reads below
+  // NOMINAL_INC, and once a frame has regulated it stays above it.
+  task automatic check_slow_panels();
+    logic [31:0] nominal;
+    logic [31:0] value;
+    logic [31:0] fill;
+    logic [15:0] kp;
+    logic [15:0] ki;
+    int error;
+    int band;
+    int raised [3];
+
+    phase("panels 12% slow");
+    kp = 16'h1000;
+    ki = 16'h0100;
+    source_h = 512;
+    source_v = 12;
+    source_blank = 4;
+    nominal = matched_increment(512, 64, -0.12);
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, 512, 64, 12, 0, nominal, kp, ki, 31'h0200_0000,
+                  nominal - (nominal >> 3), nominal + (nominal >> 3));
+    for (int p = 0; p < 3; p++)
+      monitor_arm(p, 1);
+    write_control(1'b0, 3'b000);
+    raised = '{0, 0, 0};
+    fork
+      stream_frames(4);
+      for (int k = 0; k < 24; k++) begin
+        #(2.0 * slot_ns());
+        for (int p = 0; p < 3; p++) begin
+          spi_read(panel_reg(p, P_INCREMENT), value);
+          spi_read(panel_reg(p, P_FILL), fill);
+          error = int'(fill[11:0]) - int'(fill[27:16]);
+          band = cfg_h[p];
+          if (value < nominal || value > cfg_inc_max[p])
+            fail($sformatf("slow panel %s: INCREMENT 0x%08h, expected NOMINAL_INC 0x%08h up to INC_MAX",
+                           panel_name[p], value, nominal));
+          if (value > nominal)
+            raised[p]++;
+          else if (raised[p] != 0)
+            fail($sformatf("slow panel %s: INCREMENT back at NOMINAL_INC after it had risen", panel_name[p]));
+          if (error > band)
+            fail($sformatf("slow panel %s: fill %0d against reference %0d, more than two lines above",
+                           panel_name[p], fill[11:0], fill[27:16]));
+        end
+      end
+    join
+    drain();
+    for (int p = 0; p < 3; p++)
+      if (raised[p] < 12)
+        fail($sformatf("slow panel %s: INCREMENT above NOMINAL_INC at only %0d of 24 reads", panel_name[p], raised[p]));
+    $display("slow panels: INCREMENT above NOMINAL_INC at %0d/%0d/%0d of 24 reads", raised[0], raised[1], raised[2]);
+    require_frames(3);
+  endtask
+
   // The 5-cycle bound from fill sample to increment cannot be seen from the pins: INCREMENT is read
   // over SPI at a capture cycle known only to a few clk cycles, and the port shows the increment
   // only through the tick spacing. That bound needs an assertion at the fill loop itself. Here the
@@ -670,6 +752,8 @@
   // as a pixel gap far beyond ceil(2^32 / INC_MIN) - 1.
   task automatic test_loop();
     logic [31:0] nominal;
+
+    check_slow_panels();
 
     // small gains: the loop trims the rate without leaving the matched increment by much
     source_h = 512;
@@ -835,9 +919,17 @@
     spi_expect(REG_ID, DESIGN_ID, "ID after test mode and rst_n");
   endtask
 
+  real irq_rise = 0.0;
+  always @(posedge irq)
+    irq_rise = $realtime;
+
+  localparam real MBIST_ALLOWANCE = 16.0;   // start write crossing and the march pipeline, clk cycles
+
   task automatic test_mbist();
     logic [31:0] value;
     int polls;
+    real start_edge;
+    real cycles;
 
     bring_up(512, 64, 6, 0, 2);
     stream_frames(2);
@@ -863,6 +955,10 @@
     // proper start with every soft reset set; a release during the run is deferred
     phase("MBIST run");
     hold_panels(3'b111, 1'b1);
+    spi_write(REG_IRQ_STATUS, 32'h0000_003F);
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0004);
+    irq_rise = 0.0;
+    start_edge = $realtime + 47.5 * SPI_PERIOD;
     spi_write(REG_MBIST_CTRL, 32'h1);
     spi_read(REG_MBIST_STATUS, value);
     if (value[0] !== 1'b1 || value[2] !== 1'b0)
@@ -882,6 +978,17 @@
       fail($sformatf("MBIST per-macro DONE bits 0x%03h", value[15:4]));
     if (value[0] !== 1'b0)
       fail("MBIST BUSY still set with DONE");
+
+    // The run is 5,120 operations, each one clk cycle, from a start that lands within 10 cycles of
+    // the write's last rising edge. MBIST_DONE reaches irq through the status register.
+    cycles = (irq_rise - start_edge) / clk_period;
+    $display("MBIST: irq %0.1f clk cycles after the START write's last rising edge", cycles);
+    if (irq_rise == 0.0)
+      fail("MBIST: irq never rose with IRQ_ENABLE.MBIST_DONE set");
+    else if (cycles < 5120.0 || cycles > 5120.0 + MBIST_ALLOWANCE)
+      fail($sformatf("MBIST: done %0.1f clk cycles after START, expected 5,120 to %0.0f", cycles,
+                     5120.0 + MBIST_ALLOWANCE));
+    spi_write(REG_IRQ_ENABLE, 32'h0);
 
     // the first line after MBIST
     for (int p = 0; p < 3; p++)
