@@ -23,9 +23,9 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | target | specification | measured | run (commit) | status |
 | --- | --- | --- | --- | --- |
 | link throughput, nothing lost | at least 98 Mpixel/s | 99.26 Mpixel/s (`FIGURE link_mpps`) | sign-off bench, `test=workload` (8ab9c54) | met on RTL |
-| bench on RTL | every run passes | 10 of 10 runs, 21 s of simulation | sign-off bench (1ff4977) | met |
-| coverage | 90% lines and branches | passed (3 of 3 items) | sign-off coverage (8ab9c54) | met |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30, 14 of 20 | sign-off mutants (8ab9c54) | open |
+| bench on RTL | every run passes | 10 of 10 runs, 26 to 29 s of simulation | sign-off bench (40fead4) | met |
+| coverage | 90% lines and branches | 98.1% lines, 97.2% branches | sign-off coverage (40fead4) | met |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (6 survivors listed in `runs/mutants.rst`) | sign-off mutants (40fead4) | met |
 | core clock | 117.5 MHz (8.510 ns) at 1.08 V, 125 C, OCV 5% | not yet timed on a placed design with repair | | open |
 | uncertainty, derates, port budgets | 0.25/0.05 ns, 5%, link 1.0..4.0 ns, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | in the SDC of every mode; early sign-off run | `--early` on the placed database | SDC checked, timing open |
 | modes | func, shift, capture, mbist | four SDC sets | `signoff/dhub.toml` | constraints written |
