@@ -9,7 +9,7 @@ gds = "build/flow/results/ihp-sg13g2/dhub/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/flow.sdc", "constraints/func.sdc"]
+sdc = ["constraints/dhub.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -21,7 +21,7 @@ sdc = ["constraints/capture.sdc", "constraints/test.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/flow.sdc", "constraints/mbist.sdc"]
+sdc = ["constraints/dhub.sdc", "constraints/mbist.sdc"]
 
 # CORNERS
 [[corner]]

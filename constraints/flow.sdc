@@ -1,0 +1,12 @@
+# FUNCTIONAL CONSTRAINTS
+# The flow copies this file into its results folder before reading it, so the shared file is found from FLOW_SDC_FILE.
+source [file join [file dirname [file normalize $::env(FLOW_SDC_FILE)]] dhub.sdc]
+
+# TEST MODE
+# test_mode is a static strap, set before the clocks start and never switched while they run. Sign-off holds it by case analysis in every mode, and here it is left free, so its paths are not timed.
+set_input_delay -clock clk 0.0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
+# SCAN INPUTS AND SCAN ENABLE
+# The chains shift at 40 ns and their heads capture on the falling edge, so the tester's scan inputs and scan enable are bounded here by that half cycle. Shift mode in sign-off judges their setup, and the hold checks stay so that the flow repairs them.
+set_max_delay 20.0 -from [get_ports {pa_data* pa_de}]
