@@ -23,6 +23,9 @@ def finish(failures):
 
 database_path, current_folder = sys.argv[1:3]
 print(f"Current density of {current_folder} against {database_path}")
+if not os.path.isfile(database_path):
+    print(f"FAIL: no database {database_path}")
+    finish(1)
 
 # LIMITS FROM THE TECHNOLOGY LEF
 limits = {}
