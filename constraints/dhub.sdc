@@ -56,9 +56,12 @@ set_input_delay -clock spi_sclk -clock_fall -max 20.0 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
-# MISO is first sampled in the data phase, 40 sclk periods after chip select falls, so its output enable gets two periods
+# The MISO pad's enable is spi_cs_n inverted. The host samples MISO only in the data phase, whose first sample is the 17th sclk rise
+# after chip select falls (16.5 periods), so the enable is given two periods. The testbench's SPI master fails a read whose data-phase
+# sample finds spi_miso floating.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-# Hold stays on the launch edge of the two-period enable path above
+# Hold stays on the launch edge, so the release at the chip select rise is checked there. The testbench fails spi_miso driven from
+# 1 ns after spi_cs_n rises until it falls again.
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # PANEL PORTS
@@ -68,19 +71,33 @@ foreach panel {pa pb pc} {
   set_output_delay -clock ${panel}_clk -min -2.0 $panel_outputs
 }
 
+# FORWARDED CLOCK PORTS
+# Each port carries its generated clock, which is the reference of the panel's data above, so no data path ends there.
+# The delay, given against the falling clk edge that launches the forwarded clock register, only marks the port as constrained.
+set_output_delay -clock clk -clock_fall 0.0 [get_ports {pa_clk pb_clk pc_clk}]
+
 # SCAN ACCESS
 # In test mode the panel A pads carry scan_in and scan_en from the tester, which drives them 2.0 to 4.0 ns after each clk edge. Outside test mode these inputs reach only logic that test_mode blocks.
 set scan_inputs [get_ports {pa_data* pa_de}]
 set_input_delay -clock clk -max 4.0 $scan_inputs
 set_input_delay -clock clk -min 2.0 $scan_inputs
+# Each pa_data pad input drives only the SCD pin of its chain's first flop. Every SE pin hangs on scan_enable_and, whose inputs are
+# the test_mode and pa_de pad inputs, so with test_mode low the scan data is never captured (scripts/check_scan_enable.tcl proves
+# this on the placed database). The timer keeps the SCD check whatever SE holds, so the scan inputs are bounded by the 20 ns half
+# shift cycle that a falling-edge chain head leaves them. Shift mode judges their real setup, and hold stays checked.
+set_max_delay 20.0 -from [get_ports pa_data*]
 
 # INTERRUPT
-# irq is a level that the host samples without a clock of ours, so it is bounded from its register instead of timed against a clock.
+# irq is a level that the host samples without a clock of ours, so it is bounded from its register to the pin instead of timed against a clock.
+# The zero output delay ends the bound at the pin.
 set_max_delay 17.020 -ignore_clock_latency -to [get_ports irq]
+set_output_delay -clock clk 0.0 [get_ports irq]
 
 # RESET
 # rst_n asserts asynchronously and is released through the reset synchronisers, so its paths are bounded by one core clock with no hold check.
+# The zero input delay starts the bound at the pin.
 set_max_delay 8.510 -ignore_clock_latency -from [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # Asynchronous input, see above
 set_false_path -hold -from [get_ports rst_n]
 

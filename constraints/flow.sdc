@@ -7,6 +7,7 @@ source [file join [file dirname [file normalize $::env(FLOW_SDC_FILE)]] dhub.sdc
 set_input_delay -clock clk 0.0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
-# SCAN INPUTS AND SCAN ENABLE
-# The chains shift at 40 ns and their heads capture on the falling edge, so the tester's scan inputs and scan enable are bounded here by that half cycle. Shift mode in sign-off judges their setup, and the hold checks stay so that the flow repairs them.
-set_max_delay 20.0 -from [get_ports {pa_data* pa_de}]
+# SCAN ENABLE
+# Sign-off holds the scan enable by case analysis in every mode, so its switching is timed nowhere. The tester changes it in the 40 ns
+# shift cycle, so it is bounded by the same half cycle as the scan inputs, and its hold stays checked.
+set_max_delay 20.0 -from [get_ports pa_de]
