@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE)
 
 # INPUTS BY STAGE
-SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
