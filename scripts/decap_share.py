@@ -64,8 +64,10 @@ for row in block.getRows():
 tiles = [key for key, area in row_area.items() if area >= ROW_FILL_MIN * tile * tile]
 empty = sorted(key for key in tiles if key not in decap_by_tile)
 print(f"{len(tiles)} tiles of {TILE_UM:.0f} um with rows, {len(tiles) - len(empty)} hold decap")
-for i, j in empty:
+for i, j in empty[:8]:
     print(f"FAIL: no decap in the tile at {core.xMin() / dbu + i * TILE_UM:.0f} {core.yMin() / dbu + j * TILE_UM:.0f} um")
+if empty:
+    print(f"FAIL: {len(empty)} of {len(tiles)} tiles hold no decap")
     failures += 1
 if tiles:
     thinnest = min(tiles, key=lambda key: decap_by_tile.get(key, 0.0) / row_area[key])

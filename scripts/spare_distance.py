@@ -44,8 +44,9 @@ for name, insts in sorted(groups.items()):
              if iterm.isInputSignal() and not tie_driven(iterm.getNet())]
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     if loose or unplaced or len(insts) < 2:
-        print(f"FAIL: group {name} is not a placed, tied-off group: inputs not tied {loose[:4]}, unplaced {unplaced[:4]}")
         failures += 1
+        if failures <= 5:
+            print(f"FAIL: group {name} is not a placed, tied-off group: inputs not tied {loose[:4]}, unplaced {unplaced[:4]}")
         continue
     box = [min(inst.getBBox().xMin() for inst in insts), min(inst.getBBox().yMin() for inst in insts),
            max(inst.getBBox().xMax() for inst in insts), max(inst.getBBox().yMax() for inst in insts)]

@@ -1,0 +1,40 @@
+# OWN CHECKS
+# The targets that signoff does not measure, on the newest database: 6_final.odb
+# once it exists, else the newer of the two placed databases. A missing input fails.
+OWN_ODB ?= $(or $(wildcard $(CURDIR)/$(RESULTS)/6_final.odb),$(CHECK_ODB))
+OWN_DIR := build/checks/own
+OWN_NETLIST := $(OWN_DIR)/netlist.v
+OWN_CURRENTS ?= build/signoff/dhub/ir
+SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/dhub/$(FLOW_VARIANT)/scan_chains.rpt
+OWN_PYTHON = openroad -python -no_splash -threads 4
+OWN_CHECKS = own-scan-shift own-reset-x-rtl own-reset-x-netlist own-current-density own-spare-distance own-decap-share
+
+.PHONY: own-checks own-netlist $(OWN_CHECKS)
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed on $(OWN_ODB)"
+
+own-netlist:
+	@test -f "$(OWN_ODB)" || { echo "own-checks: FAIL: no placed or final database"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	CHECK_ODB=$(OWN_ODB) NETLIST=$(OWN_NETLIST) openroad -no_init -threads 4 -exit scripts/write_netlist.tcl > $(OWN_DIR)/netlist.log
+
+own-scan-shift: own-netlist
+	python3 scripts/scan_shift.py $(OWN_NETLIST) $(SCAN_REPORT) $(OWN_DIR)/scan_shift
+
+own-reset-x-rtl:
+	python3 scripts/reset_x.py $(OWN_DIR)/reset_x_rtl
+
+own-reset-x-netlist: own-netlist
+	python3 scripts/reset_x.py $(OWN_DIR)/reset_x_netlist $(OWN_NETLIST)
+
+own-current-density:
+	$(OWN_PYTHON) scripts/current_density.py "$(OWN_ODB)" $(OWN_CURRENTS)
+
+own-spare-distance:
+	$(OWN_PYTHON) scripts/spare_distance.py "$(OWN_ODB)"
+
+own-decap-share:
+	$(OWN_PYTHON) scripts/decap_share.py "$(OWN_ODB)"
