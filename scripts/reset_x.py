@@ -37,7 +37,7 @@ build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb"
                         os.path.join(KIT, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")],
                        capture_output=True, text=True)
 if build.returncode:
-    print("\n".join(line for line in build.stderr.splitlines() if "sorry:" not in line)[-3000:])
+    print("\n".join(line for line in build.stderr.splitlines() if " error: " in line or "error(s)" in line)[-3000:])
     fail(f"the {design} does not build in Icarus")
 run = subprocess.run(["vvp", "-n", simulation], capture_output=True, text=True)
 print(run.stdout)

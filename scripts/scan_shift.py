@@ -48,7 +48,7 @@ build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_
                         os.path.join(KIT, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")],
                        capture_output=True, text=True)
 if build.returncode:
-    print(build.stderr[-3000:])
+    print("\n".join(line for line in build.stderr.splitlines() if " error: " in line or "error(s)" in line)[-3000:])
     fail("the netlist does not build")
 run = subprocess.run(["vvp", "-n", simulation, f"+expected={expected}"], capture_output=True, text=True)
 print(run.stdout)

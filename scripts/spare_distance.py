@@ -40,13 +40,15 @@ def tie_driven(net):
 # TIED-OFF GROUPS
 boxes = []
 for name, insts in sorted(groups.items()):
+    # A spare flop's clock pin may sit on the clock net, since its data and reset are tied.
     loose = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for inst in insts for iterm in inst.getITerms()
-             if iterm.isInputSignal() and not tie_driven(iterm.getNet())]
+             if iterm.isInputSignal() and not tie_driven(iterm.getNet())
+             and not (iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None)]
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     if loose or unplaced or len(insts) < 2:
         failures += 1
         if failures <= 5:
-            print(f"FAIL: group {name} is not a placed, tied-off group: inputs not tied {loose[:4]}, unplaced {unplaced[:4]}")
+            print(f"FAIL: group {name} is not a placed, tied-off group: loose inputs {loose[:4]}, unplaced {unplaced[:4]}")
         continue
     box = [min(inst.getBBox().xMin() for inst in insts), min(inst.getBBox().yMin() for inst in insts),
            max(inst.getBBox().xMax() for inst in insts), max(inst.getBBox().yMax() for inst in insts)]
