@@ -62,13 +62,11 @@ def model(name, text):
             reset = [f"if ({expression(clear)}) {state} <= {DELAY} 1'b0;"] if clear else []
             reset += [f"if ({expression(preset)}) {state} <= {DELAY} 1'b1;"] if preset else []
             if kind == "ff":
-                events = [f"posedge {attribute(body, 'clocked_on')}"]
-                events += [f"posedge clear_{state}" for _ in [clear] if clear]
-                events += [f"posedge preset_{state}" for _ in [preset] if preset]
-                if clear:
-                    lines.append(f"  wire clear_{state} = {expression(clear)};")
-                if preset:
-                    lines.append(f"  wire preset_{state} = {expression(preset)};")
+                events = []
+                for role, function in (("clock", attribute(body, "clocked_on")), ("clear", clear), ("preset", preset)):
+                    if function:
+                        lines.append(f"  wire {role}_{state} = {expression(function)};")
+                        events.append(f"posedge {role}_{state}")
                 update = f"{state} <= {DELAY} {expression(attribute(body, 'next_state'))};"
                 lines.append(f"  always @({' or '.join(events)})")
             else:
