@@ -171,7 +171,11 @@ module pkt_parser (
           end else begin
             abort_line    = 1'b1;
             framing_error = 1'b1;
-            state_next    = all_low ? IDLE : WAIT_IDLE;
+            if (all_low) begin
+              state_next = IDLE;
+            end else begin
+              state_next = WAIT_IDLE;
+            end
           end
         end
 
@@ -182,7 +186,11 @@ module pkt_parser (
           end else begin
             abort_line    = 1'b1;
             framing_error = 1'b1;
-            state_next    = all_low ? IDLE : WAIT_IDLE;
+            if (all_low) begin
+              state_next = IDLE;
+            end else begin
+              state_next = WAIT_IDLE;
+            end
           end
         end
 
