@@ -14,12 +14,16 @@ proc fail { message } {
 }
 
 # CONSTRAINTS
-# A constraint that matches nothing is only a warning of read_sdc.
-set sdc_file $::env(SDC_FILE)
-tee -quiet -variable sdc_log "read_sdc $sdc_file"
-foreach line [split $sdc_log "\n"] {
-  if { [regexp -nocase {warning|error} $line] } {
-    fail "SDC: $line"
+# A constraint that matches nothing is only a warning of read_sdc. The
+# functional mode is read on top of the flow SDC, because with test_mode
+# free every register behind a test clock multiplexer has two clocks.
+set sdc_files [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] func.sdc]]
+foreach sdc_file $sdc_files {
+  tee -quiet -variable sdc_log "read_sdc $sdc_file"
+  foreach line [split $sdc_log "\n"] {
+    if { [regexp -nocase {warning|error} $line] } {
+      fail "SDC: $line"
+    }
   }
 }
 

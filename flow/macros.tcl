@@ -76,6 +76,8 @@ if { $a_x < [$core xMin] } {
   utl::error FLW 943 "Bank A does not fit west of bank B."
 }
 
+source $::env(PROJECT_FLOW_DIR)/rows.tcl
+
 # Each bank is two rows of two. The row next to the pin channel holds
 # macros 0 and 1, the far row macros 2 and 3.
 proc place_bank { bank x y orient } {
@@ -96,14 +98,18 @@ proc place_bank { bank x y orient } {
     $inst setPlacementStatus FIRM
   }
 
-  # Soft blockages keep the placer out of the channel between the rows and
-  # the gap between the columns, which carry the far row's pins.
+  # A soft blockage keeps the placer out of the channel between the rows,
+  # which carries the far row's pins. The gap between the columns is
+  # narrower than a TopMetal1 strap pair, so rails there would stay open:
+  # it gets a hard blockage and no rows.
   set inner [odb::dbBlockage_create $block $x [expr { $y + $height }] \
     [expr { $x + 2 * $width + $column_gap }] [expr { $y + $::row_step }]]
   $inner setSoft
-  set gap [odb::dbBlockage_create $block [expr { $x + $width }] $y \
-    [expr { $x + $width + $column_gap }] [expr { $y + $::row_step + $height }]]
-  $gap setSoft
+  set gap_x1 [expr { $x + $width }]
+  set gap_x2 [expr { $x + $width + $column_gap }]
+  set gap_y2 [expr { $y + $::row_step + $height }]
+  odb::dbBlockage_create $block $gap_x1 $y $gap_x2 $gap_y2
+  cut_rows_in $gap_x1 $y $gap_x2 $gap_y2
 }
 
 place_bank [dict get $banks [lindex $bank_paths 0]] $a_x $a_y R0
@@ -111,10 +117,17 @@ place_bank [dict get $banks [lindex $bank_paths 1]] $b_x $b_y R0
 place_bank [dict get $banks [lindex $bank_paths 2]] $c_x $c_y MX
 
 # The column gap between banks A and B, up to the keep-out, is too narrow
-# for a TopMetal1 strap of each supply, so it gets no rows.
-source $::env(PROJECT_FLOW_DIR)/rows.tcl
+# for a TopMetal1 strap of each supply, so it gets no rows. The cut goes on
+# to the first row edge clear of bank B's halo, because the row beside bank
+# B's top edge is cut over the bank and its piece left in the gap has no
+# strap.
+set grid_halo [ord::microns_to_dbu 2.0]
 set gap_y1 [expr { max($a_y, $b_y) }]
 set gap_y2 [expr { min($a_y + $bank_height, $keepout_y) }]
+set b_clear [expr { $b_y + $bank_height + $grid_halo }]
+if { $b_clear > $gap_y2 } {
+  set gap_y2 [expr { [on_rows [expr { $b_clear - 1 }]] + $row_height }]
+}
 if { $gap_y2 > $gap_y1 } {
   set gap_x1 [expr { $a_x + $bank_width }]
   odb::dbBlockage_create $block $gap_x1 $gap_y1 $b_x $gap_y2

@@ -11,18 +11,28 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # CORE GRID
 # The ring lies outside the core, between the pads and the rows, and joins
 # every core supply pad. TopMetal2 straps spread the pad current over the core.
-# Metal5 straps over the rows are left out: with the Metal1 to TopMetal1 via
-# stacks, pdngen's channel repair ran for over half an hour and then failed
-# (PDN-0179), so Metal5 carries supply only over the SRAMs.
+# Metal5 runs parallel to the Metal1 rails, so each Metal5 strap sits in the
+# middle of a row, clear of both rails. A strap over a rail, or within about
+# 1 um of it, blocks that rail's via stack up to TopMetal1, and pdngen then
+# tries to repair every such row as a channel (PDN-0179). Straps of 1.6 um
+# already fail, 1.4 um pass.
 define_pdn_grid -name {core} -voltage_domains {CORE}
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0} \
   -core_offsets {4.0} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
+
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set strap_width 1.2
+add_pdn_stripe -grid {core} -layer {Metal5} -width $strap_width \
+  -spacing [format %.3f [expr { $row_height - $strap_width }]] \
+  -pitch [format %.3f [expr { 12 * $row_height }]] \
+  -offset [format %.3f [expr { ($row_height - $strap_width) / 2 }]] -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {60.0} -offset {15.0} \
   -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {8.0} -pitch {120.0} -offset {30.0} \
   -extend_to_core_ring
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
+add_pdn_connect -grid {core} -layers {Metal5 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID

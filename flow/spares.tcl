@@ -2,9 +2,20 @@
 # One group on every point of a SPARE_PITCH grid, so no cell is more than
 # SPARE_PITCH / sqrt(2) from one. Inputs are tied low and the gates are
 # dont_touch. The flops stay free, because a dont_touch flop stops the tree
-# builder (ODB-0370).
+# builder (ODB-0370). Their clock pins hang on the core clock, so the tree
+# balances them like any register, while D and RESET_B stay tied low and
+# hold them in reset.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set core_clock "NULL"
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if { [[$iterm getMTerm] getName] eq "pad" && [[$iterm getInst] findITerm p2c] != "NULL" } {
+    set core_clock [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if { $core_clock == "NULL" } {
+  utl::error FLW 972 "No core-side net on the clk pad."
+}
 set ::core [$block getCoreArea]
 set core $::core
 set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
@@ -70,7 +81,9 @@ for { set i 0 } { $i < $columns } { incr i } {
       set master [$db findMaster $cell]
       set inst [odb::dbInst_create $block $master "spare_${i}_${j}_$index"]
       foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+        if { [$mterm getName] eq "CLK" } {
+          [$inst findITerm [$mterm getName]] connect $core_clock
+        } elseif { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
           [$inst findITerm [$mterm getName]] connect $low
         }
       }
