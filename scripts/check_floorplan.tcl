@@ -167,19 +167,30 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
     set last $next
     set net [[$next findITerm Q] getNet]
   }
+  # Repair buffers may stand between the last register and its pad.
   set tail_ok 0
+  set nets {}
   if { $last != "NULL" } {
-    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-      set pad [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "c2p" } {
-        set port_net [[$pad findITerm pad] getNet]
-        foreach bterm [$port_net getBTerms] {
-          if { [$bterm getName] eq "pc_data\[$k\]" } {
-            set tail_ok 1
+    set nets [list [[$last findITerm Q] getNet]]
+  }
+  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "c2p" } {
+          foreach bterm [[[$inst findITerm pad] getNet] getBTerms] {
+            if { [$bterm getName] eq "pc_data\[$k\]" } {
+              set tail_ok 1
+            }
           }
+        } elseif { $pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          lappend next_nets [[$inst findITerm X] getNet]
         }
       }
     }
+    set nets $next_nets
   }
   if { $length > 0 } {
     incr chain_count
