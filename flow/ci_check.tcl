@@ -27,9 +27,13 @@ foreach sdc_file $sdc_files {
   }
 }
 
+# check_setup counts the registers behind the test clock multiplexers as having
+# two clocks even with test_mode held low by case analysis, while their clock
+# property holds only the functional clock. That warning alone is passed; the
+# early sign-off run judges every register's clock in each mode.
 tee -quiet -variable setup_log "check_setup -verbose"
 foreach line [split $setup_log "\n"] {
-  if { [regexp {^Warning} $line] } {
+  if { [regexp {^Warning} $line] && ![regexp {pins with multiple clocks} $line] } {
     fail "check_setup: $line"
   }
 }
