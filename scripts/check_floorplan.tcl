@@ -153,12 +153,23 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   set length 0
   set net $head
   set last "NULL"
+  # Hold repair puts buffers and delay cells between the registers.
   while { $net != "NULL" && $length < 100000 } {
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SCD" } {
-        set next [$iterm getInst]
+    set nets [list $net]
+    for { set depth 0 } { $depth < 8 && $next == "NULL" && [llength $nets] > 0 } { incr depth } {
+      set next_nets {}
+      foreach hop $nets {
+        foreach iterm [$hop getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if { [[$iterm getMTerm] getName] eq "SCD" } {
+            set next [$iterm getInst]
+          } elseif { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master] } {
+            lappend next_nets [[[$iterm getInst] findITerm X] getNet]
+          }
+        }
       }
+      set nets $next_nets
     }
     if { $next == "NULL" } {
       break
