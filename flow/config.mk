@@ -69,19 +69,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post_global.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
-export SPARE_PITCH = 340
+export PLACE_SETUP_MARGIN = 0.05
+export PLACE_HOLD_MARGIN = 0.05
+export SPARE_PITCH = 300
 export DECAP_FRACTION = 0.08
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # ROUTING
+# The stock metric reports time paths from ports that select a clock and can
+# run without end, so they are left out; timing is read by make timing.
+export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -50,6 +50,31 @@ proc falling_edge { inst } {
   return [expr { $inversions % 2 }]
 }
 
+# Follow a clock pin back through buffers, inverters and clock gates and
+# tell whether it comes from the core clock's pad.
+proc on_core_clock { inst core_clock } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 8 } { incr depth } {
+    if { $net eq $core_clock } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { [string match sg13g2_*lgcp* $master] } {
+      set net [[$source findITerm CLK] getNet]
+    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 # SCAN ENABLE
 # Synthesis merges test_mode AND the pa_de pad input into the clock gates'
 # enable logic, so no scan enable net survives. The flow builds it again
@@ -91,6 +116,7 @@ for { set k 0 } { $k < $chains } { incr k } {
 }
 
 # SCAN FLOPS BY SLICE
+set core_clock [[[port_pad $block clk] findITerm p2c] getNet]
 set flops {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] in $scan_masters && $inst ni $tails && ![$inst isDoNotTouch] } {
@@ -116,9 +142,19 @@ for { set k 0 } { $k < $chains } { incr k } {
     lappend rising [list $inst $row $key]
   }
   set rising [lsort -integer -index 2 $rising]
-  set rising [lsort -integer -index 1 $rising]
-  set order [concat [lmap flop $falling { lindex $flop 0 }] [lmap flop $rising { lindex $flop 0 }] \
-    [list [lindex $tails $k]]]
+  set rising [lmap flop [lsort -integer -index 1 $rising] { lindex $flop 0 }]
+
+  # The register ahead of the port register is a core clock one. In func the
+  # scan data pin keeps its setup check, and a link or SPI register there
+  # would make an untimed crossing into the panel clock.
+  for { set index [expr { [llength $rising] - 1 }] } { $index >= 0 } { incr index -1 } {
+    set inst [lindex $rising $index]
+    if { [on_core_clock $inst $core_clock] } {
+      set rising [concat [lreplace $rising $index $index] [list $inst]]
+      break
+    }
+  }
+  set order [concat [lmap flop $falling { lindex $flop 0 }] $rising [list [lindex $tails $k]]]
 
   set previous [lindex $heads $k]
   foreach inst $order {

@@ -25,8 +25,8 @@ set group_cells {
 }
 
 # A grid point that falls on an SRAM, the keep-out or a blocked gap moves to
-# the nearest free point straight below or above it. Hooks are sourced
-# inside a procedure, so the shared variables are global by name.
+# the nearest free point straight below, above, west or east of it. Hooks are
+# sourced inside a procedure, so the shared variables are global by name.
 set ::obstacles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
@@ -40,7 +40,8 @@ foreach blockage [$block getBlockages] {
 }
 proc blocked { x y } {
   set margin [ord::microns_to_dbu 15]
-  if { $y < [$::core yMin] + $margin || $y > [$::core yMax] - $margin } {
+  if { $y < [$::core yMin] + $margin || $y > [$::core yMax] - $margin \
+    || $x < [$::core xMin] + $margin || $x > [$::core xMax] - $margin } {
     return 1
   }
   foreach box $::obstacles {
@@ -54,9 +55,10 @@ proc blocked { x y } {
 proc free_point { x y } {
   set step [ord::microns_to_dbu 5]
   for { set move 0 } { $move < [$::core dy] } { incr move $step } {
-    foreach candidate [list [expr { $y - $move }] [expr { $y + $move }]] {
-      if { ![blocked $x $candidate] } {
-        return [list $x $candidate]
+    foreach candidate [list [list $x [expr { $y - $move }]] [list $x [expr { $y + $move }]] \
+      [list [expr { $x - $move }] $y] [list [expr { $x + $move }] $y]] {
+      if { ![blocked {*}$candidate] } {
+        return $candidate
       }
     }
   }
