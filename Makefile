@@ -15,31 +15,56 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE)
 
 # INPUTS BY STAGE
-SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc flow/config.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
+# flow/config.mk counts for a stage from its top down to the section of the
+# stage after it, so a routing setting does not redo synthesis.
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc
+FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
-GLOBAL_PLACE_INPUTS = flow/config.mk flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
-PLACE_INPUTS = flow/config.mk flow/place_repair.tcl
+GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
+PLACE_INPUTS = flow/place_repair.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl
+ROUTE_INPUTS = flow/decap.tcl
+GDS_INPUTS = flow/gds_merge.py
 
-.PHONY: synth floorplan place ci-flow check-floorplan layout-image cts route gds signoff clean-flow FORCE
+CONFIG_UNTIL_synth = FLOORPLAN
+CONFIG_UNTIL_floorplan = PLACEMENT
+CONFIG_UNTIL_global_place = CLOCK TREE
+CONFIG_UNTIL_place = CLOCK TREE
+CONFIG_UNTIL_cts = ROUTING
+CONFIG_UNTIL_global_route = FLOORPLAN TARGETS
+CONFIG_UNTIL_route = FLOORPLAN TARGETS
+CONFIG_UNTIL_gds = FLOORPLAN TARGETS
+
+.PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan layout-image \
+  timing signoff clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+global-route: $(STAMPS)/global_route.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
 
 # CONTENT STAMPS
 # A key file is rewritten only when the hash of its stage's inputs changes,
 # so make redoes a stage on a change of content, never of date alone.
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sed -n '1,/^# $(CONFIG_UNTIL_$*)$$/p' flow/config.mk | sha256sum; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_global_place = $(GLOBAL_PLACE_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_gds = $(GDS_INPUTS)
 
 # STAGES
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -57,6 +82,47 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.key $(STAMPS)/floorplan.done
 $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+# GDS
+# The stock merge streams the routed chip with the pad and SRAM views. The seal
+# ring and the Activ, GatPoly and metal fill are added to that top cell.
+$(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
+	$(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/gds_merge.py \
+	  -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_final.gds \
+	  -rd sealring_offset=$(shell sed -n 's/^export IO_SEALRING_OFFSET *?*= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk) \
+	  > $(LOGS)/6_2_gds_merge.log 2>&1
+	touch $@
+
+# TIMING BY MODE
+# One session per mode with one corner loaded, as sign-off reads it. With
+# several corners in one session a generated clock's latency mixes them.
+TIMING_STAGE ?= 3_place
+TIMING_CORNER ?= slow
+TIMING_MODES ?= func mbist
+timing:
+	for mode in $(TIMING_MODES); do \
+	  $(ORFS) run CORNERS=$(TIMING_CORNER) RUN_SCRIPT=$(CURDIR)/flow/timing_mode.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$${mode}_$(TIMING_CORNER) TIMING_MODE=$$mode \
+	    TIMING_ODB=$(CURDIR)/$(RESULTS)/$(TIMING_STAGE).odb PROJECT_DIR=$(CURDIR) || exit 1; \
+	done
 
 # CHECKS
 ci-flow: $(STAMPS)/global_place.done
@@ -82,13 +148,16 @@ ci-early: $(STAMPS)/global_place.done
 	signoff run signoff/dhub.toml --early $(CI_ODB) --out build/ci/early
 
 # LAYOUT PICTURE
-layout-image: $(STAMPS)/place.done
-	IMAGE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/dhub_$(FLOW_VARIANT)_placed.png \
+IMAGE_STAGE ?= 3_place
+layout-image:
+	IMAGE_ODB=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_PNG=$(CURDIR)/$(BUILD)/dhub_$(FLOW_VARIANT)_large.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/layout_image.tcl
+	convert $(BUILD)/dhub_$(FLOW_VARIANT)_large.png -resize 700x700 $(BUILD)/dhub_$(FLOW_VARIANT)_$(IMAGE_STAGE).png
 
-# LATER STAGES
-cts route gds signoff:
-	@echo "$@: not yet in this flow"; exit 1
+# SIGN-OFF
+signoff: $(STAMPS)/gds.done
+	signoff run signoff/dhub.toml --out build/signoff/full
+	$(MAKE) own-checks
 
 clean-flow:
 	rm -rf $(BUILD)/results/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(BUILD)/objects/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(LOGS) $(STAMPS)

@@ -1,0 +1,46 @@
+# LAYER RESERVES
+source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+
+# SRAM ANTENNA DIODES
+# The SRAM abstract carries no antenna areas, so the router's antenna check
+# cannot see the gates behind its inputs or the long nets that its outputs
+# drive. Every SRAM input and every gate that an SRAM drives gets a diode.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set step [ord::microns_to_dbu 4]
+set count 0
+foreach sram [$block getInsts] {
+  if { [[$sram getMaster] getName] ne $::env(SRAM_MASTER) } {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$iterm isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set places {}
+    if { [[$iterm getMTerm] getIoType] eq "INPUT" } {
+      lassign [$iterm getAvgXY] found x y
+      set y [expr { $y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $step : [$box yMax] + $step }]
+      lappend places [list $x $y]
+    } else {
+      foreach load [$net getITerms] {
+        if { [$load getInst] ne $sram && [$load isInputSignal] } {
+          lappend places [[$load getInst] getLocation]
+        }
+      }
+    }
+    foreach place $places {
+      set inst [odb::dbInst_create $block $diode "sram_diode_$count"]
+      [$inst findITerm A] connect $net
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 995 "Placed $count antenna diodes at the SRAMs."
