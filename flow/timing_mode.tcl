@@ -15,7 +15,8 @@ if { $clock_tree_built } {
 }
 
 if { [string index $stage 0] >= 5 } {
-  global_route -congestion_iterations 0
+  source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+  global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
