@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # INPUTS BY STAGE
 # flow/config.mk counts for a stage from its top down to the section of the
-# stage after it, so a routing setting does not redo synthesis.
+# stage after it, so a routing setting does not redo synthesis. The GDS stage
+# reads all of it.
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc
 FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -35,7 +36,7 @@ CONFIG_UNTIL_place = CLOCK TREE
 CONFIG_UNTIL_cts = ROUTING
 CONFIG_UNTIL_global_route = FLOORPLAN TARGETS
 CONFIG_UNTIL_route = FLOORPLAN TARGETS
-CONFIG_UNTIL_gds = FLOORPLAN TARGETS
+CONFIG_UNTIL_gds =
 
 .PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan layout-image \
   timing signoff clean-flow FORCE
@@ -54,7 +55,8 @@ gds: $(STAMPS)/gds.done
 # so make redoes a stage on a change of content, never of date alone.
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sed -n '1,/^# $(CONFIG_UNTIL_$*)$$/p' flow/config.mk | sha256sum; sha256sum $(INPUTS_$*); } > $@.new
+	@{ sed -n '1,$(if $(CONFIG_UNTIL_$*),/^# $(CONFIG_UNTIL_$*)$$/,$$)p' flow/config.mk | sha256sum; \
+	  sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 INPUTS_synth = $(SYNTH_INPUTS)

@@ -95,3 +95,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # FLOORPLAN TARGETS
 export PLACED_UTILISATION_MAX = 0.60
 export SPARE_DISTANCE_MAX = 250
+
+# GDS
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds

@@ -157,7 +157,7 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   while { $net != "NULL" && $length < 100000 } {
     set next "NULL"
     set nets [list $net]
-    for { set depth 0 } { $depth < 8 && $next == "NULL" && [llength $nets] > 0 } { incr depth } {
+    for { set depth 0 } { $depth < 64 && $next == "NULL" && [llength $nets] > 0 } { incr depth } {
       set next_nets {}
       foreach hop $nets {
         foreach iterm [$hop getITerms] {
@@ -184,7 +184,7 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   if { $last != "NULL" } {
     set nets [list [[$last findITerm Q] getNet]]
   }
-  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+  for { set depth 0 } { $depth < 64 && [llength $nets] > 0 } { incr depth } {
     set next_nets {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
