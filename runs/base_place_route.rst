@@ -42,7 +42,36 @@ from the net above the leaf buffer of one of its read registers
 The tree has a fanout of at most 8 (``CTS_CLUSTER_SIZE = 8``,
 ``CTS_BUF_DISTANCE = 100``). Latencies in func at the slow corner:
 
-========================= ========= ========= ========== ==========
+==================================== ============ ===========
+clock                                latency (ns) spread (ns)
+==================================== ============ ===========
+clk, registers                       2.40 to 4.26 1.86
+clk, falling edge (forwarded clocks) 3.21 to 4.08 0.87
+link_clk                             1.21 to 1.42 0.21
+pa_pclk port registers               4.68 to 5.24 0.56
+pb_pclk port registers               4.51 to 5.06 0.55
+pc_pclk port registers               4.90 to 5.50 0.60
+==================================== ============ ===========
+
+The spread on clk is large: the spare flops far from the root are the
+latest sinks (4.26 ns) and the register file the earliest. It costs
+0.43 ns on the worst path at global route. The port registers of one panel
+spread by 0.55 to 0.60 ns.
+
+Global route
+------------
+
+2232 antenna diodes go beside the SRAM inputs and the gates the SRAMs drive
+before routing. Global routing ends without overflow, and antenna repair
+ends clean::
+
+    Total          3111285        337911           10.86%             0 /  0 /  0
+    [INFO GRT-0012] Found 0 antenna violations.
+
+Results
+-------
+
+==================== ========= ========= ========== ==========
 stage                setup WNS setup TNS hold, slow hold, fast
 ==================== ========= ========= ========== ==========
 place (ideal clocks) +0.053    0         +0.093
@@ -50,8 +79,8 @@ clock tree           +0.203    0         -1.114     -0.660
 global route         -0.029    -0.029    -0.939     -0.509
 ==================== ========= ========= ========== ==========
 
-Times are in ns. func and mbist give the same worst figures. The placed target (no worse
-than -0.43 ns) is met in both modes.
+Times are in ns. func and mbist give the same worst figures. The placed
+target (no worse than -0.43 ns) is met in both modes.
 
 The worst setup path at global route is the panel A phase accumulator's
 carry, a ripple of 26 nand3 and nand2 stages, 7.3 ns of logic in an 8.51 ns
