@@ -16,6 +16,12 @@ The design is **not signed off**. The RTL passes its bench, coverage and mutatio
 flow reaches placement; clock tree, routing, GDS and the whole sign-off run are open (see
 `signoff/pending` and the table below).
 
+## RTL freeze
+
+The RTL is frozen at commit 3b2b079 (`runs/rtl_freeze.rst`). The outline is fixed by the pad ring:
+a square die of 2,670 um and a core of 1,950 um, against 1,688 um for a 53% starting utilisation.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are recorded in `runs/`.
@@ -30,7 +36,7 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | uncertainty, derates, port budgets | 0.25/0.05 ns, 5%, link 1.0..4.0 ns, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | in the SDC of every mode; early sign-off run | `--early` on the placed database | SDC checked, timing open |
 | modes | func, shift, capture, mbist | four SDC sets | `signoff/dhub.toml` | constraints written |
 | cells | about 32,000 (limit 64,000 planned) | 34,400 without ABC buffers, 44,946 with | `runs/synthesis.rst` (e9c6238) | recorded |
-| outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring sets it) | floorplan (0964d7c) | derived in `flow/die.tcl` |
+| outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring; 53% would give 1,688 um) | floorplan, `runs/rtl_freeze.rst` | fixed at RTL freeze |
 | keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or routing below TopMetal2 | `make check-floorplan` | met at placement |
 | pads by edge, supplies | plan's sides, 5 VDD and 5 VSS on all edges | held by `scripts/check_floorplan.tcl` | `make check-floorplan` | met at placement |
 | IR drop, current density | 1.6% at the workload power, 56% of DCCURRENTDENSITY | not run | | open |
