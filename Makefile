@@ -16,8 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # INPUTS BY STAGE
 # flow/config.mk counts for a stage from its top down to the section of the
-# stage after it, so a routing setting does not redo synthesis. The GDS stage
-# reads all of it.
+# stage after it, so a routing setting does not redo synthesis. The final and GDS
+# stages read all of it.
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc
 FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -36,6 +36,7 @@ CONFIG_UNTIL_place = CLOCK TREE
 CONFIG_UNTIL_cts = ROUTING
 CONFIG_UNTIL_global_route = FLOORPLAN TARGETS
 CONFIG_UNTIL_route = FLOORPLAN TARGETS
+CONFIG_UNTIL_final =
 CONFIG_UNTIL_gds =
 
 .PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan layout-image \
@@ -66,6 +67,7 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = flow/config.mk
 INPUTS_gds = $(GDS_INPUTS)
 
 # STAGES
@@ -97,7 +99,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 

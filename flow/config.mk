@@ -98,3 +98,4 @@ export SPARE_DISTANCE_MAX = 250
 
 # GDS
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export USE_FILL = 1

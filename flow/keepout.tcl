@@ -23,6 +23,10 @@ set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
 }
-cut_rows_in $x1 $y1 $x2 $y2
+
+# A row that ends on the keep-out's lower edge has its upper rail there, and
+# pdngen removes a rail that touches the Metal1 obstruction, so that row goes
+# too.
+cut_rows_in $x1 [expr { $y1 - [ord::microns_to_dbu 0.5] }] $x2 $y2
 utl::info FLW 920 "Keep-out [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]\
   [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] um."

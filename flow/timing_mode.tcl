@@ -14,7 +14,9 @@ if { $clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
-if { [string index $stage 0] >= 5 } {
+if { [string index $stage 0] >= 6 } {
+  read_spef [file rootname $::env(TIMING_ODB)].spef
+} elseif { [string index $stage 0] >= 5 } {
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
   global_route -allow_congestion
   estimate_parasitics -global_routing
