@@ -24,8 +24,8 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
-GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
+GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
 GDS_INPUTS = flow/gds_merge.py
 
@@ -89,6 +89,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/global_place.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold PROJECT_DIR=$(CURDIR)
 	touch $@
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done

@@ -54,6 +54,53 @@ foreach entry $::sram_clocks {
 }
 global_connect
 
+# CLOCK FANOUT
+# The kit's Liberty allows a fanout of 8 on clock nets too, and the tree
+# builder leaves a few upper buffers above it (16 on the SPI tree). Their
+# loads are split into groups of 8 from west to east, each behind a buffer
+# of the driver's kind placed at the group's centre.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set master [[$driver getInst] getMaster]
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set group [lrange $loads $first [expr { $first + 7 }]]
+    set buffer [odb::dbInst_create $block $master "clock_split_buffer_$split"]
+    set branch [odb::dbNet_create $block "clock_split_$split"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+utl::info FLW 994 "Inserted $split buffers under clock buffers with a fanout above 8."
+
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets count from the tree's mean arrival, so the flow SDC is read
 # again once the tree exists and timing is repaired against it.
@@ -62,6 +109,11 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# Hold delay cells drive slowly, and the SRAM inputs' limit at the typical
+# corner lies below the slow one, so slew is repaired again with the flow's
+# margin.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

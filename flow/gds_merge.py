@@ -29,10 +29,14 @@ top.insert(pya.CellInstArray(sealring, pya.Trans(die.left, die.bottom)))
 print(f"Seal ring {width:.2f} x {height:.2f} um inside a {edge_box} um edge box")
 
 # FILL AREA
-# Fill stays inside the seal ring's inner edge, and away from every cell
+# Fill stays 5 um inside the seal ring's inner edge, and away from every cell
 # instance, since the cells' own Activ, GatPoly and wells set the fill rules'
 # spacings. The bloat covers the largest of them (AFil.i, 1.5 um).
-inner = pya.Region(die).sized(-um(float(sealring_offset) + 5.0))
+seal = pya.Region(layout.cell(sealring).begin_shapes_rec(layout.layer(39, 0)))
+seal.transform(pya.Trans(die.left, die.bottom))
+inner = seal.merged().holes().sized(-um(5.0))
+if inner.is_empty():
+    inner = pya.Region(die).sized(-um(float(sealring_offset) + 5.0))
 cells = pya.Region()
 for instance in top.each_inst():
     if instance.cell_index == sealring:
@@ -40,16 +44,16 @@ for instance in top.each_inst():
     cells.insert(instance.bbox())
 cells.merge()
 free = inner - cells.sized(um(1.6))
-print(f"Free area for front-end fill {free.area() * dbu * dbu / 1e6:.3f} mm2 of {die.area() * dbu * dbu / 1e6:.3f} mm2")
+print(f"Free area for fill {free.area() * dbu * dbu / 1e6:.3f} mm2 of {die.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
-def fill(name, layer, datatype, size_x, size_y, pitch_x, pitch_y):
+def fill(name, layer, datatype, size_x, size_y, pitch_x, pitch_y, region):
     cell = layout.create_cell(name)
     shape_box = pya.Box(0, 0, um(size_x), um(size_y))
     cell.shapes(layout.layer(layer, datatype)).insert(shape_box)
     footprint = pya.Box(-um((pitch_x - size_x) / 2), -um((pitch_y - size_y) / 2),
                         um(size_x + (pitch_x - size_x) / 2), um(size_y + (pitch_y - size_y) / 2))
-    top.fill_region(free, cell.cell_index(), footprint, inner.bbox().p1)
+    top.fill_region(region, cell.cell_index(), footprint, inner.bbox().p1)
     count = sum(instance.cell_inst.size() for instance in top.each_inst()
                 if instance.cell_index == cell.cell_index())
     area = count * size_x * size_y
@@ -58,8 +62,18 @@ def fill(name, layer, datatype, size_x, size_y, pitch_x, pitch_y):
 
 # ACTIV AND GATPOLY
 # Sizes and pitches are those of the kit's own fill script.
-fill("FILL_ACTIV", 1, 22, 3.4, 3.4, 5.0, 5.0)
-fill("FILL_GATPOLY", 5, 22, 5.0, 1.4, 10.0, 2.5)
+fill("FILL_ACTIV", 1, 22, 3.4, 3.4, 5.0, 5.0, free)
+fill("FILL_GATPOLY", 5, 22, 5.0, 1.4, 10.0, 2.5, free)
+
+# METAL1
+# The flow's density step fills Metal1 only where no wire of the top cell
+# lies. Its own shapes there are kept 1.2 um away, as in the flow's rules.
+metal1 = pya.Region()
+for datatype in (0, 22):
+    index = layout.find_layer(8, datatype)
+    if index is not None:
+        metal1.insert(top.shapes(index))
+fill("FILL_METAL1", 8, 22, 2.0, 5.0, 3.2, 6.2, free - metal1.sized(um(1.2)))
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
