@@ -67,7 +67,7 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
-INPUTS_final = flow/config.mk
+INPUTS_final = flow/config.mk flow/fill.json
 INPUTS_gds = $(GDS_INPUTS)
 
 # STAGES
@@ -100,8 +100,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The platform's fill rules leave Metal1 and Metal2 under the kit's 35% global
+# density, so the density step reads its own: smaller shapes down to 1 um, and
+# the fill rules' spacings with a little margin. The platform sets FILL_CONFIG
+# after the design's configuration, so it is given here.
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report FILL_CONFIG=$(CURDIR)/flow/fill.json
 	touch $@
 
 # GDS
@@ -143,8 +147,10 @@ check-floorplan:
 # run on the placed database, and the floorplan and scan targets on that database.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
-	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
+# The floorplan targets are held on the legalised placement, where the spare
+# groups and repair buffers stand in their final rows.
+ci: ci-function ci-flow ci-early $(STAMPS)/place.done
+	$(MAKE) check-floorplan CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb
 
 ci-function:
 	signoff run signoff/dhub.toml --only lock,design,bench,coverage,mutants --out build/ci/function
