@@ -18,6 +18,7 @@ proc um { value } {
 }
 
 # UTILISATION
+# Fill and decap cells are left out, as in sign-off's figure.
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set cell_area 0.0
@@ -28,7 +29,8 @@ foreach inst [$block getInsts] {
   set area [expr { double([$master getWidth]) * [$master getHeight] }]
   if { [$master getType] eq "BLOCK" } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { [$master isCore] } {
+  } elseif { [$master isCore] && [$master getType] ne "CORE_SPACER" \
+    && ![string match sg13g2_decap_* [$master getName]] } {
     set cell_area [expr { $cell_area + $area }]
     lappend cells $inst
   }
@@ -79,13 +81,19 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wires are read point by point; a wire that enters the keep-out
+  # has a point in it, since the keep-out sits in the core's corner.
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [$shape isVia] } {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for { set op [$decoder next] } { $op != $odb::dbWireDecoder_END_DECODE } { set op [$decoder next] } {
+      if { $op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT } {
         continue
       }
-      if { [[$shape getTechLayer] getName] in $keepout_layers && [in_keepout [$shape getBox]] } {
+      lassign [$decoder getPoint] x y
+      if { [[$decoder getLayer] getName] in $keepout_layers && $x > $keepout_x && $y > $keepout_y \
+        && $x < [$core xMax] && $y < [$core yMax] } {
         fail "[$net getName] is routed through the keep-out"
         break
       }
@@ -269,8 +277,10 @@ foreach net [$block getNets] {
   if { $wire == "NULL" || [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { ![$shape isVia] && [lsearch $layers [[$shape getTechLayer] getName]] > $top_index } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for { set op [$decoder next] } { $op != $odb::dbWireDecoder_END_DECODE } { set op [$decoder next] } {
+    if { [lsearch $layers [[$decoder getLayer] getName]] > $top_index } {
       fail "[$net getName] is routed above $top_layer"
       break
     }
