@@ -103,9 +103,15 @@ utl::info FLW 994 "Inserted $split buffers under clock buffers with a fanout abo
 
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets count from the tree's mean arrival, so the flow SDC is read
-# again once the tree exists and timing is repaired against it.
+# again once the tree exists and timing is repaired against it. The functional
+# mode is read on top: with test_mode free, clk reaches the port registers
+# through the test clock multiplexers, and hold repair against the forwarded
+# clocks then strings up to 12 delay cells (7 ns) onto the port data paths,
+# which the functional setup check pays for. Shift hold is repaired on its own
+# afterwards, and the stages after this one read the functional SDC written here.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
