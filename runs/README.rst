@@ -6,27 +6,34 @@ Every run uses the flow in ``flow/`` through ``make`` on this machine
 placement parasitics and ideal clocks unless a record says otherwise.
 Figures left empty were not reached by that run.
 
-====================== ======= ======= ============ ======== ======== ============= ======== === ==================
-run                    flow    RTL     stage        WNS (ns) TNS (ns) hold (ns)     overflow DRC area
-====================== ======= ======= ============ ======== ======== ============= ======== === ==================
-synthesis              8ceb350 e9c6238 synthesis                                                 44,946 cells,
-                                                                                                 2,947,236 um2
-base, first placement  0964d7c 8ab9c54 resized      -2.835   -30.6    -0.173                     40.3% of the core
-                                       (global)     (func)   (func)   (func, fast)
-base, full-core Metal5 a55df1f 3b2b079 placed       +0.053   0        +0.093                     617,622 um2 cells,
-                                                                                                 41.5% of the core
-base, full-core Metal5 e48c745 3b2b079 clock tree   +0.203   0        -1.114                     712,054 um2 cells,
-                                                                      (-0.660 fast)              44.0% of the core
-base, full-core Metal5 1e26d2e 3b2b079 global route -0.029   -0.029   -0.939        0            730,971 um2 cells,
-                                                                      (-0.509 fast)              44.5% of the core
-====================== ======= ======= ============ ======== ======== ============= ======== === ==================
+========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
+run                       flow    RTL     stage        WNS (ns) TNS (ns) hold (ns)     overflow DRC       area
+========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
+synthesis                 8ceb350 e9c6238 synthesis                                                       44,946 cells,
+                                                                                                          2,947,236 um2
+base, first placement     0964d7c 8ab9c54 resized      -2.835   -30.6    -0.173                           40.3% of the core
+                                          (global)     (func)   (func)   (func, fast)
+base, full-core Metal5    a55df1f 3b2b079 placed       +0.053   0        +0.093                           617,622 um2 cells,
+                                                                                                          41.5% of the core
+base, full-core Metal5    e48c745 3b2b079 clock tree   +0.203   0        -1.114                           712,054 um2 cells,
+                                                                         (-0.660 fast)                    44.0% of the core
+base, full-core Metal5    1e26d2e 3b2b079 global route -0.029   -0.029   -0.939        0                  730,971 um2 cells,
+                                                                         (-0.509 fast)                    44.5% of the core
+base, signed-off database 10ca470 3b2b079 GDS          -0.070   -0.078   -0.677        0        0 router, 735,300 um2 cells,
+                                                                         (-0.351 fast)          7 deck    44.6% of the core
+func, functional repair   cf12e28 3b2b079 GDS          +0.251   0        -0.007        0        0 router  734,547 um2 cells,
+                                                                         (-0.032 fast)                    44.6% of the core
+========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
 mbist at the slow corner, and hold the worse of both at the corner named, each
 read by ``make timing`` with one corner loaded. Placed timing uses ideal
 clocks, later stages the built tree, and global route its own parasitics.
 Cell area counts every standard cell in the core, with repair buffers, hold
-buffers, spares and antenna diodes.
+buffers, spares and antenna diodes, but no fill or decap cells. Routed
+timing reads the final extracted SPEF. The DRC column gives the router's own
+count and the kit's decks in sign-off (density rules and TopMetal2 spacing,
+without the pad markers that sign-off notes and does not count).
 
 Records:
 
@@ -41,3 +48,7 @@ Records:
   its cause), and the rows left without a strap pair.
 - ``base_place_route.rst``: placement, clock tree and global route of run
   base, with the worst paths.
+- ``base_signoff.rst``: detailed route, GDS and the first whole sign-off run
+  of run base, and the functional-mode repair tried in run func.
+
+``dhub_base_global_route.png`` shows run base at global route.
