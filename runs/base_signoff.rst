@@ -37,7 +37,68 @@ Timing
 Read by ``make timing`` on ``6_final.odb`` with the flow's extracted SPEF,
 one corner per session:
 
-====================== ============= =======
+=========== ========= ========= ========== ==========
+run, mode   setup WNS setup TNS hold, slow hold, fast
+=========== ========= ========= ========== ==========
+base, func  -0.070    -0.078    -0.677     -0.351
+base, mbist -0.070    -0.078    -0.677     -0.351
+func, func  +0.251    0         -0.007     -0.032
+func, mbist +0.251    0         +0.141
+=========== ========= ========= ========== ==========
+
+Times are in ns. The hold misses of run base are the MISO reset removal
+(see the global route record). Those of run func are one SRAM address pin
+(A_ADDR[2] of bank B, 7 ps at the slow corner) and 32 ps at the fast corner.
+
+The worst setup path of run base runs from the panel C port's hold register
+to a port data register through 12 hold delay cells (7.3 ns), which the
+flow's hold repair inserted against the flow SDC with test_mode free. There
+the core clock reaches the port registers through the test clock
+multiplexer, and the output hold check against the forwarded clock misses by
+up to 5.3 ns::
+
+    Startpoint: u_core.g_port[2].u_port_out.hold$_DFFE_PN1P_ (... clocked by clk)
+    Endpoint: u_core.g_port[2].u_port_out.port_data[11]$_DFF_PN0_ (... clocked by pc_pclk)
+      1    0.072    0.388    0.958   13.081 v hold15747/X (sg13g2_dlygate4sd3_1)
+      ...
+      1    0.003    0.059    0.630   20.455 v hold14052/X (sg13g2_dlygate4sd3_1)
+     -0.070   slack (VIOLATED)
+
+Run func
+--------
+
+Run ``func`` starts from run base's placement, with the repair after the
+tree reading the functional SDC over the flow SDC (flow commit cf12e28), and
+shift hold repaired from the shift constraints in a session of its own as
+before. Hold repair after the tree then adds 40 cells instead of 1451,
+detailed routing ends with no violation and no antenna violation, and the
+routed setup WNS is +0.251 ns in func and mbist at the slow corner. The MISO
+reset removal check is repaired as well. Sign-off was not run on run func;
+the run below reads run base.
+
+Sign-off of run base
+--------------------
+
+``make signoff`` on run base's ``6_final.odb`` and ``6_final.gds``. Every
+check of design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, antenna, parasitics, corners,
+power, ir, routing, constrained, sdc, exceptions and lvs passes its own
+items. Each of them is still reported as FAIL, only because its row in the
+pending list is left::
+
+    FAIL  lvs          24 of 25 items passed, 1337 s
+            fail pending/*: nothing fails under the pending row dhub:lvs: remove the row
+
+The static drop at the workload's 51.9 mW, fed at the pads only, is 0.45%
+on VDD and 0.34% on VSS against the 1.6% limit::
+
+    Worstcase IR drop: 5.38e-03 V
+    Percentage drop  : 0.45 %
+
+The kit's density deck fails on three layers after the flow's and the GDS
+script's fill:
+
+==================== ============= =======
 layer                density       limit
 ==================== ============= =======
 Activ                30.77%        35% min
@@ -56,10 +117,10 @@ and 4 of GatPoly. Metal2 needs fill between the vertical Metal2 wires over
 the rows. Neither is in this run.
 
 The back-end deck finds two TopMetal2 spacing markers (TM2.bR, 5.0 um
-between lines wider than 2.5 um over a run of 50 um) at 4.12 um above the
-VSS TopMetal2 straps at y 1476.88 um (x 1790 to 2041 um) and 456.88 um
-(x 1667 to 1802 um). No fill or strap lies there, so the upper shape is most
-likely a clock net on TopMetal2 with the tree's double-width rule, which the
-router holds to the LEF spacing only. Building the tree with
-``-apply_ndr none``, or keeping clock nets below TopMetal2, would remove it.
-The Pad.fR markers of the bond pads are noted by sign-off and not counted.
+between lines wider than 2.5 um over a run of 50 um) 4.12 um above the VSS
+TopMetal2 straps at y 1476.88 um (x 1790 to 2041 um) and 456.88 um (x 1667
+to 1802 um). No fill or strap lies there, so the upper shape is most likely
+a clock net on TopMetal2 with the tree's double-width rule, which the router
+holds to the LEF spacing only. Building the tree with ``-apply_ndr none``,
+or keeping clock nets below TopMetal2, would remove it. The Pad.fR markers
+of the bond pads are noted by sign-off and not counted.
