@@ -166,9 +166,10 @@ layout-image:
 	convert $(BUILD)/dhub_$(FLOW_VARIANT)_large.png -resize 700x700 $(BUILD)/dhub_$(FLOW_VARIANT)_$(IMAGE_STAGE).png
 
 # SIGN-OFF
+# The own checks run whatever the sign-off verdict, and either failing fails.
 signoff: $(STAMPS)/gds.done
-	signoff run signoff/dhub.toml --out build/signoff/full
-	$(MAKE) own-checks
+	status=0; signoff run signoff/dhub.toml --out build/signoff/full || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(BUILD)/objects/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(LOGS) $(STAMPS)
