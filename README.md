@@ -10,11 +10,13 @@ one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded cl
 complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and about 34,400
 standard cells after synthesis.
 
-![Floorplan after global placement: pad ring, banks A (north), B (east, below the keep-out) and C (south), power grid](runs/dhub_global_place.png)
+![Chip after global routing: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells between them](runs/dhub_base_global_route.png)
 
-The design is **not signed off**. The RTL passes its bench, coverage and mutation checks, and the
-flow reaches placement; clock tree, routing, GDS and the whole sign-off run are open (see
-`signoff/pending` and the table below).
+The design is **not signed off**. The flow takes the chip to a routed, filled GDS with seal ring and
+pad ring (run `base`), and the first whole sign-off run on it passes the function, logic, layout,
+power, IR drop and LVS checks; setup, hold and removal slack, clock skew and slew at the ports,
+electrical limits and the kit's density rules are still open, each in `signoff/pending` with its
+figure. `runs/base_signoff.rst` has the details.
 
 ## RTL freeze
 
@@ -28,21 +30,27 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 
 | target | specification | measured | run (commit) | status |
 | --- | --- | --- | --- | --- |
-| link throughput, nothing lost | at least 98 Mpixel/s | 99.26 Mpixel/s (`FIGURE link_mpps`) | sign-off bench, `test=workload` (8ab9c54) | met on RTL |
-| bench on RTL | every run passes | 10 of 10 runs, 26 to 29 s of simulation | sign-off bench (40fead4) | met |
+| link throughput, nothing lost | at least 98 Mpixel/s | 99.26 Mpixel/s (`FIGURE link_mpps`) | sign-off bench, `test=workload` (40fead4) | met on RTL |
+| bench | every run passes on RTL and netlists | 10 of 10 runs on RTL; gate simulation of the synthesised and final netlists passes | sign-off run of run base (10ca470) | met |
 | coverage | 90% lines and branches | 98.1% lines, 97.2% branches | sign-off coverage (40fead4) | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (6 survivors listed in `runs/mutants.rst`) | sign-off mutants (40fead4) | met |
-| core clock | 117.5 MHz (8.510 ns) at 1.08 V, 125 C, OCV 5% | not yet timed on a placed design with repair | | open |
-| uncertainty, derates, port budgets | 0.25/0.05 ns, 5%, link 1.0..4.0 ns, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | in the SDC of every mode; early sign-off run | `--early` on the placed database | SDC checked, timing open |
-| modes | func, shift, capture, mbist | four SDC sets | `signoff/dhub.toml` | constraints written |
-| cells | about 32,000 (limit 64,000 planned) | 34,400 without ABC buffers, 44,946 with | `runs/synthesis.rst` (e9c6238) | recorded |
-| outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring; 53% would give 1,688 um) | floorplan, `runs/rtl_freeze.rst` | fixed at RTL freeze |
-| keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or routing below TopMetal2 | `make check-floorplan` | met at placement |
-| pads by edge, supplies | plan's sides, 5 VDD and 5 VSS on all edges | held by `scripts/check_floorplan.tcl` | `make check-floorplan` | met at placement |
-| IR drop, current density | 1.6% at the workload power, 56% of DCCURRENTDENSITY | not run | | open |
-| spare cells | every cell within 250 um of a spare group | 36 groups on a 340 um grid | placement | checked by own script (open) |
-| decap | at least 8% of the standard-cell area | not inserted yet | | open |
-| DRC, LVS | clean GDS with seal ring, fill and pad ring | no GDS yet | | open |
+| equivalence, structure, crossings | final netlist against synthesis and RTL | pass (items under test_mode = 0) | sign-off run of run base (10ca470) | met |
+| core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | placed WNS +0.053 ns (func, mbist); routed -0.453 ns in sign-off (8 MBIST compare endpoints) | runs a55df1f and base (10ca470) | open |
+| hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.028 ns fast (4 SRAM address pins), -0.713 ns removal spi_cs_n to MISO | sign-off run of run base | open |
+| port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | all port budgets met in func; link capture registers 0.687 ns from their mean (limit 0.6) | sign-off run of run base | open |
+| modes | func, shift, capture, mbist | four SDC sets, every mode timed at every corner | sign-off run of run base | capture setup on scan inputs open |
+| cells | about 32,000 (locked plan 64,000) | 34,400 without ABC buffers, 45,108 with | sign-off size check | recorded (see `signoff/pending`) |
+| outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring; 53% would give 1,688 um) | `runs/rtl_freeze.rst` | fixed at RTL freeze |
+| keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or wires below TopMetal2 | `make check-floorplan` on the final database (5746047) | met |
+| pads by edge, supplies | plan's sides, 5 VDD and 5 VSS on all edges | held by `scripts/check_floorplan.tcl` | `make check-floorplan` (5746047) | met |
+| routing, antenna, LVS | clean | 0 router violations, 0 antenna violations, LVS passes | sign-off run of run base | met |
+| IR drop | 1.6% at the workload power | 0.45% VDD, 0.34% VSS at 51.9 mW, fed at the pads | sign-off run of run base | met |
+| current density | 56% of DCCURRENTDENSITY at the workload current | one VDD Metal1 rail segment at 120% of that bound, every other layer under 20% | `make own-checks` on run base | open |
+| spare cells | every cell within 250 um of a spare group | 49 groups, farthest cell 222 um | `make own-checks` on run base | met |
+| decap | at least 8% of the standard-cell area, spread | 8.40%, one 350 um tile beside the keep-out without decap | `make own-checks` on run base | open |
+| scan | 16 chains, pa_data in, pc_data out | 16 chains of 294 and 295 flops, shifted intact on the final netlist | `make own-checks` on run base | met |
+| reset | no control output unknown after reset | none on RTL or final netlist (Icarus, four-state) | `make own-checks` on run base | met |
+| DRC | kit deck, no waiver, with density | density low on Activ, GatPoly and Metal2; two TopMetal2 spacing markers | sign-off run of run base | open |
 
 ## Building and testing
 
@@ -53,7 +61,8 @@ The test command, run by `.ci/run`:
 It runs the installed sign-off command on the design description and bench (lock, design, bench,
 coverage, mutants), the flow through global placement with its own checks (`make ci-flow`), the
 early sign-off run on the placed database, and the floorplan and scan target check. Other targets:
-`make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make layout-image`, and
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` (seal ring, fill and pad
+ring merged), `make signoff` (the whole sign-off run and `make own-checks`, hours), `make check-floorplan`, and
 `python3 model/dhub_model.py skew|vectors|selftest` for the reference model. `build/` holds every
 result and is rebuilt from the committed files.
 
