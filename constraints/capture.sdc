@@ -14,3 +14,9 @@ set_max_delay 36.0 -to [get_ports {pa_clk pb_* pc_* irq spi_miso}]
 # The panel A data and DE pads take scan_in and scan_en in test mode and drive nothing, so they keep the shift strobe
 set_output_delay -clock clk -max 4.0 [get_ports {pa_data* pa_de}]
 set_output_delay -clock clk -min 0.0 [get_ports {pa_data* pa_de}]
+
+# SCAN INPUTS
+# The DE pad input holds every SE pin low in capture (scan_enable_and = test_mode AND pa_de, proved on the placed database by
+# scripts/check_scan_enable.tcl), so the pa_data inputs reach only SCD pins that are not captured here. The timer keeps the SCD
+# check whatever SE holds, so they are bounded by the 20 ns half shift cycle in which the tester changes them, as in func.
+set_max_delay 20.0 -from [get_ports pa_data*]
