@@ -38,7 +38,7 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | placed WNS +0.053 ns (func, mbist); routed -0.453 ns in sign-off (8 MBIST compare endpoints) | runs a55df1f and base (10ca470) | open |
 | hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.028 ns fast (4 SRAM address pins), -0.713 ns removal spi_cs_n to MISO | sign-off run of run base | open |
 | port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | all port budgets met in func; link capture registers 0.687 ns from their mean (limit 0.6) | sign-off run of run base | open |
-| modes | func, shift, capture, mbist | four SDC sets, every mode timed at every corner | sign-off run of run base | capture setup on scan inputs open |
+| modes | func, shift, capture, mbist | four SDC sets, every mode timed at every corner | sign-off run of run base, capture re-timed (see `runs/base_capture_bound.rst`) | capture setup -2.04 ns open |
 | cells | about 32,000 (locked plan 64,000) | 34,400 without ABC buffers, 45,108 with | sign-off size check | recorded (see `signoff/pending`) |
 | outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring; 53% would give 1,688 um) | `runs/rtl_freeze.rst` | fixed at RTL freeze |
 | keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or wires below TopMetal2 | `make check-floorplan` on the final database (5746047) | met |
