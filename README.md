@@ -16,7 +16,10 @@ The design is **not signed off**. The flow takes the chip to a routed, filled GD
 pad ring (run `base`), and the first whole sign-off run on it passes the function, logic, layout,
 power, IR drop and LVS checks; setup, hold and removal slack, clock skew and slew at the ports,
 electrical limits and the kit's density rules are still open, each in `signoff/pending` with its
-figure. `runs/base_signoff.rst` has the details.
+figure. `runs/base_signoff.rst` has the details. The first whole run's DRC extra rules had not ended
+after two hours, so that run has no verdict line. Run base was made at flow commit 10ca470; the
+committed flow has since changed the hold repair after the clock tree (run `func`, routed setup
++0.251 ns), so `make signoff` now rebuilds the chip from the clock tree and its figures will differ.
 
 ## RTL freeze
 
