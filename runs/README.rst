@@ -19,7 +19,7 @@ base, full-core Metal5    e48c745 3b2b079 clock tree   +0.203   0        -1.114 
                                                                          (-0.660 fast)                    44.0% of the core
 base, full-core Metal5    1e26d2e 3b2b079 global route -0.029   -0.029   -0.939        0                  730,971 um2 cells,
                                                                          (-0.509 fast)                    44.5% of the core
-base, signed-off database 10ca470 3b2b079 GDS          -0.070   -0.078   -0.677        0        0 router, 735,300 um2 cells,
+base, sign-off database  10ca470 3b2b079 GDS          -0.070   -0.078   -0.677        0        0 router, 735,300 um2 cells,
                                                                          (-0.351 fast)          7 deck    44.6% of the core
 func, functional repair   cf12e28 3b2b079 GDS          +0.251   0        -0.007        0        0 router  734,547 um2 cells,
                                                                          (-0.032 fast)                    44.6% of the core

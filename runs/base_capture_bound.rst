@@ -31,3 +31,18 @@ hold delay cells that the flow's repair inserted with test_mode free::
 Run func, whose repair after the tree reads the functional SDC, adds 40 hold
 cells instead of 1,451 and should remove most of these chains; it was not
 signed off in this session. Func, mbist and shift slack are unchanged.
+
+Worst paths in that sign-off timing run
+---------------------------------------
+
+The other slack items that stay open on run base, as sign-off printed them::
+
+    fail setup/func/slow_1p08V_125C: -0.45271 ns (at least 0), u_core.u_mbist.expect_one[2]$_DFF_PN0_/Q
+      to u_core.u_mbist.fail[11]$_DFFE_PN0P_/D; 8 of 10027 endpoints miss, by 0.9848 ns in all
+    fail removal/func/slow_1p08V_125C: -0.71321 ns (at least 0), spi_cs_n to u_core.u_spi_slave.miso$_DFF_NN0_/RESET_B;
+      1 of 4313 endpoints miss, by 0.7132 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.027631 ns (at least 0), u_core.g_panel[1].u_panel.u_writer.write_position[2]$_DFFE_PN0P_/Q
+      to u_core.g_panel[1].u_panel.u_bank.g_macro[0].u_wrap.u_macro/A_ADDR[2]; 4 of 9224 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -0.12896 ns (at least 0), spi_mosi to u_core.u_spi_slave.shift[0]$_DFF_PN0_/D
+
+The layout picture of this database is ``dhub_base_final.png``.

@@ -10,7 +10,7 @@ one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded cl
 complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and about 34,400
 standard cells after synthesis.
 
-![Chip after global routing: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells between them](runs/dhub_base_global_route.png)
+![Routed chip of run base (flow 10ca470): pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_base_final.png)
 
 The design is **not signed off**. The flow takes the chip to a routed, filled GDS with seal ring and
 pad ring (run `base`), and the first whole sign-off run on it passes the function, logic, layout,
