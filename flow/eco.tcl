@@ -1,0 +1,276 @@
+# POST-ROUTE ECO, ONE MODE AND ONE CORNER A SESSION
+# Each pass reads the working database, extracts its own parasitics, and
+# repairs slew and load (ECO_REPAIR design) or hold against the constraints of
+# one mode (ECO_MODE) at one corner (CORNERS). The new and resized cells go
+# where decap cells are removed for them, and the touched nets lose their wires
+# and get new guides. eco_route.tcl then routes the chip in detail.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# FILL
+# Fill cells are placed again after routing. Removed later, they upset the
+# estimator's state (EST-0104). remove_fillers would take the decap cells
+# too, since the kit's LEF makes them spacers as well.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+
+set mode $::env(ECO_MODE)
+set corner $::env(CORNERS)
+set block [ord::get_db_block]
+
+# CONSTRAINTS OF ONE MODE
+set ::clock_tree_built 1
+set constraints $::env(PROJECT_DIR)/constraints
+if { $mode in {func mbist} } {
+  read_sdc $constraints/dhub.sdc
+  read_sdc $constraints/$mode.sdc
+} else {
+  read_sdc $constraints/$mode.sdc
+  read_sdc $constraints/test.sdc
+}
+set_propagated_clock [all_clocks]
+
+# The nets from the pads to the bond pads carry the board's load, which no
+# buffer inside the ring can take over.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    set_dont_touch [sta::find_net [$net getName]]
+  }
+}
+
+# PARASITICS
+source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+
+# The nets over their slew or load limit after routing run around the SRAMs,
+# up to twice their Steiner length, and the resizer sizes its buffers by the
+# estimated wire. A design pass therefore estimates twice the platform's wire
+# resistance and capacitance per micron. The estimator takes no new values
+# once the extracted parasitics are in.
+if { $::env(ECO_REPAIR) eq "design" } {
+  set scene [sta::cmd_scene]
+  set resistance [sta::resistance_sta_ui [expr { [est::wire_signal_resistance $scene] * 1e-6 }]]
+  set capacitance [sta::capacitance_sta_ui [expr { [est::wire_signal_capacitance $scene] * 1e-6 }]]
+  set_wire_rc -signal -resistance [expr { 2 * $resistance }] -capacitance [expr { 2 * $capacitance }]
+}
+
+# Routed nets are extracted, with the wire capacitance raised by 12% at the
+# slow corner and lowered by 12% at the fast one. The placement estimate
+# ahead of it only sets up the estimator, which crashes on a single net
+# before a first whole run.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $scale -gndc_factor $scale
+set spef $::env(OBJECTS_DIR)/5_4_eco_${mode}_$corner.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+# Nets that an earlier pass changed have no wires yet. They get a placement
+# estimate, as do the nets that the repairs below change.
+est::set_parasitics_src placement
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
+puts "ECO $::env(ECO_REPAIR) $mode corner $corner, before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# STATE BEFORE REPAIR
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
+
+global_route -start_incremental
+
+# REPAIR
+# A design pass repairs slew and load at the slow corner, where sign-off
+# finds them. The SRAM inputs' typical limit is 80% of the slow one
+# (SLEW_MARGIN), and the antenna diodes beside the loads of an SRAM output
+# count as load. Hold passes follow in sessions of their own, which see the
+# new nets at their plain estimate.
+if { $::env(ECO_REPAIR) eq "design" } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -verbose
+} else {
+  # A small hold margin covers the new wires, and the detailed route that
+  # lays out every net afresh.
+  set hold_margin 0.04
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# ROOM FOR NEW AND RESIZED CELLS
+# Decap fills every row gap. Each new or resized cell is placed in the run of
+# touching decap cells nearest to it that is wide enough, and only the decap
+# cells under it are removed. The other cells are locked for the legality
+# check, so that none of them moves.
+set changed {}
+set moving [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [$inst getMaster] } {
+    lappend changed $inst
+    dict set moving $name 1
+  }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set orients [dict create]
+foreach row [$block getRows] {
+  dict set orients [[$row getBBox] yMin] [$row getOrient]
+}
+set decaps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    dict lappend decaps_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+# A run is a list of abutting decap cells.
+proc decap_runs { decaps gap } {
+  set runs {}
+  set run {}
+  foreach decap [lsort -integer -index 0 $decaps] {
+    if { [llength $run] && [lindex $run end 1] + $gap <= [lindex $decap 0] } {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $decap
+  }
+  if { [llength $run] } {
+    lappend runs $run
+  }
+  return $runs
+}
+
+set gap $site_width
+set runs_by_row [dict create]
+dict for {row_y decaps} $decaps_by_row {
+  dict set runs_by_row $row_y [decap_runs $decaps $gap]
+}
+
+set removed 0
+foreach inst $changed {
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set best {}
+  dict for {row_y runs} $runs_by_row {
+    set dy [expr { abs($row_y - $y) }]
+    if { [llength $best] && $dy >= [lindex $best 0] } {
+      continue
+    }
+    foreach run $runs {
+      set low [lindex $run 0 0]
+      set high [lindex $run end 1]
+      if { $high - $low < $width } {
+        continue
+      }
+      set target [expr { min(max($x, $low), $high - $width) }]
+      set target [expr { $low + ($target - $low) / $site_width * $site_width }]
+      set cost [expr { $dy + abs($target - $x) }]
+      if { ![llength $best] || $cost < [lindex $best 0] } {
+        set best [list $cost $row_y $target]
+      }
+    }
+  }
+  if { ![llength $best] } {
+    utl::error FLW 960 "No decap run is wide enough for [$inst getName]."
+  }
+
+  lassign $best cost row_y target
+  set kept {}
+  foreach decap [dict get $decaps_by_row $row_y] {
+    lassign $decap low high decap_inst
+    if { $high > $target && $low < $target + $width } {
+      odb::dbInst_destroy $decap_inst
+      incr removed
+    } else {
+      lappend kept $decap
+    }
+  }
+  dict set decaps_by_row $row_y $kept
+  dict set runs_by_row $row_y [decap_runs $kept $gap]
+  $inst setOrient [dict get $orients $row_y]
+  $inst setLocation $target $row_y
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 961 "[llength $changed] new or resized cells, $removed decap cells removed for them."
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+# Every net whose pins changed, or that touches a new or resized cell, loses
+# its wires, so that the next pass extracts none that are stale and the
+# incremental global route gives it new guides.
+set reroute [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]) } {
+    dict set reroute $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 962 "[dict size $reroute] nets to reroute."
+
+global_route -end_incremental
+
+puts "ECO $::env(ECO_REPAIR) $mode corner $corner, after"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+write_db $database
