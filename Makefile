@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
+NUM_CORES ?= 8
 BUILD := build/flow
 RESULTS := $(BUILD)/results/ihp-sg13g2/dhub/$(FLOW_VARIANT)
 LOGS := $(BUILD)/logs/ihp-sg13g2/dhub/$(FLOW_VARIANT)
@@ -11,7 +12,7 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(RTL))
 SDC_FILE ?= $(if $(wildcard constraints/flow.sdc),$(CURDIR)/constraints/flow.sdc,$(CURDIR)/$(BUILD)/tmp/flow.sdc)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
+  WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE)
 
 # INPUTS BY STAGE
@@ -24,7 +25,7 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc constraints/test.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
 GDS_INPUTS = flow/gds_merge.py
@@ -87,9 +88,13 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl PROJECT_DIR=$(CURDIR)
+PANEL_CLOCKS = pa_pclk pb_pclk pc_pclk pa_clk pb_clk pc_clk
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-4_1_cts do-4_cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold PROJECT_DIR=$(CURDIR)
+	$(HOLD) RUN_LOG_NAME_STEM=4_2_hold_func HOLD_MODE=func CORNERS="slow fast" HOLD_SKIP="$(PANEL_CLOCKS)"
+	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel HOLD_MODE=func CORNERS=fast HOLD_SKIP="clk link_clk spi_sclk"
+	$(HOLD) RUN_LOG_NAME_STEM=4_4_hold_shift HOLD_MODE=shift CORNERS="slow fast" HOLD_SKIP=
 	touch $@
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done

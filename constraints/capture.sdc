@@ -20,3 +20,10 @@ set_output_delay -clock clk -min 0.0 [get_ports {pa_data* pa_de}]
 # scripts/check_scan_enable.tcl), so the pa_data inputs reach only SCD pins that are not captured here. The timer keeps the SCD
 # check whatever SE holds, so they are bounded by the 20 ns half shift cycle in which the tester changes them, as in func.
 set_max_delay 20.0 -from [get_ports pa_data*]
+
+# SCAN DATA INPUTS
+# SE is held low in this mode (scan_enable_and = test_mode AND pa_de, proved on the placed database by scripts/check_scan_enable.tcl),
+# so no SCD value is captured. The timer keeps the SCD hold check whatever SE holds, and hold repair against it delays the functional
+# paths that share the previous register's output, so hold from clk to SCD is not checked here. Shift checks it, and setup to SCD
+# stays timed.
+set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical */SCD]

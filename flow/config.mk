@@ -82,18 +82,24 @@ export CTS_CLUSTER_SIZE = 8
 # The SRAM inputs' slew limit at the typical corner is 80% of the slow one's.
 export SLEW_MARGIN = 25
 export CTS_BUF_DISTANCE = 100
+export HOLD_REPAIR_MARGIN = 0.08
 
 # ROUTING
 # The stock metric reports time paths from ports that select a clock and can
 # run without end, so they are left out; timing is read by make timing.
 export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+# Signals stay below TopMetal2: the router held a clock's double-width rule
+# against the 8 um supply straps there at 4 um, where the wide-line rule needs 5.
+export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export DECAP_GAP_SHARE = 1.0
+# Decap takes every row gap that holds one (decap.tcl), and the wider fill
+# cells carry more Activ and GatPoly than sg13g2_fill_2 for the density rules.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FLOORPLAN TARGETS
 export PLACED_UTILISATION_MAX = 0.60

@@ -101,24 +101,22 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 994 "Inserted $split buffers under clock buffers with a fanout above 8."
 
-# TIMING REPAIR ON THE BUILT TREE
+source $::env(PROJECT_FLOW_DIR)/clock_balance.tcl
+
+# SETUP REPAIR ON THE BUILT TREE
 # The port budgets count from the tree's mean arrival, so the flow SDC is read
-# again once the tree exists and timing is repaired against it. The functional
-# mode is read on top: with test_mode free, clk reaches the port registers
-# through the test clock multiplexers, and hold repair against the forwarded
-# clocks then strings up to 12 delay cells (7 ns) onto the port data paths,
-# which the functional setup check pays for. Shift hold is repaired on its own
-# afterwards, and the stages after this one read the functional SDC written here.
+# again once the tree exists, with the functional mode on top, and setup is
+# repaired against it. Hold is repaired after this stage, one mode and one
+# corner a session (hold.tcl), and the stages after it read the SDC written here.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 
-# Hold delay cells drive slowly, and the SRAM inputs' limit at the typical
-# corner lies below the slow one, so slew is repaired again with the flow's
-# margin.
+# The SRAM inputs' slew limit at the typical corner lies below the slow one,
+# so slew is repaired again with the flow's margin.
 repair_design_helper
 detailed_placement
 check_placement -verbose

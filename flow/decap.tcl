@@ -1,7 +1,9 @@
 # DECAP
-# Decap cells of at least DECAP_FRACTION of the standard-cell area, spread
-# evenly over the gaps of every row. They go in before detailed routing,
-# because decap placed after routing breaks Metal1 spacing on this kit.
+# Decap cells take DECAP_GAP_SHARE of the free row area, spread evenly over the
+# gaps of every row, and at least DECAP_FRACTION of the standard-cell area. They
+# go in before detailed routing, because decap placed after routing breaks
+# Metal1 spacing on this kit. They also carry the Activ and GatPoly that the
+# density rules need, which fill cells alone leave short.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set decaps [list [$db findMaster sg13g2_decap_8] [$db findMaster sg13g2_decap_4]]
@@ -19,14 +21,7 @@ foreach inst [$block getInsts] {
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-set free_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set free_area [expr { $free_area + double([$box dx]) * [$box dy] }]
-}
-set free_area [expr { $free_area - $cell_area }]
-set target [expr { $::env(DECAP_FRACTION) * 1.05 * $cell_area }]
-set ratio [expr { $target / $free_area }]
+set ratio $::env(DECAP_GAP_SHARE)
 
 set credit 0.0
 set placed_area 0.0

@@ -44,3 +44,14 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 995 "Placed $count antenna diodes at the SRAMs."
+
+# SETUP-ONLY REPAIR
+# Both corners are loaded here, so hold repair would see the panel clocks with
+# the slow corner's divider latency at the fast corner and add chains that no
+# single corner needs. Hold was repaired a corner at a time after the tree.
+if { [info commands ::repair_timing_both] eq "" } {
+  rename ::repair_timing_helper ::repair_timing_both
+  proc ::repair_timing_helper { args } {
+    ::repair_timing_both -setup {*}$args
+  }
+}

@@ -1,20 +1,40 @@
-# HOLD REPAIR IN SCAN SHIFT
-# The flow SDC leaves test_mode free, but the link and SPI registers and the
-# scan hops between clock domains only share clk in test mode, and their hold
-# there is timed by the shift constraints alone. The clock tree's database is
-# read in a session of its own with those constraints and repaired for hold.
+# HOLD REPAIR, ONE MODE A SESSION
+# With both corners loaded, a divided clock (the panel clocks) carries the slow
+# corner's latency up to its divider at the fast corner too, and hold repair
+# then strings delay chains onto the paths that it captures. With the fast
+# corner alone, hold repair cannot see setup at the slow corner and delays the
+# critical paths instead. So the functional mode is repaired twice: with both
+# corners for every clock but the panel clocks, and with the fast corner alone
+# for the panel clocks. HOLD_SKIP names the capture clocks left out of a
+# session. Shift reads the shift constraints, since the link, SPI and port
+# registers and the scan hops between clock domains share clk only in test mode.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
-read_sdc $::env(PROJECT_DIR)/constraints/test.sdc
+
+set ::clock_tree_built 1
+set constraints $::env(PROJECT_DIR)/constraints
+if { $::env(HOLD_MODE) eq "func" } {
+  read_sdc $constraints/dhub.sdc
+  read_sdc $constraints/func.sdc
+} else {
+  read_sdc $constraints/$::env(HOLD_MODE).sdc
+  read_sdc $constraints/test.sdc
+}
 set_propagated_clock [all_clocks]
+set skipped [expr { [info exists ::env(HOLD_SKIP)] ? $::env(HOLD_SKIP) : "" }]
+if { [llength $skipped] > 0 } {
+  set_false_path -hold -to [get_clocks $skipped]
+}
 estimate_parasitics -placement
+
+puts "HOLD $::env(HOLD_MODE) corners $::env(CORNERS) skipping \"$skipped\""
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
 write_db $::env(RESULTS_DIR)/4_cts.odb
