@@ -29,17 +29,32 @@
             "non-opc": {
                 "datatype": 22,
                 "width": [
+                    4.0,
+                    3.0,
+                    2.5,
                     2.0,
+                    1.7,
+                    1.5,
+                    1.3,
+                    1.2,
+                    1.1,
                     1.0
                 ],
                 "height": [
                     5.0,
+                    4.0,
                     3.0,
+                    2.5,
                     2.0,
+                    1.7,
+                    1.5,
+                    1.3,
+                    1.2,
+                    1.1,
                     1.0
                 ],
-                "space_to_fill": 0.6,
-                "space_to_non_fill": 0.5
+                "space_to_fill": 0.45,
+                "space_to_non_fill": 0.45
             }
         },
         "Metal3": {
