@@ -28,6 +28,7 @@ PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc constraints/test.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
@@ -37,10 +38,11 @@ CONFIG_UNTIL_place = CLOCK TREE
 CONFIG_UNTIL_cts = ROUTING
 CONFIG_UNTIL_global_route = FLOORPLAN TARGETS
 CONFIG_UNTIL_route = FLOORPLAN TARGETS
+CONFIG_UNTIL_eco = FLOORPLAN TARGETS
 CONFIG_UNTIL_final =
 CONFIG_UNTIL_gds =
 
-.PHONY: synth floorplan place cts global-route route final gds ci-flow check-floorplan layout-image \
+.PHONY: synth floorplan place cts global-route route eco final gds ci-flow check-floorplan layout-image \
   timing signoff clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
@@ -49,6 +51,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 global-route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
@@ -68,6 +71,7 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 INPUTS_final = flow/config.mk flow/fill.json
 INPUTS_gds = $(GDS_INPUTS)
 
@@ -103,13 +107,29 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+	touch $@
+
+# ECO
+# Slew and load at the slow corner, then hold one mode and one corner a
+# session, on the extracted routed database; the chip is then routed again.
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl PROJECT_DIR=$(CURDIR)
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_eco.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_design ECO_REPAIR=design ECO_MODE=func CORNERS=slow
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_fast ECO_REPAIR=hold ECO_MODE=func CORNERS=fast
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_typ ECO_REPAIR=hold ECO_MODE=func CORNERS=typ
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift_slow ECO_REPAIR=hold ECO_MODE=shift CORNERS=slow
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift_fast ECO_REPAIR=hold ECO_MODE=shift CORNERS=fast
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_capture_slow ECO_REPAIR=hold ECO_MODE=capture CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR)
 	touch $@
 
 # The platform's fill rules leave Metal1 and Metal2 under the kit's 35% global
 # density, so the density step reads its own: smaller shapes down to 1 um, and
 # the fill rules' spacings with a little margin. The platform sets FILL_CONFIG
 # after the design's configuration, so it is given here.
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report FILL_CONFIG=$(CURDIR)/flow/fill.json
 	touch $@
 
