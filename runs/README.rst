@@ -23,6 +23,9 @@ base, sign-off database  10ca470 3b2b079 GDS          -0.070   -0.078   -0.677  
                                                                          (-0.351 fast)          7 deck    44.6% of the core
 func, functional repair   cf12e28 3b2b079 GDS          +0.251   0        -0.007        0        0 router  734,547 um2 cells,
                                                                          (-0.032 fast)                    44.6% of the core
+base, hold by corner      fb2ce41 3b2b079 global route                                       0                  47,039 cells
+                                          (detailed
+                                          route open)
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -50,5 +53,8 @@ Records:
   base, with the worst paths.
 - ``base_signoff.rst``: detailed route, GDS and the first whole sign-off run
   of run base, and the functional-mode repair tried in run func.
+- ``hold_decap_rebuild.rst``: sign-off's timing groups on run func, hold
+  repair by corner and mode, the density trial, and the rebuild that was
+  still in detailed routing when it was written.
 
 ``dhub_base_global_route.png`` shows run base at global route.

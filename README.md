@@ -17,9 +17,13 @@ pad ring (run `base`), and the first whole sign-off run on it passes the functio
 power, IR drop and LVS checks; setup, hold and removal slack, clock skew and slew at the ports,
 electrical limits and the kit's density rules are still open, each in `signoff/pending` with its
 figure. `runs/base_signoff.rst` has the details. The first whole run's DRC extra rules had not ended
-after two hours, so that run has no verdict line. Run base was made at flow commit 10ca470; the
-committed flow has since changed the hold repair after the clock tree (run `func`, routed setup
-+0.251 ns), so `make signoff` now rebuilds the chip from the clock tree and its figures will differ.
+after two hours, so that run has no verdict line; the configuration now leaves the extra rule decks
+out, as a release run does. Run base was made at flow commit 10ca470. The committed flow has since
+changed the hold repair (by mode and corner, `runs/hold_decap_rebuild.rst`), the decap and fill for
+the density rules, the TopMetal1 strap pitch, the clock balancing and the signal layers, and adds a
+post-route ECO stage. `make signoff` therefore rebuilds the chip from the floorplan. That rebuild
+had not finished detailed routing when these figures were written, so no sign-off run of the
+committed flow exists yet.
 
 ## RTL freeze
 
@@ -39,8 +43,8 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (6 survivors listed in `runs/mutants.rst`) | sign-off mutants (40fead4) | met |
 | equivalence, structure, crossings | final netlist against synthesis and RTL | pass (items under test_mode = 0) | sign-off run of run base (10ca470) | met |
 | core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | placed WNS +0.053 ns (func, mbist); routed -0.453 ns in sign-off (8 MBIST compare endpoints) | runs a55df1f and base (10ca470) | open |
-| hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.028 ns fast (4 SRAM address pins), -0.713 ns removal spi_cs_n to MISO | sign-off run of run base | open |
-| port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | all port budgets met in func; link capture registers 0.687 ns from their mean (limit 0.6) | sign-off run of run base | open |
+| hold and removal | 0.05 ns uncertainty, slow and fast corners | run base: -0.028 ns fast, -0.713 ns removal spi_cs_n to MISO; run func: removal met, hold -0.050 ns fast (5 SRAM address pins) | sign-off of run base; sign-off timing groups of run func (cf12e28), see `runs/hold_decap_rebuild.rst` | open |
+| port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | all port budgets met in func; link capture registers 0.686 ns from their mean (limit 0.6); clock balancing for it in the flow, not signed off | sign-off timing groups of run func (cf12e28) | open |
 | modes | func, shift, capture, mbist | four SDC sets, every mode timed at every corner | sign-off run of run base, capture re-timed (see `runs/base_capture_bound.rst`) | capture setup -2.04 ns open |
 | cells | about 32,000 (locked plan 64,000) | 34,400 without ABC buffers, 45,108 with | sign-off size check | recorded (see `signoff/pending`) |
 | outline | square, set by the 98-pad ring or 53% utilisation | die 2,670 um, core 1,950 um (pad ring; 53% would give 1,688 um) | `runs/rtl_freeze.rst` | fixed at RTL freeze |
@@ -48,12 +52,12 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | pads by edge, supplies | plan's sides, 5 VDD and 5 VSS on all edges | held by `scripts/check_floorplan.tcl` | `make check-floorplan` (5746047) | met |
 | routing, antenna, LVS | clean | 0 router violations, 0 antenna violations, LVS passes | sign-off run of run base | met |
 | IR drop | 1.6% at the workload power | 0.45% VDD, 0.34% VSS at 51.9 mW, fed at the pads | sign-off run of run base | met |
-| current density | 56% of DCCURRENTDENSITY at the workload current | one VDD Metal1 rail segment at 120% of that bound, every other layer under 20% | `make own-checks` on run base | open |
+| current density | 56% of DCCURRENTDENSITY at the workload current | one VDD Metal1 rail segment at 120% of that bound, every other layer under 20%; TopMetal1 straps now every 40 um, not measured | `make own-checks` on run base | open |
 | spare cells | every cell within 250 um of a spare group | 49 groups, farthest cell 222 um | `make own-checks` on run base | met |
-| decap | at least 8% of the standard-cell area, spread | 8.40%, one 350 um tile beside the keep-out without decap | `make own-checks` on run base | open |
+| decap | at least 8% of the standard-cell area, spread | run base: 8.40%, one 350 um tile beside the keep-out without decap; the flow now fills every row gap with decap (246% in the rebuild), not measured | `make own-checks` on run base | open |
 | scan | 16 chains, pa_data in, pc_data out | 16 chains of 294 and 295 flops, shifted intact on the final netlist | `make own-checks` on run base | met |
 | reset | no control output unknown after reset | none on RTL or final netlist (Icarus, four-state) | `make own-checks` on run base | met |
-| DRC | kit deck, no waiver, with density | density low on Activ, GatPoly and Metal2; two TopMetal2 spacing markers | sign-off run of run base | open |
+| DRC | kit deck, no waiver, with density | run base: density low on Activ, GatPoly and Metal2, two TopMetal2 spacing markers; trial GDS of the rebuild: density deck clean (Activ 39.8%, GatPoly 18.8%, Metal2 46.7%); extra rule decks left out | sign-off of run base; kit density deck on the trial (0baac1a), see `runs/hold_decap_rebuild.rst` | open |
 
 ## Building and testing
 
