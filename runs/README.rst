@@ -23,9 +23,9 @@ base, sign-off database  10ca470 3b2b079 GDS          -0.070   -0.078   -0.677  
                                                                          (-0.351 fast)          7 deck    44.6% of the core
 func, functional repair   cf12e28 3b2b079 GDS          +0.251   0        -0.007        0        0 router  734,547 um2 cells,
                                                                          (-0.032 fast)                    44.6% of the core
-base, hold by corner      fb2ce41 3b2b079 global route                                       0                  47,039 cells
-                                          (detailed
-                                          route open)
+base, hold by corner      fb2ce41 3b2b079 detailed                                           0        0 router, 47,039 cells
+                                          route (no                                                0 antenna 
+                                          ECO, GDS)
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and

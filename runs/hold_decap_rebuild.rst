@@ -90,8 +90,15 @@ Rebuild state
 -------------
 
 ``make route`` from the floorplan (flow fb2ce41, with the clock balancing as
-it stood before 810ac02) placed, built the tree and routed globally without
-overflow. At 15:34 detailed routing with the decap cells had run for 80
-minutes and was in its antenna rounds, against 14 minutes without them. The
-ECO stage, the final stage, the GDS and the sign-off run of this database
-had not run when this record was written.
+it stood before 810ac02) placed, built the tree, routed globally without
+overflow, and routed in detail with no violation and no antenna violation::
+
+    [INFO FLW-0980] Inserted 143902 decap cells, 244.5% of the standard-cell area.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The route stage took 92 minutes, 24 of them in the first detailed route and
+most of the rest in five antenna rounds, against 14 minutes for the route of
+run func without the decap cells. The ECO stage, the final stage, the GDS and
+the sign-off run of this database did not run, so none of the fixes above is
+signed off yet.
