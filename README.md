@@ -22,8 +22,8 @@ out, as a release run does. Run base was made at flow commit 10ca470. The commit
 changed the hold repair (by mode and corner, `runs/hold_decap_rebuild.rst`), the decap and fill for
 the density rules, the TopMetal1 strap pitch, the clock balancing and the signal layers, and adds a
 post-route ECO stage. `make signoff` therefore rebuilds the chip from the floorplan. That rebuild
-had not finished detailed routing when these figures were written, so no sign-off run of the
-committed flow exists yet.
+routed in detail with no router or antenna violation (`runs/hold_decap_rebuild.rst`), but its ECO
+stage, GDS and sign-off run have not run, so no sign-off run of the committed flow exists yet.
 
 ## RTL freeze
 
