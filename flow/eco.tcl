@@ -122,6 +122,40 @@ global_route -start_incremental
 # new nets at their plain estimate.
 if { $::env(ECO_REPAIR) eq "design" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -verbose
+
+  # SRAM INPUT DRIVERS
+  # The chip is routed again after the ECO, and a net into an SRAM that skirts
+  # the macros can come back much longer (one data net grew from 259 to
+  # 448 um). The driver of every SRAM input slewing above half the inputs'
+  # slow limit of 0.595 ns is upsized to a drive of 4 where its kind has one.
+  set upsized 0
+  foreach sram [$block getInsts] {
+    if { [[$sram getMaster] getName] ne $::env(SRAM_MASTER) } {
+      continue
+    }
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || ![$iterm isInputSignal] || [$net getFirstOutput] == "NULL" } {
+        continue
+      }
+      set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+      if { [get_property $pin slew_max] < 0.3 } {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if { ![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> kind drive] || $drive >= 4 } {
+        continue
+      }
+      foreach size {4 2} {
+        if { $size > $drive && [[ord::get_db] findMaster ${kind}_$size] != "NULL" } {
+          replace_cell [$driver getName] ${kind}_$size
+          incr upsized
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 963 "$upsized SRAM input drivers upsized."
 } else {
   # A small hold margin covers the new wires, and the detailed route that
   # lays out every net afresh.
