@@ -86,6 +86,31 @@ are fed only there and one rail beside a via stack carried 120% of the current
 bound. Signals stay below TopMetal2, where the router had held a clock's
 double-width rule 4.12 um from an 8 um strap (TM2.bR needs 5 um).
 
+Clock balancing on variant clocks
+---------------------------------
+
+Variant clocks takes run func's placement through the clock tree with
+``flow/clock_balance.tcl`` (as committed in 810ac02), routes it, and was read
+by ``signoff run signoff/dhub.toml -D variant=clocks --only clocks``. Every
+clock item passes there; the one failing item is the stale pending row:
+
+=================================== =========== ===========
+item                                run func    clocks
+=================================== =========== ===========
+link_clk port skew, slow            0.686 ns    0.348 ns
+clock-pin slew, typical             217 ps      71 ps
+shift port skew, slow               1.340 ns    0.692 ns
+capture port skew, slow             0.441 ns    0.287 ns
+=================================== =========== ===========
+
+The link falling-edge registers were late because the link_clk pad passes a
+falling edge about 0.7 ns after a rising one at the slow corner. The slew came
+from single registers left on branch nets up to 1,160 um from their buffer.
+The forwarded clocks now come up to 2 ns earlier against their data (pa_clk
+output setup slack 4.060 to 1.817 ns, still met), and routed hold at the slow
+corner read -0.085 ns at an SRAM input of bank B on that variant, which the
+ECO stage was not run to repair. Sign-off's slack check did not run on it.
+
 Rebuild state
 -------------
 
