@@ -114,14 +114,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
 # Slew and load at the slow corner, then hold one mode and one corner a
 # session, on the extracted routed database; the chip is then routed again.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl PROJECT_DIR=$(CURDIR)
+ECO_HOLD_PASSES = func:slow shift:slow capture:slow mbist:slow func:fast shift:fast capture:fast mbist:fast
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_eco.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_design ECO_REPAIR=design ECO_MODE=func CORNERS=slow
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_fast ECO_REPAIR=hold ECO_MODE=func CORNERS=fast
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_typ ECO_REPAIR=hold ECO_MODE=func CORNERS=typ
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift_slow ECO_REPAIR=hold ECO_MODE=shift CORNERS=slow
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift_fast ECO_REPAIR=hold ECO_MODE=shift CORNERS=fast
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_capture_slow ECO_REPAIR=hold ECO_MODE=capture CORNERS=slow
+	for pass in $(ECO_HOLD_PASSES); do \
+	  $(ECO) RUN_LOG_NAME_STEM=5_4_eco_hold_$${pass/:/_} ECO_REPAIR=hold ECO_MODE=$${pass%:*} CORNERS=$${pass#*:} || exit 1; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR)
 	touch $@
 
