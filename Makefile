@@ -38,7 +38,7 @@ CONFIG_UNTIL_place = CLOCK TREE
 CONFIG_UNTIL_cts = ROUTING
 CONFIG_UNTIL_global_route = FLOORPLAN TARGETS
 CONFIG_UNTIL_route = FLOORPLAN TARGETS
-CONFIG_UNTIL_eco = FLOORPLAN TARGETS
+CONFIG_UNTIL_eco = GDS
 CONFIG_UNTIL_final =
 CONFIG_UNTIL_gds =
 
@@ -111,18 +111,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/global_route.done
 	touch $@
 
 # ECO
-# Slew and load at the slow corner, then hold one mode and one corner a
-# session, on the extracted routed database; the chip is then routed again.
+# The passes of flow/config.mk's ECO_PASSES on the extracted routed database,
+# one mode a session; the chip is then routed again.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl PROJECT_DIR=$(CURDIR)
-ECO_HOLD_PASSES = func:slow shift:slow capture:slow mbist:slow func:fast shift:fast capture:fast mbist:fast
+ECO_PASSES := $(shell sed -n '/^export ECO_PASSES/,/[^\\]$$/p' flow/config.mk | sed 's/^export ECO_PASSES = //; s/\\$$//')
+ECO_SKIP_none =
+ECO_SKIP_panel = $(PANEL_CLOCKS)
+ECO_SKIP_core = clk link_clk spi_sclk
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_eco.odb
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_design ECO_REPAIR=design ECO_MODE=func CORNERS=slow
-	for pass in $(ECO_HOLD_PASSES); do \
-	  $(ECO) RUN_LOG_NAME_STEM=5_4_eco_hold_$${pass/:/_} ECO_REPAIR=hold ECO_MODE=$${pass%:*} CORNERS=$${pass#*:} || exit 1; \
-	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR)
+	$(foreach pass,$(ECO_PASSES),$(call eco_pass,$(subst :, ,$(pass))) && ) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR)
 	touch $@
+eco_pass = $(ECO) RUN_LOG_NAME_STEM=5_4_eco_$(word 1,$1)_$(word 2,$1)_$(subst +,_,$(word 3,$1))_$(word 4,$1) \
+  ECO_REPAIR=$(word 1,$1) ECO_MODE=$(word 2,$1) CORNERS="$(subst +, ,$(word 3,$1))" HOLD_SKIP="$(ECO_SKIP_$(word 4,$1))"
 
 # The platform's fill rules leave Metal1 and Metal2 under the kit's 35% global
 # density, so the density step reads its own: smaller shapes down to 1 um, and

@@ -105,6 +105,17 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PLACED_UTILISATION_MAX = 0.60
 export SPARE_DISTANCE_MAX = 250
 
+# ECO
+# Passes of the post-route ECO (flow/eco.tcl), each REPAIR:MODE:CORNERS:SKIP.
+# CORNERS joined by '+'; SKIP leaves out hold to the panel clocks (panel),
+# to every other clock (core) or none. With the slow and the fast corner in one
+# session, the panel clocks' dividers carry the slow latency at the fast corner
+# too, so their hold is repaired at the fast corner alone.
+export ECO_PASSES = design:func:slow:none hold:func:slow+fast:panel hold:func:fast:core \
+  hold:mbist:slow+fast:panel hold:mbist:fast:core hold:shift:slow+fast:none hold:capture:slow+fast:none
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN = 0.08
+
 # GDS
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export USE_FILL = 1

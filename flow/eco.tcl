@@ -1,9 +1,10 @@
-# POST-ROUTE ECO, ONE MODE AND ONE CORNER A SESSION
+# POST-ROUTE ECO, ONE MODE A SESSION
 # Each pass reads the working database, extracts its own parasitics, and
-# repairs slew and load (ECO_REPAIR design) or hold against the constraints of
-# one mode (ECO_MODE) at one corner (CORNERS). The new and resized cells go
-# where decap cells are removed for them, and the touched nets lose their wires
-# and get new guides. eco_route.tcl then routes the chip in detail.
+# repairs slew, load and setup (ECO_REPAIR design) or hold against the
+# constraints of one mode (ECO_MODE) at the corners in CORNERS. The new and
+# resized cells go where decap cells are removed for them, and the touched nets
+# lose their wires and get new guides. eco_route.tcl then routes the chip in
+# detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(RESULTS_DIR)/5_4_eco.odb
@@ -22,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set mode $::env(ECO_MODE)
-set corner $::env(CORNERS)
+set corners $::env(CORNERS)
 set block [ord::get_db_block]
 
 # CONSTRAINTS OF ONE MODE
@@ -36,6 +37,14 @@ if { $mode in {func mbist} } {
   read_sdc $constraints/test.sdc
 }
 set_propagated_clock [all_clocks]
+
+# With the slow and the fast corner in one session, a divided clock carries
+# the slow corner's latency up to its divider at the fast corner too (see
+# hold.tcl). HOLD_SKIP names the capture clocks that a pass leaves out.
+set skipped [expr { [info exists ::env(HOLD_SKIP)] ? $::env(HOLD_SKIP) : "" }]
+if { [llength $skipped] > 0 } {
+  set_false_path -hold -to [get_clocks $skipped]
+}
 
 # The nets from the pads to the bond pads carry the board's load, which no
 # buffer inside the ring can take over.
@@ -61,18 +70,41 @@ if { $::env(ECO_REPAIR) eq "design" } {
   set_wire_rc -signal -resistance [expr { 2 * $resistance }] -capacitance [expr { 2 * $capacitance }]
 }
 
-# Routed nets are extracted, with the wire capacitance raised by 12% at the
-# slow corner and lowered by 12% at the fast one. The placement estimate
-# ahead of it only sets up the estimator, which crashes on a single net
-# before a first whole run.
+# Routed nets are extracted once, as sign-off extracts them (the kit's
+# extraction rules, the technology LEF's via resistances), and each corner
+# reads the result with its capacitance unit scaled as sign-off scales it:
+# 1.12 at the slow corner, 0.88 at the fast one. The placement estimate ahead
+# of it only sets up the estimator, which crashes on a single net before a
+# first whole run.
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-adjust_rc -cc_factor $scale -gndc_factor $scale
-set spef $::env(OBJECTS_DIR)/5_4_eco_${mode}_$corner.spef
+set spef $::env(OBJECTS_DIR)/5_4_eco_${mode}.spef
 write_spef $spef
-read_spef $spef
+set in [open $spef]
+set header {}
+while { [gets $in line] >= 0 } {
+  if { [string match {\*C_UNIT *} $line] } {
+    break
+  }
+  lappend header $line
+}
+if { $line ne "*C_UNIT 1 PF" } {
+  utl::error FLW 964 "Unexpected capacitance unit in the extracted SPEF: '$line'."
+}
+set body [read $in]
+close $in
+foreach corner $corners {
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set out [open $spef.$corner w]
+  puts $out [join $header \n]
+  puts $out "*C_UNIT $scale PF"
+  puts -nonewline $out $body
+  close $out
+  read_spef -corner $corner $spef.$corner
+  file delete $spef.$corner
+}
+unset body
 file delete $spef
 
 # Nets that an earlier pass changed have no wires yet. They get a placement
@@ -84,7 +116,7 @@ foreach net [$block getNets] {
   }
 }
 
-puts "ECO $::env(ECO_REPAIR) $mode corner $corner, before"
+puts "ECO $::env(ECO_REPAIR) $mode corners $corners, before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
@@ -156,11 +188,21 @@ if { $::env(ECO_REPAIR) eq "design" } {
     }
   }
   utl::info FLW 963 "$upsized SRAM input drivers upsized."
+
+  # SETUP
+  # The routed chip can miss setup on the MBIST compare paths (u_mbist
+  # expect_one to fail, -0.123 ns at sign-off on the rebuild's routed
+  # database), which no pass before routing saw. Setup is repaired here with
+  # a margin for the detailed route that lays out every net afresh, and
+  # the wires that the repair changes are estimated at twice their RC (above).
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 } else {
-  # A small hold margin covers the new wires, and the detailed route that
-  # lays out every net afresh.
-  set hold_margin 0.04
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  # The hold margin covers the new wires and the detailed route that lays out
+  # every net afresh, which moved hold by up to 0.08 ns on the rebuild. With
+  # the slow corner loaded, the setup margin keeps hold buffers off the paths
+  # whose setup they would break: a fast-corner pass alone had put them on the
+  # MBIST compare path and left it at -0.244 ns after the route.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
 # ROOM FOR NEW AND RESIZED CELLS
@@ -302,7 +344,7 @@ utl::info FLW 962 "[dict size $reroute] nets to reroute."
 
 global_route -end_incremental
 
-puts "ECO $::env(ECO_REPAIR) $mode corner $corner, after"
+puts "ECO $::env(ECO_REPAIR) $mode corners $corners, after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
