@@ -193,8 +193,10 @@ layout-image:
 
 # SIGN-OFF
 # The own checks run whatever the sign-off verdict, and either failing fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run.
+SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/gds.done
-	status=0; signoff run signoff/dhub.toml --out build/signoff/full || status=1; \
+	status=0; signoff run signoff/dhub.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:

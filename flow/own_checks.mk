@@ -4,10 +4,11 @@
 OWN_ODB ?= $(or $(wildcard $(CURDIR)/$(RESULTS)/6_final.odb),$(CHECK_ODB))
 OWN_DIR := build/checks/own
 OWN_NETLIST := $(OWN_DIR)/netlist.v
-OWN_CURRENTS ?= build/signoff/dhub/ir
+OWN_CURRENTS ?= build/signoff/full/ir
 SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/dhub/$(FLOW_VARIANT)/scan_chains.rpt
 OWN_PYTHON = openroad -python -no_splash -threads 4
-OWN_CHECKS = own-scan-shift own-reset-x-rtl own-reset-x-netlist own-current-density own-spare-distance own-decap-share
+OWN_CHECKS = own-scan-shift own-reset-x-rtl own-reset-x-netlist own-current-density own-spare-distance own-decap-share \
+  own-floorplan
 
 .PHONY: own-checks own-netlist $(OWN_CHECKS)
 own-checks:
@@ -38,3 +39,9 @@ own-spare-distance:
 
 own-decap-share:
 	$(OWN_PYTHON) scripts/decap_share.py "$(OWN_ODB)"
+
+# Core utilisation, keep-out, macro places, pad sides and supply pads per edge
+# and the scan chains (scripts/check_floorplan.tcl).
+own-floorplan:
+	@test -f "$(OWN_ODB)" || { echo "own-checks: FAIL: no placed or final database"; exit 1; }
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OWN_ODB)

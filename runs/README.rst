@@ -19,13 +19,16 @@ base, full-core Metal5    e48c745 3b2b079 clock tree   +0.203   0        -1.114 
                                                                          (-0.660 fast)                    44.0% of the core
 base, full-core Metal5    1e26d2e 3b2b079 global route -0.029   -0.029   -0.939        0                  730,971 um2 cells,
                                                                          (-0.509 fast)                    44.5% of the core
-base, sign-off database  10ca470 3b2b079 GDS          -0.070   -0.078   -0.677        0        0 router, 735,300 um2 cells,
+base, sign-off database   10ca470 3b2b079 GDS          -0.070   -0.078   -0.677        0        0 router, 735,300 um2 cells,
                                                                          (-0.351 fast)          7 deck    44.6% of the core
 func, functional repair   cf12e28 3b2b079 GDS          +0.251   0        -0.007        0        0 router  734,547 um2 cells,
                                                                          (-0.032 fast)                    44.6% of the core
-base, hold by corner      fb2ce41 3b2b079 detailed                                           0        0 router, 47,039 cells
-                                          route (no                                                0 antenna 
+base, hold by corner      fb2ce41 3b2b079 detailed                                     0        0 router, 47,039 cells
+                                          route (no                                             0 antenna
                                           ECO, GDS)
+base, ECO by corner       2f196c0 3b2b079 GDS and      +0.112   0        +0.036        0        0 router, 47,465 cells,
+                                          sign-off     capture           (func, fast)           0 deck    736,931 um2,
+                                                                                                          44.6% of the core
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -36,7 +39,10 @@ Cell area counts every standard cell in the core, with repair buffers, hold
 buffers, spares and antenna diodes, but no fill or decap cells. Routed
 timing reads the final extracted SPEF. The DRC column gives the router's own
 count and the kit's decks in sign-off (density rules and TopMetal2 spacing,
-without the pad markers that sign-off notes and does not count).
+without the pad markers that sign-off notes and does not count). The row
+at 2f196c0 gives sign-off's own figures: the worst slack over every mode
+and corner with extracted parasitics, one mode and corner a session, and
+every placed standard cell without fill or decap.
 
 Records:
 
@@ -56,5 +62,13 @@ Records:
 - ``hold_decap_rebuild.rst``: sign-off's timing groups on run func, hold
   repair by corner and mode, the density trial, and the rebuild that was
   still in detailed routing when it was written.
+- ``eco_signoff.rst``: the ECO stage by corner, the failed ECO before it, and
+  the first whole sign-off run of the committed flow (run base at 2f196c0)
+  with the own checks.
+- ``base_eco_worst_paths.rst``: the worst setup and hold paths of that run.
+- ``signoff.csv``: the main figures of that run, written by the sign-off
+  command's ``--record`` (``make signoff SIGNOFF_ARGS=--record``); not edited
+  by hand.
 
-``dhub_base_global_route.png`` shows run base at global route.
+``dhub_base_global_route.png`` shows run base at global route, and
+``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill.
