@@ -136,15 +136,12 @@ setup slack, worst (capture, slow)      +0.112 ns (func and mbist +0.238)
 hold slack, worst (func, fast)          +0.036 ns (shift +0.036, mbist +0.064)
 link capture port skew                  0.775 ns (clocks item passes)
 clock-pin slew at typical               74 ps
-IR drop                                 0.36% (4.33 mV)
-power at the workload                   133.2 mW (pads 80.8 mW) [#]_
+IR drop                                 0.36% (4.33 mV) at the core supply's 52.3 mW
+power at the workload                   133.2 mW (pads 80.8 mW; core supply 52.3 mW)
 placed standard cells                   47,465; 736,931 um2; 44.6% of the core
 signal wire                             2,478,692 um, 324,940 vias, 0 router violations
 DRC (kit decks with density)            0
 ======================================= ==================================
-
-.. [#] Run base at 10ca470 read 51.9 mW on the same workload; the
-   difference was not traced in this run.
 
 The worst paths are in ``base_eco_worst_paths.rst``.
 

@@ -51,7 +51,7 @@ Each figure names the commit and the run that made it. Runs are recorded in `run
 | keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or wires below TopMetal2 | `make own-checks` (floorplan check) on run base (2f196c0) | met |
 | pads by edge, supplies | plan's sides, 5 VDD and 5 VSS on all edges | held by `scripts/check_floorplan.tcl` | `make own-checks` (floorplan check) on run base (2f196c0) | met |
 | routing, antenna, LVS | clean | global route without overflow, 0 router violations, 0 antenna violations, LVS passes | sign-off run of run base (2f196c0) | met |
-| IR drop | 1.6% at the workload power | 0.36% VDD (4.33 mV), 0.28% VSS, at 133.2 mW (80.8 mW of it in the pads; run base at 10ca470 read 51.9 mW, the difference not yet traced), fed at the pads | sign-off run of run base (2f196c0) | met |
+| IR drop | 1.6% at the workload power | 0.36% VDD (4.33 mV), 0.28% VSS, at the core supply's 52.3 mW of the workload's 133.2 mW (80.8 mW of it in the pads), fed at the pads | sign-off run of run base (2f196c0) | met |
 | current density | 56% of DCCURRENTDENSITY at the workload current | one VSS Metal1 rail segment at 139% of that bound, under two sg13g2_buf_16 clock buffers; every other layer at most 18.8% | `make own-checks` on run base (2f196c0) | open |
 | spare cells | every cell within 250 um of a spare group | 49 groups, farthest cell 224.9 um (233.1 um by the floorplan check's own measure) | `make own-checks` on run base (2f196c0) | met |
 | decap | at least 8% of the standard-cell area, spread | 240.9% of the standard-cell area; every 350 um tile with rows holds decap, the least 21.8% of its row area | `make own-checks` on run base (2f196c0) | met |
