@@ -25,10 +25,10 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc constraints/test.sdc
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py
 
 CONFIG_UNTIL_synth = FLOORPLAN

@@ -35,9 +35,6 @@ set_timing_derate -late 1.05 -net_delay
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n test_mode link_* spi_sclk spi_cs_n spi_mosi}]
-# The panel A pads drive the board outside test mode. In test mode the tester drives them with its own sharp edges,
-# not through the 10 pF board load that the output side sees.
-set_input_transition 0.5 [get_ports {pa_data* pa_de}]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
@@ -77,15 +74,17 @@ foreach panel {pa pb pc} {
 set_output_delay -clock clk -clock_fall 0.0 [get_ports {pa_clk pb_clk pc_clk}]
 
 # SCAN ACCESS
-# In test mode the panel A pads carry scan_in and scan_en from the tester, which drives them 2.0 to 4.0 ns after each clk edge. Outside test mode these inputs reach only logic that test_mode blocks.
-set scan_inputs [get_ports {pa_data* pa_de}]
-set_input_delay -clock clk -max 4.0 $scan_inputs
-set_input_delay -clock clk -min 2.0 $scan_inputs
-# Each pa_data pad input drives only the SCD pin of its chain's first flop. Every SE pin hangs on scan_enable_and, whose inputs are
-# the test_mode and pa_de pad inputs, so with test_mode low the scan data is never captured (scripts/check_scan_enable.tcl proves
-# this on the placed database). The timer keeps the SCD check whatever SE holds, so the scan inputs are bounded by the 20 ns half
-# shift cycle that a falling-edge chain head leaves them. Shift mode judges their real setup, and hold stays checked.
-set_max_delay 20.0 -from [get_ports pa_data*]
+# In test mode the link pads carry scan_in (link_data) and scan_en (link_ctl) from the tester. Besides the link capture registers,
+# each link_data pad input drives only the SCD pin of its chain's first flop. Every SE pin hangs on scan_enable_and, whose inputs
+# are the test_mode and link_ctl pad inputs, so with test_mode low the scan data is never captured (scripts/check_scan_enable.tcl
+# proves this on the placed database). The timer keeps the SCD check whatever SE holds, so the paths from link_data to the chain
+# heads' SCD pins are bounded by the 20 ns half shift cycle that a falling-edge chain head leaves them. The bound names those pins,
+# so the link capture paths keep their port budget. Shift mode judges their real setup and hold against clk. Before the chains are
+# stitched no SCD pin exists and no bound is set.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if { [llength $scan_data_pins] > 0 } {
+  set_max_delay 20.0 -from [get_ports link_data*] -to $scan_data_pins
+}
 
 # INTERRUPT
 # irq is a level that the host samples without a clock of ours, so it is bounded from its register to the pin instead of timed against a clock.

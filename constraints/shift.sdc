@@ -4,8 +4,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 # SHIFT MODE
 # test_mode high puts every register on clk and every asynchronous reset on the rst_n pin
 set_case_analysis 1 [get_ports test_mode]
-# The DE pad's input is the scan enable, held high while the chains shift
-set_case_analysis 1 [get_pins -hierarchical *_pa_de/p2c]
+# The link_ctl pad's input is the scan enable, held high while the chains shift
+set_case_analysis 1 [get_pins -hierarchical *_link_ctl/p2c]
 
 # TESTER OUTPUTS
 # The tester strobes every output 4 ns before the next shift edge. MISO, launched on the falling edge through a 4 mA pad, needs that late strobe.

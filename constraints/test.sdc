@@ -8,9 +8,6 @@ set_timing_derate -late 1.05 -net_delay
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n test_mode link_* spi_sclk spi_cs_n spi_mosi}]
-# The panel A pads drive the board outside test mode. In test mode the tester drives them with its own sharp edges,
-# not through the 10 pF board load that the output side sees.
-set_input_transition 0.5 [get_ports {pa_data* pa_de}]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
@@ -20,6 +17,6 @@ set_case_analysis 1 [get_ports rst_n]
 
 # TESTER INPUTS
 # The tester drives every data input 2.0 to 4.0 ns after the clk edge at the pins, in shift and capture alike
-set tester_inputs [get_ports {pa_data* pa_de link_data* link_ctl spi_mosi spi_cs_n}]
+set tester_inputs [get_ports {link_data* link_ctl spi_mosi spi_cs_n}]
 set_input_delay -clock clk -max 4.0 $tester_inputs
 set_input_delay -clock clk -min 2.0 $tester_inputs

@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 # saw up to 590 ps of slew at the typical corner. Registers more than 150 um
 # from the driver of a net that also feeds tree buffers get a leaf buffer,
 # shared by the registers within 100 um of the first one.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far [ord::microns_to_dbu 150]
 set near [ord::microns_to_dbu 100]
 set leaf 0

@@ -79,6 +79,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_CLUSTER_SIZE = 8
+# The tree builder chose sg13g2_buf_16 down to the leaves, and two of them in
+# adjacent rows drove 139% of the current bound through their shared Metal1
+# rail. A buf_8 has half the input capacitance and internal power, and a
+# fanout of 8 leaves it far inside the 150 ps clock slew limit.
+export CTS_BUF_LIST = sg13g2_buf_8
 # The SRAM inputs' slew limit at the typical corner is 80% of the slow one's.
 export SLEW_MARGIN = 25
 export CTS_BUF_DISTANCE = 100

@@ -1,8 +1,10 @@
 # SCAN STITCHING BY LOCATION
-# Chain k runs from the pa_data[k] pad input to the pc_data[k] port register,
-# through the scan flops of the k-th slice of the core from the west. A chain
-# starts with its falling-edge flops (link capture, forwarded clocks), so no
-# falling-edge flop follows a rising-edge one and no lockup latch is needed.
+# Chain k runs from the link_data[k] pad input on the west edge to the
+# pc_data[k] port register, through the scan flops of the k-th slice of the
+# core from the west. A chain starts with its falling-edge flops (link
+# capture, forwarded clocks), so no falling-edge flop follows a rising-edge
+# one and no lockup latch is needed. The pad input also feeds the link
+# capture registers, which keep their D connection.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set scan_masters [lmap {plain scan} $::env(SCAN_FLOP_MAP) { set scan }]
@@ -76,18 +78,18 @@ proc on_core_clock { inst core_clock } {
 }
 
 # SCAN ENABLE
-# Synthesis merges test_mode AND the pa_de pad input into the clock gates'
+# Synthesis merges test_mode AND the link_ctl pad input into the clock gates'
 # enable logic, so no scan enable net survives. The flow builds it again
-# from the two pad inputs with one AND gate.
+# from the two pad inputs with one AND gate beside the link_ctl pad.
 set test_mode [pin_net $block [port_pad $block test_mode] p2c]
-set de_input [pin_net $block [port_pad $block pa_de] p2c]
+set de_input [pin_net $block [port_pad $block link_ctl] p2c]
 set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_enable_and]
 set scan_en [odb::dbNet_create $block scan_enable]
 [$and_gate findITerm A] connect $test_mode
 [$and_gate findITerm B] connect $de_input
 [$and_gate findITerm X] connect $scan_en
-set pad_box [[port_pad $block pa_de] getBBox]
-$and_gate setLocation [$pad_box xMin] [expr { [[$block getCoreArea] yMax] - [ord::microns_to_dbu 20] }]
+set pad_box [[port_pad $block link_ctl] getBBox]
+$and_gate setLocation [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu 20] }] [$pad_box yMin]
 $and_gate setPlacementStatus PLACED
 utl::info FLW 963 "Scan enable [$scan_en getName] from [$test_mode getName] and [$de_input getName]."
 
@@ -95,7 +97,7 @@ utl::info FLW 963 "Scan enable [$scan_en getName] from [$test_mode getName] and 
 set heads {}
 set tails {}
 for { set k 0 } { $k < $chains } { incr k } {
-  lappend heads [pin_net $block [port_pad $block "pa_data\[$k\]"] p2c]
+  lappend heads [pin_net $block [port_pad $block "link_data\[$k\]"] p2c]
   set net [[[port_pad $block "pc_data\[$k\]"] findITerm c2p] getNet]
   set tail "NULL"
   for { set depth 0 } { $depth < 8 } { incr depth } {

@@ -8,8 +8,8 @@ module dhub (
   input  wire        link_ctl,
   input  wire [15:0] link_data,
   output wire        pa_clk,
-  inout  wire        pa_de,
-  inout  wire [15:0] pa_data,
+  output wire        pa_de,
+  output wire [15:0] pa_data,
   output wire        pb_clk,
   output wire        pb_de,
   output wire [15:0] pb_data,
@@ -39,16 +39,13 @@ module dhub (
   wire        core_pc_clk;
   wire        core_pc_de;
   wire [15:0] core_pc_data;
-  wire        core_pa_output_enable;
-  wire        core_scan_en;
-  wire [15:0] core_scan_in;
   wire        core_spi_sclk;
   wire        core_spi_cs_n;
   wire        core_spi_mosi;
   wire        core_spi_miso;
   wire        core_spi_miso_enable;
 
-  // WEST EDGE: CONTROL AND LINK
+  // WEST EDGE: CONTROL AND LINK (SCAN INPUTS AND SCAN ENABLE IN TEST MODE)
   sg13g2_IOPadIn u_pad_w_rst_n (
     .pad    (rst_n),
     .p2c    (core_rst_n)
@@ -168,77 +165,59 @@ module dhub (
     .p2c    (core_link_data[0])
   );
 
-  // NORTH EDGE: PANEL A, SCAN INPUTS IN TEST MODE
+  // NORTH EDGE: PANEL A
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_n_iovdd_0 ();
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_15 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_15 (
     .pad    (pa_data[15]),
-    .c2p    (core_pa_data[15]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[15])
+    .c2p    (core_pa_data[15])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_14 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_14 (
     .pad    (pa_data[14]),
-    .c2p    (core_pa_data[14]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[14])
+    .c2p    (core_pa_data[14])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_13 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_13 (
     .pad    (pa_data[13]),
-    .c2p    (core_pa_data[13]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[13])
+    .c2p    (core_pa_data[13])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_12 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_12 (
     .pad    (pa_data[12]),
-    .c2p    (core_pa_data[12]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[12])
+    .c2p    (core_pa_data[12])
   );
 
   (* keep *)
   sg13g2_IOPadVdd u_pad_n_vdd_0 ();
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_11 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_11 (
     .pad    (pa_data[11]),
-    .c2p    (core_pa_data[11]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[11])
+    .c2p    (core_pa_data[11])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_10 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_10 (
     .pad    (pa_data[10]),
-    .c2p    (core_pa_data[10]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[10])
+    .c2p    (core_pa_data[10])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_9 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_9 (
     .pad    (pa_data[9]),
-    .c2p    (core_pa_data[9]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[9])
+    .c2p    (core_pa_data[9])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_8 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_8 (
     .pad    (pa_data[8]),
-    .c2p    (core_pa_data[8]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[8])
+    .c2p    (core_pa_data[8])
   );
 
   (* keep *)
   sg13g2_IOPadVss u_pad_n_vss ();
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_de (
+  sg13g2_IOPadOut16mA u_pad_n_pa_de (
     .pad    (pa_de),
-    .c2p    (core_pa_de),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_en)
+    .c2p    (core_pa_de)
   );
 
   sg13g2_IOPadOut16mA u_pad_n_pa_clk (
@@ -249,63 +228,47 @@ module dhub (
   (* keep *)
   sg13g2_IOPadIOVss u_pad_n_iovss ();
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_7 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_7 (
     .pad    (pa_data[7]),
-    .c2p    (core_pa_data[7]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[7])
+    .c2p    (core_pa_data[7])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_6 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_6 (
     .pad    (pa_data[6]),
-    .c2p    (core_pa_data[6]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[6])
+    .c2p    (core_pa_data[6])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_5 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_5 (
     .pad    (pa_data[5]),
-    .c2p    (core_pa_data[5]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[5])
+    .c2p    (core_pa_data[5])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_4 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_4 (
     .pad    (pa_data[4]),
-    .c2p    (core_pa_data[4]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[4])
+    .c2p    (core_pa_data[4])
   );
 
   (* keep *)
   sg13g2_IOPadVdd u_pad_n_vdd_1 ();
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_3 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_3 (
     .pad    (pa_data[3]),
-    .c2p    (core_pa_data[3]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[3])
+    .c2p    (core_pa_data[3])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_2 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_2 (
     .pad    (pa_data[2]),
-    .c2p    (core_pa_data[2]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[2])
+    .c2p    (core_pa_data[2])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_1 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_1 (
     .pad    (pa_data[1]),
-    .c2p    (core_pa_data[1]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[1])
+    .c2p    (core_pa_data[1])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_n_pa_data_0 (
+  sg13g2_IOPadOut16mA u_pad_n_pa_data_0 (
     .pad    (pa_data[0]),
-    .c2p    (core_pa_data[0]),
-    .c2p_en (core_pa_output_enable),
-    .p2c    (core_scan_in[0])
+    .c2p    (core_pa_data[0])
   );
 
   (* keep *)
@@ -553,7 +516,6 @@ module dhub (
     .pa_clk           (core_pa_clk),
     .pa_de            (core_pa_de),
     .pa_data          (core_pa_data),
-    .pa_output_enable (core_pa_output_enable),
     .pb_clk           (core_pb_clk),
     .pb_de            (core_pb_de),
     .pb_data          (core_pb_data),
@@ -565,8 +527,8 @@ module dhub (
     .spi_mosi         (core_spi_mosi),
     .spi_miso         (core_spi_miso),
     .spi_miso_enable  (core_spi_miso_enable),
-    .scan_en_pin      (core_scan_en),
-    .scan_in          (core_scan_in)
+    .scan_en_pin      (core_link_ctl),
+    .scan_in          (core_link_data)
   );
 
 endmodule

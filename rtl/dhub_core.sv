@@ -14,7 +14,6 @@ module dhub_core (
   output logic        pa_clk,
   output logic        pa_de,
   output logic [15:0] pa_data,
-  output logic        pa_output_enable,
   output logic        pb_clk,
   output logic        pb_de,
   output logic [15:0] pb_data,
@@ -29,7 +28,7 @@ module dhub_core (
   output logic        spi_miso,
   output logic        spi_miso_enable,
 
-  // scan access on the panel A pads
+  // scan access on the link pads: scan_en on link_ctl, scan_in on link_data
   input  logic        scan_en_pin,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in          // unused in RTL, scan insertion connects the chain heads
@@ -67,7 +66,6 @@ module dhub_core (
     .clock_gate_test_enable (gate_test_enable)
   );
 
-  assign pa_output_enable = !test_mode;
   assign spi_miso_enable  = !spi_cs_n;
 
   // CLOCKS AND RESETS

@@ -2,7 +2,7 @@
 module test_ctrl (
   input  logic test_mode,
   input  logic rst_n,                  // pin, asynchronous
-  input  logic scan_enable_pin,        // pa_de pad input
+  input  logic scan_enable_pin,        // link_ctl pad input
   input  logic spi_cs_n,
   input  logic link_reset,             // effective link soft reset, clk domain
 
@@ -27,7 +27,7 @@ module test_ctrl (
   assign spi_frame_rst_n    = test_mode ? rst_n : (rst_n & !spi_cs_n);
 
   // TEST CLOCKS AND SCAN ENABLE
-  // The pa_de pad is an output outside test mode, so its input is ignored there.
+  // link_ctl frames packets outside test mode, so it enables scan only with test_mode high.
   assign test_clock_select      = test_mode;
   assign scan_en                = test_mode & scan_enable_pin;
   assign clock_gate_test_enable = scan_en;

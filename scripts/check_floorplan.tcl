@@ -139,6 +139,54 @@ dict for { edge names } $plan {
   }
 }
 
+# PAD MASTERS
+# Every panel pad drives the 10 pF board load through an output pad, whose
+# tables reach 15 pF; the kit tables its bidirectional pads only to 10 pF in
+# total. Inputs, scan access among them, use input pads.
+set pad_masters {
+  {link_*} sg13g2_IOPadIn
+  {clk} sg13g2_IOPadIn
+  {rst_n} sg13g2_IOPadIn
+  {test_mode} sg13g2_IOPadIn
+  {spi_sclk} sg13g2_IOPadIn
+  {spi_cs_n} sg13g2_IOPadIn
+  {spi_mosi} sg13g2_IOPadIn
+  {irq} sg13g2_IOPadOut4mA
+  {spi_miso} sg13g2_IOPadTriOut4mA
+  {p[abc]_*} sg13g2_IOPadOut16mA
+}
+set signal_pads 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "pad" } {
+      lappend pads [[$iterm getInst] getMaster]
+    }
+  }
+  set expected ""
+  foreach { pattern master } $pad_masters {
+    if { [string match $pattern $port] } {
+      set expected $master
+      break
+    }
+  }
+  if { $expected eq "" } {
+    fail "port $port has no pad master in the plan"
+  } elseif { [llength $pads] != 1 } {
+    fail "port $port reaches [llength $pads] pads"
+  } elseif { [[lindex $pads 0] getName] ne $expected } {
+    fail "port $port is on a [[lindex $pads 0] getName], not a $expected"
+  } else {
+    incr signal_pads
+  }
+}
+puts "Pad masters: $signal_pads signal pads as planned"
+
 # MACROS
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" && [$inst getOrient] ni {R0 MX} } {
@@ -147,13 +195,14 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAINS
-# Each chain is traced from the pa_data pad input through the SCD pins to the
-# register that drives the pc_data pad.
+# Each chain is traced from the link_data pad input through the SCD pins to the
+# register that drives the pc_data pad. The pad input also feeds the link
+# capture registers' D pins, which the trace passes over.
 set chain_count 0
 set lengths {}
 for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   set head "NULL"
-  foreach iterm [[[$block findBTerm "pa_data\[$k\]"] getNet] getITerms] {
+  foreach iterm [[[$block findBTerm "link_data\[$k\]"] getNet] getITerms] {
     if { [[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
       set head [[[$iterm getInst] findITerm p2c] getNet]
     }

@@ -63,7 +63,7 @@ if { ![string match sg13g2_and2_* [[$gate getMaster] getName]] } {
   fail "scan_enable_and is a [[$gate getMaster] getName]"
 }
 set gate_output [$gate findITerm X]
-set expected [list [pad_input $block test_mode] [pad_input $block pa_de]]
+set expected [list [pad_input $block test_mode] [pad_input $block link_ctl]]
 set found [lmap pin {A B} { source_pin [[$gate findITerm $pin] getNet] }]
 if { [lsort [lmap pin $found { pin_name $pin }]] ne [lsort [lmap pin $expected { pin_name $pin }]] } {
   fail "scan_enable_and inputs come from [lmap pin $found { pin_name $pin }]"
@@ -84,10 +84,13 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN INPUTS
+# Each link_data pad input reaches exactly one SCD pin, its chain's head; its
+# other loads are the link capture registers' data pins.
 for { set k 0 } { $k < 16 } { incr k } {
-  set pins [loads [[pad_input $block "pa_data\[$k\]"] getNet]]
-  if { [llength $pins] != 1 || [[lindex $pins 0] getMTerm] eq "NULL" || [[[lindex $pins 0] getMTerm] getName] ne "SCD" } {
-    fail "pa_data\[$k\] pad input reaches [lmap pin $pins { pin_name $pin }], not one SCD pin"
+  set pins [loads [[pad_input $block "link_data\[$k\]"] getNet]]
+  set heads [lsearch -all -inline -glob [lmap pin $pins { pin_name $pin }] */SCD]
+  if { [llength $heads] != 1 } {
+    fail "link_data\[$k\] pad input reaches [llength $heads] SCD pins ([join $heads { }]), not one"
   }
 }
 

@@ -9,12 +9,10 @@ module scan_shift_tb;
   wire [15:0] pa_data;
   wire [15:0] pb_data;
   wire [15:0] pc_data;
-  wire        pa_de;
-  wire        irq, pa_clk, pb_clk, pb_de, pc_clk, pc_de, spi_miso;
+  wire        irq, pa_clk, pa_de, pb_clk, pb_de, pc_clk, pc_de, spi_miso;
 
-  // Test mode with scan enable on the DE pad; every other input is idle.
-  assign pa_de   = 1'b1;
-  assign pa_data = scan_in;
+  // Test mode with scan enable on link_ctl and the chains' inputs on
+  // link_data; every other input is idle.
 
   dhub dut (
     .clk       (clk),
@@ -22,8 +20,8 @@ module scan_shift_tb;
     .test_mode (1'b1),
     .irq       (irq),
     .link_clk  (1'b0),
-    .link_ctl  (1'b0),
-    .link_data (16'd0),
+    .link_ctl  (1'b1),
+    .link_data (scan_in),
     .pa_clk    (pa_clk),
     .pa_de     (pa_de),
     .pa_data   (pa_data),

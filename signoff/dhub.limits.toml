@@ -130,3 +130,9 @@ density = true
 [[goal]]
 figure = "bench_link_mpps"
 min = 98.0
+
+# OUTLINE FIXED AT RTL FREEZE
+# Square die of 2,670 um, set by the 98-pad ring (53% starting utilisation would give a 1,688 um core)
+[[goal]]
+figure = "die_area_um2"
+max = 7128900.0

@@ -46,14 +46,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # PORT BUDGETS BEYOND THE SPECIFICATION
 [[timing.port]]
-name = "pa_data*"
-input_ns = [2.0, 4.0]
-
-[[timing.port]]
-name = "pa_de"
-input_ns = [2.0, 4.0]
-
-[[timing.port]]
 name = "link_*"
 modes = ["shift", "capture"]
 input_ns = [2.0, 4.0]
@@ -103,7 +95,7 @@ reason = "The board loads every output pad with 10 pF, above the pads' Liberty c
 [[inserted]]
 hold = { test_mode = 0 }
 stage = "layout"
-reason = "Scan chains are stitched after placement, from the panel A data pads to the panel C data port registers, with the DE pad as scan enable. Holding test_mode low holds that enable low through test control."
+reason = "Scan chains are stitched after placement, from the link_data pads to the panel C data port registers, with the link_ctl pad as scan enable. Holding test_mode low holds that enable low through test control."
 
 # POWER
 [power]

@@ -24,13 +24,6 @@ module dhub_tb;
   logic        spi_mosi;
   wire         spi_miso;
 
-  // The panel A pads turn into scan inputs in test mode; the bench drives them only then.
-  logic        pa_drive;
-  logic        pa_de_in;
-  logic [15:0] pa_data_in;
-  assign pa_de   = pa_drive ? pa_de_in : 1'bz;
-  assign pa_data = pa_drive ? pa_data_in : 16'bz;
-
   dhub dut (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -901,17 +901,13 @@
     if (irq !== 1'b0)
       fail("irq high after IRQ_STATUS was cleared");
 
-    // test mode: the panel A pads become inputs
+    // test mode: every panel pad is an output pad and keeps driving; scan
+    // enable and scan data come in on link_ctl and link_data instead
     test_mode = 1'b1;
     #(20.0);
-    pa_de_in = 1'b1;
-    pa_data_in = 16'hA5C3;
-    pa_drive = 1'b1;
-    #(20.0);
-    if (pa_de !== 1'b1 || pa_data !== 16'hA5C3)
-      fail($sformatf("test mode: pa_de/pa_data read %b/%04h against a driven 1/a5c3, the pads still drive",
-                     pa_de, pa_data));
-    pa_drive = 1'b0;
+    if ($isunknown({pa_de, pa_data, pb_de, pb_data, pc_de, pc_data}))
+      fail($sformatf("test mode: panel pads read %b/%04h %b/%04h %b/%04h, not all driven",
+                     pa_de, pa_data, pb_de, pb_data, pc_de, pc_data));
     test_mode = 1'b0;
     #(20.0);
     pulse_reset(RESET_MIN);
@@ -1038,9 +1034,6 @@
   initial begin
     rst_n = 1'b0;
     test_mode = 1'b0;
-    pa_drive = 1'b0;
-    pa_de_in = 1'b0;
-    pa_data_in = 16'h0000;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;

@@ -8,7 +8,7 @@ file mkdir $::env(FAULT_DIR)
 # The bad netlist skips one flop in the middle of chain 5: the next flop's scan input
 # takes the skipped flop's own scan input, so the chain is one flop short.
 set net "NULL"
-foreach iterm [[[$block findBTerm "pa_data\[5\]"] getNet] getITerms] {
+foreach iterm [[[$block findBTerm "link_data\[5\]"] getNet] getITerms] {
   if { [[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
     set net [[[$iterm getInst] findITerm p2c] getNet]
   }
