@@ -5,9 +5,10 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pad
 counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. A second review did the same for the link, port and framelock rules, and the
-reference model's skew run showed DR-16. Each fault below was shown with its failing case, and the
-specification carries its fix. Bench runs are
-named by their ``+test=`` argument of the top-level testbench.
+reference model's skew run showed DR-16. The first whole sign-off run showed DR-17. Its fix changes
+the test access, and a change of the architecture gets the same review as the plan. Each fault below
+was shown with its failing case, and the specification carries its fix. Bench runs are named by
+their ``+test=`` argument of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,15 @@ named by their ``+test=`` argument of the top-level testbench.
        line 0 commits before it is checked. The model shows every line at 0 to 3 lines of skew at
        LINES = 4.
      - model skew run, ``test=skew3``
+   * - DR-17
+     - The panel A pads were sg13g2_IOPadInOut16mA, so that they could take the scan inputs and the
+       scan enable in test mode. The kit tables every bidirectional pad only up to 10 pF of total
+       load. The 10 pF board load plus the pad's own 0.27 pF pin gives 10.29 pF on all 18 pads,
+       outside the tables in every mode and corner.
+     - high
+     - Fixed. Every panel pad is sg13g2_IOPadOut16mA, tabled to 15 pF. The scan inputs move to
+       ``link_data[15:0]`` and the scan enable to ``link_ctl`` (input pads on the west edge), still
+       gated by ``test_mode``. The scan outputs stay on ``pc_data[15:0]``.
+     - sign-off electrical check with no pad outside its tables, scan shift simulation through all
+       16 chains on the final netlist (both make signoff at the commit that lands this change),
+       placed-design floorplan check (pad cells), review of the changed test access

@@ -50,27 +50,17 @@ Every port goes through a pad. The 98 pads are 80 signal pads and 18 supply pads
      - in
      - sg13g2_IOPadIn
      - west
-     - packet framing, one bit per link word
+     - packet framing, one bit per link word. ``scan_en`` in test mode
    * - ``link_data[15:0]``
      - in
      - sg13g2_IOPadIn
      - west
-     - link words
-   * - ``pa_clk``
+     - link words. ``link_data[k]`` is ``scan_in[k]`` in test mode
+   * - ``pa_clk``, ``pa_de``, ``pa_data[15:0]``
      - out
      - sg13g2_IOPadOut16mA
      - north
-     - forwarded clock of panel A
-   * - ``pa_de``
-     - inout
-     - sg13g2_IOPadInOut16mA
-     - north
-     - DE of panel A. ``scan_en`` input in test mode
-   * - ``pa_data[15:0]``
-     - inout
-     - sg13g2_IOPadInOut16mA
-     - north
-     - pixel of panel A. ``scan_in[15:0]`` in test mode
+     - panel A
    * - ``pb_clk``, ``pb_de``, ``pb_data[15:0]``
      - out
      - sg13g2_IOPadOut16mA
@@ -112,8 +102,8 @@ Every port goes through a pad. The 98 pads are 80 signal pads and 18 supply pads
      - all
      - IOVDD and IOVSS
 
-The output enable of the panel A pads is ``~test_mode``, so ``pa_de`` and ``pa_data`` are inputs in
-test mode. Outside test mode the board must not drive them.
+No signal pin is bidirectional. Every output drives in test mode as well, the panel pins included,
+so the tester must never drive an output pin.
 
 Link
 ====
@@ -572,6 +562,41 @@ start clears REFUSED, DONE and the FAIL bits and sets BUSY. The run takes 5,120 
 plus the pipeline, about 44 us. At the end BUSY clears and DONE, the per-macro DONE bits and
 IRQ_STATUS.MBIST_DONE are set. A FAIL bit stays set until the next accepted start. The banks are
 all-zero afterwards. Software must not write START while BUSY is set.
+
+Scan test
+=========
+
+``test_mode`` high selects scan test. Every register is then clocked by ``clk``, and the asynchronous
+resets follow the ``rst_n`` pin, which the tester holds high while it shifts and captures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - scan signal
+     - pin
+     - use
+   * - ``scan_en``
+     - ``link_ctl``
+     - 1 shifts the chains, 0 captures
+   * - ``scan_in[k]``
+     - ``link_data[k]``
+     - head of chain k, k = 0 to 15
+   * - ``scan_out[k]``
+     - ``pc_data[k]``
+     - tail of chain k, the port register of ``pc_data[k]``
+   * - shift and capture clock
+     - ``clk``
+     - 40.0 ns (25 MHz) in shift, 8.510 ns capture pulses
+
+The scan enable is ``test_mode`` AND ``link_ctl``. With ``test_mode`` low, ``link_ctl`` only frames
+packets and the chains never shift. The tester changes ``link_data``, ``link_ctl``, ``spi_mosi`` and
+``spi_cs_n`` 2.0 to 4.0 ns after a rising edge of ``clk`` and strobes the outputs 36 ns into the
+40 ns cycle, never between capture pulses.
+
+The stitching report of the final netlist gives each chain's length and its falling-edge flops. A
+chain that starts with falling-edge flops takes its first bit in the cycle in which it is driven, so
+it shifts in one cycle less than its length.
 
 Colliding requests
 ==================

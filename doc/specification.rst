@@ -565,8 +565,16 @@ Test
 Scan
 ----
 
-* 16 chains, stitched by location. ``scan_in[15:0]`` on ``pa_data[15:0]``, ``scan_en`` on ``pa_de``,
-  ``scan_out[15:0]`` on ``pc_data[15:0]``. The panel A pads are inputs while ``test_mode`` is 1.
+* 16 chains, stitched by location after placement. Chain k starts at the ``link_data[k]`` pad input
+  (``scan_in[k]``), runs through the scan flops of the k-th slice of the core counted from the west
+  edge and ends at the port register of ``pc_data[k]`` (``scan_out[k]``).
+* ``scan_en`` is ``test_mode`` AND ``link_ctl``, formed by one gate (``scan_enable_and``) placed
+  beside the ``link_ctl`` pad. With ``test_mode`` low, ``link_ctl`` only frames packets.
+* Scan inputs and scan enable use the link input pads (sg13g2_IOPadIn, west edge). Besides the D
+  pins of the link capture registers, each ``link_data`` pad input reaches exactly one SCD pin, the
+  head of its chain.
+* Every panel pad is an output pad, so panel A drives its pins in test mode like panels B and C
+  (design review, DR-17).
 * Shift at 25 MHz (40 ns) on the ``clk`` pad. In test mode every register is on ``clk``.
 * The falling-edge flops (link capture and forwarded clocks) get a lockup latch
   (``sg13g2_dllrq_1``) where they meet rising-edge flops in a chain, or end their own chain.
@@ -574,6 +582,17 @@ Scan
 * Clock gates are ``sg13g2_slgcp_1`` with TE on ``scan_en``.
 * The scan-out selection sits ahead of the D input of the ``pc_data`` port registers (or chain k
   ends at the port register of ``pc_data[k]``), so no mux sits between a port register and its pad.
+
+The tester drives ``link_data``, ``link_ctl``, ``spi_mosi`` and ``spi_cs_n`` 2.0 to 4.0 ns after each
+``clk`` edge and strobes the outputs 4 ns before the next shift edge, 36 ns into the 40 ns cycle.
+Shift and capture hold the scan enable by case analysis on the ``link_ctl`` pad input (1 in shift,
+0 in capture), so its switching is timed in neither mode.
+
+The timer keeps the SCD check whatever SE holds. In func, mbist and capture the paths from the
+``link_data`` pads to the chain heads' SCD pins are therefore bounded by the 20 ns half shift cycle
+that a falling-edge chain head leaves them (``set_max_delay`` to the SCD pins). Because the bound
+names the SCD pins, the paths to the link capture registers keep their input budget. Shift
+checks setup and hold of the same paths against ``clk``.
 
 MBIST
 -----
@@ -626,6 +645,13 @@ The 98 pads are placed by edge as follows.
      - 18 (panel B)
      - VDD, 2 VSS, IOVDD, 2 IOVSS
      - 24
+
+No signal pad is bidirectional. Inputs use sg13g2_IOPadIn, the 54 panel pads sg13g2_IOPadOut16mA,
+``irq`` sg13g2_IOPadOut4mA and ``spi_miso`` sg13g2_IOPadTriOut4mA. The delay tables of
+sg13g2_IOPadOut16mA reach 15 pF, well above the 10 pF board load. The kit tables its bidirectional
+pads only up to 10 pF of total load, and sg13g2_IOPadInOut16mA adds its own 0.27 pF input pin to the
+board load, so a panel pin can't double as a scan input. The scan inputs use the link input pads
+instead (section Scan). The floorplan check holds every port to its pad cell and edge.
 
 The longest edge has 25 pads. With 80 um pads, 180 um corner cells and a 140 um offset for the bond
 pads and the seal ring on each side, the die edge is:
@@ -692,6 +718,14 @@ Power grid
 
 * Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps over the whole core and over the
   macros, a core ring, and TopMetal2 where it lowers the drop. Each supply pad joins the ring.
+* TopMetal1 straps are 2.5 um wide at a 20 um pitch. The Metal1 rails are fed only at the via
+  stacks under these straps, so the pitch sets how many cells share one rail segment. With 4 um
+  straps every 40 um and a clock tree of sg13g2_buf_16, a VSS rail segment under two clock buffers
+  of adjacent rows carried 139% of the current-density limit. The finer straps halve the cells per
+  segment, and their via stacks take 12.5% of the vertical tracks. Narrower straps leave no room
+  for a TopVia1 onto the Metal5 straps.
+* The clock tree is built from sg13g2_buf_8 to lower the current into those rail segments. It has
+  half the input capacitance and internal power of sg13g2_buf_16.
 * Five VDD and five VSS core pads feed the grid, on all four edges. The I/O ring has four IOVDD and
   four IOVSS pads.
 * The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes, and most of ``VDD!``

@@ -30,10 +30,11 @@ add_pdn_stripe -grid {core} -layer {Metal5} -width $strap_width \
 # The Metal1 rails are fed only at the TopMetal1 straps' via stacks. At a
 # 60 um pitch the rail beside one via stack carried 120% of the current
 # bound; at 40 um a VSS rail segment shared by two clock buffers of adjacent
-# rows still carried 139%. The straps are 2 um wide every 20 um, so a rail
+# rows still carried 139%. The straps are 2.5 um wide every 20 um, so a rail
 # segment collects the current of half as many cells, while the via stacks
-# take the same share of the vertical routing tracks (10%) as 4 um every 40.
-add_pdn_stripe -grid {core} -layer {TopMetal1} -width {2.0} -pitch {20.0} -offset {15.0} \
+# take 12.5% of the vertical routing tracks (10% at 4 um every 40). At 2 um
+# pdngen fits no TopVia1 onto the Metal5 straps (PDN-0110 on every crossing).
+add_pdn_stripe -grid {core} -layer {TopMetal1} -width {2.5} -pitch {20.0} -offset {15.0} \
   -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {8.0} -pitch {120.0} -offset {30.0} \
   -extend_to_core_ring
