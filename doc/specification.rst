@@ -653,25 +653,27 @@ pads only up to 10 pF of total load, and sg13g2_IOPadInOut16mA adds its own 0.27
 board load, so a panel pin can't double as a scan input. The scan inputs use the link input pads
 instead (section Scan). The floorplan check holds every port to its pad cell and edge.
 
-The longest edge has 25 pads. With 80 um pads, 180 um corner cells and a 140 um offset for the bond
-pads and the seal ring on each side, the die edge is:
+The longest edge has 25 pads. With 80 um pads, a 5 um I/O filler on each side of a supply pad that
+meets another pad (six on the west and south edges), 180 um corner cells and a 140 um offset for the
+bond pads and the seal ring on each side, the die edge is:
 
-    25 x 80 + 2 x 180 + 2 x 140 = 2,640 um
+    25 x 80 + 6 x 5 + 2 x 180 + 2 x 140 = 2,670 um
 
 The core is what remains inside the pad ring (180 um), the offset and a 40 um clearance for the core
 power ring on each side:
 
-    2,640 - 2 x (140 + 180 + 40) = 1,920 um
+    2,670 - 2 x (140 + 180 + 40) = 1,950 um
 
 For comparison, a core at 53% utilisation would hold the twelve macros (12 x 416.64 x 191.34 um =
-0.957 mm^2) and about 0.70 mm^2 of standard cells in 1.66 / 0.53 = 3.13 mm^2, an edge of about
-1,770 um. The pad ring therefore sets the outline, a square die of 2,640 um. The outline is fixed at
-RTL freeze.
+0.957 mm^2) and about 0.49 mm^2 of standard cells, with the keep-out's 4% of the core left out, in
+1.45 / 0.53 / 0.96 = 2.85 mm^2, an edge of about 1,688 um. The pad ring therefore sets the outline,
+a square die of 2,670 um (7,128,900 um^2, the specification's die-area limit). The outline is fixed
+at RTL freeze.
 
 Keep-out
 --------
 
-The north-east corner of the core, a square of one fifth of the core edge (1,920 / 5 = 384 um), is
+The north-east corner of the core, a square of one fifth of the core edge (1,950 / 5 = 390 um), is
 reserved for the process and temperature monitor of the automotive-grade revision. It has a hard
 placement blockage and routing blockages on Metal1 to TopMetal1, so only TopMetal2 crosses it.
 
