@@ -203,3 +203,4 @@ clean-flow:
 	rm -rf $(BUILD)/results/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(BUILD)/objects/ihp-sg13g2/dhub/$(FLOW_VARIANT) $(LOGS) $(STAMPS)
 
 include flow/own_checks.mk
+include flow/handoff.mk

@@ -154,3 +154,114 @@ their ``+test=`` argument of the top-level testbench.
      - sign-off electrical check with no pad outside its tables, scan shift simulation through all
        16 chains on the final netlist (both make signoff at the commit that lands this change),
        placed-design floorplan check (pad cells), review of the changed test access
+
+Review of the changed test access
+=================================
+
+The test access and pad ring of DR-17 were reviewed against the requirements and the changed
+specification alone, by working cases through them. No fault was found in the pad counts per edge
+and the supply pads, shift setup and hold at a falling-edge chain head, the scan outputs against
+the 36 ns strobe, the scan enable blocked in func and mbist, the resets in test mode, the link
+receiver during shift, ``link_ctl`` in capture, panel A driving in test mode, MBIST access and run
+time, or the 25 MHz shift clock. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 33 24
+
+   * - ID
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - DR-18
+     - The 10 pF panel load lies above the Liberty max_capacitance of every output pad. For
+       sg13g2_IOPadOut16mA the limit is 2.095 pF at the slow corner, 4.213 pF at the typical and
+       6.496 pF at the fast one. At 10 pF its slow output transition is 3.75 ns rising, against
+       the library's default_max_transition of 1.2 ns.
+     - high
+     - Not a design fault. The kit's output pads carry capacitance and transition limits below any
+       board load, while their delay tables reach 10 to 30 pF. Sign-off therefore holds the listed
+       output pad pins to the range of their delay tables instead of the Liberty limits, with the
+       reason written in its configuration. That is the measure of DR-17 (load inside the tables),
+       and the specification now states it.
+     - sign-off electrical check (make signoff at the commit that lands this change)
+   * - DR-19
+     - The requirements ask for scan chains muxed onto panel pins, but the scan inputs and the scan
+       enable now come in on the link pads.
+     - high
+     - Accepted as a deliberate departure. The scan outputs stay on the panel C pins
+       (``pc_data``). The scan inputs and the scan enable use input pads, because an input on a
+       panel pin needs a bidirectional pad (DR-17). The specification records the departure in its
+       section Scan.
+     - scan shift simulation through all 16 chains on the final netlist
+   * - DR-20
+     - The switching of the scan enable is timed in no sign-off mode, because shift and capture hold
+       it by case analysis. Its tree reaches every SCE pin and every clock-gate enable pin, and an
+       enable that arrives late at some of them shifts and captures in the same cycle.
+     - medium
+     - The specification states the tester protocol. ``link_ctl`` changes 2.0 to 4.0 ns after a
+       ``clk`` edge of the 40 ns shift cycle, and at least one whole shift cycle passes between a
+       change of the scan enable and the next capture pulse or shift edge. The flow's constraints
+       bound every path from ``link_ctl`` to the SCE and clock-gate enable pins by the 20 ns half
+       shift cycle, so placement, clock tree and routing repair hold the tree to it. Sign-off does
+       not check that bound, and this stays open.
+     - flow constraints and the flow's timing reports
+   * - DR-21
+     - In capture the falling-edge link capture registers sample ``link_data`` half a capture period
+       (4.255 ns) after the ``clk`` edge, while the tester drives it 2.0 to 4.0 ns after that edge.
+     - medium
+     - Budgeted. Sign-off times the link inputs in shift and capture against ``clk`` with the
+       tester's window of 2.0 to 4.0 ns, and this path is the worst of the capture mode. In run base,
+       before this change, it had +0.112 ns at the slow corner.
+     - sign-off setup in capture mode
+   * - DR-22
+     - Pads ``pa_data[13]`` to ``pa_data[15]`` and ``pb_data[13]`` to ``pb_data[15]`` face the
+       north-east keep-out, so their port registers can't stand in the 100 um band at their pads.
+     - low
+     - Accepted. These registers stand beside the keep-out, and sign-off judges the port budgets at
+       every corner.
+     - sign-off port budgets
+   * - DR-23
+     - No simultaneous switching budget covers the 54 panel outputs switching at 16 mA on four IOVDD
+       and four IOVSS pads.
+     - low
+     - Open, not checked. The kit gives no package or pad ring resistance data to derive one from.
+       The integration notes list it as a known limit.
+     - none
+   * - DR-24
+     - ``test_mode`` is a bare strap on a pad without a pull. Left floating, it lets ``link_ctl``,
+       which is high for most link cycles, assert the scan enable, and it switches the test clock
+       muxes and the reset bypass.
+     - low
+     - The specification and the integration notes require ``test_mode`` tied low on the board in
+       functional use. It may change only while ``rst_n`` is low, and a reset must follow.
+     - board requirement, not checked on the chip
+   * - DR-25
+     - A chain head far from its ``link_data`` pad loads the pad's core-side output, which also
+       feeds the link capture registers.
+     - low
+     - The flow buffers that branch in its slew and load repair, and sign-off's electrical check
+       holds the pad's ``p2c`` pin to its limits.
+     - sign-off electrical check
+   * - DR-26
+     - The board loads of ``irq`` and ``spi_miso`` are not stated.
+     - low
+     - The 10 pF of the specification applies to every output, and the constraints load every
+       output with it. Both pads are among the output pad pins that sign-off holds to their tables.
+     - sign-off electrical check
+   * - DR-27
+     - The rise and fall delays of the ``clk`` pad differ (0.13 to 0.37 ns against 0.68 to 2.39 ns),
+       which moves the falling-edge registers against the rising-edge ones.
+     - low
+     - Timing uses the pad's own rise and fall arcs, driven by the board driver of the constraints
+       (sg13g2_buf_4), at every corner. Sign-off judges the budgets of the forwarded clocks.
+     - sign-off port budgets
+   * - DR-28
+     - The section Scan contradicted itself. Falling-edge flops were to end their own chain while
+       every chain ends at a ``pc_data`` port register, and the scan-out selection was to sit ahead
+       of the port register's D input or the chain was to end at that register.
+     - low
+     - Fixed. The section describes the structure as built. Every chain ends at the port register
+       of ``pc_data[k]``, and its falling-edge flops come first, so no lockup latch is needed.
+     - stitching report of the final netlist, scan shift simulation through all 16 chains

@@ -562,31 +562,47 @@ request.
 Test
 ====
 
+``test_mode`` is a static strap on a pad without a pull. The board must tie it low in functional
+use. It may change only while ``rst_n`` is low, and a reset must follow. A floating ``test_mode``
+would let ``link_ctl``, which is high for most link cycles, assert the scan enable, and it would
+switch the test clock muxes and the reset bypass (design review, DR-24).
+
 Scan
 ----
 
 * 16 chains, stitched by location after placement. Chain k starts at the ``link_data[k]`` pad input
   (``scan_in[k]``), runs through the scan flops of the k-th slice of the core counted from the west
-  edge and ends at the port register of ``pc_data[k]`` (``scan_out[k]``).
+  edge and ends at the port register of ``pc_data[k]`` (``scan_out[k]``). The port registers are the
+  chain ends, so no mux sits between a port register and its pad, and no chain ends on the first
+  stage of a synchroniser.
 * ``scan_en`` is ``test_mode`` AND ``link_ctl``, formed by one gate (``scan_enable_and``) placed
   beside the ``link_ctl`` pad. With ``test_mode`` low, ``link_ctl`` only frames packets.
 * Scan inputs and scan enable use the link input pads (sg13g2_IOPadIn, west edge). Besides the D
   pins of the link capture registers, each ``link_data`` pad input reaches exactly one SCD pin, the
   head of its chain.
-* Every panel pad is an output pad, so panel A drives its pins in test mode like panels B and C
-  (design review, DR-17).
+* The requirements put the scan chains on panel pins. Only the scan outputs are there, on
+  ``pc_data``. The scan inputs and the scan enable come in on input pads, because an input on a panel
+  pin would need a bidirectional pad. This is a deliberate departure (design review, DR-17 and
+  DR-19).
+* Every panel pad is an output pad, so panel A drives its pins in test mode like panels B and C.
 * Shift at 25 MHz (40 ns) on the ``clk`` pad. In test mode every register is on ``clk``.
-* The falling-edge flops (link capture and forwarded clocks) get a lockup latch
-  (``sg13g2_dllrq_1``) where they meet rising-edge flops in a chain, or end their own chain.
-* No chain ends on the first stage of a synchroniser.
+* The falling-edge flops of a slice (link capture and forwarded clocks) come first in its chain,
+  ahead of every rising-edge flop, so no lockup latch is needed. A chain that starts with them
+  takes its first bit in the cycle in which it is driven.
+* The flop ahead of each port register in a chain is on the core clock, so the port register's SCD
+  path in func is a timed ``clk`` path and not a crossing.
 * Clock gates are ``sg13g2_slgcp_1`` with TE on ``scan_en``.
-* The scan-out selection sits ahead of the D input of the ``pc_data`` port registers (or chain k
-  ends at the port register of ``pc_data[k]``), so no mux sits between a port register and its pad.
 
 The tester drives ``link_data``, ``link_ctl``, ``spi_mosi`` and ``spi_cs_n`` 2.0 to 4.0 ns after each
 ``clk`` edge and strobes the outputs 4 ns before the next shift edge, 36 ns into the 40 ns cycle.
+Between a change of ``link_ctl`` (the scan enable) and the next capture pulse or shift edge at least
+one whole 40 ns shift cycle must pass.
+
 Shift and capture hold the scan enable by case analysis on the ``link_ctl`` pad input (1 in shift,
-0 in capture), so its switching is timed in neither mode.
+0 in capture), so its switching is timed in neither mode. The flow's constraints bound every path
+from ``link_ctl`` to the scan enable (SCE) and clock-gate enable pins by the 20 ns half shift cycle,
+so placement, clock tree and routing repair hold the enable tree to it. Sign-off does not check that
+bound (design review, DR-20).
 
 The timer keeps the SCD check whatever SE holds. In func, mbist and capture the paths from the
 ``link_data`` pads to the chain heads' SCD pins are therefore bounded by the 20 ns half shift cycle
@@ -647,11 +663,15 @@ The 98 pads are placed by edge as follows.
      - 24
 
 No signal pad is bidirectional. Inputs use sg13g2_IOPadIn, the 54 panel pads sg13g2_IOPadOut16mA,
-``irq`` sg13g2_IOPadOut4mA and ``spi_miso`` sg13g2_IOPadTriOut4mA. The delay tables of
-sg13g2_IOPadOut16mA reach 15 pF, well above the 10 pF board load. The kit tables its bidirectional
-pads only up to 10 pF of total load, and sg13g2_IOPadInOut16mA adds its own 0.27 pF input pin to the
-board load, so a panel pin can't double as a scan input. The scan inputs use the link input pads
-instead (section Scan). The floorplan check holds every port to its pad cell and edge.
+``irq`` sg13g2_IOPadOut4mA and ``spi_miso`` sg13g2_IOPadTriOut4mA. Every output pin is specified for
+a 10 pF board load. The Liberty capacitance and transition limits of the output pads lie below that
+load (2.1 to 6.5 pF for sg13g2_IOPadOut16mA over the corners), so the load is bounded by the pads'
+delay tables instead, and sign-off holds the output pad pins to them (design review, DR-18). The
+delay tables of sg13g2_IOPadOut16mA reach 15 pF and those of the 4 mA pads 10 pF. The kit tables its
+bidirectional pads only up to 10 pF of total load, and sg13g2_IOPadInOut16mA adds its own 0.27 pF
+input pin to the board load, so a panel pin can't double as a scan input. The scan inputs use the
+link input pads instead (section Scan). The floorplan check holds every port to its pad cell and
+edge.
 
 The longest edge has 25 pads. With 80 um pads, a 5 um I/O filler on each side of a supply pad that
 meets another pad (six on the west and south edges), 180 um corner cells and a 140 um offset for the
@@ -684,10 +704,10 @@ Core coordinates are given from the lower-left corner of the core.
 
 .. code-block:: text
 
-    y 1920 +----------------------------------+--------+
+    y 1950 +----------------------------------+--------+
            | port A band                      |  keep- |
            |   [A0][A1]   bank A, pins south  |  out   |
-           |   [A2][A3]                       | 384 um |
+           |   [A2][A3]                       | 390 um |
            |   panel A logic                  +--------+
     west   | link rx,                [B0][B1] port B  |  east
     pads   | parser,   SPI, regs,    [B2][B3] band    |  pads
@@ -696,7 +716,7 @@ Core coordinates are given from the lower-left corner of the core.
            |   [C0][C1]   bank C, pins north          |
            |   [C2][C3]   port C band                 |
     y 0    +------------------------------------------+
-         x 0                                       x 1920
+         x 0                                       x 1950
 
 * Each bank is two rows of two macros, with a 50 um channel beside every pin edge and a 40 um gap
   between the columns. A bank is 2 x 416.64 + 40 = 873 um wide.
