@@ -3,8 +3,8 @@
 # repairs slew, load and setup (ECO_REPAIR design) or hold against the
 # constraints of one mode (ECO_MODE) at the corners in CORNERS. The new and
 # resized cells go where decap cells are removed for them, and the touched nets
-# lose their wires and get new guides. eco_route.tcl then routes the chip in
-# detail.
+# lose their wires and get new guides. eco_route.tcl then routes those nets in
+# detail and keeps the other wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(RESULTS_DIR)/5_4_eco.odb
@@ -156,8 +156,8 @@ if { $::env(ECO_REPAIR) eq "design" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -verbose
 
   # SRAM INPUT DRIVERS
-  # The chip is routed again after the ECO, and a net into an SRAM that skirts
-  # the macros can come back much longer (one data net grew from 259 to
+  # A net that the ECO touches is routed again, and a net into an SRAM that
+  # skirts the macros can come back much longer (one data net grew from 259 to
   # 448 um). The driver of every SRAM input slewing above half the inputs'
   # slow limit of 0.595 ns is upsized to a drive of 4 where its kind has one.
   set upsized 0
@@ -193,12 +193,14 @@ if { $::env(ECO_REPAIR) eq "design" } {
   # The routed chip can miss setup on the MBIST compare paths (u_mbist
   # expect_one to fail, -0.123 ns at sign-off on the rebuild's routed
   # database), which no pass before routing saw. Setup is repaired here with
-  # a margin for the detailed route that lays out every net afresh, and
-  # the wires that the repair changes are estimated at twice their RC (above).
+  # a margin for the new wires and the neighbours that the router moves
+  # around them, and the wires that the repair changes are estimated at twice
+  # their RC (above).
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 } else {
-  # The hold margin covers the new wires and the detailed route that lays out
-  # every net afresh, which moved hold by up to 0.08 ns on the rebuild. With
+  # The hold margin covers the new wires and the neighbours that the router
+  # moves; with every net laid out afresh, hold moved by up to 0.08 ns on an
+  # earlier rebuild. With
   # the slow corner loaded, the setup margin keeps hold buffers off the paths
   # whose setup they would break: a fast-corner pass alone had put them on the
   # MBIST compare path and left it at -0.244 ns after the route.

@@ -1,21 +1,36 @@
 # ECO DETAILED ROUTE
-# The router reads back none of its own wires on this kit (DRT-1010 on their
-# jogs) and assigns tracks to every net anyway, so every signal net is routed
-# again from its guides. The passes of eco.tcl left new guides on the nets
-# that they touched.
+# The passes of eco.tcl destroyed the wires of the nets that they touched and
+# left new guides on them. The router keeps every other net's wires, routes
+# the nets without wires, and rips up a neighbour only where the new wires
+# break a rule.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 set_thread_count $::env(NUM_CORES)
 
-foreach net [[ord::get_db_block] getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+    incr unrouted
   }
 }
+utl::info FLW 973 "$unrouted nets to route, the other wires are kept."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-log_cmd detailed_route {*}$route_args
+
+# A routed block can stop the router on a pin of an untouched net that has
+# no access point left (DRT-1231). The chip is then routed again from its
+# guides with every signal wire destroyed.
+if { [catch { log_cmd detailed_route {*}$route_args } message] } {
+  utl::warn FLW 974 "Routing the changed nets alone failed ($message), every signal net is routed again."
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd detailed_route {*}$route_args
+}
 
 # ANTENNAS
 set round 0
