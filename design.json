@@ -19,7 +19,8 @@
             "data": ["tests/cases/crc16_vectors.hex", "tests/cases/hdr_vectors.hex", "tests/cases/loop_vectors.hex"],
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=reset_min", "+test=link_errors", "+test=skew3",
-                         "+test=skew_beyond", "+test=loop", "+test=spi", "+test=mbist", "+test=second_review"]},
+                         "+test=skew_beyond", "+test=loop", "+test=spi", "+test=mbist", "+test=second_review",
+                         "+test=clocks"]},
   "spec": "doc/specification.rst",
   "model": "model/dhub_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],

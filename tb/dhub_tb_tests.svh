@@ -1,10 +1,17 @@
   // CHIP RESET
-  task automatic pulse_reset(real low_ns);
+  // test_mode may change only while rst_n is low, so it is set in the middle of the pulse.
+  task automatic pulse_reset(real low_ns, int new_test_mode = -1);
     for (int p = 0; p < 3; p++)
       if (armed[p])
         monitor_hold(p);
     rst_n = 1'b0;
-    #(low_ns);
+    if (new_test_mode >= 0) begin
+      #(low_ns / 2.0);
+      test_mode = 1'(new_test_mode);
+      #(low_ns / 2.0);
+    end else begin
+      #(low_ns);
+    end
     rst_n = 1'b1;
     control = 4'hF;
     cfg_h = '{800, 800, 800};
@@ -364,6 +371,7 @@
   task automatic test_skew_beyond();
     logic [31:0] value;
     int dropped;
+    int start_slot;
     int frames_before [3];
 
     // C leads A by LINES = 4 lines and comes first in each slot, so C commits its line 4 before
@@ -435,11 +443,58 @@
       if (frames_checked[p] - frames_before[p] < 2)
         fail($sformatf("lost line 0: panel %s checked %0d frames", panel_name[p], frames_checked[p] - frames_before[p]));
     check_black_counters();
+
+    // VC 1 sends no lines for one frame. The timeout vsync then finds panel B's frame stale, so B
+    // shows it black and keeps its read position at the end of the frame before. Frame bases run
+    // on, so B's next line 0 starts exactly at that position and must be accepted and shown.
+    phase("VC 1 silent for a frame");
+    spi_write(panel_reg(1, P_DROPPED), 0);
+    for (int p = 0; p < 3; p++)
+      excuse_begin(p);
+    start_slot = slot;
+    frames_before = frames_checked;
+    vc_on[1] = 1'b0;
+    stream_frames(1);
+    vc_on[1] = 1'b1;
+    fork
+      stream_frames(1);
+      begin
+        wait_wire_slot(start_slot + source_v + source_blank);
+        for (int p = 0; p < 3; p++)
+          excuse_end(p, 0);
+      end
+    join
+    drain();
+    expect_counter(panel_reg(1, P_DROPPED), 0, 0, "VC 1 back after a silent frame: panel B LINES_DROPPED");
+    for (int p = 0; p < 3; p++)
+      if (frames_checked[p] - frames_before[p] < 1)
+        fail($sformatf("VC 1 back after a silent frame: panel %s checked no frame", panel_name[p]));
+  endtask
+
+  // Stops clk from 10 ns before the CRC entry of each of the next packets is written into the FIFO
+  // until 60 ns later. Entry k of a packet is written on the second link_clk rise after it is
+  // launched. The stop is kept to three link cycles because the write side sees the read pointer
+  // two link_clk edges late, so a longer stop fills the FIFO as the write side counts it.
+  task automatic hold_clk_at_packet_ends(int packets);
+    int  first;
+    real stop_at;
+    first = packet_serial;
+    for (int k = 0; k < packets; k++) begin
+      while (!header_time.exists(first + k))
+        @(posedge link_clk);
+      stop_at = header_time[first + k] + LINK_PERIOD * real'(source_h / 2 + 3) - 10.0;
+      if (stop_at > $realtime)
+        #(stop_at - $realtime);
+      clk_run = 0;
+      #(60.0);
+      clk_run = 1;
+    end
   endtask
 
   task automatic test_link_errors();
     int good_before;
     int value;
+    int crc_before;
     int maybe;
 
     bring_up(512, 64, 6, 0, 2);
@@ -508,6 +563,21 @@
       excuse_end(p, 1);
     stream_frames(3);
     drain();
+
+    // clk stopped for 60 ns around the end of a packet, so that the CRC entry and the idle entry
+    // behind it wait in the FIFO together and reach the parser in consecutive cycles
+    phase("clk held at packet ends");
+    read_counter(REG_CRC_ERRORS, crc_before);
+    good_before = packets_good;
+    fork
+      stream_frames(1);
+      hold_clk_at_packet_ends(6);
+    join
+    drain();
+    expect_counter(REG_CRC_ERRORS, crc_before, crc_before, "CRC_ERRORS after packets whose ends waited in the FIFO");
+    spi_expect(REG_LINK_STATUS, 32'h0, "LINK_STATUS after clk was held for 60 ns");
+    if (packets_good - good_before < 6)
+      fail($sformatf("clk held at packet ends: only %0d packets sent", packets_good - good_before));
 
     // counters
     maybe = 0;
@@ -615,6 +685,7 @@
   task automatic test_reset_min();
     logic [31:0] value;
     real offset;
+    int serial;
 
     // random start: clocks and link noise run before the first reset
     #(200.0 + real'($urandom_range(800)));
@@ -683,6 +754,42 @@
     end
     drain();
     require_frames(3);
+
+    // rst_n with link_clk stopped in mid-packet and clk running. link_clk comes back only after
+    // LINK_RESET has been released, so the link side must have been reset with its clock stopped.
+    // Three stops a few link cycles apart leave the FIFO pointers in different places.
+    phase("rst_n with link_clk stopped");
+    for (int trial = 0; trial < 3; trial++) begin
+      push_idle(2);
+      serial = packet_serial;
+      push_packet(0, 300 + trial, 1, source_h, K_GOOD);
+      push_idle(1);
+      while (current_serial != serial)
+        @(posedge link_clk);
+      repeat (source_h / 4 + 5 * trial) @(posedge link_clk);
+      link_run = 0;
+      link_entries.delete();
+      link_serials.delete();
+      link_heads.delete();
+      #(50.0);
+      pulse_reset(RESET_MIN);
+      #(RESET_MIN);
+      write_control(1'b0, 3'b111);
+      #(1000.0);
+      spi_expect(REG_LINK_STATUS, 32'h0, "LINK_STATUS after rst_n with link_clk stopped");
+
+      // the first packets after link_clk is back, at the reset length of 800 pixels
+      push_idle(4);
+      for (int vc = 0; vc < 3; vc++)
+        push_packet(vc, 310 + trial, vc, 800, K_GOOD);
+      link_run = 1;
+      wait_link_idle();
+      expect_counter(REG_LINES_ACCEPTED, 3, 3, "LINES_ACCEPTED after rst_n with link_clk stopped");
+      expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after rst_n with link_clk stopped");
+      expect_counter(REG_HEADER_ERRORS, 0, 0, "HEADER_ERRORS after rst_n with link_clk stopped");
+      expect_counter(REG_FRAMING_ERRORS, 0, 0, "FRAMING_ERRORS after rst_n with link_clk stopped");
+      spi_expect(REG_LINK_STATUS, 32'h0, "LINK_STATUS after traffic that followed rst_n with link_clk stopped");
+    end
   endtask
 
   // Every panel runs 12% slower than the source, so within a frame the reader falls behind, the fill
@@ -901,18 +1008,104 @@
     if (irq !== 1'b0)
       fail("irq high after IRQ_STATUS was cleared");
 
-    // test mode: every panel pad is an output pad and keeps driving; scan
-    // enable and scan data come in on link_ctl and link_data instead
-    test_mode = 1'b1;
-    #(20.0);
-    if ($isunknown({pa_de, pa_data, pb_de, pb_data, pc_de, pc_data}))
-      fail($sformatf("test mode: panel pads read %b/%04h %b/%04h %b/%04h, not all driven",
+    // test mode, entered and left only while rst_n is low: every panel pad is an output pad and
+    // keeps driving, low while the panels are in PANEL_RESET; scan enable and scan data come in on
+    // link_ctl and link_data instead
+    pulse_reset(RESET_MIN, 1);
+    #(RESET_MIN);
+    if ({pa_de, pa_data, pb_de, pb_data, pc_de, pc_data} !== '0)
+      fail($sformatf("test mode: panel pads read %b/%04h %b/%04h %b/%04h, expected driven low",
                      pa_de, pa_data, pb_de, pb_data, pc_de, pc_data));
-    test_mode = 1'b0;
-    #(20.0);
-    pulse_reset(RESET_MIN);
+    pulse_reset(RESET_MIN, 0);
     #(RESET_MIN);
     spi_expect(REG_ID, DESIGN_ID, "ID after test mode and rst_n");
+  endtask
+
+  // PANEL CLOCK PHASE
+  // pa_clk is the inverse of the divider taken on the falling clk edge, so at a rising clk edge it
+  // is high exactly when the panel clocks rise at that edge.
+  task automatic wait_clk_edge(bit rising);
+    do
+      @(posedge clk);
+    while (pa_clk !== rising);
+  endtask
+
+  // Waits so that an action which takes lead_ns from now lands 2 ns after a clk edge at which the
+  // panel clocks rise (rising = 1) or fall; target is the landing time.
+  task automatic align_to_panel_clock(bit rising, real lead_ns, output real target);
+    real edge_time;
+    int  pairs;
+    wait_clk_edge(rising);
+    edge_time = $realtime;
+    pairs = int'($ceil((lead_ns - 2.0) / (2.0 * clk_period)));
+    if (pairs < 0)
+      pairs = 0;
+    target = edge_time + 2.0 + 2.0 * clk_period * real'(pairs);
+    #(target - lead_ns - $realtime);
+  endtask
+
+  // Releases all panels with the CONTROL write landing near a rising or a falling panel clock edge,
+  // sends line 0 on every VC and waits for line 0 on all three ports.
+  task automatic release_for_line_zero(bit rising, int frame, string what);
+    real target;
+    real deadline;
+    int  starts [3];
+    starts = frame_starts;
+    align_to_panel_clock(rising, 47.5 * SPI_PERIOD, target);
+    write_control(1'b0, 3'b000);
+    for (int p = 0; p < 3; p++)
+      monitor_release(p, 1000);
+    push_idle(2);
+    for (int vc = 0; vc < 3; vc++)
+      push_packet(vc, frame, 0, cfg_h[vc], K_GOOD);
+    deadline = $realtime + 100000.0;
+    do
+      #(100.0);
+    while ((frame_starts[0] == starts[0] || frame_starts[1] == starts[1] || frame_starts[2] == starts[2])
+           && $realtime < deadline);
+    if (frame_starts[0] == starts[0] || frame_starts[1] == starts[1] || frame_starts[2] == starts[2]) begin
+      fail($sformatf("%s: line 0 not shown on all three ports", what));
+      return;
+    end
+    // the same cycle on all three ports
+    if (frame_first[1][starts[1]] != frame_first[0][starts[0]] || frame_first[2][starts[2]] != frame_first[0][starts[0]])
+      fail($sformatf("%s: first pixel of line 0 at %0.3f, %0.3f and %0.3f ns on panels A, B and C", what,
+                     frame_first[0][starts[0]], frame_first[1][starts[1]], frame_first[2][starts[2]]));
+  endtask
+
+  task automatic test_clocks();
+    string edge_name [2] = '{"falling", "rising"};
+    real target;
+    int  frame;
+
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    spi_expect(REG_ID, DESIGN_ID, "ID after reset");
+    for (int p = 0; p < 3; p++) begin
+      monitor_arm(p, 1000);
+      held[p] = 1'b1;
+    end
+
+    // The panel clocks must come out of every rst_n in phase, whatever state the reset found. The
+    // three resets start 2 ns after a rising panel clock edge and the second is one clk period
+    // longer, so a divider flop that missed its reset would leave the first and the third in
+    // opposite states. After those two the panels are released once near each panel clock phase,
+    // and line 0 must start in the same clk cycle on all three ports.
+    frame = 700;
+    for (int r = 0; r < 3; r++) begin
+      phase($sformatf("rst_n of %0.2f ns", RESET_MIN + ((r == 1) ? clk_period : 0.0)));
+      align_to_panel_clock(1'b1, 0.0, target);
+      pulse_reset(RESET_MIN + ((r == 1) ? clk_period : 0.0));
+      #(RESET_MIN);
+      if (r == 1)
+        continue;
+      for (int q = 0; q < 2; q++) begin
+        release_for_line_zero(q[0], frame, $sformatf("after rst_n %0d, release on a %s panel clock edge", r,
+                                                    edge_name[q]));
+        frame++;
+        hold_panels(3'b111);
+      end
+    end
   endtask
 
   real irq_rise = 0.0;
@@ -1055,6 +1248,7 @@
       "spi":           test_spi();
       "mbist":         test_mbist();
       "second_review": test_second_review();
+      "clocks":        test_clocks();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     monitor_report();
