@@ -110,6 +110,12 @@ modes = ["func", "mbist"]
 reason = "The SPI registers release straight from rst_n because spi_sclk is stopped then: the first chip select comes at least 100 ns after rst_n rises."
 
 [[crossing]]
+scheme = "other"
+from = ["link_data"]
+to = ["u_core.u_link_rx.fall_data", "u_core.u_link_rx.rise_data"]
+reason = "link_data is source-synchronous to link_clk and timed by its input delays on both edges (in shift and capture against clk, by the tester's window). Its bound to the chain heads' SCD pins (set_max_delay to those pins alone) makes the check take the port for an asynchronous input."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_reg_file.link_reset"]
 modes = ["func", "mbist"]
