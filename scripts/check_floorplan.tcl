@@ -155,16 +155,20 @@ set pad_masters {
   {spi_miso} sg13g2_IOPadTriOut4mA
   {p[abc]_*} sg13g2_IOPadOut16mA
 }
+# The port nets reach the pad cells through the bond pads, and the pad ring
+# marks them special, so every port net is read.
 set signal_pads 0
+set signal_ports 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   set net [$bterm getNet]
-  if { $net == "NULL" || [$net isSpecial] } {
+  if { $net == "NULL" || [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
+  incr signal_ports
   set pads {}
   foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] eq "pad" } {
+    if { [[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
       lappend pads [[$iterm getInst] getMaster]
     }
   }
@@ -185,7 +189,10 @@ foreach bterm [$block getBTerms] {
     incr signal_pads
   }
 }
-puts "Pad masters: $signal_pads signal pads as planned"
+puts "Pad masters: $signal_pads of $signal_ports signal ports on their planned pad cells"
+if { $signal_ports == 0 } {
+  fail "no signal port found for the pad master check"
+}
 
 # MACROS
 foreach inst [$block getInsts] {
