@@ -247,9 +247,11 @@ time, or the 25 MHz shift clock. The faults found are listed below.
    * - DR-26
      - The board loads of ``irq`` and ``spi_miso`` are not stated.
      - low
-     - The 10 pF of the specification applies to every output, and the constraints load every
-       output with it. Both pads are among the output pad pins that sign-off holds to their tables.
-     - sign-off electrical check
+     - The constraints load every output with 10 pF, and both pads are among the output pad pins
+       that sign-off holds to their tables. Open for ``spi_miso``: its tristate pad is tabled to
+       10 pF in total and adds its own 0.17 pF pin, so it reads 10.17 pF. The requirements give
+       10 pF for the panel outputs alone, so the MISO load still has to be stated inside the tables.
+     - sign-off electrical check, run preeco (``irq`` passes, ``spi_miso`` fails)
    * - DR-27
      - The rise and fall delays of the ``clk`` pad differ (0.13 to 0.37 ns against 0.68 to 2.39 ns),
        which moves the falling-edge registers against the rising-edge ones.

@@ -286,9 +286,11 @@ All budgets hold at the pins with the loads above, at every corner.
      - none
      - asynchronous, active low, at least 100 ns
 
-In the latest landed sign-off run (run base at flow commit 2f196c0) every port budget above was met
-in every mode at every corner. Its worst setup slack was +0.112 ns (capture mode, ``link_data`` to
-a falling-edge capture register) and its worst hold slack +0.036 ns at the fast corner.
+In the latest whole sign-off run (run preeco at flow commit af633bb, the routed database before
+the ECO stage) every port budget above was met in every mode at every corner. Its worst setup slack
+was +0.012 ns (capture mode, SPI address to read value) and +0.154 ns in func. Its hold missed by
+0.310 ns on three endpoints in func and mbist, which the ECO stage repairs; that stage has not
+completed on the committed flow (README).
 
 Reset and first access
 ======================
@@ -360,9 +362,9 @@ grid fed only at the VDD and VSS pads. The targets apply at 1.25 times the workl
 DCCURRENTDENSITY. Drop and current scale with the power, so the figures at 1.25 times it below are
 the measured ones multiplied by 1.25.
 
-The figures are those of run base at flow commit 2f196c0, the latest landed run. That run had
-TopMetal1 straps of 4 um every 40 um and a clock tree of sg13g2_buf_16. The committed flow has
-2.5 um straps every 20 um and a tree of sg13g2_buf_8, and its run has not ended yet.
+The figures are those of run preeco at flow commit af633bb, the committed flow's routed database
+before its ECO stage, with TopMetal1 straps of 2.5 um every 20 um and a clock tree of sg13g2_buf_8.
+The ECO stage adds about 240 cells and should move them little.
 
 .. list-table::
    :header-rows: 1
@@ -373,40 +375,39 @@ TopMetal1 straps of 4 um every 40 um and a clock tree of sg13g2_buf_16. The comm
      - at 1.25 times it
      - limit there
    * - power, whole chip
-     - 133.2 mW
-     - 166.5 mW
+     - 113.3 mW
+     - 141.6 mW
      - 
    * - of it in the pads
-     - 80.8 mW
-     - 101.0 mW
+     - 72.3 mW
+     - 90.3 mW
      - 
    * - of it in the core supply VDD
-     - 52.3 mW (43.6 mA at 1.20 V)
-     - 65.4 mW
+     - 41.0 mW (34.2 mA at 1.20 V)
+     - 51.3 mW
      - 
    * - static IR drop, VDD
+     - 0.29% (3.47 mV)
      - 0.36% (4.33 mV)
-     - 0.45% (5.41 mV)
      - 2%
    * - static IR drop, VSS
-     - 0.28%
-     - 0.35%
+     - 0.21% (2.54 mV)
+     - 0.26%
      - 2%
    * - current density, worst segment (a VSS Metal1 rail), share of DCCURRENTDENSITY
-     - 77.8%
-     - 97.3%
+     - 34.1%
+     - 42.6%
      - 70%
    * - current density, every other layer and cut, share of DCCURRENTDENSITY
-     - at most 10.5% (TopMetal1)
-     - at most 13.2%
+     - at most 8.2% (TopMetal1)
+     - at most 10.3%
      - 70%
 
 The project's current-density check reports each segment against 56% of DCCURRENTDENSITY at the
-workload's current, and read 139% on the worst Metal1 segment and at most 18.8% on TopMetal1. The
-table gives the same figures as shares of DCCURRENTDENSITY. The Metal1 rail segment is the one miss
-of that run. It lies under two large clock buffers in adjacent rows, between via stacks 40 um
-apart. The finer TopMetal1 straps halve the cells on one rail segment and the smaller clock buffers
-draw less current, and the rebuild will show whether that closes it.
+workload's current, and read 60.9% on the worst Metal1 segment (a VSS rail at 1,792.2, 453.3 um) and
+at most 14.7% on TopMetal1. The table gives the same figures as shares of DCCURRENTDENSITY. With
+4 um straps every 40 um and a tree of sg13g2_buf_16 (run base at 2f196c0) the worst Metal1 segment,
+under two large clock buffers in adjacent rows, read 139%.
 
 Test access
 ===========
@@ -449,8 +450,8 @@ pulse or shift edge. The enable's switching is not timed at sign-off, and the fl
 to half a shift cycle. The stitching report of the
 final netlist gives each chain's length and its falling-edge flops. A chain that starts with
 falling-edge flops takes its first bit in the cycle in which it is driven, so it shifts in one cycle
-less than its length. In run base at flow commit 2f196c0, before the scan inputs moved to the link
-pads, the chains held 294 or 295 flops.
+less than its length. In run preeco the chains hold 294 or 295 flops, from the link_data pads to
+the pc_data port registers, and all 16 shift intact on the final netlist.
 
 MBIST
 -----
@@ -556,9 +557,11 @@ Known limits
 ============
 
 * The design is not signed off. The power, IR drop, current density and slack figures in these
-  notes come from run base at flow commit 2f196c0, before the panel pads became output pads and
-  before the grid and clock tree changes. They will be replaced by those of the committed flow's
-  run.
+  notes come from run preeco (flow af633bb), the committed flow's routed database before its ECO
+  stage, whose full reroute did not converge. Hold (-0.310 ns), the SRAM pins' slew and load, one
+  clock pin at 164.6 ps and spi_miso's load are open (README).
+* spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
+  load MISO with less than 9.8 pF for the pad's delay to stay inside its tables.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line. Longer lines absorb less, and
   above 804 pixels a panel drops lines at 3 lines of skew. Beyond the limit lines are dropped and
   FRAMELOCK_STATUS flags the late panel.
