@@ -63,8 +63,8 @@ design pass's long-wire buffers (``wire170xx``, sg13g2_buf_8). The resizer put t
 macros, and the ECO then moved each to the nearest run of decap cells, in the rows beside the bank.
 Each net now crosses a macro (from y = 1,750 to 1,990 um, for example), where only Metal5, between
 the SRAM grid's 2 um straps every 10 um, and TopMetal1 are free. The first antenna round, in the
-same session, stalled between 44 and 100 violations, and make was still in the second round when
-the records were written. The first detailed route, without these nets, had converged in 10
+same session, stalled between 44 and 100 violations, and so did the second and third. make was
+stopped in the third round (52 to 79 violations). The first detailed route, without these nets, had converged in 10
 iterations. The next fix is to stop the design pass from buffering across a macro. Candidates are
 a repair before routing with the SRAM nets' real length, or buffers placed at the macro's edge
 with the net rerouted around it. Neither was tried.
