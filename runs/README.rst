@@ -29,7 +29,7 @@ base, hold by corner      fb2ce41 3b2b079 detailed                              
 base, ECO by corner       2f196c0 3b2b079 GDS and      +0.112   0        +0.036        0        0 router, 47,465 cells,
                                           sign-off     capture           (func, fast)           0 deck    736,931 um2,
                                                                                                           44.6% of the core
-base, closure rebuild     af633bb efd5c5b global route +0.026   0        -0.261        0                  47,943 cells
+base, closure rebuild     af633bb efd5c5b global route +0.026   0        -0.261        0                  47,943 instances
                                                        (func)            (func, slow)
 base, closure rebuild     af633bb efd5c5b ECO route                                             27 router
                                           (stopped)                                             after 64
@@ -56,7 +56,8 @@ Records:
 
 - ``closure_rebuild.rst``: the rebuild from an empty build with the output-only panel pads, the
   buf_8 tree and the finer TopMetal1 straps, the ECO route that did not converge, and the sign-off
-  of the database before the ECO (run preeco), with the worst paths.
+  of the database before the ECO (run preeco).
+- ``preeco_worst_paths.rst``: run preeco's worst setup and hold paths, from sign-off's reports.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the

@@ -94,7 +94,7 @@ own-checks FLOW_VARIANT=preeco OWN_CURRENTS=build/signoff/preeco/ir``::
     current-density: all segments and vias within 56% of DCCURRENTDENSITY
     own-checks: all passed on /work/main/build/flow/results/ihp-sg13g2/dhub/preeco/6_final.odb
 
-Results against the fixes:
+Results against the fixes (worst paths in ``preeco_worst_paths.rst``):
 
 ================================= ========================== ==========================================
 item                              run base at 2f196c0        run preeco at af633bb

@@ -44,8 +44,8 @@ off in full. Run base at 2f196c0 is the previous design, with bidirectional pane
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (2 survivors in `runs/mutants.rst`, one argued equivalent) | run preeco (af633bb) | met |
 | equivalence, structure | final netlist against synthesis and RTL | pass (items under test_mode = 0) | run preeco (af633bb) | met |
 | crossings | every crossing listed or synchronised | 11 of 14 in run preeco: link_data taken for an asynchronous input; listed since, 15 of 15 on the same database (`--only crossings`) | run preeco (af633bb), configuration 08ce651 | met on rerun of the check |
-| core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.154 ns in func and mbist, +0.012 ns in capture (SPI address to read value) | run preeco (af633bb) | met |
-| hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.310 ns at the slow corner in func and mbist, 3 endpoints (no ECO); shift and capture +0.030 ns | run preeco (af633bb) | open (ECO stage) |
+| core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.154 ns in func and mbist, +0.012 ns in capture (SPI address to read value) | run preeco (af633bb), `runs/preeco_worst_paths.rst` | met |
+| hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.310 ns at the slow corner in func and mbist, 3 endpoints (no ECO); shift and capture +0.030 ns | run preeco (af633bb), `runs/preeco_worst_paths.rst` | open (ECO stage) |
 | port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | every port budget and skew item met; worst port skew item 0.933 ns | run preeco (af633bb) | met |
 | clock slew | 150 ps at typical | 164.6 ps on one register's clock pin, 4,807 of 4,808 pins within | run preeco (af633bb) | open |
 | electrical limits | Liberty's and the SDC's slew, capacitance, fanout 8 on clocks too | no panel pad outside its tables; spi_miso's tristate pad at 10.17 pF (tables end at 10 pF); 34 SRAM input slews and SRAM output loads before the ECO | run preeco (af633bb) | open |
