@@ -97,6 +97,7 @@ PANEL_CLOCKS = pa_pclk pb_pclk pc_pclk pa_clk pb_clk pc_clk
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-4_1_cts do-4_cts
 	$(HOLD) RUN_LOG_NAME_STEM=4_2_hold_func HOLD_MODE=func CORNERS="slow fast" HOLD_SKIP="$(PANEL_CLOCKS)"
+	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel_slow HOLD_MODE=func CORNERS=slow HOLD_SKIP="clk link_clk spi_sclk"
 	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel HOLD_MODE=func CORNERS=fast HOLD_SKIP="clk link_clk spi_sclk"
 	$(HOLD) RUN_LOG_NAME_STEM=4_4_hold_shift HOLD_MODE=shift CORNERS="slow fast" HOLD_SKIP=
 	touch $@

@@ -36,6 +36,9 @@ set_timing_derate -late 1.05 -net_delay
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n test_mode link_* spi_sclk spi_cs_n spi_mosi}]
 set_load 10.0 [all_outputs]
+# The kit's tristate pads are tabled to 10 pF of total load with their own pin
+# (0.17 pF), so the MISO board net is held to 9.5 pF.
+set_load 9.5 [get_ports spi_miso]
 set_max_fanout 8 [current_design]
 
 # LINK

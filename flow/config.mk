@@ -115,9 +115,10 @@ export SPARE_DISTANCE_MAX = 250
 # CORNERS joined by '+'; SKIP leaves out hold to the panel clocks (panel),
 # to every other clock (core) or none. With the slow and the fast corner in one
 # session, the panel clocks' dividers carry the slow latency at the fast corner
-# too, so their hold is repaired at the fast corner alone.
-export ECO_PASSES = design:func:slow:none hold:func:slow+fast:panel hold:func:fast:core \
-  hold:mbist:slow+fast:panel hold:mbist:fast:core hold:shift:slow+fast:none hold:capture:slow+fast:none
+# too, so their hold is repaired at each corner alone.
+export ECO_PASSES = design:func:slow:none hold:func:slow+fast:panel hold:func:slow:core hold:func:fast:core \
+  hold:mbist:slow+fast:panel hold:mbist:slow:core hold:mbist:fast:core hold:shift:slow+fast:none \
+  hold:capture:slow+fast:none
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.08
 

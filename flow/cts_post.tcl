@@ -101,6 +101,33 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 994 "Inserted $split buffers under clock buffers with a fanout above 8."
 
+# LONG TREE NETS
+# Some upper tree nets run 600 to 1,600 um to their leaf buffers and also clock
+# registers near their driver. Behind a sg13g2_buf_8 such a net gave one
+# register 164.6 ps of clock slew at the typical corner (at most 150), so their
+# drivers become sg13g2_buf_16. They lie far apart, so no two share a rail.
+set upsized 0
+set wide_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [$net getSigType] ne "CLOCK" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $span > [ord::microns_to_dbu 600] && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_8" } {
+    [$driver getInst] swapMaster $wide_buffer
+    incr upsized
+  }
+}
+utl::info FLW 986 "$upsized drivers of tree nets longer than 600 um upsized to sg13g2_buf_16."
+
 source $::env(PROJECT_FLOW_DIR)/clock_balance.tcl
 
 # SETUP REPAIR ON THE BUILT TREE

@@ -45,6 +45,15 @@ detailed_placement
 check_placement -verbose
 utl::info FLW 995 "Placed $count antenna diodes at the SRAMs."
 
+# REPAIR MARGINS
+# Extracted after detailed routing, nets at the SRAMs read up to 1.6 times the
+# load and slew that this stage estimated (run preeco: A_DOUT pins at 95 fF for
+# a limit of 64, A_DIN pins up to 0.76 ns for 0.595), because they run around
+# the macros. The repairs of this stage keep that much in hand, so that the ECO
+# finds no slew or load to repair.
+set ::env(CAP_MARGIN) 45
+set ::env(SLEW_MARGIN) 50
+
 # SETUP-ONLY REPAIR
 # Both corners are loaded here, so hold repair would see the panel clocks with
 # the slow corner's divider latency at the fast corner and add chains that no

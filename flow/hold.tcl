@@ -3,9 +3,12 @@
 # corner's latency up to its divider at the fast corner too, and hold repair
 # then strings delay chains onto the paths that it captures. With the fast
 # corner alone, hold repair cannot see setup at the slow corner and delays the
-# critical paths instead. So the functional mode is repaired twice: with both
-# corners for every clock but the panel clocks, and with the fast corner alone
-# for the panel clocks. HOLD_SKIP names the capture clocks left out of a
+# critical paths instead. So the functional mode is repaired three times: with
+# both corners for every clock but the panel clocks, and with the slow and then
+# the fast corner alone for the panel clocks. The slow pass is needed because a
+# port register is clocked through the divider and its test multiplexer about
+# 1.3 ns after the reader registers at the slow corner, and its hold missed by
+# 0.31 ns there while the fast corner passed. HOLD_SKIP names the capture clocks left out of a
 # session. Shift reads the shift constraints, since the link, SPI and port
 # registers and the scan hops between clock domains share clk only in test mode.
 source $::env(SCRIPTS_DIR)/util.tcl
