@@ -247,11 +247,12 @@ time, or the 25 MHz shift clock. The faults found are listed below.
    * - DR-26
      - The board loads of ``irq`` and ``spi_miso`` are not stated.
      - low
-     - The constraints load every output with 10 pF, and both pads are among the output pad pins
-       that sign-off holds to their tables. Open for ``spi_miso``: its tristate pad is tabled to
-       10 pF in total and adds its own 0.17 pF pin, so it reads 10.17 pF. The requirements give
-       10 pF for the panel outputs alone, so the MISO load still has to be stated inside the tables.
-     - sign-off electrical check, run preeco (``irq`` passes, ``spi_miso`` fails)
+     - The constraints load ``irq`` with 10 pF and ``spi_miso`` with 9.5 pF, and both pads are among
+       the output pad pins that sign-off holds to their tables. Every tristate pad of the kit is
+       tabled to 10 pF in total and sg13g2_IOPadTriOut4mA adds its own 0.17 pF pin, so at 10 pF
+       ``spi_miso`` read 10.17 pF (run preeco). The specification now states at most 9.5 pF of
+       MISO board load, since the requirements give 10 pF for the panel outputs alone.
+     - sign-off electrical check
    * - DR-27
      - The rise and fall delays of the ``clk`` pad differ (0.13 to 0.37 ns against 0.68 to 2.39 ns),
        which moves the falling-edge registers against the rising-edge ones.

@@ -187,8 +187,8 @@ these ten pads and nowhere else, so a missing bond wire raises the drop near its
 Board load and drive
 ====================
 
-The chip is timed with every output pin loaded by 10 pF and every input pin driven as by a
-sg13g2_buf_4 at the pad. The figures below come from the kit's pad Liberty.
+The chip is timed with every output pin but ``spi_miso`` loaded by 10 pF, ``spi_miso`` by 9.5 pF,
+and every input pin driven as by a sg13g2_buf_4 at the pad. The figures below come from the kit's pad Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -205,15 +205,16 @@ sg13g2_buf_4 at the pad. The figures below come from the kit's pad Liberty.
      - 10 pF timed, delay tables up to 10 pF
    * - ``spi_miso``
      - sg13g2_IOPadTriOut4mA
-     - 10 pF timed, delay tables up to 10 pF, floats while ``spi_cs_n`` is high
+     - 9.5 pF timed, delay tables up to 10 pF with the pad's own 0.17 pF, floats while
+       ``spi_cs_n`` is high
    * - every input (24)
      - sg13g2_IOPadIn
      - about 0.22 pF at the pad, input transition tabled up to 2.5 ns
 
 The Liberty capacitance limit of the output pads (4.2 pF for the 16 mA pad and 1.1 pF for the 4 mA
 pads at the typical corner) lies below any board load. Sign-off therefore holds those pins to the
-range of their delay tables instead. Keep ``irq`` and ``spi_miso`` at 10 pF or less, since that is the
-end of their tables. ``spi_miso`` needs a pull resistor on the board if the host's input must not
+range of their delay tables instead. Keep ``irq`` at 10 pF or less and ``spi_miso`` at 9.5 pF or
+less, since that is the end of their tables. ``spi_miso`` needs a pull resistor on the board if the host's input must not
 float between frames.
 
 The 18 lines of a panel port (clock, DE and 16 data) should be matched in length and load, because
@@ -561,13 +562,12 @@ Known limits
   stage, whose full reroute did not converge. Hold (-0.310 ns), the SRAM pins' slew and load, one
   clock pin at 164.6 ps and spi_miso's load are open (README).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
-  load MISO with less than 9.8 pF for the pad's delay to stay inside its tables.
+  load MISO with at most 9.5 pF, the load it is timed with.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line. Longer lines absorb less, and
   above 804 pixels a panel drops lines at 3 lines of skew. Beyond the limit lines are dropped and
   FRAMELOCK_STATUS flags the late panel.
 * A DE-mode bridge that ends a line on DE low is not supported (section Panel bridge).
 * The geometry and loop registers of a running panel must not be written.
-* ``irq`` and ``spi_miso`` are tabled only up to 10 pF of load.
 * No simultaneous switching budget has been derived or checked for the 54 panel outputs at 16 mA on
   four IOVDD and four IOVSS pads. The kit gives no package or pad ring resistance data for it.
 * The Liberty timing models carry no arcs for the panel ports (section Hand-off views).

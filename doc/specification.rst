@@ -663,8 +663,10 @@ The 98 pads are placed by edge as follows.
      - 24
 
 No signal pad is bidirectional. Inputs use sg13g2_IOPadIn, the 54 panel pads sg13g2_IOPadOut16mA,
-``irq`` sg13g2_IOPadOut4mA and ``spi_miso`` sg13g2_IOPadTriOut4mA. Every output pin is specified for
-a 10 pF board load. The Liberty capacitance and transition limits of the output pads lie below that
+``irq`` sg13g2_IOPadOut4mA and ``spi_miso`` sg13g2_IOPadTriOut4mA. Every output pin but ``spi_miso``
+is specified for a 10 pF board load. The kit tables every tristate pad only up to 10 pF of total
+load, and sg13g2_IOPadTriOut4mA adds its own 0.17 pF pin, so ``spi_miso`` is specified for a board
+load of at most 9.5 pF. The requirements give no SPI load. The Liberty capacitance and transition limits of the output pads lie below that
 load (2.1 to 6.5 pF for sg13g2_IOPadOut16mA over the corners), so the load is bounded by the pads'
 delay tables instead, and sign-off holds the output pad pins to them (design review, DR-18). The
 delay tables of sg13g2_IOPadOut16mA reach 15 pF and those of the 4 mA pads 10 pF. The kit tables its

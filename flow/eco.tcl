@@ -147,13 +147,65 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REPAIR
-# A design pass repairs slew and load at the slow corner, where sign-off
-# finds them. The SRAM inputs' typical limit is 80% of the slow one
-# (SLEW_MARGIN), and the antenna diodes beside the loads of an SRAM output
-# count as load. Hold passes follow in sessions of their own, which see the
-# new nets at their plain estimate.
-if { $::env(ECO_REPAIR) eq "design" } {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20 -verbose
+# A design pass repairs slew and load at the slow corner. The SRAM inputs'
+# limits at the typical and fast corners are 80% and 64% of the slow one, but
+# their slews there are about 59% and 34% of the slow ones (run preeco), so
+# the slow corner binds. The margins of 10% cover the full reroute, and the
+# antenna diodes beside the loads of an SRAM output count as load. Hold passes
+# follow in sessions of their own, which see the new nets at their plain
+# estimate.
+if { $::env(ECO_REPAIR) eq "resize" } {
+  # DRIVERS FIRST
+  # A buffer that the resizer puts on a net across a macro is placed beside
+  # the macro, and its new net then crosses the macro on Metal5 and TopMetal1
+  # among the supply straps (run base: 27 shorts that the router never
+  # cleared). Each pin over its slew or load limit is therefore mended at its
+  # driver first, which is upsized up to four times its drive where its kind
+  # allows. The design pass that follows, in a session of its own since the
+  # estimator refuses a resized net with extracted parasitics (EST-0104),
+  # buffers what is left, mostly SRAM outputs, whose loads lie on their own
+  # side of the macro.
+  with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+  set mended [dict create]
+  set resized 0
+  foreach line [split $violations \n] {
+    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 966 "No instance $inst_name in the database."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net == "NULL" || [$net isSpecial] || [dict exists $mended [$net getName]] } {
+      continue
+    }
+    dict set mended [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if { [regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive] && ![string match *IOPad* $kind] } {
+      set target ""
+      foreach size {2 4 8 16} {
+        if { $size > $drive && $size <= 4 * $drive && [[ord::get_db] findMaster ${kind}_$size] != "NULL" } {
+          set target ${kind}_$size
+        }
+      }
+      if { $target ne "" } {
+        replace_cell [$driver_inst getName] $target
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 965 "$resized drivers upsized."
+} elseif { $::env(ECO_REPAIR) eq "design" } {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 
   # SRAM INPUT DRIVERS
   # A net that the ECO touches is routed again, and a net into an SRAM that
@@ -343,6 +395,37 @@ dict for {name net} $reroute {
   }
 }
 utl::info FLW 962 "[dict size $reroute] nets to reroute."
+
+# A rerouted net whose pins lie on both sides of a macro must cross it among
+# the supply straps.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set crossing 0
+dict for {name net} $reroute {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  foreach box $macro_boxes {
+    if { [tcl::mathfunc::min {*}$ys] < [$box yMin] && [tcl::mathfunc::max {*}$ys] > [$box yMax]
+         && [tcl::mathfunc::min {*}$xs] < [$box xMax] && [tcl::mathfunc::max {*}$xs] > [$box xMin] } {
+      utl::warn FLW 967 "Rerouted net $name crosses a macro."
+      incr crossing
+      break
+    }
+  }
+}
+utl::info FLW 968 "$crossing rerouted nets cross a macro."
 
 global_route -end_incremental
 

@@ -22,7 +22,9 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
 # A routed block can stop the router on a pin of an untouched net that has
 # no access point left (DRT-1231). The chip is then routed again from its
 # guides with every signal wire destroyed.
-if { [catch { log_cmd detailed_route {*}$route_args } message] } {
+if { $unrouted == 0 } {
+  utl::info FLW 975 "No net to route, the routed database is kept."
+} elseif { [catch { log_cmd detailed_route {*}$route_args } message] } {
   utl::warn FLW 974 "Routing the changed nets alone failed ($message), every signal net is routed again."
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
