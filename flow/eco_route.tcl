@@ -19,9 +19,13 @@ utl::info FLW 973 "$unrouted nets to route, the other wires are kept."
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
-# A routed block can stop the router on a pin of an untouched net that has
-# no access point left (DRT-1231). The chip is then routed again from its
-# guides with every signal wire destroyed.
+# The router refuses its own wires read back from this database (DRT-1010 on
+# the pin-access stubs at the SRAM and pad pins), and can stop on a pin of an
+# untouched net that has no access point left (DRT-1231). The chip is then
+# routed again as at the route stage, with every signal wire destroyed and a
+# full global route first. From the incremental guides of the ECO passes
+# alone, the same reroute still had 11 to 27 Metal5 and TopMetal1 shorts after
+# 64 iterations, where the route stage's own global route had converged in 11.
 if { $unrouted == 0 } {
   utl::info FLW 975 "No net to route, the routed database is kept."
 } elseif { [catch { log_cmd detailed_route {*}$route_args } message] } {
@@ -31,6 +35,9 @@ if { $unrouted == 0 } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+  log_cmd pin_access
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
   log_cmd detailed_route {*}$route_args
 }
 
