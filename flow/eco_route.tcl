@@ -42,11 +42,20 @@ if { $unrouted == 0 } {
 }
 
 # ANTENNAS
+# The route stage's rounds left the same two nets in four rounds of eight
+# minutes each, so the rounds stop once a round removes no violation.
 set round 0
-while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+set violations [check_antennas]
+while { $violations > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
   log_cmd detailed_route {*}$route_args
   incr round
+  set previous $violations
+  set violations [check_antennas]
+  if { $violations >= $previous } {
+    utl::warn FLW 976 "Antenna round $round left $violations nets, the rounds stop."
+    break
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if { ![design_is_routed] } {
