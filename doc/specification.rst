@@ -749,7 +749,10 @@ Power grid
   segment, and their via stacks take 12.5% of the vertical tracks. Narrower straps leave no room
   for a TopVia1 onto the Metal5 straps.
 * The clock tree is built from sg13g2_buf_8 to lower the current into those rail segments. It has
-  half the input capacitance and internal power of sg13g2_buf_16.
+  half the input capacitance and internal power of sg13g2_buf_16. Tree nets that run more than
+  600 um are driven by sg13g2_buf_16, because a register near the driver of such a net saw 164.6 ps
+  of clock slew at the typical corner behind a sg13g2_buf_8. These drivers stand far apart, so no
+  two of them share a rail segment.
 * Five VDD and five VSS core pads feed the grid, on all four edges. The I/O ring has four IOVDD and
   four IOVSS pads.
 * The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes, and most of ``VDD!``

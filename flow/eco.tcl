@@ -205,7 +205,38 @@ if { $::env(ECO_REPAIR) eq "resize" } {
   }
   utl::info FLW 965 "$resized drivers upsized."
 } elseif { $::env(ECO_REPAIR) eq "design" } {
+  # DIODES AS FANOUT
+  # The resizer counts antenna diodes as fanout, and sign-off counts only the
+  # other loads. A net over the limit of 8 through its diodes alone is held
+  # from this repair, because a sg13g2_buf_1 that it put behind six diodes on
+  # a link_data net left capture setup at -0.577 ns (run close).
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+        if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+          incr diodes
+        }
+      }
+    }
+    if { $loads > 8 && $loads - $diodes <= 8 } {
+      set sta_net [sta::find_net [$net getName]]
+      set_dont_touch $sta_net
+      lappend held $sta_net
+    }
+  }
+  utl::info FLW 969 "[llength $held] nets over the fanout limit through antenna diodes alone held from repair."
+
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  foreach sta_net $held {
+    unset_dont_touch $sta_net
+  }
 
   # SRAM INPUT DRIVERS
   # A net that the ECO touches is routed again, and a net into an SRAM that

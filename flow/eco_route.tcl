@@ -38,6 +38,12 @@ if { $unrouted == 0 } {
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
   log_cmd pin_access
   log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
+
+  # The route stage repairs antennas on its global route with jumpers and
+  # diodes (126 nets in run close). Without that, this reroute left 94 nets
+  # to the rounds below, and five of them stayed.
+  log_cmd repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
   log_cmd detailed_route {*}$route_args
 }
 

@@ -83,8 +83,13 @@ name = "spi_sclk"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "*"
+name = ["pa_*", "pb_*", "pc_*", "irq"]
 load_ff = 10000
+
+# The kit tables its tristate pads to 10 pF of total load, their own 0.17 pF pin included.
+[[timing.port]]
+name = "spi_miso"
+load_ff = 9500
 
 # PAD RING
 [[timing.macro_pin]]
