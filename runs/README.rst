@@ -37,6 +37,11 @@ base, closure rebuild     af633bb efd5c5b ECO route                             
 preeco, before the ECO    af633bb efd5c5b GDS and      +0.012   0        -0.310        0        0 router, 48,070 cells,
                                           sign-off     capture           (func, slow)           0 deck    712,524 um2,
                                                                                                           44.0% of the core
+close, closure run        1979b7f efd5c5b global route -0.100   -0.246   -0.187        0                  47,940 instances
+                                                       (func)   (func)   (func, slow)
+close, closure run        7bade51 efd5c5b GDS and      -0.577   -0.577   +0.015        0        0 router, 48,360 cells,
+                                          sign-off     capture  capture  (fast)                 0 deck,   714,500 um2,
+                                                                                                5 antenna 44.0% of the core
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -58,6 +63,8 @@ Records:
   buf_8 tree and the finer TopMetal1 straps, the ECO route that did not converge, and the sign-off
   of the database before the ECO (run preeco).
 - ``preeco_worst_paths.rst``: run preeco's worst setup and hold paths, from sign-off's reports.
+- ``closure_close.rst``: the closure run from an empty build (run close), whose ECO route
+  converged once it started from a full global route, and what its sign-off left open.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -79,9 +86,11 @@ Records:
   the first whole sign-off run of the committed flow (run base at 2f196c0)
   with the own checks.
 - ``base_eco_worst_paths.rst``: the worst setup and hold paths of that run.
-- ``signoff.csv``: the main figures of that run, written by the sign-off
-  command's ``--record`` (``make signoff SIGNOFF_ARGS=--record``); not edited
-  by hand.
+- ``signoff.csv``: the main figures of the latest recorded run, written by
+  the sign-off command's ``--record`` (``make signoff SIGNOFF_ARGS=--record``);
+  not edited by hand.
 
-``dhub_base_global_route.png`` shows run base at global route, and
-``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill.
+``dhub_base_global_route.png`` shows run base at global route,
+``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill,
+``dhub_preeco_final.png`` run preeco's final database, and
+``dhub_close_final.png`` run close's final database.
