@@ -287,11 +287,10 @@ All budgets hold at the pins with the loads above, at every corner.
      - none
      - asynchronous, active low, at least 100 ns
 
-In the latest whole sign-off run (run preeco at flow commit af633bb, the routed database before
-the ECO stage) every port budget above was met in every mode at every corner. Its worst setup slack
-was +0.012 ns (capture mode, SPI address to read value) and +0.154 ns in func. Its hold missed by
-0.310 ns on three endpoints in func and mbist, which the ECO stage repairs; that stage has not
-completed on the committed flow (README).
+In the latest whole sign-off run (run close at flow commit 7bade51, from an empty build) every
+port budget above was met in every mode at every corner. Its worst setup slack was +0.123 ns in
+func and mbist, and its worst hold slack +0.015 ns at the fast corner. In capture mode one
+``link_data`` input missed setup by 0.577 ns behind a buffer of the ECO stage (README).
 
 Reset and first access
 ======================
@@ -363,9 +362,8 @@ grid fed only at the VDD and VSS pads. The targets apply at 1.25 times the workl
 DCCURRENTDENSITY. Drop and current scale with the power, so the figures at 1.25 times it below are
 the measured ones multiplied by 1.25.
 
-The figures are those of run preeco at flow commit af633bb, the committed flow's routed database
-before its ECO stage, with TopMetal1 straps of 2.5 um every 20 um and a clock tree of sg13g2_buf_8.
-The ECO stage adds about 240 cells and should move them little.
+The figures are those of run close at flow commit 7bade51, with TopMetal1 straps of 2.5 um every
+20 um and a clock tree of sg13g2_buf_8, whose nets over 600 um are driven by sg13g2_buf_16.
 
 .. list-table::
    :header-rows: 1
@@ -376,37 +374,37 @@ The ECO stage adds about 240 cells and should move them little.
      - at 1.25 times it
      - limit there
    * - power, whole chip
-     - 113.3 mW
-     - 141.6 mW
+     - 113.7 mW
+     - 142.2 mW
      - 
    * - of it in the pads
      - 72.3 mW
      - 90.3 mW
      - 
    * - of it in the core supply VDD
-     - 41.0 mW (34.2 mA at 1.20 V)
-     - 51.3 mW
+     - 41.5 mW (34.6 mA at 1.20 V)
+     - 51.8 mW
      - 
    * - static IR drop, VDD
-     - 0.29% (3.47 mV)
-     - 0.36% (4.33 mV)
+     - 0.29% (3.43 mV)
+     - 0.36% (4.29 mV)
      - 2%
    * - static IR drop, VSS
-     - 0.21% (2.54 mV)
-     - 0.26%
+     - 0.21% (2.57 mV)
+     - 0.27%
      - 2%
    * - current density, worst segment (a VSS Metal1 rail), share of DCCURRENTDENSITY
-     - 34.1%
-     - 42.6%
+     - 39.9%
+     - 49.8%
      - 70%
    * - current density, every other layer and cut, share of DCCURRENTDENSITY
-     - at most 8.2% (TopMetal1)
-     - at most 10.3%
+     - at most 8.3% (TopMetal1)
+     - at most 10.4%
      - 70%
 
 The project's current-density check reports each segment against 56% of DCCURRENTDENSITY at the
-workload's current, and read 60.9% on the worst Metal1 segment (a VSS rail at 1,792.2, 453.3 um) and
-at most 14.7% on TopMetal1. The table gives the same figures as shares of DCCURRENTDENSITY. With
+workload's current, and read 71.2% on the worst Metal1 segment (a VSS rail at 363.2, 1,580.4 um) and
+at most 14.9% on TopMetal1. The table gives the same figures as shares of DCCURRENTDENSITY. With
 4 um straps every 40 um and a tree of sg13g2_buf_16 (run base at 2f196c0) the worst Metal1 segment,
 under two large clock buffers in adjacent rows, read 139%.
 
@@ -451,7 +449,7 @@ pulse or shift edge. The enable's switching is not timed at sign-off, and the fl
 to half a shift cycle. The stitching report of the
 final netlist gives each chain's length and its falling-edge flops. A chain that starts with
 falling-edge flops takes its first bit in the cycle in which it is driven, so it shifts in one cycle
-less than its length. In run preeco the chains hold 294 or 295 flops, from the link_data pads to
+less than its length. In run close the chains hold 294 or 295 flops, from the link_data pads to
 the pc_data port registers, and all 16 shift intact on the final netlist.
 
 MBIST
@@ -558,9 +556,8 @@ Known limits
 ============
 
 * The design is not signed off. The power, IR drop, current density and slack figures in these
-  notes come from run preeco (flow af633bb), the committed flow's routed database before its ECO
-  stage, whose full reroute did not converge. Hold (-0.310 ns), the SRAM pins' slew and load, one
-  clock pin at 164.6 ps and spi_miso's load are open (README).
+  notes come from run close (flow 7bade51). Capture-mode setup on one ``link_data`` input and five
+  antenna nets are open there (README).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
   load MISO with at most 9.5 pF, the load it is timed with.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line. Longer lines absorb less, and

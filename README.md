@@ -10,18 +10,15 @@ one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded cl
 complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and about 34,700
 logic cells after synthesis.
 
-![Routed chip of run preeco at flow af633bb (the closure rebuild's database before its ECO stage) after fill: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_preeco_final.png)
+![Routed chip of run close at flow 7bade51 after the ECO stage and fill: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_close_final.png)
 
-The design is **not signed off**, and no release has been made. `make signoff` at flow af633bb
-rebuilt the chip from an empty build with every closure fix (run base, `runs/closure_rebuild.rst`):
-all 18 panel A pads are now output pads (sg13g2_IOPadOut16mA), with the scan inputs on `link_data`
-and the scan enable on `link_ctl`, and the clock tree and the TopMetal1 straps were changed for the
-rail current. Its post-route ECO stage routed the chip again in full and stopped at 27 router
-violations, so run base never reached sign-off. The database routed before the ECO stage was
-signed off as run preeco. Its DRC, routing, LVS, IR drop, current density, scan shift and every
-setup check pass. Four items fail: the hold and SRAM pin slews that the ECO repairs, one clock pin
-at 164.6 ps, and the spi_miso pad at 10.17 pF against its 10 pF tables. Each item is in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**, and no release has been made. `make signoff` from an empty build
+at flow 7bade51 (run close, `runs/closure_close.rst`) went through every stage, its ECO route
+included, and its sign-off passed DRC, routing, LVS, IR drop, hold in every mode and corner, the
+electrical limits, the clock checks and every own check. Two items fail: setup in capture mode on
+one `link_data` endpoint (-0.577 ns, behind a buffer that the ECO's slew and load pass added) and
+five nets over the antenna rule after the ECO's reroute. The fixes for both are in the ECO stage
+(d520901), whose rerun on run close's routed database is recorded below when it has finished.
 
 ## RTL freeze
 
@@ -32,43 +29,44 @@ by the pad ring: a square die of 2,670 um (7,128,900 um2, the die-area limit) an
 
 ## Targets and results
 
-Each figure names the commit and the run that made it. Runs are recorded in `runs/`. Run preeco
-is the closure rebuild's routed database before the ECO stage (flow af633bb, RTL efd5c5b), signed
-off in full. Run base at 2f196c0 is the previous design, with bidirectional panel A pads.
+Each figure names the commit and the run that made it. Runs are recorded in `runs/`. Run close is
+`make signoff` from an empty build at flow 7bade51 with RTL efd5c5b.
 
 | target | specification | measured | run (commit) | status |
 | --- | --- | --- | --- | --- |
-| link throughput, nothing lost | at least 98 Mpixel/s | 99.26 Mpixel/s (`FIGURE link_mpps`) | sign-off bench, `test=workload`, run preeco (af633bb) | met on RTL |
-| bench | every run passes on RTL and netlists | 11 of 11 runs on RTL; gate simulation of the synthesised and final netlists passes (22 of 22 items) | run preeco (af633bb, bench at 0baea51) | met |
-| coverage | 90% lines and branches | 98.0% lines, 97.4% branches | run preeco (af633bb) | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (2 survivors in `runs/mutants.rst`, one argued equivalent) | run preeco (af633bb) | met |
-| equivalence, structure | final netlist against synthesis and RTL | pass (items under test_mode = 0) | run preeco (af633bb) | met |
-| crossings | every crossing listed or synchronised | 11 of 14 in run preeco: link_data taken for an asynchronous input; listed since, 15 of 15 on the same database (`--only crossings`) | run preeco (af633bb), configuration 08ce651 | met on rerun of the check |
-| core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.154 ns in func and mbist, +0.012 ns in capture (SPI address to read value) | run preeco (af633bb), `runs/preeco_worst_paths.rst` | met |
-| hold and removal | 0.05 ns uncertainty, slow and fast corners | -0.310 ns at the slow corner in func and mbist, 3 endpoints (no ECO); shift and capture +0.030 ns | run preeco (af633bb), `runs/preeco_worst_paths.rst` | open (ECO stage) |
-| port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | every port budget and skew item met; worst port skew item 0.933 ns | run preeco (af633bb) | met |
-| clock slew | 150 ps at typical | 164.6 ps on one register's clock pin, 4,807 of 4,808 pins within | run preeco (af633bb) | open |
-| electrical limits | Liberty's and the SDC's slew, capacitance, fanout 8 on clocks too | no panel pad outside its tables; spi_miso's tristate pad at 10.17 pF (tables end at 10 pF); 34 SRAM input slews and SRAM output loads before the ECO | run preeco (af633bb) | open |
-| cells | about 32,000 (locked plan 64,000) | 34,654 logic cells, 45,246 synthesised with ABC buffers; 48,070 placed standard cells before the ECO (no fill or decap) | run preeco (af633bb) | recorded |
-| outline | square, set by the 98-pad ring; die area at most 7,128,900 um2 | die 2,670 um square, 7,128,900 um2; core 1,950 um | run preeco (af633bb), goals check | met |
-| keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or wires below TopMetal2 | floorplan check on run preeco (af633bb) | met |
-| pads by edge, pad cells, supplies | plan's sides and pad cells, 5 VDD and 5 VSS on all edges | 80 of 80 signal ports on their planned pad cells (check of 14b6bfc on run preeco's final database) | floorplan check on run preeco (af633bb) | met |
-| routing, antenna, LVS | clean | run preeco: 0 router violations, antenna and LVS pass. Run base's ECO route: 27 router violations left | run preeco and run base (af633bb) | open (ECO route) |
-| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration | run preeco (af633bb) | met (extra rule decks not run) |
-| IR drop | 1.6% at the workload power | 0.29% VDD (3.47 mV) at the workload's 113.3 mW (72.3 mW in the pads) | run preeco (af633bb) | met |
-| current density | 56% of DCCURRENTDENSITY at the workload current | worst Metal1 rail segment 60.9% of that bound (was 139% at 2f196c0), every other layer at most 14.7% | own check on run preeco (af633bb) | met |
-| spare cells | every cell within 250 um of a spare group | farthest cell 219.1 um | own check on run preeco (af633bb) | met |
-| decap | at least 8% of the standard-cell area, spread | 252.9%; every 350 um tile with rows holds decap, the least 26.1% of its row area | own check on run preeco (af633bb) | met |
-| scan | 16 chains, link_data in, pc_data out | 16 chains of 294 and 295 flops, shifted intact on the final netlist | own check on run preeco (af633bb) | met |
-| reset | no control output unknown after reset | none on RTL or final netlist (Icarus, four-state) | own check on run preeco (af633bb) | met |
-| MBIST march on the final netlist | all twelve macros at once | `test=mbist` passes in gate simulation of the final netlist | run preeco (af633bb) | met on the pre-ECO netlist |
+| link throughput, nothing lost | at least 98 Mpixel/s | 99.26 Mpixel/s (`FIGURE link_mpps`) | sign-off bench, `test=workload`, run close (7bade51) | met on RTL |
+| bench | every run passes on RTL and netlists | 16 of 16 bench items on RTL; gate simulation of the synthesised and final netlists passes (22 of 22 items) | run close (7bade51) | met |
+| coverage | 90% lines and branches | 98.0% lines, 97.4% branches | run close (7bade51) | met |
+| mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 (2 survivors in `runs/mutants.rst`, one argued equivalent) | run close (7bade51) | met |
+| equivalence, structure | final netlist against synthesis and RTL | pass (items under test_mode = 0) | run close (7bade51) | met |
+| crossings | every crossing listed or synchronised | 15 of 15 items | run close (7bade51) | met |
+| core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.123 ns in func and mbist; -0.577 ns in capture on one endpoint (`link_data[3]` to its falling-edge register) | run close (7bade51), `runs/closure_close.rst` | open (capture) |
+| hold and removal | 0.05 ns uncertainty, slow, typical and fast corners | +0.015 ns worst, at the fast corner in every mode | run close (7bade51) | met |
+| port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | every port budget and skew item met; worst port skew 0.925 ns (SPI, limit 3) | run close (7bade51) | met |
+| clock slew | 150 ps at typical | 104.6 ps worst register clock pin | run close (7bade51) | met |
+| electrical limits | Liberty's and the SDC's slew, capacitance, fanout 8 on clocks too | every pin within; panel pads at 10 pF inside their tables, spi_miso at 9.67 pF with its 9.5 pF board load | run close (7bade51) | met |
+| cells | about 32,000 (locked plan 64,000) | 34,654 logic cells, 45,246 synthesised with ABC buffers; 48,360 placed standard cells (no fill or decap) | run close (7bade51) | recorded |
+| outline | square, set by the 98-pad ring; die area at most 7,128,900 um2 | die 2,670 um square, 7,128,900 um2; core 1,950 um | run close (7bade51), goals check | met |
+| keep-out | north-east fifth of the core, blocked below TopMetal2 | 390 um square, no cells or wires below TopMetal2 | floorplan check on run close (7bade51) | met |
+| pads by edge, pad cells, supplies | plan's sides and pad cells, 5 VDD and 5 VSS on all edges | 80 of 80 signal ports on their planned pad cells | floorplan check on run close (7bade51) | met |
+| routing, LVS | clean | 0 router violations, 0 opens and shorts; LVS 23 of 23 | run close (7bade51) | met |
+| antenna | every net within the rule | 5 nets over (Metal2 ratios 285 to 778, limit 200), left by the ECO's reroute | run close (7bade51) | open |
+| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration | run close (7bade51) | met (extra rule decks not run) |
+| IR drop | 1.6% at the workload power | 0.29% VDD (3.43 mV), 0.21% VSS, at the workload's 113.7 mW (72.3 mW in the pads) | run close (7bade51) | met |
+| current density | 56% of DCCURRENTDENSITY at the workload current | worst Metal1 rail segment 71.2% of that bound, every other layer at most 14.9% | own check on run close (7bade51) | met |
+| spare cells | every cell within 250 um of a spare group | farthest cell 222.4 um | own check on run close (7bade51) | met |
+| decap | at least 8% of the standard-cell area, spread | 251.7%; every 350 um tile with rows holds decap, the least 25.4% of its row area | own check on run close (7bade51) | met |
+| scan | 16 chains, link_data in, pc_data out | 16 chains of 294 and 295 flops, shifted intact on the final netlist | own check on run close (7bade51) | met |
+| reset | no control output unknown after reset | none on RTL or final netlist (Icarus, four-state) | own check on run close (7bade51) | met |
+| MBIST march on the final netlist | all twelve macros at once | `test=mbist` passes in gate simulation of the final netlist | run close (7bade51) | met |
 
-What is closed: the panel pads inside their tables (DR-17), the rail current under the clock tree,
-the six mutant survivors (four caught, one argued equivalent, one out of the bench's reach), the
-die-area goal and the locked-cells row. What is open: the ECO route (`runs/closure_rebuild.rst`
-gives its cause), and with it the hold and SRAM pin items, the one clock pin, and spi_miso's load
-against the kit's tristate pad tables. An incremental ECO route was tried and does not serve this
-chip (the router refuses its own wires read back from the database).
+What is closed: hold in every mode (the panel port registers now get a slow-corner pass), the one
+clock pin over 150 ps (long tree nets on sg13g2_buf_16), the SRAM pin slews and loads (margins in
+the global-route repair), spi_miso's load (9.5 pF, stated in the specification), and the ECO
+route, which converges once it starts from a full global route. What is open: capture setup on
+one `link_data` endpoint and five antenna nets, both from the ECO stage (causes and fixes in
+`runs/closure_close.rst`). An incremental ECO route does not serve this chip (the router refuses
+its own wires read back from the database), so the ECO stage routes the chip again in full.
 
 ## Building and testing
 
@@ -89,9 +87,10 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
 
-From an empty build at 8 threads on this machine, synthesis to global route takes about 15
-minutes, the first detailed route 76, the ECO passes 9, and the ECO stage's full reroute 78 plus
-its antenna rounds. Sign-off takes about 32 minutes and the own checks 5. `make handoff` took
+From an empty build at 8 threads on this machine (run close), synthesis to global route took 15
+minutes, detailed routing 94 (26 to converge, the rest in antenna rounds), the ECO passes 7, the
+ECO stage's full reroute 89 (21 to converge, the rest in antenna rounds), fill and the GDS 5,
+sign-off 21 and the own checks 4: about 4 hours in all. `make handoff` took
 about 5 minutes on run preeco's database (`make handoff FLOW_VARIANT=preeco`). `python3
 model/dhub_model.py skew|vectors|selftest` runs the reference model. `build/` holds every result
 and is rebuilt from the committed files.
