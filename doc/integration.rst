@@ -556,8 +556,8 @@ Known limits
 ============
 
 * The design is not signed off. The power, IR drop, current density and slack figures in these
-  notes come from run close (flow 7bade51). Capture-mode setup on one ``link_data`` input and five
-  antenna nets are open there (README).
+  notes come from run close (flow 7bade51). The ECO stage run again at d520901 (run close2) met
+  capture setup (+0.051 ns) and left one antenna net and one net 1.3% over its slew limit (README).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
   load MISO with at most 9.5 pF, the load it is timed with.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line. Longer lines absorb less, and

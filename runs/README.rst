@@ -42,6 +42,9 @@ close, closure run        1979b7f efd5c5b global route -0.100   -0.246   -0.187 
 close, closure run        7bade51 efd5c5b GDS and      -0.577   -0.577   +0.015        0        0 router, 48,360 cells,
                                           sign-off     capture  capture  (fast)                 0 deck,   714,500 um2,
                                                                                                 5 antenna 44.0% of the core
+close2, ECO again         d520901 efd5c5b GDS and      +0.051   0        +0.035        0        0 router, 48,235 cells,
+                                          sign-off     capture           (fast)                 0 deck,   713,819 um2,
+                                                                                                1 antenna 44.0% of the core
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -64,7 +67,9 @@ Records:
   of the database before the ECO (run preeco).
 - ``preeco_worst_paths.rst``: run preeco's worst setup and hold paths, from sign-off's reports.
 - ``closure_close.rst``: the closure run from an empty build (run close), whose ECO route
-  converged once it started from a full global route, and what its sign-off left open.
+  converged once it started from a full global route, the ECO stage run again with its two fixes
+  (run close2), and what their sign-off runs left open.
+- ``close2_worst_paths.rst``: run close2's worst setup and hold paths, from sign-off's reports.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -92,5 +97,5 @@ Records:
 
 ``dhub_base_global_route.png`` shows run base at global route,
 ``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill,
-``dhub_preeco_final.png`` run preeco's final database, and
-``dhub_close_final.png`` run close's final database.
+``dhub_preeco_final.png`` run preeco's final database,
+``dhub_close_final.png`` run close's and ``dhub_close2_final.png`` run close2's.

@@ -104,3 +104,71 @@ Causes:
 - electrical and clocks: nothing fails. Their pending rows were removed.
 
 The layout picture of run close's final database is ``dhub_close_final.png``.
+
+Run close2: the ECO stage again with the fixes
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` at d520901 on run close's build (run close2).
+make found only the ECO stage's inputs changed and redid the ECO, final, GDS and sign-off steps
+from run close's routed database.
+
+==================== ========= ===================================================================
+stage                time      result
+==================== ========= ===================================================================
+ECO passes           6 min     design pass: 6 nets over the fanout limit through diodes alone held
+                               (FLW-0969), 15 buffers in 12 nets, 19 SRAM input drivers upsized;
+                               hold passes: 149 cells
+ECO route            74 min    global antenna repair: 108 nets, 135 jumpers and 20 diodes; 0
+                               router violations after 8 iterations (21 min); four antenna rounds
+                               (39, 3, 2, 1, 1 nets)
+final and GDS        7 min
+sign-off             24 min    below
+==================== ========= ===================================================================
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 210 s
+            fail nets: 1 nets break an antenna rule: net16275 on Metal2 at place10732/A (ratio 293.08, at most 200.00)
+    FAIL  electrical   33 of 37 items passed, 419 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _73043_/B 2.542 ns (at most 2.507), _73042_/Y 2.539 ns (at most 2.507)
+    PASS  slack        69 of 69 items passed, 428 s
+    PASS  clocks       44 of 44 items passed, 444 s
+    PASS  sdc          40 of 40 items passed, 447 s
+    PASS  drc          3 of 3 items passed, 1203 s
+    PASS  lvs          23 of 23 items passed, 1451 s
+    SIGNOFF FAIL dhub (not signed off): 27 passed; failed: antenna, electrical
+
+================================= ========================== ==========================================
+item                              run close at 7bade51       run close2 at d520901
+================================= ========================== ==========================================
+setup, capture                    -0.577 ns                  +0.051 ns (link_data[7], slow corner)
+setup, func and mbist             +0.123 ns                  +0.111 ns
+hold, worst                       +0.015 ns                  +0.035 ns (fast corner, func)
+antenna                           5 nets                     1 net (Metal2 ratio 293, limit 200)
+electrical                        pass                       one net 1.3% over its slew limit
+clock-pin slew at typical         104.6 ps                   114.3 ps
+IR drop, VDD                      0.29%                      0.29% (3.42 mV)
+power at the workload             113.7 mW                   113.7 mW
+DRC, routing, LVS                 pass                       pass
+================================= ========================== ==========================================
+
+Worst paths are in ``close2_worst_paths.rst``. Causes of what remains:
+
+- Antenna: ``net16275`` runs on Metal2 into ``place10732/A`` (sg13g2_buf_1) beside bank B's
+  ``A_DIN[26]``. The global repair and four detailed rounds brought the count from 108 nets to
+  this one, and the last round's diode left it as it was. Not tried: a jumper on that net, or a
+  larger buffer there before routing.
+- Electrical: ``_73042_`` (sg13g2_o21ai_1, the kind's only size) drives one gate over a long net
+  at 2.539 ns of slew, against 2.507. The design pass reads the routed wires before the ECO's
+  full reroute, and with its 10% margin it left this net, which the reroute made longer. The
+  margin was lowered from 25% while the reroute still followed the passes' incremental guides
+  and crossed macros with every new buffer; with the full global route that reason is gone.
+- Both failing items are in ``signoff/pending`` with these causes.
+
+Run close2's own checks all pass: scan shift through 16 chains, four-state reset on RTL and netlist,
+worst Metal1 rail segment at 71.3% of the 56% bound, decap at 252.0% of the cell area, and the
+floorplan check.
+
+``runs/signoff.csv`` holds run close2's figures, written by its ``--record``. The layout picture
+of its final database is ``dhub_close2_final.png``. Not run: the release run, which needs SIGNOFF
+PASS, and ``make handoff`` on this database.
