@@ -101,8 +101,9 @@ and is rebuilt from the committed files.
 ## Release
 
 Release 1.0 has not been made. It needs a `make signoff` that gives SIGNOFF PASS, then `signoff run
-signoff/dhub.toml --release --out build/signoff/release` on that database and `make handoff`. The
-ECO route has to converge first (`runs/closure_rebuild.rst`).
+signoff/dhub.toml --release --out build/signoff/release` on that database and `make handoff`. Run
+close2, the latest, fails on one antenna net and one slew, both from the ECO stage's full reroute
+(`runs/closure_close.rst`).
 
 ## Tools
 
