@@ -93,8 +93,8 @@ Other targets:
 From an empty build at 8 threads on this machine (run close), synthesis to global route took 15
 minutes, detailed routing 94 (26 to converge, the rest in antenna rounds), the ECO passes 7, the
 ECO stage's full reroute 89 (21 to converge, the rest in antenna rounds), fill and the GDS 5,
-sign-off 21 and the own checks 4: about 4 hours in all. `make handoff` took
-about 5 minutes on run preeco's database (`make handoff FLOW_VARIANT=preeco`). `python3
+sign-off 21 and the own checks 4: about 4 hours in all. `make handoff` built its 14 views
+from run close2's final database in under 2 minutes (none of them is signed off). `python3
 model/dhub_model.py skew|vectors|selftest` runs the reference model. `build/` holds every result
 and is rebuilt from the committed files.
 
