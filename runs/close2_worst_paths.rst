@@ -9,8 +9,9 @@ Worst setup, capture mode, slow corner
 --------------------------------------
 
 The tester drives ``link_data`` 2.0 to 4.0 ns after the ``clk`` edge, and the link receiver's
-falling-edge register samples it half a period later. The design pass now leaves the delay cell's
-net without a fanout buffer, where run close had a sg13g2_buf_1 and -0.577 ns::
+falling-edge register samples it half a period later. Here the pad feeds a fanout buffer of the
+route stage and a hold delay cell. Run close's worst path, on ``link_data[3]``, had in addition the
+ECO's sg13g2_buf_1 behind six antenna diodes and -0.577 ns, and that buffer is gone::
 
     Startpoint: link_data[7] (input port clocked by clk)
     Endpoint: u_core.u_link_rx.fall_data[7]$_DFF_NN0_
@@ -49,7 +50,8 @@ net without a fanout buffer, where run close had a sg13g2_buf_1 and -0.577 ns::
 Worst hold, func mode, fast corner
 ----------------------------------
 
-The MBIST read enable into an SRAM of bank B, both on ``clk``::
+The MBIST read enable into an SRAM of bank B, both on ``clk``, at +0.0345 ns. Shift mode's worst
+hold at the fast corner is the same to within 0.00001 ns (+0.034524 ns)::
 
     Startpoint: u_core.u_mbist.read_enable$_DFFE_PN0P_
                 (rising edge-triggered flip-flop clocked by clk)

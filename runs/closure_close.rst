@@ -143,7 +143,7 @@ item                              run close at 7bade51       run close2 at d5209
 ================================= ========================== ==========================================
 setup, capture                    -0.577 ns                  +0.051 ns (link_data[7], slow corner)
 setup, func and mbist             +0.123 ns                  +0.111 ns
-hold, worst                       +0.015 ns                  +0.035 ns (fast corner, func)
+hold, worst                       +0.015 ns                  +0.035 ns (fast corner)
 antenna                           5 nets                     1 net (Metal2 ratio 293, limit 200)
 electrical                        pass                       one net 1.3% over its slew limit
 clock-pin slew at typical         104.6 ps                   114.3 ps

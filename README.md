@@ -42,7 +42,7 @@ final, GDS and sign-off run again at d520901 on run close's routed database.
 | equivalence, structure | final netlist against synthesis and RTL | pass (items under test_mode = 0) | run close (7bade51) | met |
 | crossings | every crossing listed or synchronised | 15 of 15 items | run close (7bade51) | met |
 | core clock, setup | 8.510 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.111 ns in func and mbist, +0.051 ns in capture (`link_data[7]` to its falling-edge register) | run close2 (d520901), `runs/close2_worst_paths.rst` | met |
-| hold and removal | 0.05 ns uncertainty, slow, typical and fast corners | +0.035 ns worst, at the fast corner in func | run close2 (d520901), `runs/close2_worst_paths.rst` | met |
+| hold and removal | 0.05 ns uncertainty, slow, typical and fast corners | +0.035 ns worst, at the fast corner (shift, func, capture and mbist alike) | run close2 (d520901), `runs/close2_worst_paths.rst` | met |
 | port budgets and skew | link 1.0..4.0 ns both edges, panel 7.0/-2.0 ns into 10 pF, SPI 20 ns | every port budget and skew item met; worst port skew 0.926 ns (SPI, limit 3) | run close2 (d520901) | met |
 | clock slew | 150 ps at typical | 114.3 ps worst register clock pin | run close2 (d520901) | met |
 | electrical limits | Liberty's and the SDC's slew, capacitance, fanout 8 on clocks too | one net over: `_73042_/Y` at 2.539 ns of slew against 2.507 at the slow corner; every other pin within (run close: every pin within); panel pads at 10 pF inside their tables, spi_miso at 9.67 pF with its 9.5 pF board load | run close2 (d520901) | open (one net) |
