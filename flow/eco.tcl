@@ -150,8 +150,11 @@ global_route -start_incremental
 # A design pass repairs slew and load at the slow corner. The SRAM inputs'
 # limits at the typical and fast corners are 80% and 64% of the slow one, but
 # their slews there are about 59% and 34% of the slow ones (run preeco), so
-# the slow corner binds. The margins of 10% cover the full reroute, and the
-# antenna diodes beside the loads of an SRAM output count as load. Hold passes
+# the slow corner binds. The margins (25% on slew, 20% on load) cover the full
+# reroute, which lays every net out again: at 10%, run close2 left one
+# o21ai_1 output at 2.539 ns against its 2.507 ns limit after the reroute had
+# lengthened its net. The antenna diodes beside the loads of an SRAM output
+# count as load. Hold passes
 # follow in sessions of their own, which see the new nets at their plain
 # estimate.
 if { $::env(ECO_REPAIR) eq "resize" } {
@@ -233,7 +236,7 @@ if { $::env(ECO_REPAIR) eq "resize" } {
   }
   utl::info FLW 969 "[llength $held] nets over the fanout limit through antenna diodes alone held from repair."
 
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin 25 -cap_margin 20 -verbose
   foreach sta_net $held {
     unset_dont_touch $sta_net
   }

@@ -63,6 +63,154 @@ while { $violations > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     break
   }
 }
+
+# GATES TOO SMALL FOR THEIR METAL2
+# In run close2 one net kept its Metal2 ratio of 293 (limit 200) at a
+# sg13g2_buf_1 input after four diodes: the router reached each diode through
+# a Metal3 hop off the long Metal2 run, and a diode joined above Metal2 does
+# not count for Metal2. The gate area counts on every layer, so the gate of a
+# pin still over its ratio is enlarged: its cell becomes the smallest
+# stronger cell of its kind whose input gate area covers the ratio with 20%
+# to spare. The cell keeps its place where the wider cell fits, otherwise it
+# moves left inside its free run; only decap cells are removed under it. The
+# router then mends the moved pins in the same session.
+proc gate_areas { lef_files } {
+  set areas [dict create]
+  foreach file $lef_files {
+    set in [open $file]
+    set macro ""
+    set pin ""
+    while { [gets $in line] >= 0 } {
+      if { [regexp {^\s*MACRO\s+(\S+)} $line -> macro] } {
+        set pin ""
+      } elseif { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+      } elseif { [regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne "" } {
+        dict set areas $macro/$pin $area
+      }
+    }
+    close $in
+  }
+  return $areas
+}
+
+proc violating_gates { report } {
+  # Pins with the highest ratio over its limit, from check_antennas' report.
+  set gates [dict create]
+  set in [open $report]
+  set pin ""
+  set ratio 0
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master] } {
+      set pin [list $inst_name $pin_name $master]
+    } elseif { [regexp {ratio:\s+([0-9.]+)\s*$} $line -> value] } {
+      set ratio $value
+    } elseif { [regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> limit] && $pin ne "" && $limit > 0 } {
+      set factor [expr { $ratio / $limit }]
+      if { ![dict exists $gates $pin] || [dict get $gates $pin] < $factor } {
+        dict set gates $pin $factor
+      }
+    }
+  }
+  close $in
+  return $gates
+}
+
+proc enlarge_gates { report } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set areas [gate_areas [concat $::env(TECH_LEF) $::env(SC_LEF)]]
+  set enlarged 0
+  dict for {pin factor} [violating_gates $report] {
+    lassign $pin inst_name pin_name master
+    if { ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive] || $kind eq "sg13g2_antennanp"
+         || ![dict exists $areas $master/$pin_name] } {
+      utl::warn FLW 977 "No larger gate for $inst_name/$pin_name ($master)."
+      continue
+    }
+    set need [expr { 1.2 * $factor * [dict get $areas $master/$pin_name] }]
+    set target ""
+    foreach size {2 3 4 6 8 12 16} {
+      set candidate ${kind}_$size
+      if { $size > $drive && [$db findMaster $candidate] != "NULL" && [dict exists $areas $candidate/$pin_name]
+           && [dict get $areas $candidate/$pin_name] >= $need && [lsearch $::env(DONT_USE_CELLS) $candidate] < 0 } {
+        set target $candidate
+        break
+      }
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $target eq "" || $inst == "NULL" } {
+      utl::warn FLW 977 "No larger gate for $inst_name/$pin_name ($master, ratio [format %.2f $factor] times its limit)."
+      continue
+    }
+    # The free run in the cell's row, decap cells counted as free.
+    set box [$inst getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set row ""
+    foreach candidate_row [$block getRows] {
+      set rbox [$candidate_row getBBox]
+      if { [$rbox yMin] == $y0 && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax] } {
+        set row $candidate_row
+      }
+    }
+    if { $row == "" } {
+      utl::warn FLW 977 "No row under $inst_name."
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set rx0 [[$row getBBox] xMin]
+    set left [[$row getBBox] xMin]
+    set right [[$row getBBox] xMax]
+    set decaps {}
+    foreach other [$block getInsts] {
+      if { $other == $inst } {
+        continue
+      }
+      set obox [$other getBBox]
+      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 } {
+        continue
+      }
+      if { [string match sg13g2_decap_* [[$other getMaster] getName]] } {
+        lappend decaps $other
+      } elseif { [$obox xMax] <= [$box xMin] } {
+        set left [expr { max($left, [$obox xMax]) }]
+      } elseif { [$obox xMin] >= [$box xMax] } {
+        set right [expr { min($right, [$obox xMin]) }]
+      } else {
+        set right $left
+      }
+    }
+    set width [[$db findMaster $target] getWidth]
+    set x [$box xMin]
+    if { $x + $width > $right } {
+      set x [expr { $rx0 + (($right - $width - $rx0) / $site) * $site }]
+    }
+    if { $x < $left } {
+      utl::warn FLW 977 "No room for $target at $inst_name."
+      continue
+    }
+    foreach decap $decaps {
+      set dbox [$decap getBBox]
+      if { [$dbox xMax] > $x && [$dbox xMin] < $x + $width } {
+        odb::dbInst_destroy $decap
+      }
+    }
+    replace_cell [$inst getName] $target
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+    utl::info FLW 978 "$inst_name $master to $target for $pin_name at [format %.2f $factor] times its antenna ratio limit."
+    incr enlarged
+  }
+  return $enlarged
+}
+
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas_rounds.log]
+if { $violations > 0 && [enlarge_gates $::env(REPORTS_DIR)/5_5_eco_antennas_rounds.log] > 0 } {
+  check_placement -verbose
+  log_cmd detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 970 "The ECO left nets unrouted."
