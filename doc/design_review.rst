@@ -213,8 +213,9 @@ time, or the 25 MHz shift clock. The faults found are listed below.
      - medium
      - Budgeted. Sign-off times the link inputs in shift and capture against ``clk`` with the
        tester's window of 2.0 to 4.0 ns, and this path is the worst of the capture mode. In run base,
-       before this change, it had +0.112 ns at the slow corner, and in run close2 +0.051 ns. In run
-       close an ECO buffer behind antenna diodes left it at -0.577 ns.
+       before this change, it had +0.112 ns at the slow corner, in run close2 +0.051 ns and in run
+       close3, the signed-off run, +0.050 ns. In run close an ECO buffer behind antenna diodes left
+       it at -0.577 ns.
      - sign-off setup in capture mode
    * - DR-22
      - Pads ``pa_data[13]`` to ``pa_data[15]`` and ``pb_data[13]`` to ``pb_data[15]`` face the

@@ -287,10 +287,10 @@ All budgets hold at the pins with the loads above, at every corner.
      - none
      - asynchronous, active low, at least 100 ns
 
-In the latest whole sign-off run (run close at flow commit 7bade51, from an empty build) every
-port budget above was met in every mode at every corner. Its worst setup slack was +0.123 ns in
-func and mbist, and its worst hold slack +0.015 ns at the fast corner. In capture mode one
-``link_data`` input missed setup by 0.577 ns behind a buffer of the ECO stage (README).
+In the signed-off run (run close3 at flow commit d1c5ef6, from an empty build, SIGNOFF PASS)
+every port budget above was met in every mode at every corner. Its worst setup slack was +0.085 ns
+in func and mbist and +0.050 ns in capture (a ``link_data`` input into its falling-edge register),
+and its worst hold slack +0.022 ns at the fast corner.
 
 Reset and first access
 ======================
@@ -362,7 +362,7 @@ grid fed only at the VDD and VSS pads. The targets apply at 1.25 times the workl
 DCCURRENTDENSITY. Drop and current scale with the power, so the figures at 1.25 times it below are
 the measured ones multiplied by 1.25.
 
-The figures are those of run close at flow commit 7bade51, with TopMetal1 straps of 2.5 um every
+The figures are those of run close3 at flow commit d1c5ef6, with TopMetal1 straps of 2.5 um every
 20 um and a clock tree of sg13g2_buf_8, whose nets over 600 um are driven by sg13g2_buf_16.
 
 .. list-table::
@@ -378,7 +378,7 @@ The figures are those of run close at flow commit 7bade51, with TopMetal1 straps
      - 142.2 mW
      - 
    * - of it in the pads
-     - 72.3 mW
+     - 72.2 mW
      - 90.3 mW
      - 
    * - of it in the core supply VDD
@@ -394,8 +394,8 @@ The figures are those of run close at flow commit 7bade51, with TopMetal1 straps
      - 0.27%
      - 2%
    * - current density, worst segment (a VSS Metal1 rail), share of DCCURRENTDENSITY
-     - 39.9%
-     - 49.8%
+     - 40.0%
+     - 50.0%
      - 70%
    * - current density, every other layer and cut, share of DCCURRENTDENSITY
      - at most 8.3% (TopMetal1)
@@ -403,7 +403,7 @@ The figures are those of run close at flow commit 7bade51, with TopMetal1 straps
      - 70%
 
 The project's current-density check reports each segment against 56% of DCCURRENTDENSITY at the
-workload's current, and read 71.2% on the worst Metal1 segment (a VSS rail at 363.2, 1,580.4 um) and
+workload's current, and read 71.4% on the worst Metal1 segment (a VSS rail at 363.2, 1,580.4 um) and
 at most 14.9% on TopMetal1. The table gives the same figures as shares of DCCURRENTDENSITY. With
 4 um straps every 40 um and a tree of sg13g2_buf_16 (run base at 2f196c0) the worst Metal1 segment,
 under two large clock buffers in adjacent rows, read 139%.
@@ -449,7 +449,7 @@ pulse or shift edge. The enable's switching is not timed at sign-off, and the fl
 to half a shift cycle. The stitching report of the
 final netlist gives each chain's length and its falling-edge flops. A chain that starts with
 falling-edge flops takes its first bit in the cycle in which it is driven, so it shifts in one cycle
-less than its length. In run close the chains hold 294 or 295 flops, from the link_data pads to
+less than its length. In run close3 the chains hold 294 or 295 flops, from the link_data pads to
 the pc_data port registers, and all 16 shift intact on the final netlist.
 
 MBIST
@@ -530,6 +530,12 @@ another database and constraint set.
        board assumptions above (sg13g2_buf_4 drivers, 10 pF loads), the 0.25 ns and 0.05 ns
        uncertainty and the 5% derates
 
+Each model session's log (``build/handoff/logs/model_CORNER.log``) begins with the worst setup and
+hold slack under the model's own constraints, which leave out the board's drivers and set no
+source latency (on run close3's database, -0.226 and -0.860 ns at the slow corner). These differ
+from sign-off's figures, and their paths were not analysed; they are not timing results of the
+chip. Sign-off's are in the README.
+
 The timing model gives, at one corner, the clock tree insertion delay at ``clk``, ``link_clk`` and
 ``spi_sclk``, setup and hold checks from each input to its clock and clock-to-output arcs, from the
 routed and extracted layout. Output arcs are tabled over the load range of the pad's own tables. A
@@ -555,9 +561,10 @@ model written from the floorplan database of the current flow showed what the wr
 Known limits
 ============
 
-* The design is not signed off. The power, IR drop, current density and slack figures in these
-  notes come from run close (flow 7bade51). The ECO stage run again at d520901 (run close2) met
-  capture setup (+0.051 ns) and left one antenna net and one net 1.3% over its slew limit (README).
+* The power, IR drop, current density and slack figures in these notes come from run close3 (flow
+  d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
+  capture mode on the ``link_data`` inputs and +0.022 ns of hold at the fast corner (the MBIST read
+  enable into a bank B SRAM).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
   load MISO with at most 9.5 pF, the load it is timed with.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line. Longer lines absorb less, and

@@ -45,6 +45,9 @@ close, closure run        7bade51 efd5c5b GDS and      -0.577   -0.577   +0.015 
 close2, ECO again         d520901 efd5c5b GDS and      +0.051   0        +0.035        0        0 router, 48,235 cells,
                                           sign-off     capture           (fast)                 0 deck,   713,819 um2,
                                                                                                 1 antenna 44.0% of the core
+close3, from empty build  d1c5ef6 efd5c5b GDS and      +0.050   0        +0.022        0        0 router, 48,275 cells,
+(signed off, release 1.0)                 sign-off     capture           (fast)                 0 deck,   714,309 um2,
+                                                                                                0 antenna 44.0% of the core
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -70,6 +73,10 @@ Records:
   converged once it started from a full global route, the ECO stage run again with its two fixes
   (run close2), and what their sign-off runs left open.
 - ``close2_worst_paths.rst``: run close2's worst setup and hold paths, from sign-off's reports.
+- ``closure_close3.rst``: run close3, ``make signoff`` from an empty build with the ECO stage's
+  last two fixes, SIGNOFF PASS with every own check passing.
+- ``close3_worst_paths.rst``: run close3's worst setup and hold paths, from sign-off's reports.
+- ``release_1_0.rst``: the release run on run close3's database and the hand-off views.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -98,4 +105,5 @@ Records:
 ``dhub_base_global_route.png`` shows run base at global route,
 ``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill,
 ``dhub_preeco_final.png`` run preeco's final database,
-``dhub_close_final.png`` run close's and ``dhub_close2_final.png`` run close2's.
+``dhub_close_final.png`` run close's, ``dhub_close2_final.png`` run close2's and
+``dhub_close3_final.png`` run close3's, the signed-off database.

@@ -90,15 +90,29 @@ minutes, detailed routing 102 (the same 11 iterations and five antenna rounds as
 second run sharing the machine), the ECO passes 8, the ECO stage's full reroute 66 (23 to converge,
 the rest in three antenna rounds), fill and the GDS 7, sign-off 24 and the own checks
 2: 3 hours 46 minutes in all. `make handoff` builds its 14 views from the final
-database in HANDOFF_MINUTES. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+database in 89 seconds. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Release
 
-Release 1.0 has not been made. It needs a `make signoff` that gives SIGNOFF PASS, then `signoff run
-signoff/dhub.toml --release --out build/signoff/release` on that database and `make handoff`. Run
-close2, the latest, fails on one antenna net and one slew, both from the ECO stage's full reroute
-(`runs/closure_close.rst`).
+Release 1.0 is run close3's database: `make route` from an empty build at f171773 and `make
+signoff` at d1c5ef6 (RTL efd5c5b), SIGNOFF PASS with nothing pending and every own check passing.
+`signoff run signoff/dhub.toml --release --out build/signoff/release` on it, at c8c749e (the same
+design and flow files as d1c5ef6, with run close3's records), gave SIGNOFF PASS with 30 checks
+passed and nothing open, in 24 minutes (`runs/release_1_0.rst`). The commit that records the
+release carries the tag `release-1.0`.
+
+To rebuild it from a fresh checkout:
+
+    make signoff
+    make handoff
+
+At 8 threads on this machine that took 3 hours 46 minutes and 89 seconds. `make signoff` builds
+every stage into `build/flow` (the final database `6_final.odb`, the merged GDS `6_final.gds` with
+seal ring, fill and pad ring, the netlist and SPEF) and writes sign-off's report to
+`build/signoff/full/report.json`; `make handoff` writes the 14 hand-off views into `build/handoff`
+(merged GDS, LEF abstract, netlists plain and with supply pins, SPEF and func-mode Liberty model at
+the slow, typical and fast corners, and the SDC of each mode), described in `doc/integration.rst`.
 
 ## Tools
 
