@@ -205,3 +205,4 @@ clean-flow:
 
 include flow/own_checks.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -37,25 +37,36 @@ def tie_driven(net):
                                    for iterm in net.getITerms())
 
 
-# TIED-OFF GROUPS
-boxes = []
+# GROUPS THAT COUNT
+# A group counts while it keeps at least one tied-off flop, nand2, nor2 and
+# inverter, so an ECO may take one cell of each kind from it. A tied-off cell
+# has every input on the group's tie net (a flop's clock pin may sit on the
+# clock net).
+KINDS = {"sg13g2_dfrbpq_1": "flop", "sg13g2_nand2_2": "nand2", "sg13g2_nor2_2": "nor2", "sg13g2_inv_2": "inverter"}
+boxes, used = [], 0
 for name, insts in sorted(groups.items()):
-    # A spare flop's clock pin may sit on the clock net, since its data and reset are tied.
-    loose = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for inst in insts for iterm in inst.getITerms()
-             if iterm.isInputSignal() and not tie_driven(iterm.getNet())
-             and not (iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None)]
-    unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
-    if loose or unplaced or len(insts) < 2:
+    tied = set()
+    for inst in insts:
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()
+                  and not (iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None)]
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if inst.isPlaced() and all(tie_driven(iterm.getNet()) for iterm in inputs) and not outputs:
+            tied.add(KINDS.get(inst.getMaster().getName()))
+        elif not inst.getMaster().getName().startswith("sg13g2_tie"):
+            used += 1
+    missing = sorted(set(KINDS.values()) - tied)
+    if missing:
         failures += 1
         if failures <= 5:
-            print(f"FAIL: group {name} is not a placed, tied-off group: loose inputs {loose[:4]}, unplaced {unplaced[:4]}")
+            print(f"FAIL: group {name} no longer counts: no tied-off {', '.join(missing)}")
         continue
     box = [min(inst.getBBox().xMin() for inst in insts), min(inst.getBBox().yMin() for inst in insts),
            max(inst.getBBox().xMax() for inst in insts), max(inst.getBBox().yMax() for inst in insts)]
     boxes.append((name, box))
-print(f"{len(boxes)} tied-off groups of {len(groups)}")
+print(f"{used} spare cells in use")
+print(f"{len(boxes)} counting groups of {len(groups)}")
 if not boxes:
-    print("FAIL: no tied-off spare group")
+    print("FAIL: no counting spare group")
     finish(1)
 
 # DISTANCE OF EVERY LOGIC CELL
