@@ -173,14 +173,18 @@ check-floorplan:
 # The function checks, the flow through global placement with its own checks, the early sign-off
 # run on the placed database, and the floorplan and scan targets on that database.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco1 ci-early
 # The floorplan targets are held on the legalised placement, where the spare
 # groups and repair buffers stand in their final rows.
-ci: ci-function ci-flow ci-early $(STAMPS)/place.done
+ci: ci-function ci-eco1 ci-flow ci-early $(STAMPS)/place.done
 	$(MAKE) check-floorplan CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb
 
 ci-function:
 	signoff run signoff/dhub.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Release 1.1's patched design and bench
+ci-eco1: eco1-src
+	signoff run signoff/dhub_eco1.toml --only lock,design,bench --out build/ci/eco1_function
 
 ci-early: $(STAMPS)/global_place.done
 	signoff run signoff/dhub.toml --early $(CI_ODB) --out build/ci/early

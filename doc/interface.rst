@@ -5,7 +5,8 @@ Zofingen-DHUB interface
 Zofingen-DHUB takes line packets from one DDR link and drives three panel ports, each 16-bit data
 plus DE and a forwarded clock. It is configured and observed through an SPI register port, and it
 raises one level interrupt. This document gives everything that is seen at the pins and in the
-registers. The architecture behind it is in the Zofingen-DHUB specification.
+registers of release 1.1, and section Release 1.0 lists where the first release differs. The
+architecture behind it is in the Zofingen-DHUB specification.
 
 Pins
 ====
@@ -314,7 +315,7 @@ Global registers
    * - 0x00
      - ID
      - RO
-     - 0x44480104 (design id, LINES = 4)
+     - 0x44480204 (design id, [15:8] revision 2, [7:0] LINES = 4)
    * - 0x01
      - CONTROL
      - RW
@@ -340,7 +341,8 @@ Global registers
    * - 0x06
      - FRAMELOCK_STATUS
      - RO, W1C
-     - [2:0] SKEW_FAULT per panel (W1C, bit 0 is panel A), [18:16] LAST_SET, the panels in the last
+     - [2:0] SKEW_FAULT per panel (W1C, bit 0 is panel A), [6:4] CONFIG_REFUSED per panel (W1C, bit 4
+       is panel A), [18:16] LAST_SET, the panels in the last
        round (RO)
    * - 0x07
      - FRAME_COUNT
@@ -467,8 +469,29 @@ panel B at 0x20 to 0x2F and panel C at 0x30 to 0x3F.
      - 0
      - vsyncs during active lines
 
-H_ACTIVE to INC_MAX must be written while the panel is held in PANEL_RESET. The ID register's low byte
-gives LINES.
+The ID register's low byte gives LINES and bits [15:8] give the revision.
+
+Settings writes
+---------------
+
+H_ACTIVE to INC_MAX (k = 0 to 9) are the panel's settings. A write to them is taken only while
+CONTROL.PANEL_RESET[p] reads 1. Otherwise the write is refused:
+
+* the register keeps its value, and the panel's timing, loop and port run on undisturbed
+* CONFIG_REFUSED[p] in FRAMELOCK_STATUS is set. It is sticky, cleared by writing 1 to it and by
+  ``rst_n``, and raises no interrupt
+
+Writes to the counters (k = 12 to 15) clear them whether the panel runs or not, and writes to
+INCREMENT and FILL (k = 10, 11) are ignored. Neither sets CONFIG_REFUSED.
+
+The rule reads CONTROL.PANEL_RESET[p] in the ``clk`` cycle in which the settings write takes effect. A
+CONTROL write takes effect in its own cycle, and SPI writes reach the registers one at a time, at
+least 48 ``spi_sclk`` periods apart. The first settings write after a CONTROL write that clears
+PANEL_RESET[p] is therefore refused, and the first one after a CONTROL write that sets it is taken.
+
+While MBIST runs, the panels are held in reset whatever CONTROL holds, but CONTROL keeps the value
+written and still decides. A settings write during the run is taken when PANEL_RESET[p] reads 1 and
+refused when it reads 0.
 
 Fill loop
 ---------
@@ -643,5 +666,28 @@ Colliding requests
    * - a panel released from PANEL_RESET in mid-frame
      - Its first frame start counts for the framelock only from line 0, so it does not open a round
        for the other panels.
-   * - SPI write to a geometry or loop register while the panel runs
-     - Not supported. The registers must be written under PANEL_RESET.
+   * - SPI write to a settings register (k = 0 to 9) while PANEL_RESET[p] reads 0
+     - Refused. The register keeps its value, the panel runs on and CONFIG_REFUSED[p] is set.
+   * - refused settings write and a W1C clear of CONFIG_REFUSED[p] in one cycle
+     - The flag stays set. From the pins the two cannot meet, because both are SPI writes and arrive
+       at least 48 ``spi_sclk`` periods apart. A clear after a refused write clears the flag, and a refused write after a
+       clear sets it again.
+   * - settings write in the first cycle after PANEL_RESET[p] clears
+     - Refused, and CONFIG_REFUSED[p] is set.
+   * - settings write in the first cycle after PANEL_RESET[p] is set
+     - Taken.
+   * - settings write while MBIST is busy
+     - Decided by CONTROL.PANEL_RESET[p] as it reads, not by the reset that MBIST holds.
+
+Release 1.0
+===========
+
+Release 1.0 has the same pins, timing and registers, with three differences:
+
+* ID reads 0x44480104 (revision 1).
+* A write to a settings register (k = 0 to 9) is taken whether or not PANEL_RESET[p] is set. Its
+  effect on a running panel is not defined, so software must write the settings only under
+  PANEL_RESET.
+* FRAMELOCK_STATUS [6:4] reads 0, and writes to it do nothing.
+
+Software tells the releases apart by ID bits [15:8].

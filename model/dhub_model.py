@@ -150,6 +150,124 @@ class LoopControl:
         return False
 
 
+# REGISTER FILE
+
+RELEASE_1_0 = 1
+RELEASE_1_1 = 2
+
+# (k, name, mask, reset value) of the settings registers that a panel takes only under PANEL_RESET
+SETTINGS = [
+    (0, "H_ACTIVE", 0x7FF, 800),
+    (1, "H_BLANK", 0xFFF, 160),
+    (2, "V_ACTIVE", 0xFFF, 480),
+    (3, "V_BLANK", 0xFFF, 20),
+    (4, "NOMINAL_INC", 0xFFFFFFFF, NOMINAL_INC),
+    (5, "KP", 0xFFFF, 0),
+    (6, "KI", 0xFFFF, 0),
+    (7, "I_LIMIT", 0x7FFFFFFF, 0x01000000),
+    (8, "INC_MIN", 0xFFFFFFFF, 0x40000000),
+    (9, "INC_MAX", 0xFFFFFFFF, 0xFFFFFFFF),
+]
+INCREMENT, FILL = 10, 11
+COUNTERS = range(12, 16)
+
+CONTROL = 0x01
+FRAMELOCK_STATUS = 0x06
+
+
+def design_id(revision, lines=LINES):
+    return 0x44480000 | (revision << 8) | lines
+
+
+def panel_address(panel, k):
+    return 0x10 + 0x10 * panel + k
+
+
+class RegisterFile:
+    """Panel settings, counters and FRAMELOCK_STATUS, one clk cycle per step.
+
+    Revision 2 is release 1.1. Revision 1 is release 1.0, which takes every settings write and
+    has no CONFIG_REFUSED flags.
+    """
+
+    def __init__(self, revision=RELEASE_1_1):
+        self.revision = revision
+        self.reset()
+
+    def reset(self):
+        self.link_reset = 1
+        self.panel_reset = [1, 1, 1]
+        self.settings = [{k: value for k, _, _, value in SETTINGS} for _ in range(3)]
+        self.counters = [[0] * 4 for _ in range(3)]
+        self.skew_fault = 0
+        self.config_refused = 0
+        self.last_set = 0
+
+    def effective_panel_reset(self, panel, mbist_busy=False):
+        return bool(self.panel_reset[panel] or mbist_busy)
+
+    def read(self, address, increment=None, fill=0):
+        if address == 0x00:
+            return design_id(self.revision)
+        if address == CONTROL:
+            return sum(bit << (1 + panel) for panel, bit in enumerate(self.panel_reset)) | self.link_reset
+        if address == FRAMELOCK_STATUS:
+            return (self.last_set << 16) | (self.config_refused << 4) | self.skew_fault
+        panel, k = (address >> 4) - 1, address & 0xF
+        if not 0 <= panel < 3:
+            return 0
+        if k in self.settings[panel]:
+            return self.settings[panel][k]
+        if k == INCREMENT:
+            return self.settings[panel][4] if increment is None else increment
+        if k == FILL:
+            return fill
+        return self.counters[panel][k - 12]
+
+    def step(self, write=None, skew_fault=0, last_set=None, events=None):
+        """One cycle: at most one SPI write (address, data), the hardware sets and counter events.
+
+        A settings write is judged by CONTROL as it reads in this cycle, so a CONTROL write counts
+        from the next cycle on. A hardware set wins over a W1C clear in the same cycle, and a
+        counter write wins over an increment.
+        """
+        refused_set = 0
+        refused_clear = 0
+        skew_clear = 0
+        cleared = set()
+        control = None
+        if write is not None:
+            address, data = write
+            panel, k = (address >> 4) - 1, address & 0xF
+            if address == CONTROL:
+                control = (data & 1, [(data >> 1) & 1, (data >> 2) & 1, (data >> 3) & 1])
+            elif address == FRAMELOCK_STATUS:
+                skew_clear = data & 0x7
+                if self.revision >= RELEASE_1_1:
+                    refused_clear = (data >> 4) & 0x7
+            elif 0 <= panel < 3 and k in self.settings[panel]:
+                if self.revision >= RELEASE_1_1 and not self.panel_reset[panel]:
+                    refused_set = 1 << panel
+                else:
+                    self.settings[panel][k] = data & SETTINGS[k][2]
+            elif 0 <= panel < 3 and k in COUNTERS:
+                cleared.add((panel, k - 12))
+
+        for panel in range(3):
+            for index in range(4):
+                if (panel, index) in cleared:
+                    self.counters[panel][index] = 0
+                elif events and events.get((panel, index)) and self.counters[panel][index] != 0xFFFF:
+                    self.counters[panel][index] += 1
+        self.skew_fault = (self.skew_fault & ~skew_clear) | skew_fault
+        self.config_refused = (self.config_refused & ~refused_clear) | refused_set
+        if last_set is not None:
+            self.last_set = last_set
+        if control is not None:
+            self.link_reset, self.panel_reset = control
+        return refused_set
+
+
 # SKEW SIMULATION
 
 def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl):
@@ -555,6 +673,56 @@ def selftest():
     expect("space at 2000", space_ok(1600, 0, 400), True)
     expect("space at 2400", space_ok(2000, 0, 400), False)
     expect("space behind reader", space_ok(100, 200, 400), False)
+
+    for revision in (RELEASE_1_0, RELEASE_1_1):
+        registers = RegisterFile(revision)
+        expect("ID of revision %d" % revision, "0x%08X" % registers.read(0x00),
+               "0x%08X" % (0x44480104 if revision == RELEASE_1_0 else 0x44480204))
+        registers.step((panel_address(1, 0), 0xFFFF))
+        expect("write under PANEL_RESET, revision %d" % revision, registers.read(panel_address(1, 0)), 0x7FF)
+        registers.step((CONTROL, 0x0))
+        registers.step((panel_address(1, 5), 0x1234))
+        taken = revision == RELEASE_1_0
+        expect("running KP write, revision %d" % revision, registers.read(panel_address(1, 5)),
+               0x1234 if taken else 0)
+        expect("flags, revision %d" % revision, registers.read(FRAMELOCK_STATUS), 0 if taken else 0x20)
+
+    registers = RegisterFile()
+    registers.step((CONTROL, 0x0))
+    for k in range(10):
+        registers.step((FRAMELOCK_STATUS, 0x70))
+        expect("refused k=%d sets only its panel" % k, registers.step((panel_address(2, k), 0)), 0x4)
+        expect("refused k=%d keeps the register" % k, registers.read(panel_address(2, k)), SETTINGS[k][3])
+    registers.step((FRAMELOCK_STATUS, 0x70))
+    for k in (INCREMENT, FILL) + tuple(COUNTERS):
+        expect("k=%d sets no flag" % k, registers.step((panel_address(0, k), 0xFFFFFFFF)), 0)
+    registers.step(events={(0, 1): 1})
+    registers.step((panel_address(0, 13), 0), events={(0, 1): 1})
+    expect("counter write wins over an increment", registers.read(panel_address(0, 13)), 0)
+
+    registers = RegisterFile()
+    registers.step((CONTROL, 0xD))
+    expect("first write after PANEL_RESET[0] clears", registers.step((panel_address(0, 9), 1)), 1)
+    registers.step((CONTROL, 0xF))
+    expect("first write after PANEL_RESET[0] is set", (registers.step((panel_address(0, 9), 1)),
+                                                       registers.read(panel_address(0, 9))), (0, 1))
+    registers.step((CONTROL, 0x0))
+    for panel in range(3):
+        registers.step((panel_address(panel, 1), 4))
+    registers.step((FRAMELOCK_STATUS, 0x0))
+    expect("W1C with 0 keeps the flags", registers.read(FRAMELOCK_STATUS), 0x70)
+    registers.step((FRAMELOCK_STATUS, 0x20))
+    expect("W1C of one flag", registers.read(FRAMELOCK_STATUS), 0x50)
+    registers.step((FRAMELOCK_STATUS, 0x7), skew_fault=0x1)
+    expect("skew set wins over its clear", registers.read(FRAMELOCK_STATUS), 0x51)
+    registers.reset()
+    expect("reset clears the flags", registers.read(FRAMELOCK_STATUS), 0)
+
+    registers = RegisterFile()
+    registers.step((CONTROL, 0xB))
+    expect("MBIST holds panel B", registers.effective_panel_reset(1, mbist_busy=True), True)
+    expect("CONTROL decides under MBIST", (registers.step((panel_address(0, 1), 4)),
+                                           registers.step((panel_address(1, 1), 4))), (0, 2))
 
     for failure in failures:
         print("FAIL " + failure)
