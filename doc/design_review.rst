@@ -270,3 +270,117 @@ time, or the 25 MHz shift clock. The faults found are listed below.
      - Fixed. The section describes the structure as built. Every chain ends at the port register
        of ``pc_data[k]``, and its falling-edge flops come first, so no lockup latch is needed.
      - stitching report of the final netlist, scan shift simulation through all 16 chains
+
+Review of release 1.1
+=====================
+
+Release 1.1 defines the settings write to a running panel and is built as a metal-only change of
+release 1.0's final layout. Its plan was reviewed before any work, and the five faults found there
+(ECO-1 to ECO-5 of the plan's review) are DR-29 to DR-33 below. The change as built was then
+reviewed once more, from the patch, the mapping onto spare cells, the routing scripts and the
+sign-off configuration, by working cases through them. That review traced the added logic cone by
+cone in release 1.0's netlist, the inverted storage of the reset-to-1 CONTROL flops included, and
+found no fault in the function. Its findings are DR-34 to DR-40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 33 24
+
+   * - ID
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - DR-29
+     - The router refuses its own wires read back from the database, and release 1.0's ECO stage
+       then routes every net again, adds diodes and enlarges gates, so frozen layers and zero cell
+       counts cannot hold (ECO-1).
+     - high
+     - Fixed in the plan and built so. Only the changed nets are routed, in a scratch design from
+       the patched DEF in which every other net is special wiring. Nets that only gain loads keep
+       their wires and get branches, the wiring is spliced back, and release 1.0's ECO stage is not
+       used.
+     - ECO sign-off: frozen (base layers, placement, pins, outline, clock tree, TopMetal1 and
+       TopMetal2), goals of no cell added, removed, resized or moved, routing and antenna checks;
+       the wiring comparison of every other net with release 1.0's
+   * - DR-30
+     - The spare check counted a group only while all its inputs were tied. Using whole groups
+       leaves cells up to about 282 um from a group, against 250 um (ECO-2).
+     - high
+     - Fixed. A group counts while it keeps at least one tied flop, nand2, nor2 and inverter, and
+       the mapping takes at most one cell of each kind from a group.
+     - own spare check on the 1.1 database, seen failing on a copy in which group spare_2_3 has
+       lost its last nand2
+   * - DR-31
+     - Gating each of the 30 settings clock-gate enables takes about ten groups, and gating the
+       write decode itself would stop a running panel's counters from clearing (ECO-3).
+     - medium
+     - Fixed. One gated copy of the write decode per panel drives that panel's ten enables. The
+       decode stays ungated for the counter clears.
+     - bench run ``refused`` (every settings register of every running panel refused, every counter
+       of a running panel cleared); equivalence with the resynthesised patch; mapping table
+   * - DR-32
+     - The flags' set path can miss hold at the fast corner, since spare flops can be among the tree's
+       latest sinks (ECO-4).
+     - medium
+     - Fixed. Only spare flops whose clock arrives within 60 ps of the write strobe register's are
+       taken, and hold is met without a new cell.
+     - ECO sign-off hold in every mode at the fast corner; clock arrivals in the ECO record
+   * - DR-33
+     - Capture times the read-value cone at 8.510 ns, and new read terms add a gate and wire to
+       FRAMELOCK_STATUS and ID bits (ECO-5).
+     - medium
+     - Fixed. The affected bits' slack was read first, and the terms sit at the D end of the cone,
+       weighted by that slack in the placement onto spare groups.
+     - ECO sign-off setup in capture at the slow corner; before-and-after slack in the ECO record
+   * - DR-34
+     - All seven loads of the buffered write-decode copy ``net10052`` move to the gated net. Routed
+       whole, a net with one pin gets no wire and the splice stops.
+     - high
+     - Fixed. The routing stage removes the wiring of a net left with its driver alone, and the
+       buffer stays in place, driving nothing, since no cell may be removed.
+     - the routing stage on the committed mapping; ECO sign-off structure and routing checks
+   * - DR-35
+     - The splice redid fill on every layer, TopMetal1 and TopMetal2 included, over the whole changed
+       region (about 4,450 TopMetal2 fill shapes).
+     - high
+     - Fixed. Fill is removed and redone on the routing layers Metal2 to Metal5 only.
+     - ECO sign-off frozen layers TopMetal1 and TopMetal2
+   * - DR-36
+     - Long new nets that end on small gates break the antenna rule, and no metal-only repair was
+       planned in the stage.
+     - medium
+     - Fixed. A net that breaks the rule after routing is routed again on Metal2 and Metal3 alone,
+       over the rest, so that its driver joins it on the lowest layers. Charging long nets in the
+       placement onto spare groups was tried and dropped, since it lengthened the flags' decode
+       path to an estimated -0.015 ns.
+     - antenna check of the routing stage and of sign-off
+   * - DR-37
+     - Verification gaps: ``make signoff`` runs release 1.0 only, the reset check simulated
+       release 1.0's RTL, CI runs no coverage or mutants of the ECO configuration, and equivalence
+       compares test_mode 0 only.
+     - medium
+     - ``make signoff`` stays release 1.0's sign-off by design, and ``make eco1-signoff`` is release
+       1.1's. The reset check now simulates the patched RTL for 1.1. Coverage and mutants of the
+       ECO configuration run in its sign-off, CI runs its lock, design and bench. The added cells
+       in capture mode are not simulated, which stays a listed gap.
+     - ECO sign-off coverage and mutants; own reset check on 1.1
+   * - DR-38
+     - The plan puts the read terms in the group nearest the read-value registers, but a group
+       gives one mux, so four terms sit 240 to 320 um away.
+     - low
+     - Accepted. Bit 9 takes the nearest group's mux and bit 8 its inverter and nor2, because those
+       two bits have the least slack. Bits 4 to 6 keep about 2 ns of capture setup before the change.
+     - ECO sign-off setup in capture at the slow corner; before-and-after slack in the ECO record
+   * - DR-39
+     - The count of scan coverage given up took all used spare cells, although the settings gates
+       and read terms sit between scan flops.
+     - low
+     - Fixed. Only the 21 cells of the flags' cones are counted, and the specification states that a
+       tester masks the read value's bits [6:4].
+     - fault-site count in the ECO record
+   * - DR-40
+     - The specification said nothing of release 1.1, and this document had no rows for its review.
+     - low
+     - Fixed. The specification has a section Release 1.1, and this section holds the rows.
+     - this document

@@ -811,3 +811,24 @@ Panel output
 Hold
     Hold is closed at the fast corner with 50 ps uncertainty. The SRAM inputs and the link capture are
     the known hold paths.
+
+Release 1.1
+===========
+
+Release 1.1 defines the write to a panel's settings (H_ACTIVE to INC_MAX, k = 0 to 9) while the
+panel runs. The write is taken only while CONTROL.PANEL_RESET[p] reads 1. Otherwise the register
+keeps its value, so the panel's timing and loop run on undisturbed, and the sticky flag
+CONFIG_REFUSED[p] is set at FRAMELOCK_STATUS [6:4]. The flag is cleared by writing 1 to it and by
+``rst_n``, a hardware set wins over a clear in the same cycle, and it raises no interrupt. Counter
+clears and the ignored writes to INCREMENT and FILL keep their rules. ID reads 0x44480204, whose
+bits [15:8] give the revision (1 in release 1.0).
+
+Each panel's ten settings clock gates take their enable from one gated copy of the panel's write
+decode, (write to the panel) AND CONTROL.PANEL_RESET[p]. The decode itself stays ungated, because
+it also clears the counters.
+
+Release 1.1 is built from release 1.0's final layout and changes no layer below the metal stack.
+The added logic (34 gates and three flags) sits on spare cells of the spare groups, and only the
+changed nets are routed. The three flags are on no scan chain. During shift they follow their
+next-state logic, so a pattern neither loads nor observes them, and the read value's bits [6:4]
+that a FRAMELOCK_STATUS read captures from them must be masked by the tester.

@@ -5,6 +5,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from route_wiring import wire_shapes  # noqa: E402
+
 # Run as: openroad -python -no_splash eco/allocate.py START_ODB CLOCK_TSV OUT_TSV
 # Writes the mapping table eco/mapping.tsv: each added function on a spare cell,
 # with the release 1.0 nets that its pins join.
@@ -26,7 +29,10 @@ CELLS = [
     ("framelock_write", "inv", {"A": "_39381_"}, "eco_framelock_write"),
     ("read_id", "nor2", {"A": "_21741_", "B": "_36646_"}, "eco_read_id"),
     ("read_status", "nand2", {"A": "_36647_", "B": "_39377_"}, "eco_read_status_n"),
-    ("id_bit8", "mux2", {"S": "eco_read_id", "A0": "net15196", "A1": "LOW"}, "eco_read_d8"),
+    # Bit 8 takes a nor2 and an inverter, so that it can share the group beside
+    # read_value[8] with bit 9's mux: its D net comes from a weak hold buffer.
+    ("id_bit8_n", "inv", {"A": "net15196"}, "eco_read_d8_n"),
+    ("id_bit8", "nor2", {"A": "eco_read_d8_n", "B": "eco_read_id"}, "eco_read_d8"),
     ("id_bit9", "mux2", {"S": "eco_read_id", "A0": "net16892", "A1": "eco_read_id"}, "eco_read_d9"),
 ]
 for p in range(3):
@@ -117,6 +123,22 @@ for inst in block.getInsts():
         group = name.rsplit("_", 1)[0]
         kind = {master: kind for kind, master in KINDS.items()}[inst.getMaster().getName()]
         groups.setdefault(group, {}).setdefault(kind, []).append(inst)
+# Metal2 wires of other nets across a spare cell can leave its pins without
+# access for the router, which cannot move them. Of two like cells the one
+# with fewer such nets is taken, and each one costs as much as a detour.
+spares = {inst.getName(): inst.getBBox() for kinds in groups.values() for insts in kinds.values() for inst in insts}
+crossing = {name: set() for name in spares}
+for net in block.getNets():
+    if net.isSpecial() or net.getName().startswith("spare_") or net.getWire() is None:
+        continue
+    for kind, layer, rect, _, _, _ in wire_shapes(net.getWire()):
+        if kind != "segment" or layer.getName() != "Metal2":
+            continue
+        for name, box in spares.items():
+            if rect[0] < box.xMax() and box.xMin() < rect[2] and rect[1] < box.yMax() and box.yMin() < rect[3]:
+                crossing[name].add(net.getName())
+CROSSING_PENALTY_UM = 300.0
+
 slots = []
 register_file = [centre(inst) for inst in block.getInsts() if inst.getName().startswith("u_core.u_reg_file.")]
 middle = (sum(x for x, _ in register_file) / len(register_file), sum(y for _, y in register_file) / len(register_file))
@@ -125,7 +147,8 @@ for group, kinds in sorted(groups.items()):
     if abs(x - middle[0]) + abs(y - middle[1]) > RADIUS_UM:
         continue
     for kind, insts in kinds.items():
-        insts = sorted(insts, key=lambda inst: (arrival.get(inst.getName(), 99.0), inst.getName()))
+        insts = sorted(insts, key=lambda inst: (len(crossing[inst.getName()]), arrival.get(inst.getName(), 99.0),
+                                                inst.getName()))
         if kind == "flop" and arrival.get(insts[0].getName(), 99.0) > strobe + 0.060:
             continue
         slots.append((group, kind, insts[0]))
@@ -154,9 +177,11 @@ for net, loads in MOVED.items():
         moved[net].append((iterm, iterm.getNet().getName()))
     fixed[net] = [centre(iterm.getInst()) for iterm, _ in moved[net]]
 # Weights follow the read-value bits' setup slack in capture at the slow corner
-# (bit 9 0.83 ns, bit 8 1.36 ns, bits 4 to 6 1.9 to 2.1 ns) and the settings
+# (bit 9 0.83 ns, bit 8 1.36 ns, bits 4 to 6 1.9 to 2.1 ns; bits 8 and 9 lose
+# about 1.3 ns on a 500 um detour from their hold buffers) and the settings
 # enables, whose clock gates are clocked 1.7 ns ahead of the registers.
-weight = {"eco_read_d9": 6.0, "net16892": 6.0, "eco_read_d8": 4.0, "net15196": 4.0, "eco_read_id": 4.0}
+weight = {"eco_read_d9": 6.0, "net16892": 6.0, "eco_read_d8": 6.0, "eco_read_d8_n": 6.0, "net15196": 6.0,
+          "eco_read_id": 4.0}
 weight.update({net: 2.0 for net in ["eco_read_status_n", "eco_read_d4", "eco_read_d5", "eco_read_d6"] + SOURCES["status_d"]})
 weight.update({f"eco_settings_write{p}{end}": 2.0 for p in range(3) for end in ("", "_n")})
 drivers = {}
@@ -164,6 +189,20 @@ for net in fixed:
     driver = [iterm for iterm in find_net(net).getITerms() if iterm.isOutputSignal()] if find_net(net) else []
     if driver:
         drivers[net] = centre(driver[0].getInst())
+
+
+# An SRAM leaves only its Metal5 straps' gaps above it, and the changed nets
+# are routed between held wires, so a net whose extent reaches over one is
+# charged as if it went round it twice.
+macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
+macros = [(box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu) for box in macros]
+MACRO_PENALTY_UM = 2000.0
+
+
+def over_macro(points):
+    x0, y0 = min(x for x, _ in points), min(y for _, y in points)
+    x1, y1 = max(x for x, _ in points), max(y for _, y in points)
+    return any(x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1 for box in macros)
 
 
 def cost(assignment):
@@ -177,14 +216,15 @@ def cost(assignment):
         for net in list(pins.values()) + [output]:
             if net not in ("LOW", "RESET"):
                 points.setdefault(net, []).append(where)
-    total = 0.0
+    total = sum(CROSSING_PENALTY_UM * len(crossing[inst.getName()]) for inst in assignment.values())
     for net, pins in points.items():
         if net in drivers:
             x, y = drivers[net]
-            total += weight.get(net, 2.0) * sum(abs(px - x) + abs(py - y) for px, py in pins)
+            total += weight.get(net, 2.0) * sum(abs(px - x) + abs(py - y) + MACRO_PENALTY_UM * over_macro([(x, y), (px, py)])
+                                                for px, py in pins)
         elif len(pins) > 1:
             xs, ys = [x for x, _ in pins], [y for _, y in pins]
-            total += weight.get(net, 1.0) * (max(xs) - min(xs) + max(ys) - min(ys))
+            total += weight.get(net, 1.0) * (max(xs) - min(xs) + max(ys) - min(ys) + MACRO_PENALTY_UM * over_macro(pins))
     return total
 
 
@@ -258,6 +298,8 @@ with open(sys.argv[3], "w") as out:
         inst = assignment[name]
         x, y = centre(inst)
         clock = f"{arrival[inst.getName()]:.3f}" if inst.getName() in arrival else "-"
+        if crossing[inst.getName()]:
+            print(f"{inst.getName()} for {name}: Metal2 of {len(crossing[inst.getName()])} other nets crosses it")
         pin_text = " ".join(f"{pin}={net}" for pin, net in pins.items())
         out.write(f"{name}\t{kind}\t{inst.getName()}\t{x:.1f}\t{y:.1f}\t{clock}\t{pin_text}\t{OUTPUT_PIN[kind]}={output}\n")
     for net, loads in moved.items():

@@ -84,14 +84,16 @@ $(ECO_STAMPS)/read.done: $(ECO_STAMPS)/read.key $(ECO_STAMPS)/map.done
 
 # ROUTING OF THE CHANGED NETS
 # Only the nets that the mapping changed are routed, outside the database,
-# with every other net held as it is in release 1.0.
-ECO_INPUTS_route = $(wildcard eco/route_*.tcl eco/route_*.py) $(ECO_STAMPS)/map.key
+# with every other net held as it is in release 1.0. Two router iterations a
+# round: with a few violations left, its third switches to a guide-tile mode
+# that did not end within 15 minutes on these long guides.
+ECO_INPUTS_route = $(wildcard eco/route_*.tcl eco/route_*.py eco/route_*.sh) $(ECO_STAMPS)/map.key
 eco1-route: $(ECO_STAMPS)/route.done
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.key $(ECO_STAMPS)/map.done
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_BUILD)/route
 	ECO_ODB=$(CURDIR)/$(ECO_BUILD)/map/mapped.odb ECO_NETS=$(CURDIR)/$(ECO_BUILD)/map/changed_nets.txt \
-	  ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_WORK=$(CURDIR)/$(ECO_BUILD)/route \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/route_changed.tcl > $(ECO_LOGS)/6_0_eco_route.log 2>&1 \
+	  ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_WORK=$(CURDIR)/$(ECO_BUILD)/route NUM_CORES=$(NUM_CORES) \
+	  ECO_DRT_ITER=2 eco/route_rounds.sh > $(ECO_LOGS)/6_0_eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_LOGS)/6_0_eco_route.log; exit 1; }
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -99,28 +101,44 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.key $(ECO_STAMPS)/map.done
 
 # FINAL VIEWS AND GDS
 # The flow's final report writes 6_final.{odb,def,v,spef} from the routed
-# database; the GDS is streamed and merged as in release 1.0.
-ECO_INPUTS_final = $(ECO_STAMPS)/route.key flow/gds_merge.py
+# database; the GDS is streamed and merged as in release 1.0. The merge's
+# Metal2 fill breaks the fill spacing of the kit's extra rules in release 1.0
+# (M2Fil.b), so 1.1 takes out the squares that stand too close.
+ECO_INPUTS_final = $(ECO_STAMPS)/route.key flow/gds_merge.py eco/fill_spacing.py
 eco1: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.key $(ECO_STAMPS)/route.done $(ECO_STAMPS)/synth.done
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r flow/gds_merge.py \
-	  -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.gds \
+	  -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_2_merged_fill.gds \
 	  -rd sealring_offset=$(shell sed -n 's/^export IO_SEALRING_OFFSET *?*= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk) \
 	  > $(ECO_LOGS)/6_2_gds_merge.log 2>&1
+	klayout -b -zz -r eco/fill_spacing.py -rd input=$(ECO_RESULTS)/6_2_merged_fill.gds -rd output=$(ECO_RESULTS)/6_final.gds \
+	  > $(ECO_LOGS)/6_3_fill_spacing.log 2>&1 || { cat $(ECO_LOGS)/6_3_fill_spacing.log; exit 1; }
 	touch $@
 
+# WIRING AGAINST RELEASE 1.0
+# Every net outside the routed ones keeps release 1.0's wires and vias, no
+# cell differs, and the top metals' fill is unchanged.
+.PHONY: eco1-compare
+eco1-compare: $(ECO_STAMPS)/final.done
+	cat $(ECO_BUILD)/route/nets_routed.txt $(ECO_BUILD)/route/antenna_nets.txt | sort -u > $(ECO_BUILD)/route/nets_all.txt
+	$(ECO_PYTHON) eco/compare_wiring.py $(BASE_ODB) $(ECO_RESULTS)/6_final.odb --nets $(ECO_BUILD)/route/nets_all.txt \
+	  --frozen_layers TopMetal1 TopMetal2 > $(ECO_BUILD)/compare.log 2>&1 || { grep -v "^net " $(ECO_BUILD)/compare.log; exit 1; }
+	grep -v "^net " $(ECO_BUILD)/compare.log
+
 # SIGN-OFF OF RELEASE 1.1
-# The ECO's own configuration, then the own checks on the 1.1 database.
+# The ECO's own configuration, then the wiring comparison and the own checks
+# on the 1.1 database.
 eco1-signoff: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/read.done
 	status=0; signoff run signoff/dhub_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
-	  $(MAKE) eco1-own-checks || status=1; exit $$status
+	  $(MAKE) eco1-compare || status=1; $(MAKE) eco1-own-checks || status=1; exit $$status
 
-eco1-own-checks:
-	$(MAKE) own-checks OWN_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb OWN_DIR=build/checks/own_eco1 \
-	  OWN_CURRENTS=build/signoff/eco1/ir
+# The scan chains are release 1.0's, so the shift check reads its stitching report.
+eco1-own-checks: $(ECO_STAMPS)/src.done
+	DESIGN_JSON=eco/design.json $(MAKE) own-checks OWN_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
+	  OWN_DIR=build/checks/own_eco1 OWN_CURRENTS=build/signoff/eco1/ir
 
 eco1-handoff: $(ECO_STAMPS)/final.done
 	$(MAKE) handoff FLOW_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_CONFIG=signoff/dhub_eco1.toml

@@ -4,7 +4,7 @@ import subprocess
 import sys
 
 # Run as: python3 scripts/reset_x.py WORK_FOLDER [NETLIST], from the project's root.
-# Without a netlist the RTL of design.json is simulated.
+# Without a netlist the RTL of design.json (or of DESIGN_JSON) is simulated.
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
@@ -18,7 +18,7 @@ work = sys.argv[1]
 if len(sys.argv) > 2:
     design, sources = "netlist", [sys.argv[2], os.path.join(SCRIPTS, "physical_cells.v")]
 else:
-    with open("design.json") as stream:
+    with open(os.environ.get("DESIGN_JSON", "design.json")) as stream:
         files = json.load(stream)
     design, sources = "RTL", files["files"] + [f"-I{folder}" for folder in files["inc"]]
 for path in sources:
