@@ -168,22 +168,64 @@ for net, loads in MOVED.items():
         if "/" in load:
             name, pin = load.rsplit("/", 1)
             iterm = find_inst(name).findITerm(pin)
-        else:
-            # The enable's nor2 takes the inverted write-panel decode on B.
-            driver = [iterm for iterm in find_net(load).getITerms() if iterm.isOutputSignal()][0].getInst()
-            if driver.getMaster().getName() != "sg13g2_nor2_1":
-                fail(f"{load} is not driven by a nor2_1")
-            iterm = driver.findITerm("B")
-        moved[net].append((iterm, iterm.getNet().getName()))
+            moved[net].append((iterm, iterm.getNet().getName()))
+            continue
+        # The enable's nor2 takes the inverted write-panel decode on B, straight
+        # from its inverter or through the fanout buffers below it.
+        driver = [iterm for iterm in find_net(load).getITerms() if iterm.isOutputSignal()][0].getInst()
+        if driver.getMaster().getName() != "sg13g2_nor2_1":
+            fail(f"{load} is not driven by a nor2_1")
+        moved[net].append((driver.findITerm("B"), driver.findITerm("B").getNet().getName()))
+
+# FANOUT BUFFERS OF THE WRITE DECODE
+# Ten enables on one net would break the fanout limit of 8. Release 1.0's
+# fanout buffers below each panel's inverted write decode therefore move onto
+# the gated net with their enables, and the counter clears that they also
+# drive move up to the ungated decode.
+for p in range(3):
+    gated, ungated = f"eco_settings_write{p}_n", SOURCES["write_panel_n"][p]
+    enables = {iterm.getId() for iterm, _ in moved[gated]}
+    direct, buffered, cleared = [], [], []
+
+    def walk(net, top):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("sg13g2_buf"):
+                if top:
+                    buffered.append((iterm, net.getName()))
+                walk(inst.findITerm("X").getNet(), False)
+            elif iterm.getId() in enables:
+                if top:
+                    direct.append((iterm, net.getName()))
+            elif not top:
+                cleared.append((iterm, net.getName()))
+
+    walk(find_net(ungated), True)
+    if len(direct) + sum(1 for _ in buffered) == 0:
+        fail(f"no enable of panel {p} under {ungated}")
+    moved[gated] = direct + buffered
+    moved.setdefault(ungated, []).extend(cleared)
+for net in moved:
     fixed[net] = [centre(iterm.getInst()) for iterm, _ in moved[net]]
 # Weights follow the read-value bits' setup slack in capture at the slow corner
 # (bit 9 0.83 ns, bit 8 1.36 ns, bits 4 to 6 1.9 to 2.1 ns; bits 8 and 9 lose
 # about 1.3 ns on a 500 um detour from their hold buffers) and the settings
 # enables, whose clock gates are clocked 1.7 ns ahead of the registers.
-weight = {"eco_read_d9": 6.0, "net16892": 6.0, "eco_read_d8": 6.0, "eco_read_d8_n": 6.0, "net15196": 6.0,
-          "eco_read_id": 4.0}
+weight = {"eco_read_d9": 12.0, "net16892": 12.0, "eco_read_d8": 12.0, "eco_read_d8_n": 12.0, "net15196": 12.0,
+          "eco_read_id": 6.0}
 weight.update({net: 2.0 for net in ["eco_read_status_n", "eco_read_d4", "eco_read_d5", "eco_read_d6"] + SOURCES["status_d"]})
-weight.update({f"eco_settings_write{p}{end}": 2.0 for p in range(3) for end in ("", "_n")})
+weight.update({f"eco_settings_write{p}{end}": 3.0 for p in range(3) for end in ("", "_n")})
+# The flags' next state runs from the address registers through the settings
+# decode, the set and the next-state mux (sign-off read -0.25 ns at the slow
+# corner on a first placement whose next-state net ran 830 um).
+weight.update({net: 3.0 for net in ["eco_offset_setting", "eco_offset_low12", "u_core.spi_address[3]", "_39366_", "_39371_"]})
+# Each flag's own nets are kept short, because a long one is routed again on
+# Metal2 and Metal3 for the antenna rule and slows the next state.
+weight.update({f"{stem}{p}": 6.0 for p in range(3) for stem in ("eco_running_write", "eco_refused_next", "eco_config_refused",
+                                                                 "eco_refused_keep")})
+weight.update({f"{stem}{p}_n": 6.0 for p in range(3) for stem in ("eco_refused_set", "eco_refused_clear")})
 drivers = {}
 for net in fixed:
     driver = [iterm for iterm in find_net(net).getITerms() if iterm.isOutputSignal()] if find_net(net) else []

@@ -118,6 +118,18 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.key $(ECO_STAMPS)/route.done $(ECO
 	  > $(ECO_LOGS)/6_3_fill_spacing.log 2>&1 || { cat $(ECO_LOGS)/6_3_fill_spacing.log; exit 1; }
 	touch $@
 
+# TIMING OF THE 1.1 DATABASE
+# The same reads on the routed 1.1 database with its own extraction, for the
+# ECO record's before-and-after table.
+eco_read_after = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/start_read.tcl RUN_LOG_NAME_STEM=read_final_$(subst :,_,$1) \
+  PROJECT_DIR=$(CURDIR) READ_MODE=$(word 1,$(subst :, ,$1)) CORNERS=$(word 2,$(subst :, ,$1)) \
+  READ_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb READ_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
+  READ_WORK=$(CURDIR)/$(ECO_BUILD)/read READ_NETS=$(CURDIR)/$(ECO_BUILD)/map/gained_nets.txt \
+  READ_OUT=$(CURDIR)/$(ECO_BUILD)/read/final_$(subst :,_,$1).tsv > /dev/null
+.PHONY: eco1-read-after
+eco1-read-after: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/map.done
+	$(foreach read,$(ECO_READS),$(call eco_read_after,$(read)) && ) true
+
 # WIRING AGAINST RELEASE 1.0
 # Every net outside the routed ones keeps release 1.0's wires and vias, no
 # cell differs, and the top metals' fill is unchanged.
@@ -133,7 +145,8 @@ eco1-compare: $(ECO_STAMPS)/final.done
 # on the 1.1 database.
 eco1-signoff: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/read.done
 	status=0; signoff run signoff/dhub_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
-	  $(MAKE) eco1-compare || status=1; $(MAKE) eco1-own-checks || status=1; exit $$status
+	  $(MAKE) eco1-compare || status=1; $(MAKE) eco1-read-after || status=1; \
+	  $(MAKE) eco1-own-checks || status=1; exit $$status
 
 # The scan chains are release 1.0's, so the shift check reads its stitching report.
 eco1-own-checks: $(ECO_STAMPS)/src.done
@@ -142,3 +155,11 @@ eco1-own-checks: $(ECO_STAMPS)/src.done
 
 eco1-handoff: $(ECO_STAMPS)/final.done
 	$(MAKE) handoff FLOW_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_CONFIG=signoff/dhub_eco1.toml
+
+# LAYOUT PICTURE
+.PHONY: eco1-image
+eco1-image: eco1-compare
+	IMAGE_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb IMAGE_NETS=$(CURDIR)/$(ECO_BUILD)/route/nets_all.txt \
+	  IMAGE_PNG=$(CURDIR)/$(ECO_BUILD)/dhub_eco1_large.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 4 -exit eco/layout_image.tcl > $(ECO_BUILD)/layout_image.log 2>&1
+	convert $(ECO_BUILD)/dhub_eco1_large.png -resize 700x700 $(ECO_BUILD)/dhub_eco1_final.png

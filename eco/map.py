@@ -82,7 +82,10 @@ for function, _, name, _, _, _, pin_old, target in rows:
     iterm = block.findInst(name).findITerm(pin)
     if iterm.getNet() is None or iterm.getNet().getName() != old:
         fail(f"{name}/{pin} is not on {old}")
-    move(iterm, find_net(target.split("=")[1]))
+    net = find_net(target.split("=")[1])
+    if not net.getName().startswith("eco_"):
+        gained.add(net.getName())
+    move(iterm, net)
     moved += 1
 
 # CHANGED NETS

@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import sys
 import time
 
@@ -46,7 +47,7 @@ def wire_shapes(wire):
 def shape_boxes(shape):
     """Every (layer, rect) that a wire shape covers."""
     kind, layer, rect, via, x, y = shape
-    if kind == "segment":
+    if kind in ("segment", "patch"):
         return [(layer, rect)]
     return [(box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
             for box in via.getBoxes()]
@@ -138,12 +139,43 @@ def iterm_name(iterm):
 # old wiring: Metal2 to Metal5 of it become the pin shapes of a block terminal
 # on that net, and the router joins the new loads to any of them. Its Metal1,
 # cut and top-metal shapes become obstructions.
+def net_patches(block, work):
+    """The router's patches (RECT in a DEF's NETS section) of every net, by
+    net name, as (layer, rect). The wire path iterator leaves them out, and
+    Python cannot read a rectangle opcode, so they come from a DEF."""
+    def_file = os.path.join(work, "patches.def")
+    odb.write_def(block, def_file)
+    tech = block.getDataBase().getTech()
+    patches, name, inside = {}, None, False
+    pattern = re.compile(r"NEW (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    name = stripped.split()[1]
+                match = pattern.search(line)
+                if match and name:
+                    layer, x, y, dx1, dy1, dx2, dy2 = match.groups()
+                    x, y = int(x), int(y)
+                    patches.setdefault(name, []).append((tech.findLayer(layer), (x + int(dx1), y + int(dy1),
+                                                                                 x + int(dx2), y + int(dy2))))
+    os.remove(def_file)
+    return patches
+
+
 def prepare(eco_odb, nets_file, work, routing_layers):
     start = time.time()
     db, block = read_block(eco_odb)
     tech = db.getTech()
     changed = read_changed(block, nets_file)
     log(f"Read {eco_odb} in {time.time() - start:.0f} s, {len(changed)} changed nets.")
+    patches = net_patches(block, work)
+    log(f"Read {sum(len(rects) for rects in patches.values())} router patches of {len(patches)} nets.")
 
     fills = list(block.getFills())
     for fill in fills:
@@ -223,6 +255,9 @@ def prepare(eco_odb, nets_file, work, routing_layers):
                             fail(f"Unchanged net {net.getName()} still reaches pin {iterm_name(iterm)} of "
                                  f"{iterm.getNet().getName()}: add it to the changed nets.")
                 held_shapes += 1
+            for layer, rect in patches.get(net.getName(), []):
+                odb.dbSBox.create(swire, layer, *rect, "NONE")
+                held_shapes += 1
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
@@ -250,7 +285,7 @@ def prepare(eco_odb, nets_file, work, routing_layers):
         terminal.setIoType("INOUT")
         terminal.setSigType("SIGNAL")
         pin = odb.dbBPin.create(terminal)
-        for shape in shapes:
+        for shape in shapes + [("patch", layer, rect, None, 0, 0) for layer, rect in patches.get(name, [])]:
             for layer, rect in shape_boxes(shape):
                 if layer.getType() == "ROUTING" and layer.getName() in routing_layers:
                     odb.dbBox.create(pin, layer, *rect)
