@@ -215,7 +215,8 @@ for net in moved:
 # enables, whose clock gates are clocked 1.7 ns ahead of the registers.
 weight = {"eco_read_d9": 12.0, "net16892": 12.0, "eco_read_d8": 12.0, "eco_read_d8_n": 12.0, "net15196": 12.0,
           "eco_read_id": 6.0}
-weight.update({net: 2.0 for net in ["eco_read_status_n", "eco_read_d4", "eco_read_d5", "eco_read_d6"] + SOURCES["status_d"]})
+weight.update({net: 8.0 for net in ["eco_read_d4", "eco_read_d5", "eco_read_d6"] + SOURCES["status_d"]})
+weight["eco_read_status_n"] = 4.0
 weight.update({f"eco_settings_write{p}{end}": 3.0 for p in range(3) for end in ("", "_n")})
 # The flags' next state runs from the address registers through the settings
 # decode, the set and the next-state mux (sign-off read -0.25 ns at the slow
@@ -323,9 +324,11 @@ for _ in range(RESTARTS):
 assignment = min((place(order) for order in orders), key=cost)
 
 # RESET
-# A flag flop takes the reset net of the nearest register-file flop.
+# A flag flop takes the reset net of the nearest register-file flop whose net
+# drives fewer than eight pins, the fanout limit.
 reset_pins = [iterm for inst in block.getInsts() if inst.getName().startswith("u_core.u_reg_file.")
-              for iterm in inst.getITerms() if iterm.getMTerm().getName() == "RESET_B" and iterm.getNet() is not None]
+              for iterm in inst.getITerms() if iterm.getMTerm().getName() == "RESET_B" and iterm.getNet() is not None
+              and iterm.getNet().getITermCount() - 1 < 8]
 for index, (name, kind, pins, output) in enumerate(CELLS):
     if pins.get("RESET_B") == "RESET":
         x, y = centre(assignment[name])

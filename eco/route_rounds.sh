@@ -1,6 +1,10 @@
 #!/bin/bash
 # ROUTING ROUNDS
-# The detailed router cannot move held wires. Where one of them leaves a new
+# Every changed net is routed whole. A net that only gains a load could keep
+# its wires and take a branch, but the splice appends the branch as a path of
+# its own, and the extraction then leaves it apart from the old tree where it
+# joins an old segment between its ends (partial parasitics on a net of the
+# first build). The detailed router cannot move held wires. Where one of them leaves a new
 # pin without access, the violation names it, and the next round routes that
 # net again with the changed ones, and every net that the violation names is
 # then routed whole, a branch net included. Clock and supply nets are never
@@ -50,7 +54,7 @@ rounds() {
 }
 
 : > "$work/none.txt"
-rounds main "$ECO_ODB" "$ECO_NETS" "$work/none.txt" "Metal2 Metal3 Metal4 Metal5" || exit 1
+rounds main "$ECO_ODB" "$ECO_NETS" "$ECO_NETS" "Metal2 Metal3 Metal4 Metal5" || exit 1
 cp "$work/main_routed.txt" "$work/nets_routed.txt"
 cp "$work/main_antenna.txt" "$work/antenna_nets.txt"
 if [ ! -s "$work/antenna_nets.txt" ]; then
