@@ -296,10 +296,12 @@ found no fault in the function. Its findings are DR-34 to DR-40.
        then routes every net again, adds diodes and enlarges gates, so frozen layers and zero cell
        counts cannot hold (ECO-1).
      - high
-     - Fixed in the plan and built so. Only the changed nets are routed, in a scratch design from
-       the patched DEF in which every other net is special wiring. Nets that only gain loads keep
-       their wires and get branches, the wiring is spliced back, and release 1.0's ECO stage is not
-       used.
+     - Fixed in the plan and built so, with one departure. Only the changed nets are routed, in a
+       scratch design from the patched DEF in which every other net is special wiring, the wiring
+       is spliced back, and release 1.0's ECO stage is not used. The plan's branches for nets that
+       only gain loads were built and routed clean, but the splice appends a branch as a path of its
+       own, and the extraction left it apart from the old tree on one net (partial parasitics at
+       sign-off). Every changed net is therefore routed whole.
      - ECO sign-off: frozen (base layers, placement, pins, outline, clock tree, TopMetal1 and
        TopMetal2), goals of no cell added, removed, resized or moved, routing and antenna checks;
        the wiring comparison of every other net with release 1.0's

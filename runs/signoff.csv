@@ -14,3 +14,18 @@ dhub,setup_slack_ns,0.050295
 dhub,synth_cells,45246
 dhub,timed_endpoints,48898
 dhub,wire_length_um,2.57823e+06
+dhub_eco1,bench_link_mpps,99.26
+dhub_eco1,cell_area_um2,714309
+dhub_eco1,core_area_um2,3.7956e+06
+dhub_eco1,die_area_um2,7.1289e+06
+dhub_eco1,excepted_endpoints,19067
+dhub_eco1,exceptions,29
+dhub_eco1,hold_slack_ns,0.020452
+dhub_eco1,max_delays_ns,81.53
+dhub_eco1,multicycles,3
+dhub_eco1,period_ns,8.51
+dhub_eco1,power_mw,113.737
+dhub_eco1,setup_slack_ns,0.055873
+dhub_eco1,synth_cells,45184
+dhub_eco1,timed_endpoints,48916
+dhub_eco1,wire_length_um,2.59757e+06

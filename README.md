@@ -12,9 +12,12 @@ logic cells after synthesis.
 
 ![Routed chip of run close3 at flow d1c5ef6 after the ECO stage and fill: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_close3_final.png)
 
-The design is **signed off**: `make signoff` from an empty build at flow d1c5ef6 (run close3,
-`runs/closure_close3.rst`) gives SIGNOFF PASS with nothing pending, and every own check passes.
-Release 1.0 is that database (section Release).
+The design is **signed off** in two releases (section Releases). Release 1.0 is `make signoff`
+from an empty build at flow d1c5ef6 (run close3, `runs/closure_close3.rst`): SIGNOFF PASS with
+nothing pending, and every own check passes. Release 1.1 refuses a settings write to a running
+panel and flags it. It is built from release 1.0's final layout as a metal-only change on spare
+cells, with only the changed nets routed (run eco1, `runs/eco1.rst`), and its own configuration
+`signoff/dhub_eco1.toml` gives SIGNOFF PASS with no cell added, removed, resized or moved.
 
 ## RTL freeze
 
@@ -23,7 +26,7 @@ The RTL was frozen at commit 3b2b079 (`runs/rtl_freeze.rst`). It changed once af
 by the pad ring: a square die of 2,670 um (7,128,900 um2, the die-area limit) and a core of
 1,950 um, against 1,688 um for a 53% starting utilisation.
 
-## Targets and results
+## Targets and results, release 1.0
 
 Each figure names the commit and the run that made it. Runs are recorded in `runs/`. Run close3 is
 `make route` from an empty build at f171773 and `make signoff SIGNOFF_ARGS=--record` after it at
