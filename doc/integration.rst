@@ -573,11 +573,19 @@ Known limits
   above 804 pixels a panel drops lines at 3 lines of skew. Beyond the limit lines are dropped and
   FRAMELOCK_STATUS flags the late panel.
 * A DE-mode bridge that ends a line on DE low is not supported (section Panel bridge).
-* The geometry and loop registers of a running panel must not be written.
+* In release 1.0 the geometry and loop registers of a running panel must not be written. Release
+  1.1 refuses such a write and sets CONFIG_REFUSED (``doc/interface.rst``).
 * No simultaneous switching budget has been derived or checked for the 54 panel outputs at 16 mA on
   four IOVDD and four IOVSS pads. The kit gives no package or pad ring resistance data for it.
 * The Liberty timing models carry no arcs for the panel ports (section Hand-off views).
 * The kit has no SRAM Liberty view at -40 C. The fast corner uses the one at -55 C.
 * The north-east corner of the core (a 390 um square) holds no cells and no wires below TopMetal2.
   It is reserved for the process and temperature monitor of the automotive-grade revision.
-* The kit's extra DRC rule decks were not run on the GDS. The standard decks with density pass.
+* The kit's extra DRC rule decks were run once on each release's GDS (``runs/extra_decks.rst``).
+  Release 1.0's merged Metal2 fill breaks the fill spacing M2Fil.b at 27 places. Release 1.1 takes
+  those fill squares out.
+* Release 1.1 (run eco1) is release 1.0's layout with 35 spare cells wired in and 78 nets routed
+  again. Its timing differs by a few picoseconds: setup +0.083 ns in func and +0.056 ns in capture,
+  hold +0.020 ns at the fast corner. ``make eco1-handoff`` writes its views into
+  ``build/handoff_eco1`` in the same form as release 1.0's. The three CONFIG_REFUSED flags are on no
+  scan chain, so the tester masks bits [6:4] of a FRAMELOCK_STATUS read in scan patterns.

@@ -48,6 +48,9 @@ close2, ECO again         d520901 efd5c5b GDS and      +0.051   0        +0.035 
 close3, from empty build  d1c5ef6 efd5c5b GDS and      +0.050   0        +0.022        0        0 router, 48,275 cells,
 (signed off, release 1.0)                 sign-off     capture           (fast)                 0 deck,   714,309 um2,
                                                                                                 0 antenna 44.0% of the core
+eco1, metal-only ECO      81f8b9e efd5c5b GDS and      +0.056   0        +0.020        0        0 router, 48,275 cells,
+(signed off, release 1.1)         + patch sign-off     capture           (fast)                 0 deck,   35 spares used,
+                                                                                                0 antenna 78 nets changed
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -77,6 +80,11 @@ Records:
   last two fixes, SIGNOFF PASS with every own check passing.
 - ``close3_worst_paths.rst``: run close3's worst setup and hold paths, from sign-off's reports.
 - ``release_1_0.rst``: the release run on run close3's database and the hand-off views.
+- ``eco1.rst``: run eco1, release 1.1 built from release 1.0's final database as a metal-only
+  change: the mapping onto spare groups, the routing rounds, timing before and after, the
+  wiring comparison and the two builds before it.
+- ``release_1_1.rst``: the release run of release 1.1 and its hand-off views.
+- ``extra_decks.rst``: the kit's extra DRC rule decks on both releases' GDS.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -106,4 +114,5 @@ Records:
 ``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill,
 ``dhub_preeco_final.png`` run preeco's final database,
 ``dhub_close_final.png`` run close's, ``dhub_close2_final.png`` run close2's and
-``dhub_close3_final.png`` run close3's, the signed-off database.
+``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0, and
+``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn.

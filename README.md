@@ -69,6 +69,28 @@ read back from the database), so the ECO stage routes the chip again in full. Wh
 sign-off is listed in `doc/integration.rst`, section Known limits: the kit's extra DRC rule decks
 were not run, and no simultaneous switching budget was derived for the panel outputs.
 
+## Targets and results, release 1.1
+
+Release 1.1 is run eco1 (`runs/eco1.rst`): `make eco1` and `make eco1-signoff SIGNOFF_ARGS=--record`
+at commit 81f8b9e on release 1.0's final database, with RTL efd5c5b and the patch `eco/rtl.patch`.
+Its configuration `signoff/dhub_eco1.toml` includes the same locked limits. Figures that equal
+release 1.0's are not repeated here; every other target of the table above was measured again in
+run eco1 and holds.
+
+| target | specification or goal | release 1.0 (run close3) | release 1.1 (run eco1, 81f8b9e) | status |
+| --- | --- | --- | --- | --- |
+| function | refused settings writes flagged in CONFIG_REFUSED, ID 0x44480204 | not defined, ID 0x44480104 | bench 17 of 17 items (12 runs, `test=refused` added), gate simulation 24 of 24, equivalence with the resynthesised patch | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 19 of 20 | 98.0%, 97.4%; 29 of 30, 18 of 20 | met |
+| metal-only change | no cell added, removed, resized or moved; base layers, placement, clock tree, TopMetal1 and TopMetal2 frozen | | 0, 0, 0, 0; frozen 8 of 8; 79 nets rerouted (sign-off), 78 nets differing from release 1.0 in the wiring comparison, every other net's wiring equal | met |
+| core clock, setup | 8.510 ns, slow corner | +0.085 ns func, +0.050 ns capture | +0.083 ns func and mbist, +0.056 ns capture | met |
+| hold | fast corner | +0.022 ns | +0.020 ns | met |
+| electrical, clock slew, port skew | as for 1.0 | met; 97.2 ps; 0.930 ns | no pin over; 97.2 ps; 0.934 ns | met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0 router violations, 0 antenna nets, 0 markers, 23 of 23 | met |
+| IR drop, power | 1.6% | 0.29%, 113.7 mW | 0.29% (3.43 mV), 113.7 mW | met |
+| spare cells | every cell within 250 um of a group that keeps a tied flop, nand2, nor2 and inverter | 49 groups, 222.4 um | 49 of 49 groups count, 35 spare cells used, 222.4 um | met |
+| own checks | scan shift, reset, current density, decap, floorplan | pass | pass (scan chains unchanged; 3 flags off the chains, 142 of 292,462 fault sites) | met |
+| kit's extra DRC decks | no marker of the project's own shapes | 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`) | EXTRA11 | EXTRA11S |
+
 ## Building and testing
 
 The test command, run by `.ci/run`:
@@ -76,7 +98,8 @@ The test command, run by `.ci/run`:
     make ci
 
 It runs the installed sign-off command on the design description and bench (lock, design, bench,
-coverage, mutants), the flow through global placement with its own checks (`make ci-flow`), the
+coverage, mutants), the same lock, design and bench of release 1.1's configuration on the patched
+copy (`make ci-eco1`), the flow through global placement with its own checks (`make ci-flow`), the
 early sign-off run on the placed database, and the floorplan and scan target check.
 
 Other targets:
@@ -87,6 +110,7 @@ Other targets:
 | `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill, pad ring), the whole sign-off run and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
+| `make eco1`, `eco1-signoff`, `eco1-handoff` | release 1.1 (section Releases); `eco1-src`, `eco1-map`, `eco1-route`, `eco1-compare` and `eco1-image` run its stages and checks one by one |
 
 From an empty build at 8 threads on this machine (run close3), synthesis to global route took 18
 minutes, detailed routing 102 (the same 11 iterations and five antenna rounds as run close, with a
@@ -96,14 +120,16 @@ the rest in three antenna rounds), fill and the GDS 7, sign-off 24 and the own c
 database in 89 seconds. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
-## Release
+## Releases
+
+### Release 1.0
 
 Release 1.0 is run close3's database: `make route` from an empty build at f171773 and `make
 signoff` at d1c5ef6 (RTL efd5c5b), SIGNOFF PASS with nothing pending and every own check passing.
 `signoff run signoff/dhub.toml --release --out build/signoff/release` on it, at c8c749e (the same
 design and flow files as d1c5ef6, with run close3's records), gave SIGNOFF PASS with 30 checks
 passed and nothing open, in 24 minutes (`runs/release_1_0.rst`). The commit that records the
-release carries the tag `release-1.0`.
+release is af45fe2.
 
 To rebuild it from a fresh checkout:
 
@@ -116,6 +142,29 @@ seal ring, fill and pad ring, the netlist and SPEF) and writes sign-off's report
 `build/signoff/full/report.json`; `make handoff` writes the 14 hand-off views into `build/handoff`
 (merged GDS, LEF abstract, netlists plain and with supply pins, SPEF and func-mode Liberty model at
 the slow, typical and fast corners, and the SDC of each mode), described in `doc/integration.rst`.
+`rtl/`, `tb/`, `constraints/`, `flow/` and `signoff/dhub.toml` are release 1.0's and stay as they
+are, so these commands keep rebuilding release 1.0.
+
+### Release 1.1
+
+Release 1.1 defines a settings write to a running panel: it is refused and flagged in
+CONFIG_REFUSED[p] at FRAMELOCK_STATUS [6:4], and ID reads 0x44480204 (section Release 1.0 of
+`doc/interface.rst` lists what differs). It is release 1.0's final layout with the change on spare
+cells and only the changed nets routed. The RTL and bench changes are patches in `eco/` that make
+applies to a copy under `build/eco1/src`.
+
+    make eco1            # release 1.0 first if absent, then map, route, final views and GDS
+    make eco1-signoff    # timing reads, sign-off of signoff/dhub_eco1.toml, wiring comparison, own checks
+    make eco1-handoff    # the 14 views of 1.1 in build/handoff_eco1
+
+On a build that holds release 1.0, `make eco1` took 13 minutes and `make eco1-signoff` 29 minutes at
+8 threads (run eco1). `signoff run signoff/dhub_eco1.toml --release --out build/signoff/eco1_release`
+RELEASE11 (`runs/release_1_1.rst`). HANDOFF11
+
+Closed in release 1.1: the undefined settings write, and the kit's extra DRC rule decks, which now
+run on both releases (`runs/extra_decks.rst`). Open: the flags are off the scan chains (0.049% of
+the stuck-at fault sites, bits [6:4] of a FRAMELOCK_STATUS read masked on the tester), release 1.0
+keeps its 27 M2Fil.b markers, and the items of `doc/integration.rst`, section Known limits.
 
 ## Tools
 
@@ -127,5 +176,5 @@ KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Python's docutils builds the d
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets and derived sizes.
 - `doc/interface.rst`: ports, timing at the pins, packet format, SPI frame and register map.
-- `doc/design_review.rst`: the review tables (DR-1 to DR-28) and the test or run covering each row.
+- `doc/design_review.rst`: the review tables (DR-1 to DR-40, release 1.1 from DR-29) and the test or run covering each row.
 - `doc/integration.rst`: notes for chip and board integration, and the hand-off views.
