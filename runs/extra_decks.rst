@@ -34,3 +34,27 @@ the 27 markers stand for it.
 Release 1.1 fixes the cause in metal: after the merge, every Metal2 fill square of a pair closer
 than 0.42 um is taken out (``eco/fill_spacing.py``). On release 1.0's GDS the step finds the same
 27 pairs and takes out 38 squares.
+
+Release 1.1
+===========
+
+Run on release 1.1's ``6_final.gds`` (run eco1, commit 81f8b9e), in which ``eco/fill_spacing.py``
+took out 36 fill squares of 26 pairs after the merge: 863 KLayout rules with density, 2,661 s
+while other runs shared the machine.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2661 s
+            note: not counted: 1171 markers inside black boxes, where a bond pad meets its I/O cell
+              (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No marker remains in the project's own shapes. The only markers are the bond pad ones inside the
+kit's pad cells that signoff does not count, the same 1,171 as in release 1.0: they come from the
+kit's bond pad meeting its I/O cell (rules Pad.fR_M2 to Pad.fR_TM2) and are not the project's
+shapes.
+
+Runs that did not finish
+------------------------
+
+Two earlier runs of the extra decks on intermediate 1.1 databases (before run eco1) were stopped
+by hand when their database was replaced, so they gave no result and are not counted here.

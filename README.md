@@ -51,7 +51,7 @@ d1c5ef6, with RTL efd5c5b; the commits in between changed only the ECO stage and
 | pads by edge, pad cells, supplies | plan's sides and pad cells, 5 VDD and 5 VSS on all edges | 80 of 80 signal ports on their planned pad cells | floorplan check on run close3 (d1c5ef6) | met |
 | routing, LVS | clean | 0 router violations, 0 opens and shorts; LVS 23 of 23 | run close3 (d1c5ef6) | met |
 | antenna | every net within the rule | 0 nets over | run close3 (d1c5ef6) | met |
-| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration | run close3 (d1c5ef6) | met (extra rule decks not run) |
+| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration, and run on their own later gave 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`, at 6d9d05c) | run close3 (d1c5ef6) | met (extra rule decks: 27 markers, fixed in release 1.1) |
 | IR drop | 1.6% at the workload power | 0.29% VDD (3.43 mV) at the workload's 113.7 mW (72.2 mW in the pads) | run close3 (d1c5ef6) | met |
 | current density | 56% of DCCURRENTDENSITY at the workload current | worst Metal1 rail segment 71.4% of that bound, every other layer at most 14.9% | own check on run close3 (d1c5ef6) | met |
 | spare cells | every cell within 250 um of a spare group | farthest cell 222.4 um | own check on run close3 (d1c5ef6) | met |
@@ -66,8 +66,9 @@ with 25% slew and 20% load margin again) and one Metal2 antenna run (the ECO rou
 gate of a pin that its antenna rounds leave; in run close3 the rounds ended at none, so that step
 did not run). An incremental ECO route does not serve this chip (the router refuses its own wires
 read back from the database), so the ECO stage routes the chip again in full. What stays outside
-sign-off is listed in `doc/integration.rst`, section Known limits: the kit's extra DRC rule decks
-were not run, and no simultaneous switching budget was derived for the panel outputs.
+sign-off is listed in `doc/integration.rst`, section Known limits: the kit's extra DRC rule decks,
+run on their own, find 27 fill-spacing markers in release 1.0 (none in 1.1), and no simultaneous
+switching budget was derived for the panel outputs.
 
 ## Targets and results, release 1.1
 
@@ -89,7 +90,7 @@ run eco1 and holds.
 | IR drop, power | 1.6% | 0.29%, 113.7 mW | 0.29% (3.43 mV), 113.7 mW | met |
 | spare cells | every cell within 250 um of a group that keeps a tied flop, nand2, nor2 and inverter | 49 groups, 222.4 um | 49 of 49 groups count, 35 spare cells used, 222.4 um | met |
 | own checks | scan shift, reset, current density, decap, floorplan | pass | pass (scan chains unchanged; 3 flags off the chains, 142 of 292,462 fault sites) | met |
-| kit's extra DRC decks | no marker of the project's own shapes | 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`) | EXTRA11 | EXTRA11S |
+| kit's extra DRC decks | no marker of the project's own shapes | 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`) | 0 markers of the project's shapes, 863 rules (the 36 fill squares that broke M2Fil.b taken out) | met |
 
 ## Building and testing
 
@@ -159,7 +160,11 @@ applies to a copy under `build/eco1/src`.
 
 On a build that holds release 1.0, `make eco1` took 13 minutes and `make eco1-signoff` 29 minutes at
 8 threads (run eco1). `signoff run signoff/dhub_eco1.toml --release --out build/signoff/eco1_release`
-RELEASE11 (`runs/release_1_1.rst`). HANDOFF11
+on it, at b304934, gave SIGNOFF PASS with 31 checks passed and nothing open, in 26 minutes
+(`runs/release_1_1.rst`). `make eco1-handoff` wrote its 14 views in 76 s, the GDS byte-equal to
+the one that DRC and LVS read. Both releases were not rebuilt from an empty build in one run in
+this session: release 1.1 was built on the existing release 1.0 build, whose stage keys are
+unchanged.
 
 Closed in release 1.1: the undefined settings write, and the kit's extra DRC rule decks, which now
 run on both releases (`runs/extra_decks.rst`). Open: the flags are off the scan chains (0.049% of
