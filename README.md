@@ -91,6 +91,7 @@ run eco1 and holds.
 | spare cells | every cell within 250 um of a group that keeps a tied flop, nand2, nor2 and inverter | 49 groups, 222.4 um | 49 of 49 groups count, 35 spare cells used, 222.4 um | met |
 | own checks | scan shift, reset, current density, decap, floorplan | pass | pass (scan chains unchanged; 3 flags off the chains, 142 of 292,462 fault sites) | met |
 | kit's extra DRC decks | no marker of the project's own shapes | 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`) | 0 markers of the project's shapes, 863 rules (the 36 fill squares that broke M2Fil.b taken out) | met |
+| release run | `--release`, nothing open | SIGNOFF PASS, 30 checks (c8c749e) | SIGNOFF PASS, 31 checks, record 17 of 17 (b304934, `runs/release_1_1.rst`) | met |
 
 ## Building and testing
 
