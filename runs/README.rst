@@ -83,6 +83,7 @@ Records:
 - ``eco1.rst``: run eco1, release 1.1 built from release 1.0's final database as a metal-only
   change: the mapping onto spare groups, the routing rounds, timing before and after, the
   wiring comparison and the two builds before it.
+- ``eco1_worst_paths.rst``: run eco1's worst setup and hold paths, from sign-off's reports.
 - ``release_1_1.rst``: the release run of release 1.1 and its hand-off views.
 - ``extra_decks.rst``: the kit's extra DRC rule decks on both releases' GDS.
 

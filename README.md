@@ -83,8 +83,8 @@ run eco1 and holds.
 | function | refused settings writes flagged in CONFIG_REFUSED, ID 0x44480204 | not defined, ID 0x44480104 | bench 17 of 17 items (12 runs, `test=refused` added), gate simulation 24 of 24, equivalence with the resynthesised patch | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 19 of 20 | 98.0%, 97.4%; 29 of 30, 18 of 20 | met |
 | metal-only change | no cell added, removed, resized or moved; base layers, placement, clock tree, TopMetal1 and TopMetal2 frozen | | 0, 0, 0, 0; frozen 8 of 8; 79 nets rerouted (sign-off), 78 nets differing from release 1.0 in the wiring comparison, every other net's wiring equal | met |
-| core clock, setup | 8.510 ns, slow corner | +0.085 ns func, +0.050 ns capture | +0.083 ns func and mbist, +0.056 ns capture | met |
-| hold | fast corner | +0.022 ns | +0.020 ns | met |
+| core clock, setup | 8.510 ns, slow corner | +0.085 ns func, +0.050 ns capture | +0.083 ns func and mbist, +0.056 ns capture, the same paths as 1.0 (`runs/eco1_worst_paths.rst`) | met |
+| hold | fast corner | +0.022 ns | +0.020 ns, the MBIST read enable into a bank B SRAM as in 1.0 (`runs/eco1_worst_paths.rst`) | met |
 | electrical, clock slew, port skew | as for 1.0 | met; 97.2 ps; 0.930 ns | no pin over; 97.2 ps; 0.934 ns | met |
 | routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0 router violations, 0 antenna nets, 0 markers, 23 of 23 | met |
 | IR drop, power | 1.6% | 0.29%, 113.7 mW | 0.29% (3.43 mV), 113.7 mW | met |
