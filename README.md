@@ -19,6 +19,8 @@ panel and flags it. It is built from release 1.0's final layout as a metal-only 
 cells, with only the changed nets routed (run eco1, `runs/eco1.rst`), and its own configuration
 `signoff/dhub_eco1.toml` gives SIGNOFF PASS with no cell added, removed, resized or moved.
 
+![Release 1.1, run eco1 at 81f8b9e: the same chip with only the 78 nets that release 1.1 routed drawn, between the register file and the spare groups around it](runs/dhub_eco1_final.png)
+
 ## RTL freeze
 
 The RTL was frozen at commit 3b2b079 (`runs/rtl_freeze.rst`). It changed once after the freeze
