@@ -210,3 +210,4 @@ clean-flow:
 include flow/own_checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/releases.mk
