@@ -28,6 +28,9 @@ $(ECO_STAMPS)/map.key: $(ECO_STAMPS)/arrival.key
 $(ECO_STAMPS)/read.key: $(ECO_STAMPS)/map.key
 $(ECO_STAMPS)/route.key: $(ECO_STAMPS)/map.key
 $(ECO_STAMPS)/final.key: $(ECO_STAMPS)/route.key
+# The arrival stage's key hashes release 1.0's final database, which an empty
+# build makes first.
+$(ECO_STAMPS)/arrival.key: $(STAMPS)/gds.done
 
 # PATCHED SOURCES
 ECO_INPUTS_src = $(ECO_PATCHES) $(RTL) $(wildcard tb/*)
