@@ -4,12 +4,14 @@
 # with its own build folder. Nothing of the current sources is used.
 #   make release-1.0    release 1.0: make signoff and make handoff at its commit
 #   make release-1.1    release 1.1: make eco1, eco1-signoff and eco1-handoff at
-#                       its commit (these build release 1.0 first)
+#                       its commit (these build release 1.0 first). Release
+#                       1.1's commit is d2dcc66: d4ee26b's eco1 stopped on an empty
+#                       build, and d2dcc66 adds only the ordering that fixes it.
 # An existing checkout is reused, so an interrupted rebuild resumes from its
 # content stamps; make release-<N>-clean removes it for a rebuild from empty.
 RELEASE_COMMIT_1.0 := af45fe2
 RELEASE_TARGETS_1.0 := signoff handoff
-RELEASE_COMMIT_1.1 := d4ee26b
+RELEASE_COMMIT_1.1 := d2dcc66
 RELEASE_TARGETS_1.1 := eco1 eco1-signoff eco1-handoff
 RELEASES := 1.0 1.1
 
