@@ -29,7 +29,7 @@ CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
-GDS_INPUTS = flow/gds_merge.py
+GDS_INPUTS = flow/gds_merge.py flow/fill_spacing.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
 CONFIG_UNTIL_floorplan = PLACEMENT
@@ -137,14 +137,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 
 # GDS
 # The stock merge streams the routed chip with the pad and SRAM views. The seal
-# ring and the Activ, GatPoly and metal fill are added to that top cell.
+# ring and the Activ, GatPoly and metal fill are added to that top cell. The
+# merge fills each free Metal2 polygon from its own grid origin, so squares on
+# either side of a narrow gap can stand closer than the kit's fill spacing
+# (M2Fil.b of the extra rule decks); flow/fill_spacing.py takes those out.
 $(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
 	$(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r flow/gds_merge.py \
-	  -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_final.gds \
+	  -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_merged_fill.gds \
 	  -rd sealring_offset=$(shell sed -n 's/^export IO_SEALRING_OFFSET *?*= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk) \
 	  > $(LOGS)/6_2_gds_merge.log 2>&1
+	klayout -b -zz -r flow/fill_spacing.py -rd input=$(RESULTS)/6_2_merged_fill.gds -rd output=$(RESULTS)/6_final.gds \
+	  > $(LOGS)/6_3_fill_spacing.log 2>&1 || { cat $(LOGS)/6_3_fill_spacing.log; exit 1; }
 	touch $@
 
 # TIMING BY MODE
@@ -173,18 +178,14 @@ check-floorplan:
 # The function checks, the flow through global placement with its own checks, the early sign-off
 # run on the placed database, and the floorplan and scan targets on that database.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
-.PHONY: ci ci-function ci-eco1 ci-early
+.PHONY: ci ci-function ci-early
 # The floorplan targets are held on the legalised placement, where the spare
 # groups and repair buffers stand in their final rows.
-ci: ci-function ci-eco1 ci-flow ci-early $(STAMPS)/place.done
+ci: ci-function ci-flow ci-early $(STAMPS)/place.done
 	$(MAKE) check-floorplan CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb
 
 ci-function:
 	signoff run signoff/dhub.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-
-# Release 1.1's patched design and bench
-ci-eco1: eco1-src
-	signoff run signoff/dhub_eco1.toml --only lock,design,bench --out build/ci/eco1_function
 
 ci-early: $(STAMPS)/global_place.done
 	signoff run signoff/dhub.toml --early $(CI_ODB) --out build/ci/early
@@ -209,5 +210,4 @@ clean-flow:
 
 include flow/own_checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 include flow/releases.mk

@@ -186,11 +186,11 @@ def panel_address(panel, k):
 class RegisterFile:
     """Panel settings, counters and FRAMELOCK_STATUS, one clk cycle per step.
 
-    Revision 2 is release 1.1. Revision 1 is release 1.0, which takes every settings write and
-    has no CONFIG_REFUSED flags.
+    Revision 2 is the register behaviour of releases 1.1 and 2.0 (the default). Revision 1 is
+    release 1.0, which takes every settings write and has no CONFIG_REFUSED flags.
     """
 
-    def __init__(self, revision=RELEASE_1_1):
+    def __init__(self, revision=2):
         self.revision = revision
         self.reset()
 

@@ -52,7 +52,8 @@
   localparam int P_UNDERRUNS    = 14;
   localparam int P_RESTARTS     = 15;
 
-  localparam logic [31:0] DESIGN_ID = 32'h4448_0104;
+  localparam logic [31:0] DESIGN_ID = 32'h4448_0204;   // [15:8] revision, [7:0] LINES
+  localparam int          REFUSED_LOW = 4;               // CONFIG_REFUSED[p] is FRAMELOCK_STATUS bit 4 + p
 
   function automatic logic [6:0] panel_reg(int panel, int k);
     return 7'(16 + 16 * panel + k);

@@ -1,6 +1,6 @@
 import pya
 
-# Run as: klayout -b -zz -r eco/fill_spacing.py -rd input=GDS -rd output=GDS
+# Run as: klayout -b -zz -r flow/fill_spacing.py -rd input=GDS -rd output=GDS
 # The merge fills each free Metal2 polygon from its own grid origin, so squares
 # of two polygons on either side of a narrow gap can stand closer than the
 # kit's fill spacing (M2Fil.b, 0.42 um, an extra-rule check). Every fill square
