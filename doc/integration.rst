@@ -303,15 +303,15 @@ after reset is decoded from its first bit.
 #. Hold ``rst_n`` low for at least 100 ns.
 #. Release ``rst_n`` and wait at least 100 ns before the first ``spi_cs_n`` fall. ``clk`` must run
    by then, because a frame sent while the ``clk`` domain is in reset is ignored.
-#. Read ID (0x00) and check 0x44480204 for release 1.1 or 0x44480104 for release 1.0 (bits [15:8]
-   give the revision).
+#. Read ID (0x00) and check 0x44480204 for releases 2.0 and 1.1 or 0x44480104 for release 1.0
+   (bits [15:8] give the revision).
 #. If wanted, run MBIST now (section Test access), while LINK_RESET and all PANEL_RESET bits still
    hold their reset value 1.
 #. Clear CONTROL.LINK_RESET and keep PANEL_RESET at 111. The parser takes the first packet after an
    idle link entry, once two ``link_clk`` edges have passed.
 #. For each panel, write H_ACTIVE, H_BLANK, V_ACTIVE, V_BLANK and the loop registers (NOMINAL_INC,
-   KP, KI, I_LIMIT, INC_MIN, INC_MAX) while its PANEL_RESET bit is set. Release 1.1 refuses these
-   writes otherwise and sets CONFIG_REFUSED in FRAMELOCK_STATUS.
+   KP, KI, I_LIMIT, INC_MIN, INC_MAX) while its PANEL_RESET bit is set. Releases 1.1 and 2.0
+   refuse these writes otherwise and set CONFIG_REFUSED in FRAMELOCK_STATUS.
 #. Clear the panel's PANEL_RESET bit. DE stays low until the first shared vsync. A panel released
    while its source is in mid-frame joins the framelock at its source's next line 0.
 #. Set IRQ_ENABLE, then clear IRQ_STATUS and the counters.

@@ -5,7 +5,7 @@ Zofingen-DHUB interface
 Zofingen-DHUB takes line packets from one DDR link and drives three panel ports, each 16-bit data
 plus DE and a forwarded clock. It is configured and observed through an SPI register port, and it
 raises one level interrupt. This document gives everything that is seen at the pins and in the
-registers of release 1.1, and section Release 1.0 lists where the first release differs. The
+registers of release 2.0, and section Earlier releases lists where the earlier ones differ. The
 architecture behind it is in the Zofingen-DHUB specification.
 
 Pins
@@ -679,8 +679,11 @@ Colliding requests
    * - settings write while MBIST is busy
      - Decided by CONTROL.PANEL_RESET[p] as it reads, not by the reset that MBIST holds.
 
-Release 1.0
-===========
+Earlier releases
+================
+
+Release 1.1 has exactly the pins, timing and register behaviour of release 2.0, and the same ID
+0x44480204. Release 2.0 differs only inside the chip, in its clock gating and power.
 
 Release 1.0 has the same pins, timing and registers, with three differences:
 
@@ -690,4 +693,4 @@ Release 1.0 has the same pins, timing and registers, with three differences:
   PANEL_RESET.
 * FRAMELOCK_STATUS [6:4] reads 0, and writes to it do nothing.
 
-Software tells the releases apart by ID bits [15:8].
+Software tells release 1.0 from the later ones by ID bits [15:8].

@@ -106,6 +106,21 @@ reason = "Scan chains are stitched after placement, from the link_data pads to t
 [power]
 workload = "test=workload"
 
+# RELEASE 2.0 GOALS
+# Core power recovered by clock gating, with the pads unchanged, and no timing
+# margin given away against release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 107.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"

@@ -102,8 +102,7 @@ The test command, run by `.ci/run`:
     make ci
 
 It runs the installed sign-off command on the design description and bench (lock, design, bench,
-coverage, mutants), the same lock, design and bench of release 1.1's configuration on the patched
-copy (`make ci-eco1`), the flow through global placement with its own checks (`make ci-flow`), the
+coverage, mutants), the flow through global placement with its own checks (`make ci-flow`), the
 early sign-off run on the placed database, and the floorplan and scan target check.
 
 Other targets:
@@ -114,7 +113,7 @@ Other targets:
 | `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill, pad ring), the whole sign-off run and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
-| `make eco1`, `eco1-signoff`, `eco1-handoff` | release 1.1 (section Releases); `eco1-src`, `eco1-map`, `eco1-route`, `eco1-compare` and `eco1-image` run its stages and checks one by one |
+| `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
 From an empty build at 8 threads on this machine (run close3), synthesis to global route took 18
 minutes, detailed routing 102 (the same 11 iterations and five antenna rounds as run close, with a
@@ -135,7 +134,8 @@ design and flow files as d1c5ef6, with run close3's records), gave SIGNOFF PASS 
 passed and nothing open, in 24 minutes (`runs/release_1_0.rst`). The commit that records the
 release is af45fe2.
 
-To rebuild it from a fresh checkout:
+To rebuild it, `make release-1.0` checks out af45fe2 under `build/release-1.0` and runs these
+there:
 
     make signoff
     make handoff
@@ -146,16 +146,16 @@ seal ring, fill and pad ring, the netlist and SPEF) and writes sign-off's report
 `build/signoff/full/report.json`; `make handoff` writes the 14 hand-off views into `build/handoff`
 (merged GDS, LEF abstract, netlists plain and with supply pins, SPEF and func-mode Liberty model at
 the slow, typical and fast corners, and the SDC of each mode), described in `doc/integration.rst`.
-`rtl/`, `tb/`, `constraints/`, `flow/` and `signoff/dhub.toml` are release 1.0's and stay as they
-are, so these commands keep rebuilding release 1.0.
+(paths under that checkout).
 
 ### Release 1.1
 
 Release 1.1 defines a settings write to a running panel: it is refused and flagged in
 CONFIG_REFUSED[p] at FRAMELOCK_STATUS [6:4], and ID reads 0x44480204 (section Release 1.0 of
 `doc/interface.rst` lists what differs). It is release 1.0's final layout with the change on spare
-cells and only the changed nets routed. The RTL and bench changes are patches in `eco/` that make
-applies to a copy under `build/eco1/src`.
+cells and only the changed nets routed. The RTL and bench changes were patches in `eco/` that make
+applied to a copy under `build/eco1/src`. `make release-1.1` checks out its commit d2dcc66 under
+`build/release-1.1` and runs there:
 
     make eco1            # release 1.0 first if absent, then map, route, final views and GDS
     make eco1-signoff    # timing reads, sign-off of signoff/dhub_eco1.toml, wiring comparison, own checks
