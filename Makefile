@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/hold.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
@@ -178,7 +178,7 @@ check-floorplan:
 # The function checks, the flow through global placement with its own checks, the early sign-off
 # run on the placed database, and the floorplan and scan targets on that database.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early fault-sram-clock
 # The floorplan targets are held on the legalised placement, where the spare
 # groups and repair buffers stand in their final rows.
 ci: ci-function ci-flow ci-early $(STAMPS)/place.done
@@ -211,3 +211,10 @@ clean-flow:
 include flow/own_checks.mk
 include flow/handoff.mk
 include flow/releases.mk
+
+# FAULT TEST OF THE SRAM CLOCK CHECK
+# The flow's check must pass on the built tree and stop once one macro's clock
+# pin is moved below a clock gate.
+FAULT_ODB ?= $(CURDIR)/$(RESULTS)/4_cts.odb
+fault-sram-clock:
+	FAULT_ODB=$(FAULT_ODB) openroad -no_init -no_splash -exit tests/faults/sram_clock_gate_fault.tcl

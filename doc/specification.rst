@@ -770,6 +770,209 @@ Current density must stay under 70% of the technology LEF's DCCURRENTDENSITY at 
 so the limit at the workload's current is 70% / 1.25 = 56%. It is checked on every wire and cut from
 the sign-off's current files.
 
+Clock gating
+============
+
+Every register group of eight or more flops that shares a load condition, and loads in fewer than
+half of the workload's cycles, is clocked through a ``clock_gate`` wrapper around the kit cell
+``sg13g2_slgcp_1``. A gated register has no enable multiplexer: it loads its next value at every
+edge of its gated clock. A group's duty counts every cycle in which it may change, so its
+synchronous clears and zero loads open the gate as well. The duty below is the share of core
+cycles (of ``link_clk`` cycles for the FIFO entries, of ``spi_sclk`` cycles for the SPI write data)
+in which the load condition is true, measured in the workload run of the testbench.
+
+Each enable is taken from a register or from a few gates after one, because the gate's clock pin
+is reached earlier than its registers by the insertion delay of its subtree (0.3 to 0.5 ns at a
+period of 8.510 ns). Where the exact load condition ends in a deep compare, the gate opens on a
+wider condition that is timed early, and the register keeps that compare as its own next-state
+logic. These groups are marked "wide" in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 34 12
+
+   * - unit
+     - registers
+     - flops
+     - gate enable
+     - duty
+   * - ``sram_wrap`` (12)
+     - ``rdata``
+     - 32 each
+     - ``read_pending``, a flop set from ``A_MEN`` and ``A_REN`` of the edge before (MBIST reads
+       included)
+     - 0.021 to 0.023
+   * - ``cdc_fifo``
+     - ``memory`` entry k (8)
+     - 34 each
+     - not full and write pointer at k
+     - 0.119 to 0.168
+   * - ``cdc_fifo``
+     - ``read_data``
+     - 34
+     - not empty
+     - 0.405
+   * - ``pkt_parser``
+     - ``words_left``, ``crc``
+     - 26
+     - link reset, a header word or a payload word (wide)
+     - 0.319
+   * - ``pkt_parser``
+     - ``line_number``
+     - 12
+     - a header word (wide)
+     - 0.0007
+   * - ``pkt_parser``
+     - ``word_data``
+     - 32
+     - ``take_word``
+     - 0.270
+   * - ``framelock``
+     - ``frame_count``
+     - 16
+     - no link reset, and a round open or a frame start (wide)
+     - 0.00004
+   * - ``line_writer`` (3)
+     - ``write_data``
+     - 32
+     - clear or the panel's ``word_valid``
+     - 0.139
+   * - ``line_writer`` (3)
+     - ``started``, ``last_line``, ``line_q``, ``line_slot``, ``frame_base``, ``frame_id``,
+       ``tag_offset``
+     - 45
+     - clear or ``line_start`` (wide for the frame registers)
+     - 0.049
+   * - ``line_writer`` (3)
+     - ``write_position``, ``words_left``
+     - 22
+     - clear, ``header_q`` or ``write_enable``
+     - 0.139
+   * - ``line_writer`` (3)
+     - ``newest_end``
+     - 12
+     - clear, or a good line committed
+     - 0.049
+   * - ``line_writer`` (3)
+     - ``valid_table``
+     - 8
+     - clear, a commit or ``header_q`` (wide)
+     - 0.049
+   * - ``line_writer`` (3)
+     - ``line_table``, ``frame_table``, ``good_table`` of slot k (8)
+     - 15 each
+     - clear, or a commit into slot k
+     - 0.049
+   * - ``line_reader`` (3)
+     - ``read_position``, ``words_to_fetch``
+     - 23
+     - clear, vsync, line begin, line end or ``read_request`` (wide)
+     - 0.139
+   * - ``line_reader`` (3)
+     - ``fifo_word`` entry k (4)
+     - 32 each
+     - a push into entry k, outside clear and vsync
+     - 0.022
+   * - ``fill_loop`` (3)
+     - ``fill_sample``
+     - 12
+     - clear or ``sample``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``fill_ref``
+     - 12
+     - clear, or ``sample`` with ``resume``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``error_q``
+     - 13
+     - clear or ``stage_load[1]``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``p_sum_q``, ``p_carry_q``, ``i_sum_q``, ``i_carry_q``
+     - 126
+     - clear or ``stage_load[2]``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``proportional_q``
+     - 32
+     - clear or ``stage_load[3]``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``integral``
+     - 32
+     - clear, or ``update[3]`` without ``hold[3]``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``total_q``
+     - 34
+     - clear or ``stage_load[4]``
+     - 0.049
+   * - ``fill_loop`` (3)
+     - ``increment``
+     - 32
+     - clear or ``update[5]``
+     - 0.049
+   * - ``timing_gen`` (3)
+     - ``frame_state``, ``horizontal_blank``, ``h_count``, ``v_count``
+     - 27
+     - clear, vsync, or a step with a tick outside WAIT_VSYNC
+     - 0.301
+   * - ``reg_file``
+     - ``read_value``, ``read_ack``
+     - 33
+     - ``read_strobe``
+     - 0.0001
+   * - ``reg_file``
+     - ``link_count`` i (5)
+     - 16 each
+     - a write to the counter or its event
+     - below 0.001
+   * - ``reg_file``
+     - ``panel_count`` of each panel and event (12)
+     - 16 each
+     - a write to the counter or its event
+     - below 0.001
+   * - ``spi_slave``
+     - ``write_data``, ``write_toggle``
+     - 33
+     - the last bit of a write frame
+     - 0.008
+
+We add 125 gates for 3,244 flops to the 31 that release 1.1 has (the ten settings gates of each
+panel and the MBIST controller's). The fill loop's ``stage_load`` is a four-flop shift register on
+the free-running clock. A sample or a clear sets its first stage, and a clear sets all four. A
+filter stage is clocked on the edge after its inputs changed. The settings change only while
+PANEL_RESET is set, so the clear carries them through every stage.
+
+The SRAM read data register loads ``A_DOUT`` only on the edge after a read, which is the only time
+the macro changes ``A_DOUT``. Every user of the read data (the line reader and the MBIST compare)
+samples it two edges after the read was issued, as before. The macros themselves stay on the
+free-running clock.
+
+Registers that stay on the free-running clock
+---------------------------------------------
+
+- The line readers' pixel registers load DE and data, or zero, at every step. A gated copy would
+  hold the last pixel while DE is low, where the interface requires 0x0000.
+- The phase accumulators (a one-cycle loop at a duty of 0.52) and the timing generators' pixel
+  outputs load at every step.
+- The line writers' position product, frame size and next base load in every cycle.
+- Synchronisers (``sync2``, ``reset_sync`` and the FIFO pointer synchronisers) and the link
+  capture registers are never gated.
+
+Test enable and reset
+---------------------
+
+The test enable of every gate is ``scan_en`` (``clock_gate_test_enable`` of test control), so every
+gate is open during scan shift, and in capture each gate follows its own enable.
+
+Every gated register has an asynchronous reset, or none at all (the FIFO entries and read data, and
+the parser's word and line number), so no gate needs to be open while ``rst_n`` is low. Synchronous
+clears (PANEL_RESET, LINK_RESET and the counter clears) are part of the enables. The settings gates
+and the MBIST gate are the exception, because their reset values must also load on a clock edge,
+and they keep their test enable ORed with the inverted reset.
+
 Budgets
 =======
 

@@ -78,15 +78,17 @@ export DECAP_FRACTION = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export CTS_CLUSTER_SIZE = 8
-# The tree builder chose sg13g2_buf_16 down to the leaves, and two of them in
-# adjacent rows drove 139% of the current bound through their shared Metal1
-# rail. A buf_8 has half the input capacitance and internal power, and a
-# fanout of 8 leaves it far inside the 150 ps clock slew limit.
-export CTS_BUF_LIST = sg13g2_buf_8
+# Buffer sizes follow each level's load: a sg13g2_buf_16 at the root, buf_8
+# in the tree and buf_4 at the leaves, which drive at most 8 registers within
+# a cluster. Left to choose from a list, the tree builder took buf_16 down to
+# the leaves, and two of them in adjacent rows drove 139% of the current
+# bound through their shared Metal1 rail. CTS_ARGS replaces the stock
+# arguments, so clustering and buffer distance are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 # The SRAM inputs' slew limit at the typical corner is 80% of the slow one's.
 export SLEW_MARGIN = 25
-export CTS_BUF_DISTANCE = 100
 export HOLD_REPAIR_MARGIN = 0.08
 
 # ROUTING

@@ -2,7 +2,15 @@
 # Each SRAM clock pin gets a buffer of its own, driven from the net that
 # feeds the leaf buffer of a register reading that SRAM, so the SRAM is
 # clocked with the same latency as its read registers.
+# Where the read registers sit behind a clock gate, that net is gated, so the
+# macro is clocked from the free-running net at the gate's clock pin instead.
+# Its buffer chain then copies the tree stages between the gate and the
+# register, with one sg13g2_buf_8 in place of the gate. The buffer is faster
+# than the gate, so A_CLK comes somewhat ahead of the read registers, which
+# only adds to the read path's setup slack, and the paths into the macro keep
+# their timing against A_CLK.
 set block [ord::get_db_block]
+set gate_stand_in [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
 foreach entry $::sram_clocks {
   lassign $entry name root_name
@@ -32,13 +40,34 @@ foreach entry $::sram_clocks {
     utl::error FLW 992 "The read register of $name is not driven by a tree buffer."
   }
   set parent [[$leaf_buffer findITerm A] getNet]
+  set stages [list [$leaf_buffer getMaster]]
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
-  [$sram findITerm A_CLK] connect $net
+  # Up the tree to a clock gate, if any
+  set gate "NULL"
+  set net $parent
+  set gate_stages $stages
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [string match sg13g2_*lgcp_* [$master getName]] } {
+      set gate $inst
+      break
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} [$master getName]] } {
+      break
+    }
+    set gate_stages [linsert $gate_stages 0 $master]
+    set net [[$inst findITerm A] getNet]
+  }
+  if { $gate != "NULL" } {
+    set parent [[$gate findITerm CLK] getNet]
+    set stages [linsert $gate_stages 0 $gate_stand_in]
+  }
+
   lassign [[$sram findITerm A_CLK] getAvgXY] found x y
   set box [$sram getBBox]
   set clearance [ord::microns_to_dbu 8]
@@ -47,9 +76,26 @@ foreach entry $::sram_clocks {
   } else {
     set y [expr { [$box yMax] + $clearance }]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 993 "$name clocked beside [$reader getName] from [$parent getName]."
+  set net $parent
+  set stage 0
+  foreach master $stages {
+    set suffix [expr { $stage == 0 ? "" : "_$stage" }]
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index$suffix"]
+    set output [odb::dbNet_create $block "sram_clock_$index$suffix"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm [expr { [string match sg13g2_inv_* [$master getName]] ? "Y" : "X" }]] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr stage
+  }
+  [$sram findITerm A_CLK] connect $net
+  if { $gate != "NULL" } {
+    utl::info FLW 993 "$name clocked beside [$reader getName] from [$parent getName] ahead of [$gate getName], through [llength $stages] buffers."
+  } else {
+    utl::info FLW 993 "$name clocked beside [$reader getName] from [$parent getName]."
+  }
   incr index
 }
 global_connect
@@ -129,6 +175,11 @@ foreach net [$block getNets] {
 utl::info FLW 986 "$upsized drivers of tree nets longer than 600 um upsized to sg13g2_buf_16."
 
 source $::env(PROJECT_FLOW_DIR)/clock_balance.tcl
+source $::env(PROJECT_FLOW_DIR)/clock_repeaters.tcl
+
+# SRAM CLOCK CHECK
+source $::env(PROJECT_FLOW_DIR)/sram_clock_check.tcl
+check_sram_clocks $block $::env(SRAM_MASTER)
 
 # SETUP REPAIR ON THE BUILT TREE
 # The port budgets count from the tree's mean arrival, so the flow SDC is read
@@ -140,6 +191,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 repair_timing_helper -setup
 
 # The SRAM inputs' slew limit at the typical corner lies below the slow one,

@@ -5,10 +5,11 @@ OWN_ODB ?= $(or $(wildcard $(CURDIR)/$(RESULTS)/6_final.odb),$(CHECK_ODB))
 OWN_DIR := build/checks/own
 OWN_NETLIST := $(OWN_DIR)/netlist.v
 OWN_CURRENTS ?= build/signoff/full/ir
+OWN_PARASITICS ?= build/signoff/full/parasitics
 SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/dhub/$(FLOW_VARIANT)/scan_chains.rpt
 OWN_PYTHON = openroad -python -no_splash -threads 4
 OWN_CHECKS = own-scan-shift own-reset-x-rtl own-reset-x-netlist own-current-density own-spare-distance own-decap-share \
-  own-floorplan
+  own-floorplan own-clock-slew
 
 .PHONY: own-checks own-netlist $(OWN_CHECKS)
 own-checks:
@@ -45,3 +46,9 @@ own-decap-share:
 own-floorplan:
 	@test -f "$(OWN_ODB)" || { echo "own-checks: FAIL: no placed or final database"; exit 1; }
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OWN_ODB)
+
+# Slew at every clock tree pin, each mode and corner with sign-off's parasitics
+# (scripts/clock_slew.tcl).
+own-clock-slew:
+	CHECK_ODB=$(OWN_ODB) PARASITICS=$(OWN_PARASITICS) CLOCK_SLEW_LOGS=$(OWN_DIR)/clock_slew \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_slew.tcl

@@ -3,6 +3,8 @@ module cdc_fifo #(
   parameter int WIDTH = 34,
   parameter int DEPTH_BITS = 3
 ) (
+  input  logic             test_enable,     // clock gate test enable
+
   // write side, link_clk
   input  logic             write_clk,
   input  logic             write_rst_n,     // link domain reset
@@ -24,7 +26,7 @@ module cdc_fifo #(
   endfunction
 
   // STORAGE
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;   // packed, so each entry is plain flops on its own gate
 
   // WRITE SIDE
   logic [DEPTH_BITS:0] write_pointer;
@@ -50,9 +52,18 @@ module cdc_fifo #(
   end
 
   // Storage has no reset: an entry is read only after its pointer has crossed.
-  always_ff @(posedge write_clk) begin
-    if (!full) begin
-      memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (!full && (write_pointer[DEPTH_BITS-1:0] == DEPTH_BITS'(k))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[k] <= write_data;
     end
   end
 
@@ -103,10 +114,17 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (!empty) begin
-      read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
-    end
+  logic pop_clk;
+
+  clock_gate u_pop_gate (
+    .clk         (read_clk),
+    .enable      (!empty),
+    .test_enable (test_enable),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
   end
 
 endmodule

@@ -116,6 +116,7 @@ module dhub_core (
     .WIDTH      (34),
     .DEPTH_BITS (3)
   ) u_cdc_fifo (
+    .test_enable (gate_test_enable),
     .write_clk   (link_clock),
     .write_rst_n (link_rst_n),
     .write_data  (link_entry),
@@ -155,6 +156,7 @@ module dhub_core (
   pkt_parser u_pkt_parser (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (gate_test_enable),
     .link_reset       (link_reset),
     .entry_valid      (entry_valid),
     .entry            (entry),
@@ -206,8 +208,7 @@ module dhub_core (
       .rst_n         (core_rst_n),
       .panel_reset   (panel_reset[p]),
       .link_reset    (link_reset),
-      .test_mode     (test_mode),
-      .scan_en       (scan_en),
+      .test_enable   (gate_test_enable),
       .h_active      (h_active[p]),
       .h_blank       (h_blank[p]),
       .v_active      (v_active[p]),
@@ -258,6 +259,7 @@ module dhub_core (
   ) u_framelock (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (gate_test_enable),
     .link_reset   (link_reset),
     .live         (~panel_reset),
     .frame_start  (frame_start),
@@ -341,6 +343,7 @@ module dhub_core (
   spi_slave u_spi_slave (
     .sclk         (spi_clock),
     .rst_n        (rst_n),
+    .test_enable  (gate_test_enable),
     .frame_rst_n  (spi_frame_rst_n),
     .mosi         (spi_mosi),
     .miso         (spi_miso),

@@ -2,6 +2,7 @@
 module fill_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,                // panel reset, synchronous
   input  logic        link_reset,
   input  logic        vsync,
@@ -31,6 +32,12 @@ module fill_loop (
   logic        resume;
   logic [5:1]  update;
   logic [3:1]  hold;
+  logic [4:1]  stage_load;                  // stage inputs changed at the last edge
+  logic [4:1]  stage_clk;
+  logic        sample_clk;
+  logic        reference_clk;
+  logic        integral_clk;
+  logic        increment_clk;
   logic        sample_update;
   logic        sample_hold;
   logic [12:0] error_wide;
@@ -130,27 +137,86 @@ module fill_loop (
     end
   end
 
+  // STAGE GATES
+  // The filter registers hold between samples. A stage is clocked on the edge after its inputs
+  // changed, which a sample or a clear starts and the pipeline carries on. Settings change only
+  // while PANEL_RESET is set, so the clear also takes them through every stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_load <= '0;
+    end else begin
+      stage_load <= {stage_load[3:1], sample} | {4{clear}};
+    end
+  end
+
+  for (genvar k = 1; k <= 4; k++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || stage_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (clear || sample),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (clear || (sample && resume)),
+    .test_enable (test_enable),
+    .gated_clk   (reference_clk)
+  );
+
+  clock_gate u_integral_gate (
+    .clk         (clk),
+    .enable      (clear || (update[3] && !hold[3])),
+    .test_enable (test_enable),
+    .gated_clk   (integral_clk)
+  );
+
+  clock_gate u_increment_gate (
+    .clk         (clk),
+    .enable      (clear || update[5]),
+    .test_enable (test_enable),
+    .gated_clk   (increment_clk)
+  );
+
   // STAGE 0, SAMPLE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_sample <= '0;
-      fill_ref <= '0;
       update[1] <= 1'b0;
       hold[1] <= 1'b0;
     end else if (clear) begin
-      fill_sample <= '0;
-      fill_ref <= '0;
       update[1] <= 1'b0;
       hold[1] <= 1'b0;
     end else begin
       update[1] <= sample_update;
       hold[1] <= sample_hold;
-      if (sample) begin
-        fill_sample <= fill_level;
-      end
-      if (sample && resume) begin
-        fill_ref <= fill_level;
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_sample <= '0;
+    end else if (clear) begin
+      fill_sample <= '0;
+    end else begin
+      fill_sample <= fill_level;
+    end
+  end
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_ref <= '0;
+    end else if (clear) begin
+      fill_ref <= '0;
+    end else begin
+      fill_ref <= fill_level;
     end
   end
 
@@ -160,16 +226,23 @@ module fill_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_q <= '0;
       update[2] <= 1'b0;
       hold[2] <= 1'b0;
     end else if (clear) begin
-      error_q <= '0;
       update[2] <= 1'b0;
       hold[2] <= 1'b0;
     end else begin
       update[2] <= update[1];
       hold[2] <= hold[1];
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      error_q <= '0;
+    end else if (clear) begin
+      error_q <= '0;
+    end else begin
       error_q <= error_wide;
     end
   end
@@ -212,26 +285,33 @@ module fill_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      update[3] <= 1'b0;
+      hold[3] <= 1'b0;
+    end else if (clear) begin
+      update[3] <= 1'b0;
+      hold[3] <= 1'b0;
+    end else begin
+      update[3] <= update[2];
+      hold[3] <= hold[2];
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       p_sum_q <= '0;
       p_carry_q <= '0;
       i_sum_q <= '0;
       i_carry_q <= '0;
-      update[3] <= 1'b0;
-      hold[3] <= 1'b0;
     end else if (clear) begin
       p_sum_q <= '0;
       p_carry_q <= '0;
       i_sum_q <= '0;
       i_carry_q <= '0;
-      update[3] <= 1'b0;
-      hold[3] <= 1'b0;
     end else begin
       p_sum_q <= p_sum[28:0];
       p_carry_q <= p_carry[28:0];
       i_sum_q <= i_sum;
       i_carry_q <= i_carry;
-      update[3] <= update[2];
-      hold[3] <= hold[2];
     end
   end
 
@@ -265,25 +345,35 @@ module fill_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integral <= '0;
-      proportional_q <= '0;
       update[4] <= 1'b0;
     end else if (clear) begin
-      integral <= '0;
-      proportional_q <= '0;
       update[4] <= 1'b0;
     end else begin
-      proportional_q <= proportional;
       update[4] <= update[3];
-      if (update[3] && !hold[3]) begin
-        if (integral_above) begin
-          integral <= {1'b0, i_limit};
-        end else if (integral_below) begin
-          integral <= integral_floor;
-        end else begin
-          integral <= integral_next[31:0];
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      proportional_q <= '0;
+    end else if (clear) begin
+      proportional_q <= '0;
+    end else begin
+      proportional_q <= proportional;
+    end
+  end
+
+  always_ff @(posedge integral_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+    end else if (clear) begin
+      integral <= '0;
+    end else if (integral_above) begin
+      integral <= {1'b0, i_limit};
+    end else if (integral_below) begin
+      integral <= integral_floor;
+    end else begin
+      integral <= integral_next[31:0];
     end
   end
 
@@ -296,24 +386,31 @@ module fill_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_q <= '0;
       update[5] <= 1'b0;
     end else if (clear) begin
-      total_q <= '0;
       update[5] <= 1'b0;
     end else begin
-      total_q <= total_sum + total_carry;
       update[5] <= update[4];
     end
   end
 
+  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      total_q <= '0;
+    end else if (clear) begin
+      total_q <= '0;
+    end else begin
+      total_q <= total_sum + total_carry;
+    end
+  end
+
   // STAGE 5, INCREMENT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge increment_clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= 32'h8000_0000;
     end else if (clear) begin
       increment <= nominal_inc;
-    end else if (update[5]) begin
+    end else begin
       if ($signed(total_q) < $signed({2'b00, inc_min})) begin
         increment <= inc_min;
       end else if ($signed(total_q) > $signed({2'b00, inc_max})) begin

@@ -4,6 +4,7 @@ module framelock #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,    // clock gate test enable
   input  logic             link_reset,     // effective link soft reset
   input  logic [2:0]       live,           // panels out of reset
   input  logic [2:0]       frame_start,
@@ -82,7 +83,6 @@ module framelock #(
       vsync       <= 1'b0;
       skew_fault  <= '0;
       last_set    <= '0;
-      frame_count <= '0;
     end else if (link_reset) begin
       active     <= 1'b0;
       round_set  <= '0;
@@ -97,7 +97,6 @@ module framelock #(
         active      <= 1'b0;
         started     <= '0;
         last_set    <= set_now;
-        frame_count <= frame_count + 1'b1;
         ignore      <= all_started ? 3'b000 : (set_now & ~started_now);
         if (!all_started) begin
           skew_fault <= set_now & ~started_now;
@@ -116,6 +115,26 @@ module framelock #(
       end else begin
         ignore <= ignore & ~frame_start;
       end
+    end
+  end
+
+  // FRAME COUNT
+  // The gate opens while a round is open or a frame start arrives, which covers every fire. The
+  // round decision itself is too deep for a gate enable, so the count still waits for fire.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!link_reset && (active || ((frame_start & live) != 3'b000))),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (fire) begin
+      frame_count <= frame_count + 1'b1;
     end
   end
 

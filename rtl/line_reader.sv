@@ -2,6 +2,7 @@
 module line_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,                // panel reset, synchronous
   input  logic        link_reset,
   input  logic        step,
@@ -151,21 +152,29 @@ module line_reader (
   assign read_address = read_position[10:0];
   assign read_flush = vsync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on every request, line start and line end. The grant and the tag match come
+  // too late in the cycle for a gate enable, so the fetch state still waits for them.
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (clear || vsync || line_begin || line_end || read_request),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_position <= '0;
       words_to_fetch <= '0;
-      in_flight <= '0;
     end else if (clear) begin
       read_position <= '0;
       words_to_fetch <= '0;
-      in_flight <= '0;
     end else if (vsync) begin
       if (!frame_repeat) begin
         read_position <= frame_base;
       end
       words_to_fetch <= '0;
-      in_flight <= '0;
     end else begin
       if (black_skip) begin
         read_position <= read_position + {2'b00, words_per_line};
@@ -177,6 +186,15 @@ module line_reader (
       end else if (read_grant) begin
         words_to_fetch <= words_to_fetch - 11'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else if (clear || vsync) begin
+      in_flight <= '0;
+    end else begin
       in_flight <= in_flight + {1'b0, read_grant} - {1'b0, read_valid};
     end
   end
@@ -222,9 +240,6 @@ module line_reader (
       fifo_write <= '0;
       fifo_read <= '0;
       debt <= '0;
-      for (int k = 0; k < 4; k++) begin
-        fifo_word[k] <= '0;
-      end
     end else if (clear || vsync) begin
       fifo_count <= '0;
       fifo_write <= '0;
@@ -232,7 +247,6 @@ module line_reader (
       debt <= '0;
     end else begin
       if (push_word) begin
-        fifo_word[fifo_write] <= read_data;
         fifo_write <= fifo_write + 2'd1;
       end
       if (pop_word) begin
@@ -243,6 +257,26 @@ module line_reader (
         debt <= debt - 3'd1;
       end else if (owed_word && !read_valid && (debt != 3'd7)) begin
         debt <= debt + 3'd1;
+      end
+    end
+  end
+
+  // Each buffer word has its own gate, opened by a push into it.
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_word && !clear && !vsync && (fifo_write == 2'(k))),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_word[k] <= '0;
+      end else begin
+        fifo_word[k] <= read_data;
       end
     end
   end

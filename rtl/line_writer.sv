@@ -2,6 +2,7 @@
 module line_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        panel_reset,
   input  logic        link_reset,
   input  logic [9:0]  words_per_line,     // H_ACTIVE / 2
@@ -65,7 +66,7 @@ module line_writer (
   logic        abort_q;
   logic        commit_accepted;
   logic [7:0]  valid_table;
-  logic [7:0]  good_table;
+  logic        good_table [8];
   logic [11:0] line_table [8];
   logic [1:0]  frame_table [8];
 
@@ -125,27 +126,13 @@ module line_writer (
   // FRAME STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started <= 1'b0;
-      last_line <= '0;
-      frame_base <= '0;
-      frame_id <= '0;
-      tag_offset <= '0;
       frame_start <= 1'b0;
       header_q <= 1'b0;
-      line_q <= '0;
-      line_slot <= '0;
       position_sum_q <= '0;
       position_carry_q <= '0;
     end else if (clear) begin
-      started <= 1'b0;
-      last_line <= '0;
-      frame_base <= '0;
-      frame_id <= '0;
-      tag_offset <= '0;
       frame_start <= 1'b0;
       header_q <= 1'b0;
-      line_q <= '0;
-      line_slot <= '0;
       position_sum_q <= '0;
       position_carry_q <= '0;
     end else begin
@@ -153,16 +140,47 @@ module line_writer (
       header_q <= line_start;
       position_sum_q <= position_sum;
       position_carry_q <= position_carry;
-      if (line_start) begin
-        started <= 1'b1;
-        last_line <= line_number;
-        line_q <= line_number;
-        line_slot <= line_number[2:0] + next_offset;
-        if (new_frame && started) begin
-          frame_base <= next_base;
-          frame_id <= frame_id + 2'd1;
-          tag_offset <= next_offset;
-        end
+    end
+  end
+
+  // LINE HEADER
+  // The frame registers share the header gate, because the new-frame compare is too deep for a
+  // gate enable.
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (clear || line_start),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      last_line <= '0;
+      line_q <= '0;
+      line_slot <= '0;
+      frame_base <= '0;
+      frame_id <= '0;
+      tag_offset <= '0;
+    end else if (clear) begin
+      started <= 1'b0;
+      last_line <= '0;
+      line_q <= '0;
+      line_slot <= '0;
+      frame_base <= '0;
+      frame_id <= '0;
+      tag_offset <= '0;
+    end else begin
+      started <= 1'b1;
+      last_line <= line_number;
+      line_q <= line_number;
+      line_slot <= line_number[2:0] + next_offset;
+      if (new_frame && started) begin
+        frame_base <= next_base;
+        frame_id <= frame_id + 2'd1;
+        tag_offset <= next_offset;
       end
     end
   end
@@ -190,22 +208,40 @@ module line_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
-      write_data <= '0;
       commit_q <= 1'b0;
       good_q <= 1'b0;
       abort_q <= 1'b0;
     end else if (clear) begin
       word_valid_q <= 1'b0;
-      write_data <= '0;
       commit_q <= 1'b0;
       good_q <= 1'b0;
       abort_q <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
-      write_data <= word_data;
       commit_q <= line_commit;
       good_q <= line_good;
       abort_q <= line_abort;
+    end
+  end
+
+  // The shared word bus also carries the other panels' words, which this register skips. The macro
+  // takes write_data only with write_enable, one cycle after this panel's word_valid.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (clear || word_valid),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (clear) begin
+      write_data <= '0;
+    end else begin
+      write_data <= word_data;
     end
   end
 
@@ -213,33 +249,65 @@ module line_writer (
     if (!rst_n) begin
       line_open <= 1'b0;
       line_frame <= '0;
-      write_position <= '0;
-      words_left <= '0;
       dropped <= 1'b0;
-      newest_end <= '0;
     end else if (clear) begin
       line_open <= 1'b0;
       line_frame <= '0;
-      write_position <= '0;
-      words_left <= '0;
       dropped <= 1'b0;
-      newest_end <= '0;
     end else begin
       dropped <= header_q && !space_ok;
       if (header_q) begin
         line_open <= space_ok;
         line_frame <= frame_id;
-        write_position <= line_position;
-        words_left <= words_per_line;
       end else if (line_start || commit_q || abort_q) begin
         line_open <= 1'b0;
-      end else if (write_enable) begin
-        write_position <= write_position + 12'd1;
-        words_left <= words_left - 10'd1;
       end
-      if (commit_accepted && good_q) begin
-        newest_end <= write_position;
-      end
+    end
+  end
+
+  // WRITE POSITION
+  // A header, a line end and a write cannot meet, but the priority is kept as the line state has it.
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (clear || header_q || write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_position <= '0;
+      words_left <= '0;
+    end else if (clear) begin
+      write_position <= '0;
+      words_left <= '0;
+    end else if (header_q) begin
+      write_position <= line_position;
+      words_left <= words_per_line;
+    end else if (!(line_start || commit_q || abort_q)) begin
+      write_position <= write_position + 12'd1;
+      words_left <= words_left - 10'd1;
+    end
+  end
+
+  logic newest_clk;
+
+  clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (clear || (commit_accepted && good_q)),
+    .test_enable (test_enable),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_end <= '0;
+    end else if (clear) begin
+      newest_end <= '0;
+    end else begin
+      newest_end <= write_position;
     end
   end
 
@@ -255,28 +323,53 @@ module line_writer (
   end
 
   // TAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid flags open their gate at every header, since the space check is too deep for a gate
+  // enable. Each slot's line, frame and good flag load on their own gate, at a commit into the slot.
+  logic valid_clk;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (clear || commit_accepted || header_q),
+    .test_enable (test_enable),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_table <= '0;
-      good_table <= '0;
-      for (int k = 0; k < 8; k++) begin
-        line_table[k] <= '0;
-        frame_table[k] <= '0;
-      end
     end else if (clear) begin
       valid_table <= '0;
-      good_table <= '0;
-      for (int k = 0; k < 8; k++) begin
-        line_table[k] <= '0;
-        frame_table[k] <= '0;
-      end
     end else if (commit_accepted) begin
       valid_table[line_slot] <= 1'b1;
-      good_table[line_slot] <= good_q;
-      line_table[line_slot] <= line_q;
-      frame_table[line_slot] <= line_frame;
     end else if (header_q && space_ok) begin
       valid_table[line_slot] <= 1'b0;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_tag
+    logic tag_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || (commit_accepted && (line_slot == 3'(k)))),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        good_table[k] <= 1'b0;
+        line_table[k] <= '0;
+        frame_table[k] <= '0;
+      end else if (clear) begin
+        good_table[k] <= 1'b0;
+        line_table[k] <= '0;
+        frame_table[k] <= '0;
+      end else begin
+        good_table[k] <= good_q;
+        line_table[k] <= line_q;
+        frame_table[k] <= line_frame;
+      end
     end
   end
 

@@ -8,8 +8,7 @@ module panel #(
   input  logic        rst_n,
   input  logic        panel_reset,
   input  logic        link_reset,
-  input  logic        test_mode,
-  input  logic        scan_en,
+  input  logic        test_enable,      // clock gate test enable
   // configuration
   input  logic [10:0] h_active,
   input  logic [11:0] h_blank,
@@ -57,7 +56,6 @@ module panel #(
 
   logic        vsync_stage1;                // placed near the timing generator
   logic        vsync_stage2;
-  logic        unused_test_inputs;
   logic [9:0]  words_per_line;
   logic        tick;
   logic        pixel_de;
@@ -89,9 +87,6 @@ module panel #(
   logic        check_good;
   logic        check_missing;
 
-  // No clock gate in this channel uses the test controls yet.
-  assign unused_test_inputs = test_mode ^ scan_en;
-
   assign words_per_line = h_active[10:1];
 
   // VSYNC STAGES
@@ -114,6 +109,7 @@ module panel #(
   line_writer u_writer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .panel_reset      (panel_reset),
     .link_reset       (link_reset),
     .words_per_line   (words_per_line),
@@ -147,6 +143,7 @@ module panel #(
   sram_bank u_bank (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .read_flush    (read_flush),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -169,6 +166,7 @@ module panel #(
   line_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .clear          (panel_reset),
     .link_reset     (link_reset),
     .step           (panel_step),
@@ -207,6 +205,7 @@ module panel #(
   fill_loop u_loop (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .clear            (panel_reset),
     .link_reset       (link_reset),
     .vsync            (vsync_stage2),
@@ -241,6 +240,7 @@ module panel #(
   timing_gen u_timing (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .clear       (panel_reset),
     .step        (panel_step),
     .tick        (tick),

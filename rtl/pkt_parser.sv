@@ -2,6 +2,7 @@
 module pkt_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,        // clock gate test enable
   input  logic        link_reset,         // effective link soft reset
 
   // from the FIFO
@@ -212,29 +213,53 @@ module pkt_parser (
   end
 
   // STATE REGISTERS
+  logic header_word;                      // an all-high entry where a packet may start
+
+  assign header_word = entry_valid && (state == IDLE) && all_high;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= WAIT_IDLE;
       channel    <= 2'd0;
-      words_left <= '0;
-      crc        <= '0;
       crc_match  <= 1'b0;
     end else if (link_reset) begin
       state      <= WAIT_IDLE;
-      words_left <= '0;
     end else begin
       state <= state_next;
       if (start_line) begin
-        channel    <= header_channel;
+        channel <= header_channel;
+      end
+      if (state == CRC_WORD) begin
+        crc_match <= (word_first == crc);
+      end
+    end
+  end
+
+  // The gates open on every header word, because the header checks behind start_line are too
+  // deep for a gate enable. The registers still load only with start_line at a header.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (link_reset || header_word || take_word),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+      crc        <= '0;
+    end else if (link_reset) begin
+      words_left <= '0;
+    end else begin
+      if (start_line) begin
         words_left <= header_length[10:1];
       end else if (take_word) begin
         words_left <= words_left - 1'b1;
       end
       if (start_line || take_word) begin
         crc <= crc_next;
-      end
-      if (state == CRC_WORD) begin
-        crc_match <= (word_first == crc);
       end
     end
   end
@@ -283,14 +308,34 @@ module pkt_parser (
     end
   end
 
-  // Shared buses load only with their strobe, so they hold between lines
-  always_ff @(posedge clk) begin
+  // SHARED BUSES
+  // They load only with their strobe, so they hold between lines. The line number's gate opens on
+  // every header word, as the count gate does.
+  logic number_clk;
+  logic word_clk;
+
+  clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (header_word),
+    .test_enable (test_enable),
+    .gated_clk   (number_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take_word),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
     if (start_line) begin
       line_number <= header_line;
     end
-    if (take_word) begin
-      word_data <= {word_second, word_first};
-    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    word_data <= {word_second, word_first};
   end
 
 endmodule

@@ -218,25 +218,31 @@ module reg_file (
   end
 
   // COUNTERS
-  // Any write clears a counter, and the clear wins over an increment in the same cycle.
+  // Any write clears a counter, and the clear wins over an increment in the same cycle. Each counter
+  // has its own gate, opened by its event or its clear, and saturates at 0xFFFF.
   logic [4:0]  link_event;
   logic [15:0] link_count [5];
   logic [15:0] panel_count [3][4];
 
   assign link_event = {ev_line_accepted, ev_vc3_packet, ev_framing_error, ev_header_error, ev_crc_error};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 5; i++) begin
+  for (genvar i = 0; i < 5; i++) begin : g_link_count
+    logic count_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_link_count[i] || link_event[i]),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         link_count[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 5; i++) begin
-        if (write_link_count[i]) begin
-          link_count[i] <= '0;
-        end else if (link_event[i] && (link_count[i] != 16'hFFFF)) begin
-          link_count[i] <= link_count[i] + 1'b1;
-        end
+      end else if (write_link_count[i]) begin
+        link_count[i] <= '0;
+      end else begin
+        link_count[i] <= link_count[i] + 16'(link_count[i] != 16'hFFFF);
       end
     end
   end
@@ -247,22 +253,25 @@ module reg_file (
 
     assign panel_event = {ev_restart[p], ev_underrun[p], ev_black[p], ev_dropped[p]};
 
-    for (genvar j = 0; j < 4; j++) begin : g_clear
-      assign panel_clear[j] = write_panel[p] && (address[3:0] == 4'(12 + j));
-    end
+    for (genvar j = 0; j < 4; j++) begin : g_counter
+      logic count_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int j = 0; j < 4; j++) begin
+      assign panel_clear[j] = write_panel[p] && (address[3:0] == 4'(12 + j));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (panel_clear[j] || panel_event[j]),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
           panel_count[p][j] <= '0;
-        end
-      end else begin
-        for (int j = 0; j < 4; j++) begin
-          if (panel_clear[j]) begin
-            panel_count[p][j] <= '0;
-          end else if (panel_event[j] && (panel_count[p][j] != 16'hFFFF)) begin
-            panel_count[p][j] <= panel_count[p][j] + 1'b1;
-          end
+        end else if (panel_clear[j]) begin
+          panel_count[p][j] <= '0;
+        end else begin
+          panel_count[p][j] <= panel_count[p][j] + 16'(panel_count[p][j] != 16'hFFFF);
         end
       end
     end
@@ -445,11 +454,20 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_value <= '0;
       read_ack   <= 1'b0;
-    end else if (read_strobe) begin
+    end else begin
       read_value <= read_mux;
       read_ack   <= read_synced;
     end

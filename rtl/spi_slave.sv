@@ -2,6 +2,7 @@
 module spi_slave (
   input  logic        sclk,
   input  logic        rst_n,            // rst_n pin, holds the request registers
+  input  logic        test_enable,      // clock gate test enable
   input  logic        frame_rst_n,      // low while rst_n is low or spi_cs_n is high
   input  logic        mosi,
   output logic        miso,
@@ -61,8 +62,6 @@ module spi_slave (
     if (!rst_n) begin
       address      <= '0;
       read_toggle  <= 1'b0;
-      write_data   <= '0;
-      write_toggle <= 1'b0;
     end else begin
       if (address_done) begin
         address <= {shift[5:0], mosi};
@@ -70,10 +69,25 @@ module spi_slave (
           read_toggle <= !read_toggle;
         end
       end
-      if (frame_done && !read_frame) begin
-        write_data   <= {shift[30:0], mosi};
-        write_toggle <= !write_toggle;
-      end
+    end
+  end
+
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (sclk),
+    .enable      (frame_done && !read_frame),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data   <= '0;
+      write_toggle <= 1'b0;
+    end else begin
+      write_data   <= {shift[30:0], mosi};
+      write_toggle <= !write_toggle;
     end
   end
 

@@ -2,6 +2,7 @@
 module sram_bank (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic            read_flush,       // drops reads in flight, synchronous
   // writer
   input  logic            write_enable,
@@ -62,6 +63,7 @@ module sram_bank (
     sram_wrap u_wrap (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_enable  (test_enable),
       .mbist_active (mbist_active),
       .mbist_men    (mbist_men),
       .mbist_wen    (mbist_wen),

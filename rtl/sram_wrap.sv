@@ -2,6 +2,7 @@
 module sram_wrap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        mbist_active,
   input  logic        mbist_men,
   input  logic        mbist_wen,
@@ -53,8 +54,28 @@ module sram_wrap (
   );
 
   // READ DATA REGISTER
-  // Nothing may sit between A_DOUT and this register: clock to A_DOUT uses most of the cycle.
+  // A_DOUT changes only at a read, so the register is clocked only on the edge after one, the MBIST
+  // reads included. Nothing may sit between A_DOUT and this register: clock to A_DOUT uses most of
+  // the cycle.
+  logic read_pending;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_men && macro_ren;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin

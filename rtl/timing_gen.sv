@@ -2,6 +2,7 @@
 module timing_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,                // panel reset, synchronous
   input  logic        step,
   input  logic        tick,
@@ -49,7 +50,16 @@ module timing_gen (
   assign last_blank_line = v_count_next == v_blank;
 
   // COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear || vsync || (step && tick && (frame_state != WAIT_VSYNC))),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state <= WAIT_VSYNC;
       horizontal_blank <= 1'b0;
@@ -65,7 +75,7 @@ module timing_gen (
       horizontal_blank <= 1'b0;
       h_count <= '0;
       v_count <= '0;
-    end else if (step && tick && (frame_state != WAIT_VSYNC)) begin
+    end else begin
       if (!horizontal_blank) begin
         if (active_end) begin
           horizontal_blank <= 1'b1;
