@@ -178,7 +178,7 @@ check-floorplan:
 # The function checks, the flow through global placement with its own checks, the early sign-off
 # run on the placed database, and the floorplan and scan targets on that database.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
-.PHONY: ci ci-function ci-early fault-sram-clock
+.PHONY: ci ci-function ci-early check-sram-clock
 # The floorplan targets are held on the legalised placement, where the spare
 # groups and repair buffers stand in their final rows.
 ci: ci-function ci-flow ci-early $(STAMPS)/place.done
@@ -212,9 +212,10 @@ include flow/own_checks.mk
 include flow/handoff.mk
 include flow/releases.mk
 
-# FAULT TEST OF THE SRAM CLOCK CHECK
-# The flow's check must pass on the built tree and stop once one macro's clock
-# pin is moved below a clock gate.
-FAULT_ODB ?= $(CURDIR)/$(RESULTS)/4_cts.odb
-fault-sram-clock:
-	FAULT_ODB=$(FAULT_ODB) openroad -no_init -no_splash -exit tests/faults/sram_clock_gate_fault.tcl
+# SRAM CLOCK CHECK
+# The flow's own check on a built tree, as a test of its own; sign-off's
+# faults check plants release 1.0's SRAM clock hang in a copy and expects it
+# to fail (tests/faults/sram_clock_gate_fault.tcl).
+SRAM_CLOCK_ODB ?= $(CURDIR)/$(RESULTS)/4_cts.odb
+check-sram-clock:
+	CHECK_ODB=$(SRAM_CLOCK_ODB) openroad -no_init -no_splash -exit scripts/check_sram_clock.tcl

@@ -967,8 +967,9 @@ Test enable and reset
 The test enable of every gate is ``scan_en`` (``clock_gate_test_enable`` of test control), so every
 gate is open during scan shift, and in capture each gate follows its own enable.
 
-Every gated register has an asynchronous reset, or none at all (the FIFO entries and read data, and
-the parser's word and line number), so no gate needs to be open while ``rst_n`` is low. Synchronous
+Every gated register has an asynchronous reset, or none at all (the FIFO entries and the FIFO read
+register, and the parser's word and line number), so no gate needs to be open while ``rst_n`` is
+low. Synchronous
 clears (PANEL_RESET, LINK_RESET and the counter clears) are part of the enables. The settings gates
 and the MBIST gate are the exception, because their reset values must also load on a clock edge,
 and they keep their test enable ORed with the inverted reset.
@@ -1015,23 +1016,32 @@ Hold
     Hold is closed at the fast corner with 50 ps uncertainty. The SRAM inputs and the link capture are
     the known hold paths.
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 defines the write to a panel's settings (H_ACTIVE to INC_MAX, k = 0 to 9) while the
-panel runs. The write is taken only while CONTROL.PANEL_RESET[p] reads 1. Otherwise the register
-keeps its value, so the panel's timing and loop run on undisturbed, and the sticky flag
-CONFIG_REFUSED[p] is set at FRAMELOCK_STATUS [6:4]. The flag is cleared by writing 1 to it and by
-``rst_n``, a hardware set wins over a clear in the same cycle, and it raises no interrupt. Counter
-clears and the ignored writes to INCREMENT and FILL keep their rules. ID reads 0x44480204, whose
-bits [15:8] give the revision (1 in release 1.0).
+Release 2.0 is an all-layer revision. It carries the register behaviour of release 1.1 unchanged
+and recovers core power by clock gating (section Clock gating). Its pins, timing at the pins and
+registers are those of release 1.1, and ID reads 0x44480204 in both.
+
+Settings writes
+---------------
+
+Since release 1.1 a write to a panel's settings (H_ACTIVE to INC_MAX, k = 0 to 9) is taken only
+while CONTROL.PANEL_RESET[p] reads 1. Otherwise the register keeps its value, so the panel's timing
+and loop run on undisturbed, and the sticky flag CONFIG_REFUSED[p] is set at FRAMELOCK_STATUS
+[6:4]. The flag is cleared by writing 1 to it and by ``rst_n``, a hardware set wins over a clear in
+the same cycle, and it raises no interrupt. Counter clears and the ignored writes to INCREMENT and
+FILL keep their rules. ID bits [15:8] give the revision (1 in release 1.0, 2 since release 1.1).
 
 Each panel's ten settings clock gates take their enable from one gated copy of the panel's write
 decode, (write to the panel) AND CONTROL.PANEL_RESET[p]. The decode itself stays ungated, because
 it also clears the counters.
 
-Release 1.1 is built from release 1.0's final layout and changes no layer below the metal stack.
-The added logic (34 gates and three flags) sits on spare cells of the spare groups, and only the
-changed nets are routed. The three flags are on no scan chain. During shift they follow their
-next-state logic, so a pattern neither loads nor observes them, and the read value's bits [6:4]
-that a FRAMELOCK_STATUS read captures from them must be masked by the tester.
+Release 1.1 as a metal change
+-----------------------------
+
+Release 1.1 was built from release 1.0's final layout and changed no layer below the metal stack.
+Its added logic (34 gates and three flags) sat on spare cells of the spare groups, and only the
+changed nets were routed. Its three flags were on no scan chain, so the tester masks bits [6:4]
+of a FRAMELOCK_STATUS read in release 1.1's scan patterns. In release 2.0 the flags are ordinary
+scan flops.

@@ -121,6 +121,16 @@ min = 0.050
 figure = "hold_slack_ns"
 min = 0.020
 
+# FAULTS
+# Release 1.0's SRAM clock step, kept on a gated read register, clocks the
+# macro from inside the gate's subtree; the flow's check must stop on it.
+[[fault]]
+name = "sram_clock_below_gate"
+build = "FAULT_ODB=build/flow/results/ihp-sg13g2/dhub/base/4_cts.odb openroad -no_init -no_splash -exit tests/faults/sram_clock_gate_fault.tcl"
+command = "make check-sram-clock"
+says = "FLW-0982"
+needs = ["build/flow/results/ihp-sg13g2/dhub/base/4_cts.odb"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"

@@ -1,54 +1,40 @@
-# SRAM CLOCKED BELOW A CLOCK GATE
+# deliberate test bug: the SRAM clock of release 1.0's flow, hung inside the read-data gate's subtree
 # Run as: openroad -no_init -exit tests/faults/sram_clock_gate_fault.tcl, with FAULT_ODB naming a
-# database whose tree is built. The check must pass on it as it stands, and stop once one macro's
-# clock pin is moved onto a clock gate's output.
-source [file join [file dirname [file normalize [info script]]] ../../flow/sram_clock_check.tcl]
-set master RM_IHPSG13_1P_512x32_c2_bm_bist
+# database whose tree is built; the database is written back with the fault in it.
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
 
-# GOOD DATABASE
-if { [catch { check_sram_clocks $block $master } message] } {
-  puts "FAIL: the check stopped on the unchanged database: $message"
-  exit 1
-}
-
-# ONE MACRO BELOW A GATE
-set gate "NULL"
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
-    set gate $inst
-    break
-  }
-}
+# FIRST MACRO AND ITS READ REGISTER
 set sram "NULL"
+set reader "NULL"
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $master } {
+  if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [[$load getMTerm] getName] eq "D" } {
+          set reader [$load getInst]
+        }
+      }
+    }
+  }
+  if { $reader != "NULL" } {
     set sram $inst
     break
   }
 }
-if { $gate == "NULL" || $sram == "NULL" } {
-  puts "FAIL: no clock gate or no $master in the database"
+if { $sram == "NULL" } {
+  puts "FAIL: no macro with a read register"
   exit 1
 }
 
-# Below the first tree buffer after the gate where there is one, so the walk passes a buffer.
-set target [[$gate findITerm GCLK] getNet]
-foreach iterm [$target getITerms] {
-  if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
-    set target [[[$iterm getInst] findITerm X] getNet]
-    break
-  }
-}
+# A_CLK ON THE LEAF BUFFER'S INPUT
+set leaf_buffer [[[$reader findITerm CLK] getNet] getFirstOutput]
+set target [[[$leaf_buffer getInst] findITerm A] getNet]
 set clock_pin [$sram findITerm A_CLK]
 $clock_pin disconnect
 $clock_pin connect $target
-puts "[$sram getName]/A_CLK moved onto [$target getName], below [$gate getName]"
-
-if { [catch { check_sram_clocks $block $master } message] && [string match *FLW-0982* $message] } {
-  puts "PASS: the check stopped: $message"
-  exit 0
-}
-puts "FAIL: the check did not stop with FLW-0982"
-exit 1
+puts "[$sram getName]/A_CLK moved onto [$target getName], the input of [[$leaf_buffer getInst] getName]"
+write_db $::env(FAULT_ODB)
