@@ -23,7 +23,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) constraints/dhub.sdc
 FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
-GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl
+GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl
 PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl

@@ -39,12 +39,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 978 "$inserted clock multiplexer inputs buffered at their registers."
 
 # REPEATERS ON LONG TREE NETS
-# The tree builder leaves upper nets that reach leaf buffers 600 to 1,200 um
+# The tree builder leaves upper nets that reach leaf buffers 600 to 1,300 um
 # from their driver, and the wire alone gave up to 250 ps of slew at those
-# inputs at the typical corner. Loads beyond 450 um are grouped (within 300 um
-# of the farthest, eight at most) and driven by a sg13g2_buf_16 halfway along.
+# inputs at the typical corner. Loads beyond 400 um are grouped (within 300 um
+# of the farthest, eight at most) and driven through a chain of sg13g2_buf_16
+# spaced evenly along the way, so no wire of the chain runs more than 400 um.
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
-set far [ord::microns_to_dbu 450]
+set far [ord::microns_to_dbu 400]
 set span [ord::microns_to_dbu 300]
 set long_nets {}
 foreach net [$block getNets] {
@@ -53,6 +54,7 @@ foreach net [$block getNets] {
   }
 }
 set repeaters 0
+set chains 0
 foreach net $long_nets {
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   set distant {}
@@ -80,25 +82,39 @@ foreach net $long_nets {
       }
     }
     set distant $rest
-    set repeater [odb::dbInst_create $block $repeater_master "clock_repeater_$repeaters"]
-    set branch [odb::dbNet_create $block "clock_repeated_$repeaters"]
-    $branch setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $branch
     set sum_x 0
     set sum_y 0
+    set reach 0
     foreach entry $group {
-      lassign $entry iterm x y
-      $iterm disconnect
-      $iterm connect $branch
+      lassign $entry iterm x y distance
       incr sum_x $x
       incr sum_y $y
+      set reach [expr { max($reach, $distance) }]
     }
-    set count [llength $group]
-    $repeater setLocation [expr { ($driver_x + $sum_x / $count) / 2 }] [expr { ($driver_y + $sum_y / $count) / 2 }]
-    $repeater setPlacementStatus PLACED
-    incr repeaters
+    set center_x [expr { $sum_x / [llength $group] }]
+    set center_y [expr { $sum_y / [llength $group] }]
+    set stages [expr { int(ceil(double($reach) / $far)) - 1 }]
+    set input $net
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set repeater [odb::dbInst_create $block $repeater_master "clock_repeater_$repeaters"]
+      set output [odb::dbNet_create $block "clock_repeated_$repeaters"]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm X] connect $output
+      set fraction [expr { double($stage) / ($stages + 1) }]
+      $repeater setLocation [expr { int($driver_x + ($center_x - $driver_x) * $fraction) }] \
+        [expr { int($driver_y + ($center_y - $driver_y) * $fraction) }]
+      $repeater setPlacementStatus PLACED
+      set input $output
+      incr repeaters
+    }
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $input
+    }
+    incr chains
   }
 }
 global_connect
-utl::info FLW 977 "$repeaters repeaters placed on tree nets with loads beyond 450 um."
+utl::info FLW 977 "$repeaters repeaters in $chains chains on tree nets with loads beyond 400 um."

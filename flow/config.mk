@@ -78,15 +78,17 @@ export DECAP_FRACTION = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# Buffer sizes follow each level's load: a sg13g2_buf_16 at the root, buf_8
-# in the tree and buf_4 at the leaves, which drive at most 8 registers within
-# a cluster. Left to choose from a list, the tree builder took buf_16 down to
-# the leaves, and two of them in adjacent rows drove 139% of the current
-# bound through their shared Metal1 rail. CTS_ARGS replaces the stock
-# arguments, so clustering and buffer distance are repeated here.
+# Buffer sizes follow each level's load: buf_8 in the tree and buf_4 at the
+# leaves, which drive at most 8 registers within a cluster. The root buffer
+# size applies below every clock gate too, where a buf_16 doubled the load on
+# the gate cell, so the root is a buf_8 and the tree's long nets get buf_16
+# drivers after the build. Left to choose from a list, the tree builder took
+# buf_16 down to the leaves, and two of them in adjacent rows drove 139% of
+# the current bound through their shared Metal1 rail. CTS_ARGS replaces the
+# stock arguments, so clustering and buffer distance are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 # The SRAM inputs' slew limit at the typical corner is 80% of the slow one's.
 export SLEW_MARGIN = 25
 export HOLD_REPAIR_MARGIN = 0.08

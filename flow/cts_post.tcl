@@ -1,3 +1,29 @@
+# CLOCK GATES BESIDE THEIR SUBTREE ROOTS
+# The tree builder places the root buffer below a gate by its sinks, up to
+# 340 um from the gate, and the gate cell is too weak for that wire (about
+# 600 ps of slew at the root at the slow corner). A gate that drives one buffer
+# moves beside it, and its clock input is left to the tree's repeaters.
+set block [ord::get_db_block]
+set beside 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]] } {
+    continue
+  }
+  lassign [[lindex $loads 0] getLocation] x y
+  $inst setLocation [expr { $x - [[$inst getBBox] getDX] }] $y
+  incr beside
+}
+utl::info FLW 975 "$beside clock gates moved beside their subtree root buffers."
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, driven from the net that
 # feeds the leaf buffer of a register reading that SRAM, so the SRAM is
