@@ -386,3 +386,100 @@ found no fault in the function. Its findings are DR-34 to DR-40.
      - low
      - Fixed. The specification has a section Release 1.1, and this section holds the rows.
      - this document
+
+Review of release 2.0
+=====================
+
+Release 2.0 folds release 1.1 into the sources and recovers core power by clock gating, as an
+all-layer revision. Its plan was reviewed before any work, and the three faults found there (PWR-1
+to PWR-3 of the plan's review) are DR-41 to DR-43 below. The change as built (the RTL of commit
+48098f5 and the flow of the first build, run gate1) was then reviewed once, register group by
+register group against release 1.1's RTL and script by script against the plan. That review found
+that every new gate opens in every cycle in which the ungated register could change, clears and
+soft resets included, and its findings in the flow and documents are DR-44 to DR-49.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 33 24
+
+   * - ID
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - DR-41
+     - The flow's SRAM clock step hangs each A_CLK on the input net of the leaf buffer that clocks
+       the register on A_DOUT. With that register behind a gate, the net is below the gate, so the
+       macro is clocked only while its read data loads, and every write is lost (PWR-1).
+     - high
+     - Fixed. A_CLK is taken from the free-running net at the read-data gate's clock pin, through a
+       chain that copies the tree stages between the gate and the register, with a sg13g2_buf_8 in
+       place of the gate. The flow stops with FLW 982 when a macro clock pin lies below a clock
+       gate. The gating claim that removed an enable multiplexer from the read path is struck: the
+       read data register has none.
+     - gate simulation of the final netlist in sign-off (``test=mbist`` and the workload among the
+       12 runs); sign-off fault ``sram_clock_below_gate`` (release 1.0's hang planted in a copy's
+       ``4_cts.odb``, ``make check-sram-clock`` stops with FLW-0982); read-path slack of all 12
+       macros in the run record
+   * - DR-42
+     - Folding the two patches alone leaves the run ``refused`` out of the design description, so
+       the locked bench's twelfth run is never executed, and CI would still apply the patches to
+       folded sources (PWR-2).
+     - medium
+     - Fixed. The twelve-run list is in ``design.json``, and release 1.1's configuration, patches,
+       make and CI targets left the sources. Release 1.1 is rebuilt from its commit by
+       ``make release-1.1``.
+     - sign-off bench with 12 runs, ``refused`` among them; CI from a fresh clone
+   * - DR-43
+     - A gated copy of the line readers' pixel registers would hold the last pixel while DE is low,
+       where the interface requires 0x0000, and the timing counters' duty is the tick rate, not the
+       pixel rate (PWR-3).
+     - medium
+     - Fixed. The pixel registers, the phase accumulator and the synchronisers stay on the
+       free-running clock. Every group's duty was measured with its clears and zero loads, and the
+       gated list follows that table.
+     - duty table of ``runs/power_analysis.rst`` (pixel registers 0.524, timing counters 0.301);
+       the locked bench's monitor on RTL and both netlists
+   * - DR-44
+     - Behind a gate, the 32 read registers of a macro share one small clock net in global
+       placement, which pulled them up to 350 um from their A_DOUT pins (mean 174 um, farthest
+       729 um in run gate1), against about 100 um in the read budget.
+     - medium
+     - Fixed. Each read register is placed at its A_DOUT pin after global placement, outside the
+       pin edge, before scan stitching and legalisation.
+     - FLW 976 in the placement log; read-path slack of all 12 macros in the run record
+   * - DR-45
+     - One repeater halfway along a tree net still leaves 500 to 650 um of wire where the loads lie
+       900 to 1,300 um away (15 nets of run gate1 with loads beyond 450 um, three of them on read
+       register clock pins). A clock gate also drove its subtree's root buffer over up to 340 um.
+     - medium
+     - Fixed. Long tree nets get a chain of repeaters with no wire over 400 um, and every gate that
+       drives one buffer moves beside it.
+     - own clock-slew check on every tree pin in every mode and corner; sign-off clocks check
+   * - DR-46
+     - The tree builder's root buffer size applies below every gate, so each of the 156 gates drove
+       a sg13g2_buf_16, twice the load of a buf_8 on a weak gate cell.
+     - low
+     - Fixed. The root is a sg13g2_buf_8, and only the tree's long nets get buf_16 drivers after the
+       build.
+     - cells by master in the run record; current-density check
+   * - DR-47
+     - The SRAM clock fault test moved a macro clock below the first gate it found. It did not plant
+       PWR-1's own hang inside a read-data gate's subtree, and it ran in neither CI nor sign-off.
+     - low
+     - Fixed. The fault plants release 1.0's choice (A_CLK on the input of the read register's leaf
+       buffer) and is a ``[[fault]]`` of the sign-off configuration.
+     - sign-off faults check
+   * - DR-48
+     - This document had no rows for release 2.0, and the specification read as if the SRAM read
+       data had no reset.
+     - low
+     - Fixed. This section holds the rows, and the specification names the FIFO read register.
+     - this document; specification, section Clock gating
+   * - DR-49
+     - A mutant that holds a gate enable at 1 gives back release 1.1's ungated behaviour, which the
+       bench cannot tell apart, so it cannot be killed.
+     - low
+     - Accepted. Such a mutant changes power, not function. The mutant bars are met on the default
+       draw, and a survivor of this kind is named in the run record if one is drawn.
+     - sign-off mutants check
