@@ -447,7 +447,7 @@ soft resets included, and its findings in the flow and documents are DR-44 to DR
      - medium
      - Fixed. Each read register is placed at its A_DOUT pin after global placement, outside the
        pin edge, before scan stitching and legalisation.
-     - FLW 976 in the placement log; read-path slack of all 12 macros in the run record
+     - FLW 925 in the placement log; read-path slack of all 12 macros in the run record
    * - DR-45
      - One repeater halfway along a tree net still leaves 500 to 650 um of wire where the loads lie
        900 to 1,300 um away (15 nets of run gate1 with loads beyond 450 um, three of them on read

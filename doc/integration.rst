@@ -563,8 +563,12 @@ model written from the floorplan database of the current flow showed what the wr
 Known limits
 ============
 
-* The power, IR drop, current density and slack figures in these notes come from run close3 (flow
-  d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
+* Release 2.0 is not signed off yet. Its latest build (run gate2, flow 3e9b3fd) draws 91.9 mW at
+  the workload, 72.2 mW of it in the pads, with 0.155% IR drop. Its capture setup on the link
+  inputs, its hold margin on the same inputs, register clock slew at the typical corner and two
+  test-mode port skews are still open (``tb/pending``), so its hand-off views are for planning only.
+* The power, IR drop, current density and slack figures elsewhere in these notes come from run
+  close3 (flow d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
   capture mode on the ``link_data`` inputs and +0.022 ns of hold at the fast corner (the MBIST read
   enable into a bank B SRAM).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
@@ -584,8 +588,10 @@ Known limits
 * The kit's extra DRC rule decks were run once on each release's GDS (``runs/extra_decks.rst``).
   Release 1.0's merged Metal2 fill breaks the fill spacing M2Fil.b at 27 places. Release 1.1 takes
   those fill squares out.
-* Release 1.1 (run eco1) is release 1.0's layout with 35 spare cells wired in and 78 nets routed
-  again. Its timing differs by a few picoseconds: setup +0.083 ns in func and +0.056 ns in capture,
-  hold +0.020 ns at the fast corner. ``make eco1-handoff`` writes its views into
-  ``build/handoff_eco1`` in the same form as release 1.0's. The three CONFIG_REFUSED flags are on no
-  scan chain, so the tester masks bits [6:4] of a FRAMELOCK_STATUS read in scan patterns.
+* Release 1.1 (run eco1) was release 1.0's layout with 35 spare cells wired in and 78 nets routed
+  again, and ``make release-1.1`` rebuilds it from its commit. Its timing differs from release
+  1.0's by a few picoseconds: setup +0.083 ns in func and +0.056 ns in capture, hold +0.020 ns at
+  the fast corner. Its ``make eco1-handoff`` writes the views into ``build/handoff_eco1`` of that
+  checkout, in the same form as release 1.0's. Its three CONFIG_REFUSED flags are on no scan chain,
+  so the tester masks bits [6:4] of a FRAMELOCK_STATUS read in release 1.1's scan patterns. In
+  release 2.0 they are ordinary scan flops.

@@ -51,6 +51,12 @@ close3, from empty build  d1c5ef6 efd5c5b GDS and      +0.050   0        +0.022 
 eco1, metal-only ECO      81f8b9e efd5c5b GDS and      +0.056   0        +0.020        0        0 router, 48,275 cells,
 (signed off, release 1.1)         + patch sign-off     capture           (fast)                 0 deck,   35 spares used,
                                                                                                 0 antenna 78 nets changed
+gate1, release 2.0        48098f5 48098f5 clock tree   +0.352   0                                         156 gates
+(stopped in detailed                                   (func)
+route)
+gate2, release 2.0        3e9b3fd 48098f5 GDS and      -0.430   -0.430   +0.003        0        0 router, 679,556 um2,
+from empty build                          sign-off     capture  capture  (func, slow)           0 deck,   91.9 mW
+                                                                                                0 antenna
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -85,7 +91,12 @@ Records:
   wiring comparison and the two builds before it.
 - ``eco1_worst_paths.rst``: run eco1's worst setup and hold paths, from sign-off's reports.
 - ``release_1_1.rst``: the release run of release 1.1 and its hand-off views.
-- ``extra_decks.rst``: the kit's extra DRC rule decks on both releases' GDS.
+- ``extra_decks.rst``: the kit's extra DRC rule decks on each release's GDS.
+- ``power_analysis.rst``: release 1.0's power by group and unit at the workload, every register
+  group's duty, and the groups to gate with their expected savings.
+- ``gate2.rst``: release 2.0's first builds, runs gate1 (stopped) and gate2 (``make signoff`` from an
+  empty build): power before and after by group and unit, the clock tree's figures, the worst
+  setup, hold, gate-enable and SRAM read paths, the own checks, and what is left open.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -115,5 +126,6 @@ Records:
 ``dhub_base_eco_final.png`` run base at 2f196c0 after the ECO stage and fill,
 ``dhub_preeco_final.png`` run preeco's final database,
 ``dhub_close_final.png`` run close's, ``dhub_close2_final.png`` run close2's and
-``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0, and
-``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn.
+``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0,
+``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
+``dhub_gate2_final.png`` run gate2's, release 2.0's latest final database.

@@ -7,26 +7,54 @@ each packet's header and CRC-16, and writes each virtual channel's lines into a 
 regenerates the panel's pixel cadence, and a framelock controller starts all three panels' frames on
 one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded clock at half the
 117.5 MHz core clock. An SPI register port, memory BIST over all twelve macros and scan test
-complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and about 34,700
-logic cells after synthesis.
+complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 40,212 cells after
+synthesis, ABC's buffers included. Release 2.0 clocks 3,823 of its 4,826 flops through 156 clock
+gates.
 
-![Routed chip of run close3 at flow d1c5ef6 after the ECO stage and fill: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_close3_final.png)
+![Routed chip of release 2.0, run gate2 at 3e9b3fd: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate2_final.png)
 
-The design is **signed off** in two releases (section Releases). Release 1.0 is `make signoff`
-from an empty build at flow d1c5ef6 (run close3, `runs/closure_close3.rst`): SIGNOFF PASS with
-nothing pending, and every own check passes. Release 1.1 refuses a settings write to a running
-panel and flags it. It is built from release 1.0's final layout as a metal-only change on spare
-cells, with only the changed nets routed (run eco1, `runs/eco1.rst`), and its own configuration
-`signoff/dhub_eco1.toml` gives SIGNOFF PASS with no cell added, removed, resized or moved.
-
-![Release 1.1, run eco1 at 81f8b9e: the same chip with only the 78 nets that release 1.1 routed drawn, between the register file and the spare groups around it](runs/dhub_eco1_final.png)
+The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
+recovers core power by clock gating. It is **not signed off yet**. Its build from empty, run gate2
+at 3e9b3fd (`runs/gate2.rst`), brings the workload's power from 113.7 to 91.9 mW against the goal of
+107.5 mW, and every other check passes except five items on the link capture timing and the clock
+tree, which `tb/pending` lists with their causes: capture setup on `link_data[3]`, the hold goal,
+register clock slew at the typical corner and two test-mode port skews. The own clock-slew check on
+every tree pin fails too. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits
+(section Releases).
 
 ## RTL freeze
 
 The RTL was frozen at commit 3b2b079 (`runs/rtl_freeze.rst`). It changed once after the freeze
 (efd5c5b), for the panel A pads, with the sign-off lines that called for it. The outline is fixed
 by the pad ring: a square die of 2,670 um (7,128,900 um2, the die-area limit) and a core of
-1,950 um, against 1,688 um for a 53% starting utilisation.
+1,950 um, against 1,688 um for a 53% starting utilisation. Release 2.0 changes the RTL twice: the
+fold of release 1.1 (dce7864) and the clock gating (48098f5). Pins and register behaviour stay
+release 1.1's.
+
+## Targets and results, release 2.0
+
+Release 2.0's figures come from run gate2: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an
+empty build at 3e9b3fd (RTL 48098f5), recorded in `runs/gate2.rst`. Release 1.1's figures are those
+of run eco1 and of its rebuild (section Releases). The goals on power, setup and hold stand in
+`signoff/dhub.toml`.
+
+| target | specification or goal | release 1.1 | release 2.0 (run gate2, 3e9b3fd) | status |
+| --- | --- | --- | --- | --- |
+| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, `refused` among them); gate simulation 24 of 24 on the synthesised and final netlists, `test=mbist` included | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.4%; 29 of 30, 20 of 20 | met |
+| power at the workload | at most 107.5 mW, pads unchanged | 113.7 mW | 91.9 mW: core 19.7 mW (clock network 10.6, registers 6.4), pads 72.2 mW (`runs/gate2.rst`) | met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.513 ns func and mbist; -0.430 ns capture, `link_data[3]` to its falling-edge register | not met |
+| hold | at least +0.020 ns | +0.020 ns | +0.003 ns, `link_data[0]` in func at the slow corner; +0.039 ns at the fast corner | not met |
+| clock slew at register pins | 150 ps at typical | 97.2 ps | 204.7 ps at a spare flop, 14 pins over | not met |
+| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | 1.336 ns (SPI output register, shift), 0.663 ns (link capture registers, capture) | not met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 260.5 ps at a repeater input, 52 of 8,956 pins over (release 1.0: 410.4 ps, 67 pins) | not met |
+| clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates over 3,823 flops; enables +2.115 ns setup, +0.186 ns hold; SRAM read paths +1.205 ns | met |
+| equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass (4,737 of 4,737 registers proved), 15 of 15 crossings | met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0, 0, 0, 23 of 23 | met |
+| IR drop, current density | 1.6%; 56% of DCCURRENTDENSITY | 0.29%; 71.4% | 0.155%; 33.6% (Metal1) | met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | pass: 224.9 um, 27.5% least tile, 16 chains shifted intact, no unknown output, floorplan checks | met |
+| SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught (FLW-0982) | met |
+| release run, extra DRC decks, hand-off | `--release` with nothing open; no marker in the project's shapes; 14 views | met | release run not made (sign-off fails); extra decks on gate2's GDS in `runs/extra_decks.rst`; `make handoff` builds the 14 views from gate2's database | open |
 
 ## Targets and results, release 1.0
 
@@ -110,17 +138,16 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage is redone when its inputs' content changes |
-| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill, pad ring), the whole sign-off run and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill with the Metal2 fill-spacing step, pad ring), the whole sign-off run and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check, clock slew on every tree pin); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
+| `make check-sram-clock` | the flow's check that no SRAM clock pin lies below a clock gate, on the clock-tree database; sign-off's fault `sram_clock_below_gate` plants one |
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
-From an empty build at 8 threads on this machine (run close3), synthesis to global route took 18
-minutes, detailed routing 102 (the same 11 iterations and five antenna rounds as run close, with a
-second run sharing the machine), the ECO passes 8, the ECO stage's full reroute 66 (23 to converge,
-the rest in three antenna rounds), fill and the GDS 7, sign-off 24 and the own checks
-2: 3 hours 46 minutes in all. `make handoff` builds its 14 views from the final
-database in 89 seconds. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+From an empty build at 8 threads on this machine, with a second build sharing it, release 2.0's
+`make signoff` took 2 hours 42 minutes (run gate2): synthesis to global route 11 minutes, detailed
+routing 51, the ECO passes 7, the ECO stage's full reroute 46, fill and the GDS 7 (the Metal2
+fill-spacing step took out 30 squares of 21 close pairs), sign-off 35 and the own checks 5. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Releases
@@ -140,19 +167,19 @@ there:
     make signoff
     make handoff
 
-At 8 threads on this machine that took 3 hours 46 minutes and 89 seconds. `make signoff` builds
+At 8 threads on this machine that took 3 hours 46 minutes and 89 seconds (run close3). `make signoff` builds
 every stage into `build/flow` (the final database `6_final.odb`, the merged GDS `6_final.gds` with
 seal ring, fill and pad ring, the netlist and SPEF) and writes sign-off's report to
 `build/signoff/full/report.json`; `make handoff` writes the 14 hand-off views into `build/handoff`
 (merged GDS, LEF abstract, netlists plain and with supply pins, SPEF and func-mode Liberty model at
-the slow, typical and fast corners, and the SDC of each mode), described in `doc/integration.rst`.
+the slow, typical and fast corners, and the SDC of each mode), described in `doc/integration.rst`
 (paths under that checkout).
 
 ### Release 1.1
 
 Release 1.1 defines a settings write to a running panel: it is refused and flagged in
-CONFIG_REFUSED[p] at FRAMELOCK_STATUS [6:4], and ID reads 0x44480204 (section Release 1.0 of
-`doc/interface.rst` lists what differs). It is release 1.0's final layout with the change on spare
+CONFIG_REFUSED[p] at FRAMELOCK_STATUS [6:4], and ID reads 0x44480204 (section Earlier releases of
+`doc/interface.rst` lists what differs from release 1.0). It is release 1.0's final layout with the change on spare
 cells and only the changed nets routed. The RTL and bench changes were patches in `eco/` that make
 applied to a copy under `build/eco1/src`. `make release-1.1` checks out its commit d2dcc66 under
 `build/release-1.1` and runs there:
@@ -174,6 +201,23 @@ run on both releases (`runs/extra_decks.rst`). Open: the flags are off the scan 
 the stuck-at fault sites, bits [6:4] of a FRAMELOCK_STATUS read masked on the tester), release 1.0
 keeps its 27 M2Fil.b markers, and the items of `doc/integration.rst`, section Known limits.
 
+### Release 2.0
+
+Release 2.0 is the current design: `make signoff` and `make handoff` on a fresh checkout build it.
+It has release 1.1's pins, registers and ID, and its bench is release 1.1's, locked as it stands.
+The power analysis before any change (`runs/power_analysis.rst`) measured every register group's
+duty at the workload, and every group of eight or more flops that loads in under half of the
+cycles sits behind a clock gate (specification, section Clock gating). The flow hangs each SRAM's
+clock ahead of its read-data gate and stops when a macro clock lies below a gate, places the read
+registers at their SRAM pins, and rebuilds the tree with repeaters on its long nets.
+
+Closed so far: the power goal (91.9 mW against 107.5), the fold of release 1.1 with its twelve
+bench runs, and every check but the five items of `tb/pending`. Open: capture setup on
+`link_data[3]` and the hold goal on the link inputs, register clock slew at the typical corner,
+the test-mode port skews of the link and SPI registers, and the own clock-slew check on every tree
+pin (`runs/gate2.rst`, section Next). The release run and the final extra-deck run wait for a
+signed-off build.
+
 ## Tools
 
 Tools the project needs, all installed on this machine: the `signoff` command (the project's
@@ -184,5 +228,5 @@ KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Python's docutils builds the d
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets and derived sizes.
 - `doc/interface.rst`: ports, timing at the pins, packet format, SPI frame and register map.
-- `doc/design_review.rst`: the review tables (DR-1 to DR-40, release 1.1 from DR-29) and the test or run covering each row.
+- `doc/design_review.rst`: the review tables (DR-1 to DR-49, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
 - `doc/integration.rst`: notes for chip and board integration, and the hand-off views.
