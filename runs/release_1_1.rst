@@ -74,7 +74,53 @@ Liberty sessions print their own worst slacks under the model's constraints (-0.
 -0.868 ns hold at the slow corner), which have no drivers and no source latency; they are not the
 chip's timing and were not analysed path by path.
 
-To rebuild release 1.1 from a fresh checkout: ``make eco1-signoff`` (which builds release 1.0 first,
-as ``make signoff`` does), then ``make eco1-handoff``. On a build that held release 1.0, ``make
-eco1`` took 13 minutes and ``make eco1-signoff`` 29 minutes at 8 threads. A rebuild of both from an
-empty build was not run in this session.
+On a build that held release 1.0, ``make eco1`` took 13 minutes and ``make eco1-signoff`` 29
+minutes at 8 threads.
+
+Rebuild from an empty build
+---------------------------
+
+``make release-1.1 NUM_CORES=8`` checks release 1.1's commit out under ``build/release-1.1``, where
+no ``../shared`` lies beside it, and runs ``make eco1 eco1-signoff eco1-handoff`` there, which
+builds release 1.0 first. The first attempt at d4ee26b stopped at once: the arrival stage's key
+hashed release 1.0's final database before anything had built it (``sha256sum: ... 6_final.odb: No
+such file or directory``). Commit d2dcc66 adds only that ordering (the key waits for release 1.0's
+GDS stage), and it is release 1.1's commit from then on. The second attempt ran from 01:28 to 05:20
+on this machine, 3 hours 52 minutes at 8 threads, with release 2.0's build sharing the machine for
+most of it, and ended with exit status 0.
+
+Sign-off of the rebuilt release 1.1 (``build/release-1.1/build/signoff/eco1``):
+
+::
+
+    SIGNOFF PASS dhub_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check reads ``there is no ../shared/lock, so nothing was compared``, as intended for a
+checkout under the build folder. Every figure of release 1.1's table in the README at d4ee26b is
+met again with the same value:
+
+============================== ============================ ============================
+figure                         run eco1 (81f8b9e)           rebuild (d2dcc66)
+============================== ============================ ============================
+setup, func and mbist          +0.083 ns                    +0.083 ns (0.083221)
+setup, capture                 +0.056 ns                    +0.056 ns (0.055873)
+hold                           +0.020 ns                    +0.020 ns (0.020452)
+cells added, removed, resized  0, 0, 0, 0                   0, 0, 0, 0
+and moved
+frozen                         8 of 8                       8 of 8
+nets rerouted (sign-off)       79                           79
+wiring comparison              78 nets differ, 43 rerouted  78 nets differ, 43 rerouted
+clock slew, port skew          97.2 ps, 0.934 ns            97.21 ps, 0.934 ns
+coverage                       98.0%, 97.4%                 98.0%, 97.4%
+mutants                        29 of 30, 18 of 20           29 of 30, 18 of 20
+power, IR drop                 113.7 mW, 0.29%              113.74 mW, 0.286%
+DRC, LVS, antenna              0, 23 of 23, 0               0, 23 of 23, 0
+spare check                    49 of 49 groups, 222.4 um    49 of 49 groups, 222.4 um
+record                         within 2% of run eco1        power 113.74, recorded 113.74
+own checks                     all pass                     all pass
+hand-off                       14 views, GDS byte-equal     14 views, GDS byte-equal
+============================== ============================ ============================
+
+The rebuilt DEF files of release 1.0 and release 1.1 equal those of the earlier builds, comments
+and dates aside, and the merged GDS files have the same size and differ only in the 2,208 bytes of
+their structures' time stamps. No figure differs, so no cause had to be found.

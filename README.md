@@ -103,7 +103,8 @@ switching budget was derived for the panel outputs.
 ## Targets and results, release 1.1
 
 Release 1.1 is run eco1 (`runs/eco1.rst`): `make eco1` and `make eco1-signoff SIGNOFF_ARGS=--record`
-at commit 81f8b9e on release 1.0's final database, with RTL efd5c5b and the patch `eco/rtl.patch`.
+at commit 81f8b9e on release 1.0's final database, with RTL efd5c5b and the patch `eco/rtl.patch`
+(in release 1.1's commit, d2dcc66).
 Its configuration `signoff/dhub_eco1.toml` includes the same locked limits. Figures that equal
 release 1.0's are not repeated here; every other target of the table above was measured again in
 run eco1 and holds.
@@ -192,9 +193,11 @@ On a build that holds release 1.0, `make eco1` took 13 minutes and `make eco1-si
 8 threads (run eco1). `signoff run signoff/dhub_eco1.toml --release --out build/signoff/eco1_release`
 on it, at b304934, gave SIGNOFF PASS with 31 checks passed and nothing open, in 26 minutes
 (`runs/release_1_1.rst`). `make eco1-handoff` wrote its 14 views in 76 s, the GDS byte-equal to
-the one that DRC and LVS read. Both releases were not rebuilt from an empty build in one run in
-this session: release 1.1 was built on the existing release 1.0 build, whose stage keys are
-unchanged.
+the one that DRC and LVS read. Release 1.1 was first built on an existing release 1.0 build.
+`make release-1.1` then rebuilt both from an empty build at d2dcc66 (d4ee26b with one ordering fix
+that an empty build needed) in 3 hours 52 minutes at 8 threads: SIGNOFF PASS with every figure of
+the table above unchanged, every own check passing and the 14 views built, the DEF files of both
+releases equal to the first builds' (`runs/release_1_1.rst`, section Rebuild from an empty build).
 
 Closed in release 1.1: the undefined settings write, and the kit's extra DRC rule decks, which now
 run on both releases (`runs/extra_decks.rst`). Open: the flags are off the scan chains (0.049% of
