@@ -748,11 +748,14 @@ Power grid
   of adjacent rows carried 139% of the current-density limit. The finer straps halve the cells per
   segment, and their via stacks take 12.5% of the vertical tracks. Narrower straps leave no room
   for a TopVia1 onto the Metal5 straps.
-* The clock tree is built from sg13g2_buf_8 to lower the current into those rail segments. It has
-  half the input capacitance and internal power of sg13g2_buf_16. Tree nets that run more than
-  600 um are driven by sg13g2_buf_16, because a register near the driver of such a net saw 164.6 ps
-  of clock slew at the typical corner behind a sg13g2_buf_8. These drivers stand far apart, so no
-  two of them share a rail segment.
+* The clock tree is built from sg13g2_buf_8, with sg13g2_buf_4 where the tree builder clusters
+  leaves, to lower the current into those rail segments and the clock power. Tree nets that run
+  more than 600 um are driven by sg13g2_buf_16, because a register near the driver of such a net
+  saw 164.6 ps of clock slew at the typical corner behind a sg13g2_buf_8. Loads beyond 400 um are
+  reached through chains of sg13g2_buf_16 repeaters with no wire over 400 um. These drivers stand
+  far apart, so no two of them share a rail segment.
+* Each clock gate stands beside the one buffer it drives, and each SRAM's read registers stand at
+  its A_DOUT pins. The SRAM clock is taken ahead of the read-data gate (section Clock gating).
 * Five VDD and five VSS core pads feed the grid, on all four edges. The I/O ring has four IOVDD and
   four IOVSS pads.
 * The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes, and most of ``VDD!``
@@ -948,7 +951,11 @@ PANEL_RESET is set, so the clear carries them through every stage.
 The SRAM read data register loads ``A_DOUT`` only on the edge after a read, which is the only time
 the macro changes ``A_DOUT``. Every user of the read data (the line reader and the MBIST compare)
 samples it two edges after the read was issued, as before. The macros themselves stay on the
-free-running clock.
+free-running clock. Each A_CLK is driven from the net at its read-data gate's clock pin, through a
+chain that copies the tree stages between the gate and the read registers with a sg13g2_buf_8 in
+place of the gate. A macro clocked below the gate would get an edge only while its read data loads,
+and every write would be lost, so the flow stops when a macro clock pin lies below any clock gate.
+The read registers are clocked a little after the macro, which adds to the read path's setup time.
 
 Registers that stay on the free-running clock
 ---------------------------------------------
@@ -969,10 +976,9 @@ gate is open during scan shift, and in capture each gate follows its own enable.
 
 Every gated register has an asynchronous reset, or none at all (the FIFO entries and the FIFO read
 register, and the parser's word and line number), so no gate needs to be open while ``rst_n`` is
-low. Synchronous
-clears (PANEL_RESET, LINK_RESET and the counter clears) are part of the enables. The settings gates
-and the MBIST gate are the exception, because their reset values must also load on a clock edge,
-and they keep their test enable ORed with the inverted reset.
+low. Synchronous clears (PANEL_RESET, LINK_RESET and the counter clears) are part of the enables.
+The settings gates and the MBIST gate are the exception, because their reset values must also load
+on a clock edge, and they keep their test enable ORed with the inverted reset.
 
 Budgets
 =======
