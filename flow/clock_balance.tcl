@@ -164,6 +164,35 @@ foreach net [$block getNets] {
 }
 utl::info FLW 989 "Inserted $leaf leaf buffers for registers on branch nets."
 
+# TEST CLOCK TAPS
+# In shift and capture, the link and SPI domains run on clk through their
+# clock multiplexers, whose clk input the tree builder hangs on a leaf. The
+# link capture registers then came up to 0.66 ns after the mean arrival of the
+# clk port registers in capture, and the SPI output register 1.34 ns after it
+# in shift (run gate2), against 0.5 and 1.2 ns. Each multiplexer's clk input
+# moves three buffer stages up the tree, about 0.4 ns earlier at the slow
+# corner.
+foreach name {u_core.u_link_clock_mux.u_mux u_core.u_spi_clock_mux.u_mux} {
+  set mux [$block findInst $name]
+  if { $mux == "NULL" } {
+    utl::error FLW 921 "No clock multiplexer $name."
+  }
+  set clock_pin [$mux findITerm A1]
+  set net [$clock_pin getNet]
+  set stages 0
+  while { $stages < 3 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr stages
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  utl::info FLW 922 "$name takes clk from [$net getName], $stages stages up the tree."
+}
+
 # FANOUT CHECK
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] == "NULL" } {

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
     incr inserted
   }
 }
-utl::info FLW 978 "$inserted clock multiplexer inputs buffered at their registers."
+utl::info FLW 927 "$inserted clock multiplexer inputs buffered at their registers."
 
 # REPEATERS ON LONG TREE NETS
 # The tree builder leaves upper nets that reach leaf buffers 600 to 1,300 um
@@ -117,4 +117,4 @@ foreach net $long_nets {
   }
 }
 global_connect
-utl::info FLW 977 "$repeaters repeaters in $chains chains on tree nets with loads beyond 400 um."
+utl::info FLW 926 "$repeaters repeaters in $chains chains on tree nets with loads beyond 400 um."

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr { $x - [[$inst getBBox] getDX] }] $y
   incr beside
 }
-utl::info FLW 975 "$beside clock gates moved beside their subtree root buffers."
+utl::info FLW 924 "$beside clock gates moved beside their subtree root buffers."
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, driven from the net that
@@ -202,6 +202,32 @@ utl::info FLW 986 "$upsized drivers of tree nets longer than 600 um upsized to s
 
 source $::env(PROJECT_FLOW_DIR)/clock_balance.tcl
 source $::env(PROJECT_FLOW_DIR)/clock_repeaters.tcl
+
+# WEAK TREE DRIVERS
+# The tree builder's sg13g2_buf_4 leaves also serve the tree of clock gates and
+# SRAM clock buffers, whose loads lie up to 340 um apart. Such leaves gave up to
+# 260 ps of slew at the typical corner (run gate2), so a buf_2 or buf_4 with a
+# load beyond 150 um becomes a sg13g2_buf_8.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set reach [ord::microns_to_dbu 150]
+set strengthened 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [$net getSigType] ne "CLOCK"
+       || [lsearch {sg13g2_buf_2 sg13g2_buf_4} [[[$driver getInst] getMaster] getName]] < 0 } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { [$iterm isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+      [$driver getInst] swapMaster $strong_buffer
+      incr strengthened
+      break
+    }
+  }
+}
+utl::info FLW 923 "$strengthened tree buffers with a load beyond 150 um upsized to sg13g2_buf_8."
 
 # SRAM CLOCK CHECK
 source $::env(PROJECT_FLOW_DIR)/sram_clock_check.tcl

@@ -33,4 +33,4 @@ foreach sram [$block getInsts] {
     }
   }
 }
-utl::info FLW 976 "$moved SRAM read registers placed at their A_DOUT pins."
+utl::info FLW 925 "$moved SRAM read registers placed at their A_DOUT pins."
