@@ -214,6 +214,35 @@ Not run on release 2.0 yet: the release run with ``--release``. ``make handoff``
 views from gate2's final database, and the kit's extra DRC decks were run on gate2's GDS
 (``runs/extra_decks.rst``).
 
+After run gate2
+===============
+
+Commit 40ec15f changes the clock tree step for the next build and was judged at global route
+only, in a build from gate2's floorplan (variant tap, not signed off):
+
+* the clk inputs of the link and SPI clock multiplexers move three buffer stages up the core tree
+  (FLW 922), so the link registers are clocked about 0.49 ns earlier in capture;
+* a sg13g2_buf_2 or buf_4 of the tree that has a load beyond 150 um becomes a sg13g2_buf_8
+  (FLW 923, 46 buffers), for the leaves that serve the gates' tree and the spare flops.
+
+Estimates at global route with the global-route parasitics, the tap build against gate2's own
+global-route database:
+
+=========================================== ============ ============
+figure                                      gate2        tap
+=========================================== ============ ============
+link rise registers, capture, slow (mean)   3.827 ns     3.338 ns
+mean of all clk registers, capture, slow    3.527 ns     3.455 ns
+register clock pins over 150 ps, typical    16           8
+tree pins over 150 ps, typical              40           16
+worst tree pin slew, slow                   417 ps       359 ps
+worst setup, slow                           +0.010 ns    +0.035 ns
+=========================================== ============ ============
+
+Whether this closes the port skew items depends on which registers sign-off counts into their mean,
+which was not traced, and the capture setup of ``link_data[3]`` comes from the post-route hold
+passes. Both are judged only by the next build from empty.
+
 Next
 ====
 

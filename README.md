@@ -219,7 +219,9 @@ bench runs, and every check but the five items of `tb/pending`. Open: capture se
 `link_data[3]` and the hold goal on the link inputs, register clock slew at the typical corner,
 the test-mode port skews of the link and SPI registers, and the own clock-slew check on every tree
 pin (`runs/gate2.rst`, section Next). The release run and the final extra-deck run wait for a
-signed-off build.
+signed-off build. The flow at 40ec15f carries two clock tree changes made after run gate2, for the
+test clock taps and the weak tree drivers, which were judged at global route only (`runs/gate2.rst`,
+section After run gate2). The next build from empty judges them.
 
 ## Tools
 
