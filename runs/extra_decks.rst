@@ -9,6 +9,8 @@ over 10,000 cells. They were run once on each release's merged GDS with their ow
     signoff run signoff/dhub_decks.toml --only drc -D variant=base --out build/signoff/decks_1_0
     signoff run signoff/dhub_decks.toml --only drc -D variant=eco1 --out build/signoff/decks_1_1
 
+(release 1.1's variant eco1 lives in the build of its commit, ``make release-1.1``).
+
 Release 1.0
 ===========
 
@@ -52,6 +54,27 @@ No marker remains in the project's own shapes. The only markers are the bond pad
 kit's pad cells that signoff does not count, the same 1,171 as in release 1.0: they come from the
 kit's bond pad meeting its I/O cell (rules Pad.fR_M2 to Pad.fR_TM2) and are not the project's
 shapes.
+
+Release 2.0, run gate2
+======================
+
+Run on ``6_final.gds`` of run gate2 (commit 3e9b3fd), which is not signed off, at commit cb31407:
+
+    signoff run signoff/dhub_decks.toml --only drc -D variant=base --out build/signoff/decks_2_0
+
+The main flow's GDS merge now ends with the Metal2 fill-spacing step (``flow/fill_spacing.py``),
+which took out 30 fill squares of 21 pairs in this build. 863 KLayout rules with density, 2,295 s
+while another build shared the machine:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2295 s
+            note: not counted: 1171 markers inside black boxes, where a bond pad meets its I/O cell
+              (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No marker lies in the project's own shapes. The run stands for release 2.0's layout style only:
+the signed-off build of release 2.0 will differ in its ECO cells and wires, and the decks run again
+on its GDS.
 
 Runs that did not finish
 ------------------------

@@ -54,7 +54,8 @@ of run eco1 and of its rebuild (section Releases). The goals on power, setup and
 | IR drop, current density | 1.6%; 56% of DCCURRENTDENSITY | 0.29%; 71.4% | 0.155%; 33.6% (Metal1) | met |
 | spare cells, decap, scan, reset, floorplan | own checks | pass | pass: 224.9 um, 27.5% least tile, 16 chains shifted intact, no unknown output, floorplan checks | met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught (FLW-0982) | met |
-| release run, extra DRC decks, hand-off | `--release` with nothing open; no marker in the project's shapes; 14 views | met | release run not made (sign-off fails); extra decks on gate2's GDS in `runs/extra_decks.rst`; `make handoff` builds the 14 views from gate2's database | open |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | 0 markers of the project's shapes, 863 rules, on gate2's GDS (`runs/extra_decks.rst`) | met on gate2, to be run again on the signed-off build |
+| release run, hand-off | `--release` with nothing open; 14 views | met | release run not made, since sign-off fails; `make handoff` builds the 14 views from gate2's database | open |
 
 ## Targets and results, release 1.0
 
