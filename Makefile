@@ -25,10 +25,10 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl
 PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl flow/link_window.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+ECO_INPUTS = flow/eco.tcl flow/link_window.tcl flow/eco_route.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py flow/fill_spacing.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
@@ -100,6 +100,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel_slow HOLD_MODE=func CORNERS=slow HOLD_SKIP="clk link_clk spi_sclk"
 	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel HOLD_MODE=func CORNERS=fast HOLD_SKIP="clk link_clk spi_sclk"
 	$(HOLD) RUN_LOG_NAME_STEM=4_4_hold_shift HOLD_MODE=shift CORNERS="slow fast" HOLD_SKIP=
+	$(HOLD) RUN_LOG_NAME_STEM=4_5_hold_link HOLD_MODE=func CORNERS="slow fast" HOLD_SKIP="clk spi_sclk $(PANEL_CLOCKS)"
 	touch $@
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done
@@ -119,6 +120,7 @@ ECO_PASSES := $(shell sed -n '/^export ECO_PASSES/,/[^\\]$$/p' flow/config.mk | 
 ECO_SKIP_none =
 ECO_SKIP_panel = $(PANEL_CLOCKS)
 ECO_SKIP_core = clk link_clk spi_sclk
+ECO_SKIP_link = clk spi_sclk $(PANEL_CLOCKS)
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_eco.odb
 	$(foreach pass,$(ECO_PASSES),$(call eco_pass,$(subst :, ,$(pass))) && ) \

@@ -169,10 +169,12 @@ utl::info FLW 989 "Inserted $leaf leaf buffers for registers on branch nets."
 # clock multiplexers, whose clk input the tree builder hangs on a leaf. The
 # link capture registers then came up to 0.66 ns after the mean arrival of the
 # clk port registers in capture, and the SPI output register 1.34 ns after it
-# in shift (run gate2), against 0.5 and 1.2 ns. Each multiplexer's clk input
-# moves three buffer stages up the tree, about 0.4 ns earlier at the slow
-# corner.
-foreach name {u_core.u_link_clock_mux.u_mux u_core.u_spi_clock_mux.u_mux} {
+# in shift (run gate2), against 0.5 and 1.2 ns. The SPI multiplexer's clk
+# input moves three buffer stages up the tree, about 0.5 ns earlier at the slow
+# corner, and the link multiplexer's two, about 0.4 ns: the link fall
+# registers' capture setup on the link inputs (flow/link_window.tcl) loses what
+# their clock gains.
+foreach {name up} {u_core.u_link_clock_mux.u_mux 2 u_core.u_spi_clock_mux.u_mux 3} {
   set mux [$block findInst $name]
   if { $mux == "NULL" } {
     utl::error FLW 921 "No clock multiplexer $name."
@@ -180,7 +182,7 @@ foreach name {u_core.u_link_clock_mux.u_mux u_core.u_spi_clock_mux.u_mux} {
   set clock_pin [$mux findITerm A1]
   set net [$clock_pin getNet]
   set stages 0
-  while { $stages < 3 } {
+  while { $stages < $up } {
     set driver [[$net getFirstOutput] getInst]
     if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
       break

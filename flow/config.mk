@@ -119,12 +119,14 @@ export SPARE_DISTANCE_MAX = 250
 # REPAIR is resize (drivers of slew and load misses upsized), design (slew,
 # load and setup) or hold.
 # CORNERS joined by '+'; SKIP leaves out hold to the panel clocks (panel),
-# to every other clock (core) or none. With the slow and the fast corner in one
+# to every other clock (core), to every clock but link_clk (link) or none.
+# The last pass repairs link_clk again after the test modes' passes, whose
+# delay cells on the link inputs take load off the pads (flow/link_window.tcl). With the slow and the fast corner in one
 # session, the panel clocks' dividers carry the slow latency at the fast corner
 # too, so their hold is repaired at each corner alone.
 export ECO_PASSES = resize:func:slow:none design:func:slow:none hold:func:slow+fast:panel hold:func:slow:core hold:func:fast:core \
   hold:mbist:slow+fast:panel hold:mbist:slow:core hold:mbist:fast:core hold:shift:slow+fast:none \
-  hold:capture:slow+fast:none
+  hold:capture:slow+fast:none hold:func:slow+fast:link
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.08
 

@@ -45,6 +45,10 @@ set skipped [expr { [info exists ::env(HOLD_SKIP)] ? $::env(HOLD_SKIP) : "" }]
 if { [llength $skipped] > 0 } {
   set_false_path -hold -to [get_clocks $skipped]
 }
+if { $::env(ECO_REPAIR) eq "hold" } {
+  source $::env(PROJECT_FLOW_DIR)/link_window.tcl
+  link_window $mode $constraints $skipped
+}
 
 # The nets from the pads to the bond pads carry the board's load, which no
 # buffer inside the ring can take over.

@@ -11,6 +11,9 @@
 # 0.31 ns there while the fast corner passed. HOLD_SKIP names the capture clocks left out of a
 # session. Shift reads the shift constraints, since the link, SPI and port
 # registers and the scan hops between clock domains share clk only in test mode.
+# A last func pass for link_clk alone follows shift, whose delay cells on the
+# link inputs take load off the pads and speed up the link fall registers'
+# inputs (flow/link_window.tcl).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -27,6 +30,8 @@ if { $::env(HOLD_MODE) eq "func" } {
 }
 set_propagated_clock [all_clocks]
 set skipped [expr { [info exists ::env(HOLD_SKIP)] ? $::env(HOLD_SKIP) : "" }]
+source $::env(PROJECT_DIR)/flow/link_window.tcl
+link_window $::env(HOLD_MODE) $constraints $skipped
 if { [llength $skipped] > 0 } {
   set_false_path -hold -to [get_clocks $skipped]
 }
