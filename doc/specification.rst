@@ -610,6 +610,18 @@ that a falling-edge chain head leaves them (``set_max_delay`` to the SCD pins). 
 names the SCD pins, the paths to the link capture registers keep their input budget. Shift
 checks setup and hold of the same paths against ``clk``.
 
+In capture the link registers take ``link_data`` from the tester's 2.0 to 4.0 ns window on the test
+clock. A rise register wants delay on its input for hold at the next rising edge, and a fall
+register bounds that delay by setup at the falling edge half a capture cycle (4.255 ns) later. The
+pads' falling output is about 0.7 ns slower than their rising one at the slow corner, which
+narrows the window further. The flow repairs hold one mode at a time, so its shift passes carry the
+fall registers' capture setup as a budget (half the capture period less 0.3 ns) and put the rise
+registers' and chain heads' delay after the split to the fall register. A last pass for
+``link_clk`` alone, at the clock tree stage and after routing, then repairs the fall registers' own
+hold in func with the smaller delay cells. The link clock multiplexer takes ``clk`` two buffer
+stages above the leaves and the SPI multiplexer three, which keeps the link and SPI registers
+within the port skew limits in capture and shift.
+
 MBIST
 -----
 
