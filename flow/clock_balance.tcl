@@ -164,6 +164,75 @@ foreach net [$block getNets] {
 }
 utl::info FLW 989 "Inserted $leaf leaf buffers for registers on branch nets."
 
+# LEAVES AT THEIR REGISTERS
+# The tree builder keeps its buffers out of the soft blockages over the SRAM
+# channels, so the leaves below a read-data gate sat on the far side of the
+# neighbouring macro, about 240 um from the read registers in the channel; the
+# global route estimate gave those registers up to 216 ps of clock slew at the
+# typical corner (at most 150), and sign-off read 204.7 ps on run gate2's
+# spare flops, whose leaf lay 340 um off. A leaf of the tree builder whose
+# registers all lie more than 150 um from it moves to their centre, with the
+# dummy loads on its net. The net that feeds it grows instead, and the
+# repeaters below split it where it runs beyond 400 um. Moving the upper
+# buffers and the gate of such a subtree as well was tried at global route: it
+# lengthened the core tree's nets to the gates and left clock pins at up to
+# 344 ps, so only the leaves move.
+proc move_to_loads { inst output reach } {
+  lassign [$output getAvgXY] found driver_x driver_y
+  set points {}
+  set dummies {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $reach } {
+      return 0
+    }
+    lappend points [list $x $y]
+  }
+  if { [llength $points] == 0 } {
+    return 0
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set x [expr { $sum_x / [llength $points] }]
+  set y [expr { $sum_y / [llength $points] }]
+  foreach moved [concat [list $inst] $dummies] {
+    set box [$moved getBBox]
+    $moved setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
+    $moved setPlacementStatus PLACED
+  }
+  return 1
+}
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] ne "CLOCK" || $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && ![string match clkload* [$load getName]]
+         && ([[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[$load getMaster] getName]]) } {
+      set registers_only 0
+    }
+  }
+  if { $registers_only } {
+    incr moved_leaves [move_to_loads [$driver getInst] $driver $far]
+  }
+}
+utl::info FLW 928 "Moved $moved_leaves tree leaves to the centre of their registers."
+
 # TEST CLOCK TAPS
 # In shift and capture, the link and SPI domains run on clk through their
 # clock multiplexers, whose clk input the tree builder hangs on a leaf. The
