@@ -396,7 +396,8 @@ to PWR-3 of the plan's review) are DR-41 to DR-43 below. The change as built (th
 48098f5 and the flow of the first build, run gate1) was then reviewed once, register group by
 register group against release 1.1's RTL and script by script against the plan. That review found
 that every new gate opens in every cycle in which the ungated register could change, clears and
-soft resets included, and its findings in the flow and documents are DR-44 to DR-49.
+soft resets included, and its findings in the flow and documents are DR-44 to DR-49. Run gate2's
+sign-off then failed on four items whose causes in the flow are DR-50 to DR-52.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +484,33 @@ soft resets included, and its findings in the flow and documents are DR-44 to DR
      - Accepted. Such a mutant changes power, not function. The mutant bars are met on the default
        draw, and a survivor of this kind is named in the run record if one is drawn.
      - sign-off mutants check
+   * - DR-50
+     - The hold passes repair one mode a session. In shift, a link fall register's capture setup is
+       loose, and the repair took the first driver after a ``link_data`` pad, ahead of the split to
+       the fall register, so the rise register's and the chain head's delay (three delay cells on
+       ``link_data[3]``) also delayed the fall register: capture setup -0.430 ns (run gate2). The
+       fall registers' own func hold was left at +0.003 ns, because the shift repair later took
+       load off the pads.
+     - high
+     - Fixed. The shift sessions carry the fall registers' capture setup as a max delay (half the
+       capture period less 0.3 ns), and a last ``link_clk`` pass without the two larger delay cells
+       follows shift at the clock tree stage and after routing (specification, section Scan).
+     - sign-off slack (capture setup, func hold) and hold goal
+   * - DR-51
+     - The link and SPI clock multiplexers took ``clk`` from a leaf of the core tree, so in test
+       modes the link registers came up to 0.66 ns after the mean of the ``clk`` port registers in
+       capture and the SPI output register 1.34 ns after it in shift (at most 0.5 and 1.2 ns; run
+       gate2).
+     - medium
+     - Fixed. The link multiplexer takes ``clk`` two buffer stages above the leaves, the SPI
+       multiplexer three.
+     - sign-off clocks check (port skew)
+   * - DR-52
+     - The tree builder keeps its buffers out of the channel blockages, so the leaves of the read
+       registers sat on the far side of the neighbouring SRAM, about 240 um off, and sg13g2_buf_4
+       leaves drove spare flops 220 to 340 um away: up to 204.7 ps of register clock slew at the
+       typical corner (at most 150; run gate2).
+     - medium
+     - Fixed. A leaf whose registers all lie beyond 150 um moves to their centre, and a tree
+       buffer of size 2 or 4 with a load beyond 150 um becomes sg13g2_buf_8.
+     - sign-off clocks check (slew); own clock-slew check on every tree pin

@@ -768,6 +768,9 @@ Power grid
   far apart, so no two of them share a rail segment.
 * Each clock gate stands beside the one buffer it drives, and each SRAM's read registers stand at
   its A_DOUT pins. The SRAM clock is taken ahead of the read-data gate (section Clock gating).
+  The tree builder keeps its buffers out of the channels between the SRAMs, so a leaf whose
+  registers all lie more than 150 um from it moves to their centre; the net that feeds it grows
+  instead. Tree buffers of size 2 or 4 with a load beyond 150 um become sg13g2_buf_8.
 * Five VDD and five VSS core pads feed the grid, on all four edges. The I/O ring has four IOVDD and
   four IOVSS pads.
 * The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes, and most of ``VDD!``
