@@ -61,6 +61,7 @@ foreach port [$block getBTerms] {
 
 # PARASITICS
 source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
 
 # The nets over their slew or load limit after routing run around the SRAMs,
 # up to twice their Steiner length, and the resizer sizes its buffers by the

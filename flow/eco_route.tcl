@@ -36,6 +36,7 @@ if { $unrouted == 0 } {
     }
   }
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+  source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
   log_cmd pin_access
   log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
 

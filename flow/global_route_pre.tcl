@@ -1,5 +1,6 @@
 # LAYER RESERVES
 source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
 
 # SRAM ANTENNA DIODES
 # The SRAM abstract carries no antenna areas, so the router's antenna check

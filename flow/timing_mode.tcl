@@ -18,6 +18,7 @@ if { [string index $stage 0] >= 6 } {
   read_spef [file rootname $::env(TIMING_ODB)].spef
 } elseif { [string index $stage 0] >= 5 } {
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
+  source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
