@@ -1,7 +1,13 @@
 # CLOCK MULTIPLEXER INPUTS FROM REGISTERS
 # Each panel clock divider drives its clock multiplexer straight from the
 # register, which gave 410 ps of slew at the multiplexer input at the typical
-# corner. A buffer beside the register now drives that input.
+# corner. A buffer beside the register now drives that input. The register's
+# loads beyond 100 um move behind the same buffer: the scan chain's next flop
+# lay 371 um away on one divider, and that wire alone gave the register's
+# output, and so the multiplexer input, 356 ps at the typical corner by the
+# global route estimate (run gate3). The near loads, the divider's own
+# feedback among them, stay on the register: behind the buffer as well, the
+# panel's output registers missed setup by up to 0.099 ns at the slow corner.
 set block [ord::get_db_block]
 set mux_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set inserted 0
@@ -28,9 +34,17 @@ foreach inst [$block getInsts] {
     $buffered setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
+    lassign [$driver getAvgXY] found x y
     $iterm disconnect
     $iterm connect $buffered
-    lassign [$driver getAvgXY] found x y
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      if { [$load isInputSignal] && [$load getInst] ne $buffer
+           && abs($load_x - $x) + abs($load_y - $y) > [ord::microns_to_dbu 100] } {
+        $load disconnect
+        $load connect $buffered
+      }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr inserted
@@ -38,15 +52,46 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 927 "$inserted clock multiplexer inputs buffered at their registers."
 
+# CLOCK MULTIPLEXER DRIVE
+# The RTL's clock multiplexers are sg13g2_mux2_1. The SPI multiplexer drives
+# two tree buffers 70 um away, which gave 181 ps at its output at the typical
+# corner by the global route estimate (run gate3), so each multiplexer on a
+# clock net becomes a sg13g2_mux2_2 of the same function and pins.
+set mux_strong [[ord::get_db] findMaster sg13g2_mux2_2]
+set muxes 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_mux2_1" } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output != "NULL" && [$output getSigType] eq "CLOCK" } {
+    $inst swapMaster $mux_strong
+    incr muxes
+  }
+}
+utl::info FLW 936 "$muxes clock multiplexers upsized to sg13g2_mux2_2."
+
 # REPEATERS ON LONG TREE NETS
 # The tree builder leaves upper nets that reach leaf buffers 600 to 1,300 um
 # from their driver, and the wire alone gave up to 250 ps of slew at those
-# inputs at the typical corner. Loads beyond 400 um are grouped (within 300 um
+# inputs at the typical corner. Loads beyond 300 um are grouped (within 200 um
 # of the farthest, eight at most) and driven through a chain of sg13g2_buf_16
-# spaced evenly along the way, so no wire of the chain runs more than 400 um.
+# whose last repeater stands at the group's centre and whose others are spaced
+# evenly on the way, so no wire of the chain runs more than 300 um. With 400
+# and 300 um, and the last repeater short of the centre, the global route
+# estimate still gave 3 tree pins over 150 ps at the typical corner, up to
+# 179 ps (run gate3's placement). The chain's first repeater stands beside the
+# driver where the driver is not a sg13g2_buf_8 or buf_16 (the SPI clock pad
+# drove 374 um of wire at 217 ps, run gate3), and where the net also clocks
+# registers: the router keeps such a net on the signal layers (see
+# clock_layers.tcl), where 300 um gave 153 to 179 ps, and the repeater takes
+# the long wire onto a net of buffers alone. That first repeater is a
+# sg13g2_buf_8, which drives one net of buffers, beside a driver that may be a
+# buf_16 on the same rail segment.
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
-set far [ord::microns_to_dbu 400]
-set span [ord::microns_to_dbu 300]
+set beside_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far [ord::microns_to_dbu 300]
+set span [ord::microns_to_dbu 200]
 set long_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" && [$net getFirstOutput] != "NULL" } {
@@ -57,10 +102,14 @@ set repeaters 0
 set chains 0
 foreach net $long_nets {
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set beside [expr { ![regexp {^sg13g2_buf_(8|16)$} [[[[$net getFirstOutput] getInst] getMaster] getName]] }]
   set distant {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
+    }
+    if { ![regexp {^sg13g2_(buf|inv|mux2|dlygate|.*lgcp)} [[[$iterm getInst] getMaster] getName]] } {
+      set beside 1
     }
     lassign [$iterm getAvgXY] found x y
     set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
@@ -84,26 +133,33 @@ foreach net $long_nets {
     set distant $rest
     set sum_x 0
     set sum_y 0
-    set reach 0
     foreach entry $group {
-      lassign $entry iterm x y distance
+      lassign $entry iterm x y
       incr sum_x $x
       incr sum_y $y
-      set reach [expr { max($reach, $distance) }]
     }
     set center_x [expr { $sum_x / [llength $group] }]
     set center_y [expr { $sum_y / [llength $group] }]
-    set stages [expr { int(ceil(double($reach) / $far)) - 1 }]
-    set input $net
+    set positions {}
+    if { $beside } {
+      lappend positions [list $driver_x $driver_y]
+    }
+    set way [expr { abs($center_x - $driver_x) + abs($center_y - $driver_y) }]
+    set stages [expr { max(1, int(ceil(double($way) / $far))) }]
     for { set stage 1 } { $stage <= $stages } { incr stage } {
-      set repeater [odb::dbInst_create $block $repeater_master "clock_repeater_$repeaters"]
+      set fraction [expr { double($stage) / $stages }]
+      lappend positions [list [expr { int($driver_x + ($center_x - $driver_x) * $fraction) }] \
+        [expr { int($driver_y + ($center_y - $driver_y) * $fraction) }]]
+    }
+    set input $net
+    foreach position $positions {
+      set master [expr { $beside && $position eq [lindex $positions 0] ? $beside_master : $repeater_master }]
+      set repeater [odb::dbInst_create $block $master "clock_repeater_$repeaters"]
       set output [odb::dbNet_create $block "clock_repeated_$repeaters"]
       $output setSigType CLOCK
       [$repeater findITerm A] connect $input
       [$repeater findITerm X] connect $output
-      set fraction [expr { double($stage) / ($stages + 1) }]
-      $repeater setLocation [expr { int($driver_x + ($center_x - $driver_x) * $fraction) }] \
-        [expr { int($driver_y + ($center_y - $driver_y) * $fraction) }]
+      $repeater setLocation {*}$position
       $repeater setPlacementStatus PLACED
       set input $output
       incr repeaters
@@ -117,4 +173,4 @@ foreach net $long_nets {
   }
 }
 global_connect
-utl::info FLW 926 "$repeaters repeaters in $chains chains on tree nets with loads beyond 400 um."
+utl::info FLW 926 "$repeaters repeaters in $chains chains on tree nets with loads beyond 300 um."

@@ -229,6 +229,33 @@ foreach net [$block getNets] {
 }
 utl::info FLW 923 "$strengthened tree buffers with a load beyond 150 um upsized to sg13g2_buf_8."
 
+# A sg13g2_buf_8 that drives a load beyond 250 um becomes a sg13g2_buf_16: a
+# leaf with six loads up to 346 um away gave 152 ps at the typical corner by
+# the global route estimate with the clock on Metal4 and above (run gate3's
+# clock tree database). The buffers at the clock multiplexer inputs and the
+# repeaters that stand beside their driver keep their size.
+set wide_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set reach [ord::microns_to_dbu 250]
+set widened 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [$net getSigType] ne "CLOCK"
+       || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"
+       || [regexp {^clock_(mux_buffer|repeater)_} [[$driver getInst] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { [$iterm isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+      [$driver getInst] swapMaster $wide_buffer
+      incr widened
+      break
+    }
+  }
+}
+utl::info FLW 935 "$widened tree buffers with a load beyond 250 um upsized to sg13g2_buf_16."
+
 # SRAM CLOCK CHECK
 source $::env(PROJECT_FLOW_DIR)/sram_clock_check.tcl
 check_sram_clocks $block $::env(SRAM_MASTER)
