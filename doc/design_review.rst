@@ -397,7 +397,8 @@ to PWR-3 of the plan's review) are DR-41 to DR-43 below. The change as built (th
 register group against release 1.1's RTL and script by script against the plan. That review found
 that every new gate opens in every cycle in which the ungated register could change, clears and
 soft resets included, and its findings in the flow and documents are DR-44 to DR-49. Run gate2's
-sign-off then failed on four items whose causes in the flow are DR-50 to DR-52.
+sign-off then failed on four items whose causes in the flow are DR-50 to DR-52, and its own
+clock-slew check on every tree pin on the one of DR-53.
 
 .. list-table::
    :header-rows: 1
@@ -514,3 +515,18 @@ sign-off then failed on four items whose causes in the flow are DR-50 to DR-52.
      - Fixed. A leaf whose registers all lie beyond 150 um moves to their centre, and a tree
        buffer of size 2 or 4 with a load beyond 150 um becomes sg13g2_buf_8.
      - sign-off clocks check (slew); own clock-slew check on every tree pin
+   * - DR-53
+     - Tree nets crossed the SRAM rows, which block Metal1 to Metal4, and the router took them
+       around the macros on Metal2 and Metal3 (a 328 um repeater wire had 1,228 um of guides). With
+       repeaters up to 400 um apart, the last one short of its loads, the SPI clock pad and the
+       sg13g2_mux2_1 clock multiplexers driving tree wire, and one panel divider's scan load 371 um
+       from the register, 52 tree pins were over 150 ps at the typical corner, up to 260.5 ps (run
+       gate2's own check), and 34 by the global route estimate on run gate3's placement, up to
+       361 ps.
+     - medium
+     - Fixed. Buffer-only clock nets are routed on Metal4 and above; chains have no wire over
+       300 um and end at their loads' centre, and start with a buffer beside a weak driver or on a
+       net that clocks registers; the multiplexers are sg13g2_mux2_2; a buf_8 with a load beyond
+       250 um is a buf_16; the divider's far loads hang on its multiplexer buffer. The global route
+       estimate on the same placement gave no pin over 150 ps (worst 140.0 ps).
+     - own clock-slew check on every tree pin (run gate4)
