@@ -201,7 +201,15 @@ foreach net [$block getNets] {
 utl::info FLW 986 "$upsized drivers of tree nets longer than 600 um upsized to sg13g2_buf_16."
 
 source $::env(PROJECT_FLOW_DIR)/clock_balance.tcl
+
+# The gates, leaves and repeaters go to the centres of their loads, which can
+# lie over an SRAM or in a channel blockage. The repeaters are therefore
+# measured on a legal placement, and measured again once they are legal.
+detailed_placement
 source $::env(PROJECT_FLOW_DIR)/clock_repeaters.tcl
+detailed_placement
+repeat_far_loads
+detailed_placement
 
 # WEAK TREE DRIVERS
 # The tree builder's sg13g2_buf_4 leaves also serve the tree of clock gates and
