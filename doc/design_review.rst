@@ -525,8 +525,10 @@ clock-slew check on every tree pin on the one of DR-53.
        361 ps.
      - medium
      - Fixed. Buffer-only clock nets are routed on Metal4 and above; chains have no wire over
-       300 um and end at their loads' centre, and start with a buffer beside a weak driver or on a
-       net that clocks registers; the multiplexers are sg13g2_mux2_2; a buf_8 with a load beyond
-       250 um is a buf_16; the divider's far loads hang on its multiplexer buffer. The global route
-       estimate on the same placement gave no pin over 150 ps (worst 140.0 ps).
-     - own clock-slew check on every tree pin (run gate4)
+       250 um, end at their loads' centre, start with a buffer beside a weak driver or on a net
+       that clocks registers, and are measured on a legal placement and again once legal; the
+       multiplexers are sg13g2_mux2_2; a buf_8 with a load beyond 250 um is a buf_16; the
+       divider's loads beyond 50 um hang on its multiplexer buffer. The global route estimate on
+       the same placement gave no pin over 150 ps (worst 132.6 ps, with the divider rule at
+       100 um).
+     - own clock-slew check on every tree pin (run gate5)

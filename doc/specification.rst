@@ -763,16 +763,17 @@ Power grid
 * The clock tree is built from sg13g2_buf_8, with sg13g2_buf_4 where the tree builder clusters
   leaves, to lower the current into those rail segments and the clock power. Tree nets that run
   more than 600 um are driven by sg13g2_buf_16, because a register near the driver of such a net
-  saw 164.6 ps of clock slew at the typical corner behind a sg13g2_buf_8. Loads beyond 300 um are
-  reached through chains of sg13g2_buf_16 repeaters with no wire over 300 um, the last at the
-  centre of its loads. Where the net's driver is weak (a pad, a clock gate, a multiplexer) or the
+  saw 164.6 ps of clock slew at the typical corner behind a sg13g2_buf_8. Loads beyond 250 um are
+  reached through chains of sg13g2_buf_16 repeaters with no wire over 250 um, the last at the
+  centre of its loads. The chains are measured on a legal placement and measured again once the
+  repeaters are legal, since legalisation moves cells that land over an SRAM by up to 110 um. Where the net's driver is weak (a pad, a clock gate, a multiplexer) or the
   net also clocks registers, the chain starts with a sg13g2_buf_8 beside the driver. A
   sg13g2_buf_8 with a load beyond 250 um becomes a sg13g2_buf_16. The own current-density check
   reads the rail segments under these drivers.
 * Clock nets that drive only buffers, gates and multiplexers are routed on Metal4 and above, so
   they cross the SRAMs (which block Metal1 to Metal4) on Metal5 and TopMetal1 instead of running
   around them on Metal2 and Metal3. The router keeps the nets that clock registers on the signal
-  layers. The clock multiplexers are sg13g2_mux2_2, and each panel divider's loads beyond 100 um
+  layers. The clock multiplexers are sg13g2_mux2_2, and each panel divider's loads beyond 50 um
   sit behind the buffer that drives its clock multiplexer input.
 * Each clock gate stands beside the one buffer it drives, and each SRAM's read registers stand at
   its A_DOUT pins. The SRAM clock is taken ahead of the read-data gate (section Clock gating).
