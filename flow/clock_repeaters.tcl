@@ -6,10 +6,9 @@
 # lay 371 um away on one divider, and that wire alone gave the register's
 # output, and so the multiplexer input, 356 ps at the typical corner by the
 # global route estimate (run gate3). The near loads, the divider's own
-# feedback among them, stay on the register: behind the buffer as well, the
-# panel's output registers missed setup by up to 0.099 ns at the slow corner.
-# With loads up to 100 um kept, a scan load 62 um off still gave the buffer's
-# input 132.6 ps (run gate4's placement, global route estimate).
+# feedback among them, stay on the register, so the divider's own path gains
+# no buffer. With loads up to 100 um kept, a scan load 62 um off still gave the
+# buffer's input 132.6 ps (run gate4's placement, global route estimate).
 set block [ord::get_db_block]
 set mux_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set inserted 0
