@@ -212,6 +212,22 @@ if { $violations > 0 && [enlarge_gates $::env(REPORTS_DIR)/5_5_eco_antennas_roun
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
 }
+
+# A pin still over its ratio whose cell has no larger size gets a buffer ahead
+# of it (antenna_buffers.tcl). In run gate4 two nets were left so: a hold
+# delay cell at 3.17 times its Metal2 limit and a sg13g2_nand3_1 at 1.06 times.
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas_buffers.log]
+if { $violations > 0 } {
+  source $::env(PROJECT_FLOW_DIR)/antenna_buffers.tcl
+  global_route -start_incremental
+  set buffered [buffer_antenna_gates [violating_gates $::env(REPORTS_DIR)/5_5_eco_antennas_buffers.log] \
+    [gate_areas [concat $::env(TECH_LEF) $::env(SC_LEF)]]]
+  global_route -end_incremental
+  if { [llength $buffered] > 0 } {
+    check_placement -verbose
+    log_cmd detailed_route {*}$route_args
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 970 "The ECO left nets unrouted."
