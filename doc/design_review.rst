@@ -398,7 +398,8 @@ register group against release 1.1's RTL and script by script against the plan. 
 that every new gate opens in every cycle in which the ungated register could change, clears and
 soft resets included, and its findings in the flow and documents are DR-44 to DR-49. Run gate2's
 sign-off then failed on four items whose causes in the flow are DR-50 to DR-52, and its own
-clock-slew check on every tree pin on the one of DR-53.
+clock-slew check on every tree pin on the one of DR-53. Run gate4's sign-off, with those fixed,
+failed on the items of DR-54 to DR-57.
 
 .. list-table::
    :header-rows: 1
@@ -524,11 +525,48 @@ clock-slew check on every tree pin on the one of DR-53.
        gate2's own check), and 34 by the global route estimate on run gate3's placement, up to
        361 ps.
      - medium
-     - Fixed. Buffer-only clock nets are routed on Metal4 and above; chains have no wire over
+     - Partly fixed. Buffer-only clock nets are routed on Metal4 and above; chains have no wire over
        250 um, end at their loads' centre, start with a buffer beside a weak driver or on a net
        that clocks registers, and are measured on a legal placement and again once legal; the
        multiplexers are sg13g2_mux2_2; a buf_8 with a load beyond 250 um is a buf_16; the
        divider's loads beyond 50 um hang on its multiplexer buffer. The global route estimate on
        the same placement gave no pin over 150 ps (worst 132.6 ps, with the divider rule at
-       100 um).
-     - own clock-slew check on every tree pin (run gate5)
+       100 um). Run gate4, with the first version of these rules (300 um, no second pass), read
+       225.7 ps and 12 pins over at sign-off where the estimate had read 139.2 ps: the estimate
+       undershoots sign-off's extraction by up to 1.6 times on these nets.
+     - own clock-slew check on every tree pin (runs gate4 and gate5)
+   * - DR-54
+     - After the ECO stage's antenna rounds, two pins stayed over their antenna ratio on Metal2:
+       a sg13g2_dlygate4sd3_1 hold cell at 3.17 times its limit and a sg13g2_nand3_1 at 1.06 times
+       (run gate4). Neither cell has a larger size, so the step that enlarges such gates passed
+       them by.
+     - medium
+     - Fixed in the flow, not yet built: the ECO route puts the smallest buffer whose gate area
+       covers the ratio with 20% to spare ahead of such a pin, and the router mends both nets in
+       the same session.
+     - sign-off antenna check (next build)
+   * - DR-55
+     - The ECO passes repair hold on the routed database, and the stage then routes every signal
+       net again, because the router refuses its own wires read back (DRT-1010). The repaired
+       paths' wires change after their repair: the passes read +0.080 ns or more, and sign-off read
+       -0.140 ns in shift (``link_data[9]`` to an SRAM read register's scan input, through a
+       sg13g2_buf_2 driving 227 fF) and -0.023 ns in capture (``link_data[0]`` to
+       ``rise_data[0]``) at the slow corner (run gate4). The read register is clocked 4.42 ns after
+       the clock pad, through 37 stages.
+     - high
+     - Open. Next: repeat the hold passes in the reroute's session, after the router, or route
+       only the changed nets once the read-back stubs are destroyed too.
+     - sign-off slack check; the hold goal
+   * - DR-56
+     - Nine pins read up to 2.999 ns of slew at the slow corner (limit 2.507) after the ECO
+       stage's full reroute, worst ``_46133_/A1`` behind ``_46126_/Y`` (run gate4).
+     - medium
+     - Open, not traced yet.
+     - sign-off electrical check
+   * - DR-57
+     - In shift, the forwarded-clock register of port A is clocked 1.304 ns after the mean of the
+       ``clk`` port registers (at most 1.2; run gate4). It hangs on a leaf of the core tree, and
+       the repeater chains deepened the tree (median insertion delay 2.338 ns against 2.164).
+     - medium
+     - Open, not traced further yet.
+     - sign-off clocks check (port skew)

@@ -57,6 +57,15 @@ route)
 gate2, release 2.0        3e9b3fd 48098f5 GDS and      -0.430   -0.430   +0.003        0        0 router, 679,556 um2,
 from empty build                          sign-off     capture  capture  (func, slow)           0 deck,   91.9 mW
                                                                                                 0 antenna
+gate3, release 2.0        0b7e747 48098f5 global route +0.026   0        -0.155        0                  156 gates
+(stopped in the ECO                                    (func)            (fast)
+reroute)
+gate4, release 2.0        a772f74 48098f5 GDS and      +0.057   0        -0.140        0        0 router, 95.2 mW
+from empty build                          sign-off     capture           (shift, slow)          0 deck,
+                                                                                                2 antenna
+gate5, release 2.0        e56779e 48098f5 global route +0.002            -0.561        0
+from empty build                                       (func)            (capture,
+                                                                         slow)
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -97,6 +106,9 @@ Records:
 - ``gate2.rst``: release 2.0's first builds, runs gate1 (stopped) and gate2 (``make signoff`` from an
   empty build): power before and after by group and unit, the clock tree's figures, the worst
   setup, hold, gate-enable and SRAM read paths, the own checks, and what is left open.
+- ``gate4.rst``: runs gate3 (stopped after its ECO passes), gate4 (``make signoff`` from an empty
+  build at a772f74, with sign-off and own checks) and gate5 (e56779e, building when written), and
+  the clock-slew experiments on gate3's placement between them.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -128,4 +140,5 @@ Records:
 ``dhub_close_final.png`` run close's, ``dhub_close2_final.png`` run close2's and
 ``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0,
 ``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
-``dhub_gate2_final.png`` run gate2's, release 2.0's latest final database.
+``dhub_gate2_final.png`` run gate2's and ``dhub_gate4_final.png`` run gate4's, release 2.0's
+latest final database.

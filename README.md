@@ -11,16 +11,17 @@ complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 40
 synthesis, ABC's buffers included. Release 2.0 clocks 3,823 of its 4,826 flops through 156 clock
 gates.
 
-![Routed chip of release 2.0, run gate2 at 3e9b3fd: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate2_final.png)
+![Routed chip of release 2.0, run gate4 at a772f74: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate4_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
-recovers core power by clock gating. It is **not signed off yet**. Its build from empty, run gate2
-at 3e9b3fd (`runs/gate2.rst`), brings the workload's power from 113.7 to 91.9 mW against the goal of
-107.5 mW, and every other check passes except five items on the link capture timing and the clock
-tree, which `tb/pending` lists with their causes: capture setup on `link_data[3]`, the hold goal,
-register clock slew at the typical corner and two test-mode port skews. The own clock-slew check on
-every tree pin fails too. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits
-(section Releases).
+recovers core power by clock gating. It is **not signed off yet**. Its latest build from empty with
+a finished sign-off, run gate4 at a772f74 (`runs/gate4.rst`), draws 95.2 mW at the workload against
+the goal of 107.5 mW (release 1.0: 113.7 mW), meets the setup goal (+0.057 ns) and the clock slew
+limits at the register pins, and passes every check except five, which `tb/pending` lists with
+their causes: two antenna nets, nine pins over the slew limit at the slow corner, hold at the slow
+corner in shift and capture (and so the hold goal), and the shift port skew of one forwarded-clock
+register. The own clock-slew check on every tree pin fails too (225.7 ps, 12 pins over 150 ps). Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+Releases).
 
 ## RTL freeze
 
@@ -33,29 +34,32 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures come from run gate2: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an
-empty build at 3e9b3fd (RTL 48098f5), recorded in `runs/gate2.rst`. Release 1.1's figures are those
-of run eco1 and of its rebuild (section Releases). The goals on power, setup and hold stand in
-`signoff/dhub.toml`.
+Release 2.0's figures come from run gate4: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an
+empty build at a772f74 (RTL 48098f5), recorded in `runs/gate4.rst` and `runs/signoff.csv`. The
+flow on main has changed since (e56779e and later: the repeater chains measured on a legal
+placement, antenna buffers in the ECO route); run gate5 builds that flow (`runs/gate4.rst`,
+section Run gate5). Release 1.1's figures are those of run eco1 and of its rebuild (section
+Releases). The goals on power, setup and hold stand in `signoff/dhub.toml`.
 
-| target | specification or goal | release 1.1 | release 2.0 (run gate2, 3e9b3fd) | status |
+| target | specification or goal | release 1.1 | release 2.0 (run gate4, a772f74) | status |
 | --- | --- | --- | --- | --- |
 | function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, `refused` among them); gate simulation 24 of 24 on the synthesised and final netlists, `test=mbist` included | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.4%; 29 of 30, 20 of 20 | met |
-| power at the workload | at most 107.5 mW, pads unchanged | 113.7 mW | 91.9 mW: core 19.7 mW (clock network 10.6, registers 6.4), pads 72.2 mW (`runs/gate2.rst`) | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.513 ns func and mbist; -0.430 ns capture, `link_data[3]` to its falling-edge register | not met |
-| hold | at least +0.020 ns | +0.020 ns | +0.003 ns, `link_data[0]` in func at the slow corner; +0.039 ns at the fast corner | not met |
-| clock slew at register pins | 150 ps at typical | 97.2 ps | 204.7 ps at a spare flop, 14 pins over | not met |
-| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | 1.336 ns (SPI output register, shift), 0.663 ns (link capture registers, capture) | not met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 260.5 ps at a repeater input, 52 of 8,956 pins over (release 1.0: 410.4 ps, 67 pins) | not met |
-| clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates over 3,823 flops; enables +2.115 ns setup, +0.186 ns hold; SRAM read paths +1.205 ns | met |
-| equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass (4,737 of 4,737 registers proved), 15 of 15 crossings | met |
-| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0, 0, 0, 23 of 23 | met |
-| IR drop, current density | 1.6%; 56% of DCCURRENTDENSITY | 0.29%; 71.4% | 0.155%; 33.6% (Metal1) | met |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | pass: 224.9 um, 27.5% least tile, 16 chains shifted intact, no unknown output, floorplan checks | met |
-| SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught (FLW-0982) | met |
-| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | 0 markers of the project's shapes, 863 rules, on gate2's GDS (`runs/extra_decks.rst`) | met on gate2, to be run again on the signed-off build |
-| release run, hand-off | `--release` with nothing open; 14 views | met | release run not made, since sign-off fails; `make handoff` builds the 14 views from gate2's database | open |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.4%; 28 of 30, 20 of 20 (survivors: port A's clock multiplexer select stuck at 0, the MBIST enable of DR-49) | met |
+| power at the workload | at most 107.5 mW, pads unchanged | 113.7 mW | 95.2 mW: core 22.9 mW (clock network 13.8, registers 6.4), pads 72.2 mW | met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.332 ns func and mbist, +0.057 ns capture (an SPI address register into the register file) | met |
+| hold | at least +0.020 ns | +0.020 ns | -0.140 ns in shift and -0.023 ns in capture at the slow corner, on paths from pads (DR-55); +0.011 ns in func at the fast corner | not met |
+| clock slew at register pins | 150 ps at typical | 97.2 ps | 123.3 ps | met |
+| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.304 ns at port A's forwarded-clock register (DR-57) | not met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 225.7 ps at a repeater input, 12 of 9,358 pins over, in every mode (run gate2: 260.5 ps, 52 pins) | not met |
+| electrical | slew, load and fanout limits | met | 9 pins over the slow corner's 2.507 ns, up to 2.999 ns (DR-56) | not met |
+| clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates over 3,823 flops (enable and SRAM read-path slacks: run gate2, `runs/gate2.rst`) | met |
+| equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass (4,737 registers), 15 of 15 crossings | met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | routing and DRC clean, LVS 23 of 23; 2 antenna nets (DR-54) | not met |
+| IR drop, current density | 1.6%; 56% of DCCURRENTDENSITY | 0.29%; 71.4% | 0.174%; 46.9% (Metal1) | met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | pass: 224.9 um, 28.8% least tile, 16 chains shifted intact, no unknown output, floorplan checks | met |
+| SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | run on gate2's GDS only (`runs/extra_decks.rst`) | open |
+| release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
 
 ## Targets and results, release 1.0
 
@@ -147,9 +151,9 @@ Other targets:
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
 From an empty build at 8 threads on this machine, with a second build sharing it, release 2.0's
-`make signoff` took 2 hours 42 minutes (run gate2): synthesis to global route 11 minutes, detailed
-routing 51, the ECO passes 7, the ECO stage's full reroute 46, fill and the GDS 7 (the Metal2
-fill-spacing step took out 30 squares of 21 close pairs), sign-off 35 and the own checks 5. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+`make signoff` took 4 hours 29 minutes (run gate4): synthesis to global route 18 minutes, detailed
+routing 81 (its antenna rounds about 45 of them), the ECO passes and the ECO stage's full reroute
+94, fill and the GDS 9, sign-off 57 and the own checks about 10. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Releases
@@ -215,14 +219,18 @@ cycles sits behind a clock gate (specification, section Clock gating). The flow 
 clock ahead of its read-data gate and stops when a macro clock lies below a gate, places the read
 registers at their SRAM pins, and rebuilds the tree with repeaters on its long nets.
 
-Closed so far: the power goal (91.9 mW against 107.5), the fold of release 1.1 with its twelve
-bench runs, and every check but the five items of `tb/pending`. Open: capture setup on
-`link_data[3]` and the hold goal on the link inputs, register clock slew at the typical corner,
-the test-mode port skews of the link and SPI registers, and the own clock-slew check on every tree
-pin (`runs/gate2.rst`, section Next). The release run and the final extra-deck run wait for a
-signed-off build. The flow at 40ec15f carries two clock tree changes made after run gate2, for the
-test clock taps and the weak tree drivers, which were judged at global route only (`runs/gate2.rst`,
-section After run gate2). The next build from empty judges them.
+Closed so far: the power goal (95.2 mW against 107.5), the setup goal (+0.057 ns), the fold of
+release 1.1 with its twelve bench runs, the link input window (DR-50), the test clock taps
+(DR-51), register clock slew at the typical corner (DR-52) and the capture port skew, all in run
+gate4. Open (`tb/pending`, design review DR-54 to DR-57): two antenna nets at gates without a
+larger size, nine pins over the slow corner's slew limit after the ECO stage's full reroute, hold
+at the slow corner in shift and capture on paths from pads whose wires the full reroute changed
+after their repair (and with it the hold goal), and the shift port skew of port A's
+forwarded-clock register; and the own clock-slew check on every tree pin, whose worst pin read
+139.2 ps by the global route estimate and 225.7 ps with sign-off's parasitics. The flow on main after a772f74 measures the repeater chains on a legal
+placement (e56779e) and puts buffers ahead of antenna gates that have no larger size (6e32e77);
+run gate5 builds e56779e (`runs/gate4.rst`), and the antenna buffers wait for the next build. The
+release run and the final extra-deck run wait for a signed-off build.
 
 ## Tools
 
@@ -234,5 +242,5 @@ KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Python's docutils builds the d
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets and derived sizes.
 - `doc/interface.rst`: ports, timing at the pins, packet format, SPI frame and register map.
-- `doc/design_review.rst`: the review tables (DR-1 to DR-49, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
+- `doc/design_review.rst`: the review tables (DR-1 to DR-57, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
 - `doc/integration.rst`: notes for chip and board integration, and the hand-off views.
