@@ -399,7 +399,8 @@ that every new gate opens in every cycle in which the ungated register could cha
 soft resets included, and its findings in the flow and documents are DR-44 to DR-49. Run gate2's
 sign-off then failed on four items whose causes in the flow are DR-50 to DR-52, and its own
 clock-slew check on every tree pin on the one of DR-53. Run gate4's sign-off, with those fixed,
-failed on the items of DR-54 to DR-57.
+failed on the items of DR-54 to DR-57, and run gate5's, with the repeater chains measured twice,
+also on the one of DR-58.
 
 .. list-table::
    :header-rows: 1
@@ -552,21 +553,32 @@ failed on the items of DR-54 to DR-57.
        -0.140 ns in shift (``link_data[9]`` to an SRAM read register's scan input, through a
        sg13g2_buf_2 driving 227 fF) and -0.023 ns in capture (``link_data[0]`` to
        ``rise_data[0]``) at the slow corner (run gate4). The read register is clocked 4.42 ns after
-       the clock pad, through 37 stages.
+       the clock pad, through 37 stages. Run gate5 read no hold miss (+0.008 ns at worst), so the
+       change depends on how the reroute falls.
      - high
      - Open. Next: repeat the hold passes in the reroute's session, after the router, or route
        only the changed nets once the read-back stubs are destroyed too.
      - sign-off slack check; the hold goal
    * - DR-56
      - Nine pins read up to 2.999 ns of slew at the slow corner (limit 2.507) after the ECO
-       stage's full reroute, worst ``_46133_/A1`` behind ``_46126_/Y`` (run gate4).
+       stage's full reroute, worst ``_46133_/A1`` behind ``_46126_/Y`` (run gate4). In run gate5
+       one net behind ``_46144_`` read 324.9 fF (limit 300) and 4.15 ns, and took four SRAM read
+       paths to -1.262 ns of setup.
      - medium
      - Open, not traced yet.
-     - sign-off electrical check
+     - sign-off electrical and slack checks
    * - DR-57
      - In shift, the forwarded-clock register of port A is clocked 1.304 ns after the mean of the
        ``clk`` port registers (at most 1.2; run gate4). It hangs on a leaf of the core tree, and
-       the repeater chains deepened the tree (median insertion delay 2.338 ns against 2.164).
+       the repeater chains deepened the tree (median insertion delay 2.338 ns against 2.164). Run
+       gate5, with more repeaters, read 1.968 ns.
      - medium
      - Open, not traced further yet.
      - sign-off clocks check (port skew)
+   * - DR-58
+     - With the second repeater pass (121 more repeaters), the floorplan check found a cell
+       282.2 um from the nearest spare group (limit 250 um; run gate5), while the spare-distance
+       check read 226.0 um at worst over its own cell set.
+     - low
+     - Open, not traced yet.
+     - own floorplan check

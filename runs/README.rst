@@ -66,6 +66,9 @@ from empty build                          sign-off     capture           (shift,
 gate5, release 2.0        e56779e 48098f5 global route +0.002            -0.561        0
 from empty build                                       (func)            (capture,
                                                                          slow)
+gate5, release 2.0        e56779e 48098f5 GDS and      -1.262   -4.999   +0.008        0        0 router, 98.0 mW
+from empty build                          sign-off     (func)   (func)   (shift, fast)          0 deck,
+                                                                                                1 antenna
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -107,7 +110,7 @@ Records:
   empty build): power before and after by group and unit, the clock tree's figures, the worst
   setup, hold, gate-enable and SRAM read paths, the own checks, and what is left open.
 - ``gate4.rst``: runs gate3 (stopped after its ECO passes), gate4 (``make signoff`` from an empty
-  build at a772f74, with sign-off and own checks) and gate5 (e56779e, building when written), and
+  build at a772f74, with sign-off and own checks) and gate5 (the same at e56779e), and
   the clock-slew experiments on gate3's placement between them.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
@@ -140,5 +143,5 @@ Records:
 ``dhub_close_final.png`` run close's, ``dhub_close2_final.png`` run close2's and
 ``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0,
 ``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
-``dhub_gate2_final.png`` run gate2's and ``dhub_gate4_final.png`` run gate4's, release 2.0's
-latest final database.
+``dhub_gate2_final.png`` run gate2's, ``dhub_gate4_final.png`` run gate4's and
+``dhub_gate5_final.png`` run gate5's, release 2.0's latest final database.

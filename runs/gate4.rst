@@ -23,7 +23,8 @@ clock slew at the typical corner and the capture port skew. It fails on new item
 the ECO stage's full reroute and the deeper tree: two antenna nets, nine pins over the slew limit
 at the slow corner, hold at the slow corner in shift (-0.140 ns) and capture (-0.023 ns), the shift
 port skew of one forwarded-clock register (1.304 ns, at most 1.2) and so the hold goal. Those are
-DR-54 to DR-57 of the design review; ``tb/pending`` lists them.
+DR-54 to DR-57 of the design review. Run gate5 trades some of them for others (section Run
+gate5); ``tb/pending`` lists gate5's misses.
 
 Run gate4's sign-off (``make signoff`` at a772f74):
 
@@ -225,10 +226,77 @@ it was stopped. In the ECO route the step runs in the router's own session.
 Run gate5
 =========
 
-Run gate5 builds e56779e from empty beside gate4. At its global route the probe read no tree pin
-over 150 ps (worst 122.6 ps, every mode), no overflow, and hold before the ECO passes down to
--0.561 ns (capture and shift at the slow corner, ``link_data[11]`` into ``rise_data[11]``). Its ECO
-passes ended at capture setup +0.323 ns and hold +0.080 ns or more; its ECO stage then routed every
-signal net again (DRT-1010) and was in its antenna rounds with two nets left when this record was
-written. Given gate4's 1.6 times between the probe and sign-off, its 122.6 ps does not promise the
-own check.
+Run gate5 built e56779e from empty beside gate4 (``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, 10:15 to 14:46 with the own checks, 4 hours 31 minutes). At its global route the probe read no
+tree pin over 150 ps (worst 122.6 ps, every mode), no overflow, and hold before the ECO passes down
+to -0.561 ns (capture and shift at the slow corner, ``link_data[11]`` into ``rise_data[11]``). Its
+ECO passes ended at capture setup +0.323 ns and hold +0.080 ns or more; its ECO stage then routed
+every signal net again (DRT-1010), and the antenna rounds stopped with one net left. Its
+tree has 507 repeaters in 198 chains (386 in the first pass, 121 in the second).
+
+Sign-off:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 19 s
+    PASS  placement    3 of 3 items passed, 89 s
+    PASS  crossings    15 of 15 items passed, 102 s
+    FAIL  antenna      0 of 1 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  bench        17 of 17 items passed, 150 s
+    PASS  coverage     3 of 3 items passed, 254 s
+    PASS  parasitics   3 of 3 items passed, 353 s
+    FAIL  electrical   29 of 37 items passed, 419 s
+    FAIL  slack        66 of 69 items passed, 447 s
+    PASS  corners      18 of 18 items passed, 464 s
+    PASS  macros       7 of 7 items passed, 554 s
+    PASS  grid         11 of 11 items passed, 610 s
+    PASS  power        5 of 5 items passed, 784 s
+    PASS  exceptions   3 of 3 items passed, 886 s
+    FAIL  clocks       42 of 46 items passed, 886 s
+    PASS  constrained  33 of 33 items passed, 887 s
+    PASS  sdc          40 of 40 items passed, 887 s
+    PASS  gatesim      24 of 24 items passed, 1025 s
+    PASS  rtl          6 of 6 items passed, 1077 s
+    PASS  mutants      2 of 2 items passed, 1184 s
+    PASS  ir           2 of 2 items passed, 1218 s
+    PASS  drc          3 of 3 items passed, 1463 s
+    PASS  routing      5 of 5 items passed, 1472 s
+    PASS  lvs          23 of 23 items passed, 1992 s
+    PASS  faults       1 of 1 items passed, 7 s
+    SIGNOFF FAIL dhub (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; open: goals; not applicable: frozen, rebuilt, levels, record
+
+Against run gate4, gate5 reads no hold miss (+0.008 ns at worst, shift at the fast corner: the hold
+goal misses by 12 ps), register clock slew 69.7 ps (123.3), one antenna net (two) and 98.0 mW
+(95.2; clock network 16.6 mW). It is worse where the deeper tree and one net count: the shift port
+skew of port A's forwarded-clock register is 1.968 ns at the slow corner (1.304) and 1.339 ns at
+the typical one, and one net driven by ``_46144_`` reads 324.9 fF and 4.15 ns of slew, which
+takes four SRAM read paths of panel A to -1.262 ns of setup in func, mbist and capture. The record
+option wrote gate5's figures into ``runs/signoff.csv``, and ``tb/pending`` lists gate5's misses.
+
+Own checks (``make own-checks``):
+
+* clock slew on every tree pin: fails. 202.1 ps at ``clock_repeater_193/A`` at the typical corner
+  in every mode, 5 of 9,808 pins over 150 ps (gate4: 225.7 ps, 12 pins). The probe had read
+  122.6 ps at global route.
+* floorplan: fails. A cell lies 282.2 um from the nearest spare group by the floorplan check
+  (limit 250 um); the spare-distance check read 226.0 um at worst over its own cell set. Not traced
+  yet; the second repeater pass put 121 more repeaters on the tree.
+* current density: worst Metal1 segment 52.3% of DCCURRENTDENSITY (limit 56%).
+* spare distance 226.0 um; decap share met, least tile 27.58%; scan shift and reset pass.
+
+Next
+====
+
+* Build the antenna buffers (6e32e77) and see the antenna check pass.
+* Keep the ECO's hold and slew repairs valid after the reroute (DR-55, DR-56): repair again in
+  the reroute's session, or route only the changed nets.
+* Take port A's forwarded-clock register, and the test clock taps, from a tree depth that matches
+  the mean of the port registers (DR-57); the repeater chains added one to three stages on the
+  long branches.
+* The last tree pins over 150 ps are repeater inputs on Metal4 and Metal5 nets of 230 to 330 um
+  whose routes run around the SRAM rows; the probe's estimate undershoots sign-off's extraction
+  there, so judge further changes with an extraction of a routed database.

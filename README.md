@@ -11,17 +11,20 @@ complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 40
 synthesis, ABC's buffers included. Release 2.0 clocks 3,823 of its 4,826 flops through 156 clock
 gates.
 
-![Routed chip of release 2.0, run gate4 at a772f74: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate4_final.png)
+![Routed chip of release 2.0, run gate5 at e56779e: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate5_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
-recovers core power by clock gating. It is **not signed off yet**. Its latest build from empty with
-a finished sign-off, run gate4 at a772f74 (`runs/gate4.rst`), draws 95.2 mW at the workload against
-the goal of 107.5 mW (release 1.0: 113.7 mW), meets the setup goal (+0.057 ns) and the clock slew
-limits at the register pins, and passes every check except five, which `tb/pending` lists with
-their causes: two antenna nets, nine pins over the slew limit at the slow corner, hold at the slow
-corner in shift and capture (and so the hold goal), and the shift port skew of one forwarded-clock
-register. The own clock-slew check on every tree pin fails too (225.7 ps, 12 pins over 150 ps). Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
-Releases).
+recovers core power by clock gating. It is **not signed off yet**. Two builds from empty finished
+their sign-off (`runs/gate4.rst`). Run gate4 at a772f74 draws 95.2 mW at the workload against the
+goal of 107.5 mW (release 1.0: 113.7 mW), meets the setup goal (+0.057 ns) and the register clock
+slew, and fails on two antenna nets, nine pins over the slow corner's slew limit, hold at the slow
+corner in shift and capture, and the shift port skew of port A's forwarded-clock register. Run
+gate5 at e56779e, whose clock tree flow is the one on main, has no hold miss (+0.008 ns, the goal
+being +0.020), register clock slew 69.7 ps and 98.0 mW, and fails on one antenna net, one net of
+4.15 ns slew that takes four SRAM read paths to -1.262 ns of setup, and the same port skew
+(1.968 ns); `tb/pending` lists gate5's misses with their causes. The own clock-slew check on every
+tree pin fails in both (225.7 ps and 12 pins, 202.1 ps and 5 pins, against 260.5 ps and 52 in run
+gate2). Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section Releases).
 
 ## RTL freeze
 
@@ -34,11 +37,11 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures come from run gate4: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an
-empty build at a772f74 (RTL 48098f5), recorded in `runs/gate4.rst` and `runs/signoff.csv`. The
-flow on main has changed since (e56779e and later: the repeater chains measured on a legal
-placement, antenna buffers in the ECO route); run gate5 builds that flow (`runs/gate4.rst`,
-section Run gate5). Release 1.1's figures are those of run eco1 and of its rebuild (section
+Release 2.0's figures in this table come from run gate4: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from an empty build at a772f74 (RTL 48098f5), recorded in `runs/gate4.rst`.
+Run gate5 built the flow of e56779e the same way beside it; its figures, which `runs/signoff.csv`
+holds, stand in the status paragraph above and in `runs/gate4.rst`, section Run gate5. The flow on
+main adds antenna buffers in the ECO route (6e32e77), not yet built. Release 1.1's figures are those of run eco1 and of its rebuild (section
 Releases). The goals on power, setup and hold stand in `signoff/dhub.toml`.
 
 | target | specification or goal | release 1.1 | release 2.0 (run gate4, a772f74) | status |
@@ -219,18 +222,16 @@ cycles sits behind a clock gate (specification, section Clock gating). The flow 
 clock ahead of its read-data gate and stops when a macro clock lies below a gate, places the read
 registers at their SRAM pins, and rebuilds the tree with repeaters on its long nets.
 
-Closed so far: the power goal (95.2 mW against 107.5), the setup goal (+0.057 ns), the fold of
-release 1.1 with its twelve bench runs, the link input window (DR-50), the test clock taps
-(DR-51), register clock slew at the typical corner (DR-52) and the capture port skew, all in run
-gate4. Open (`tb/pending`, design review DR-54 to DR-57): two antenna nets at gates without a
-larger size, nine pins over the slow corner's slew limit after the ECO stage's full reroute, hold
-at the slow corner in shift and capture on paths from pads whose wires the full reroute changed
-after their repair (and with it the hold goal), and the shift port skew of port A's
-forwarded-clock register; and the own clock-slew check on every tree pin, whose worst pin read
-139.2 ps by the global route estimate and 225.7 ps with sign-off's parasitics. The flow on main after a772f74 measures the repeater chains on a legal
-placement (e56779e) and puts buffers ahead of antenna gates that have no larger size (6e32e77);
-run gate5 builds e56779e (`runs/gate4.rst`), and the antenna buffers wait for the next build. The
-release run and the final extra-deck run wait for a signed-off build.
+Closed so far, in run gate4 or gate5: the power goal (95.2 and 98.0 mW against 107.5), the fold
+of release 1.1 with its twelve bench runs, the link input window (DR-50), the test clock taps of
+the link and SPI registers (DR-51), register clock slew at the typical corner (DR-52) and the
+capture port skew; run gate4 also met the setup goal and run gate5 every hold check. Open
+(`tb/pending`, design review DR-53 to DR-58): antenna nets at gates without a larger size (the
+flow on main now buffers them), slew and load on nets that the ECO stage's full reroute lengthens,
+the hold goal (+0.008 ns in gate5, -0.140 ns in gate4), the shift port skew of port A's
+forwarded-clock register, the own clock-slew check on every tree pin, and in gate5 the floorplan
+check's spare reach (282.2 um against 250). The release run and the final extra-deck run wait for
+a signed-off build.
 
 ## Tools
 
@@ -242,5 +243,5 @@ KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Python's docutils builds the d
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets and derived sizes.
 - `doc/interface.rst`: ports, timing at the pins, packet format, SPI frame and register map.
-- `doc/design_review.rst`: the review tables (DR-1 to DR-57, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
+- `doc/design_review.rst`: the review tables (DR-1 to DR-58, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
 - `doc/integration.rst`: notes for chip and board integration, and the hand-off views.
