@@ -277,6 +277,34 @@ the typical one, and one net driven by ``_46144_`` reads 324.9 fF and 4.15 ns of
 takes four SRAM read paths of panel A to -1.262 ns of setup in func, mbist and capture. The record
 option wrote gate5's figures into ``runs/signoff.csv``, and ``tb/pending`` lists gate5's misses.
 
+Worst paths from gate5's sign-off reports (``scripts/worst_paths.py``, clock-tree lines left out):
+
+::
+
+    func/slow_1p08V_125C/setup.rpt (capture and mbist read the same path)
+      group clk, slack -1.2622 ns
+      from u_core.g_panel[0].u_panel.u_bank.read_macro_d2[1]$_DFF_PN0_
+      to   u_core.g_panel[0].u_panel.u_reader.fifo_word[59]$_DFF_PN0_
+           1    3.3773    0.0589    0.6330    5.1472 ^ hold13225/X (sg13g2_dlygate4sd3_1)
+           4   18.9658    0.1515    0.6942    5.8415 ^ hold13168/X (sg13g2_dlygate4sd3_1)
+           1    5.1787    0.0680    0.6676    6.5090 ^ hold13226/X (sg13g2_dlygate4sd3_1)
+           6  131.7899    0.6781    0.6902    7.4621 v place11315/X (sg13g2_buf_1)
+           1  324.8998    4.1439    3.1734   11.1007 ^ _46144_/Y (sg13g2_a21oi_1)
+           1   44.5099    1.2467    1.8988   12.9995 v _46151_/Y (sg13g2_a22oi_1)
+
+    shift/fast_1p32V_m40C/hold.rpt
+      group clk, slack +0.0077 ns
+      from u_core.g_panel[2].u_panel.u_bank.g_macro[0].u_wrap.rdata[10]$_DFF_PN0_
+      to   u_core.g_panel[2].u_panel.u_bank.g_macro[2].u_wrap.rdata[10]$_DFF_PN0_ (SCD)
+
+    func/fast_1p32V_m40C/hold.rpt
+      group clk, slack +0.0393 ns
+      from u_core.g_panel[2].u_panel.u_reader.read_position[4]$_DFFE_PN0P_
+      to   u_core.g_panel[2].u_panel.u_bank.g_macro[2].u_wrap.u_macro (A_ADDR[4])
+
+The setup miss carries three hold delay cells (2.0 ns) ahead of a sg13g2_a21oi_1 that drives
+324.9 fF after the reroute: 3.17 ns on that cell alone.
+
 Own checks (``make own-checks``):
 
 * clock slew on every tree pin: fails. 202.1 ps at ``clock_repeater_193/A`` at the typical corner
