@@ -265,6 +265,7 @@ module dhub_core (
     .frame_start  (frame_start),
     .header_pulse (line_start),
     .header_line  (line_number),
+    .v_active     (v_active),
     .vsync        (vsync),
     .skew_fault   (skew_fault),
     .last_set     (last_set),

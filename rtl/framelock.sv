@@ -10,6 +10,7 @@ module framelock #(
   input  logic [2:0]       frame_start,
   input  logic [2:0]       header_pulse,   // header-valid line, before the space check
   input  logic [11:0]      header_line,
+  input  logic [2:0][11:0] v_active,
 
   output logic             vsync,          // one cycle, registered
   output logic [2:0]       skew_fault,     // one cycle per flagged panel
@@ -43,10 +44,12 @@ module framelock #(
   assign set_now = active ? (round_set & live) : live;
   assign started_now = ((active ? started : 3'b000) | starts) & set_now;
 
-  // The leader has run LINES lines ahead of a panel that has not started. The header counts
-  // whether or not the line fits the ring, so lines too long to fit still end the round.
+  // The leader has run LINES lines ahead of a panel that has not started, or has reached its
+  // last line in a frame of LINES lines or fewer. The header counts whether or not the line fits
+  // the ring, so lines too long to fit still end the round.
   for (genvar p = 0; p < 3; p++) begin : g_ahead
-    assign leader_ahead[p] = started[p] && header_pulse[p] && (header_line >= 12'(LINES));
+    assign leader_ahead[p] = started[p] && header_pulse[p]
+                             && ((header_line >= 12'(LINES)) || (header_line + 12'd1 == v_active[p]));
   end
 
   assign all_started = (started_now == set_now) && (set_now != 3'b000);

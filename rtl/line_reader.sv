@@ -15,7 +15,7 @@ module line_reader (
   input  logic        line_end,
   input  logic [11:0] line_number,
   // writer
-  input  logic [11:0] frame_base,
+  input  logic [23:0] frame_base,
   input  logic [1:0]  frame_id,
   input  logic [2:0]  tag_offset,
   output logic [2:0]  tag_index,
@@ -23,7 +23,7 @@ module line_reader (
   input  logic        tag_good,
   input  logic [11:0] tag_line,
   input  logic [1:0]  tag_frame,
-  output logic [11:0] read_position,
+  output logic [23:0] read_position,
   // bank
   output logic        read_request,
   output logic [10:0] read_address,
@@ -49,6 +49,7 @@ module line_reader (
   logic        frame_consumed;             // a line of the latched frame has begun
   logic        frame_repeat;
   logic        frame_stale;                // latched frame was already shown
+  logic        link_blind;                 // from LINK_RESET to the next vsync
   logic [2:0]  display_slot;               // tag slot of the displayed line
   logic        tag_present;
   logic        tag_match;
@@ -80,7 +81,8 @@ module line_reader (
   // The slot starts at the writer's tag offset and steps at every line end,
   // so the tag select comes straight from a register and not from an adder.
   assign tag_index = display_slot;
-  assign tag_present = tag_valid && (tag_line == line_number) && (tag_frame == frame_latched) && !frame_stale;
+  assign tag_present = tag_valid && (tag_line == line_number) && (tag_frame == frame_latched) && !frame_stale
+                       && !link_blind;
   assign tag_match = tag_present && tag_good;
 
   // STALE FRAME
@@ -91,17 +93,28 @@ module line_reader (
   // the writer has been given.
   assign frame_repeat = frame_consumed && (frame_id == frame_latched);
 
+  // LINK RESET
+  // The writers restart at frame_id 0 and base 0, which the latched frame may
+  // also hold. Until the next vsync no tag matches and no line marks the frame
+  // as begun, so that vsync takes the writer's newest frame. The stale flag is
+  // kept, so a stale frame's black lines still leave the read position alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_consumed <= 1'b0;
       frame_stale <= 1'b0;
-    end else if (clear || link_reset) begin
+      link_blind <= 1'b0;
+    end else if (clear) begin
       frame_consumed <= 1'b0;
       frame_stale <= 1'b0;
+      link_blind <= 1'b0;
+    end else if (link_reset) begin
+      frame_consumed <= 1'b0;
+      link_blind <= 1'b1;
     end else if (vsync) begin
       frame_consumed <= frame_repeat;
       frame_stale <= frame_repeat;
-    end else if (line_begin) begin
+      link_blind <= 1'b0;
+    end else if (line_begin && !link_blind) begin
       frame_consumed <= 1'b1;
     end
   end
@@ -146,19 +159,30 @@ module line_reader (
   // FETCH
   // The read position moves by one word per granted read and by a whole
   // line at the end of a black line, so it always points at the next word
-  // of the frame in display order.
+  // of the frame in display order. LINK_RESET clears its upper twelve bits,
+  // because the writers count their positions from 0 again.
   assign black_skip = line_end && !line_ok && !frame_stale;
   assign read_request = (words_to_fetch != 11'd0) && ({1'b0, fifo_count} + {2'b00, in_flight} < 4'd4);
   assign read_address = read_position[10:0];
   assign read_flush = vsync;
 
-  // The gate opens on every request, line start and line end. The grant and the tag match come
+  // The gate opens on every request, line start, line end and LINK_RESET. The grant and the tag match come
   // too late in the cycle for a gate enable, so the fetch state still waits for them.
-  logic fetch_clk;
+  logic [23:0] position_step;
+  logic        fetch_clk;
+
+  always_comb begin
+    position_step = read_position;
+    if (black_skip) begin
+      position_step = read_position + {14'd0, words_per_line};
+    end else if (read_grant) begin
+      position_step = read_position + 24'd1;
+    end
+  end
 
   clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (clear || vsync || line_begin || line_end || read_request),
+    .enable      (clear || link_reset || vsync || line_begin || line_end || read_request),
     .test_enable (test_enable),
     .gated_clk   (fetch_clk)
   );
@@ -176,11 +200,7 @@ module line_reader (
       end
       words_to_fetch <= '0;
     end else begin
-      if (black_skip) begin
-        read_position <= read_position + {2'b00, words_per_line};
-      end else if (read_grant) begin
-        read_position <= read_position + 12'd1;
-      end
+      read_position <= link_reset ? {12'd0, position_step[11:0]} : position_step;
       if (line_begin && tag_match) begin
         words_to_fetch <= words_to_fetch + {1'b0, words_per_line} - {10'd0, read_grant};
       end else if (read_grant) begin

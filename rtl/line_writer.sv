@@ -16,13 +16,13 @@ module line_writer (
   input  logic        line_good,
   input  logic        line_abort,
   // reader
-  input  logic [11:0] read_position,
+  input  logic [23:0] read_position,
   input  logic [2:0]  tag_index,
   output logic        tag_valid,
   output logic        tag_good,
   output logic [11:0] tag_line,
   output logic [1:0]  tag_frame,
-  output logic [11:0] frame_base,
+  output logic [23:0] frame_base,
   output logic [1:0]  frame_id,
   output logic [2:0]  tag_offset,           // tag slot of line 0 of the newest frame
   output logic [11:0] newest_end,           // end of the newest good line
@@ -37,24 +37,24 @@ module line_writer (
 );
 
   logic        clear;
-  logic [11:0] frame_size;                  // V_ACTIVE * words per line, mod 4096
-  logic [11:0] next_base;
-  logic [11:0] space_limit;                 // 2048 - words per line
+  logic [23:0] frame_size;                  // V_ACTIVE * words per line
+  logic [23:0] next_base;
+  logic [23:0] space_limit;                 // 2048 - words per line
   logic        started;
   logic [11:0] last_line;
   logic        new_frame;
-  logic [11:0] line_base;
+  logic [23:0] line_base;
   logic [11:0] multiplier;
-  logic [11:0] position_sum;
-  logic [11:0] position_carry;
+  logic [23:0] position_sum;
+  logic [23:0] position_carry;
   logic        header_q;
   logic [11:0] line_q;
   logic [2:0]  line_slot;
   logic [2:0]  next_offset;
-  logic [11:0] position_sum_q;
-  logic [11:0] position_carry_q;
-  logic [11:0] line_position;
-  logic [11:0] read_distance;
+  logic [23:0] position_sum_q;
+  logic [23:0] position_carry_q;
+  logic [23:0] line_position;
+  logic [23:0] read_distance;
   logic        space_ok;
   logic        line_open;
   logic [1:0]  line_frame;
@@ -73,30 +73,32 @@ module line_writer (
   assign clear = panel_reset || link_reset;
 
   // 3:2 COMPRESSOR ROW
-  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
-    logic [11:0] sum;
-    logic [10:0] carry;
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum;
+    logic [22:0] carry;
     sum = a ^ b ^ c;
-    carry = (a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]);
+    carry = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
     return {sum, carry, 1'b0};
   endfunction
 
   // LINE POSITION PRODUCT
   // One array computes line * words per line + base on header cycles and
   // V_ACTIVE * words per line on every other cycle, which refreshes frame_size.
-  assign new_frame = !started || (line_number < last_line);
-  assign line_base = !line_start ? 12'd0 : (new_frame && started) ? next_base : frame_base;
+  // Positions carry twelve bits more than the ring address, so the space check
+  // sees the true distance even when the reader stands still for a whole frame.
+  assign new_frame = !started || (line_number < last_line) || (line_number == 12'd0);
+  assign line_base = !line_start ? 24'd0 : (new_frame && started) ? next_base : frame_base;
   assign multiplier = line_start ? line_number : v_active;
 
   always_comb begin
-    logic [11:0] rows [12];
-    logic [11:0] level1 [8];
-    logic [11:0] level2 [6];
-    logic [11:0] level3 [4];
-    logic [11:0] level4 [2];
-    logic [11:0] level5 [2];
+    logic [23:0] rows [12];
+    logic [23:0] level1 [8];
+    logic [23:0] level2 [6];
+    logic [23:0] level3 [4];
+    logic [23:0] level4 [2];
+    logic [23:0] level5 [2];
     for (int j = 0; j < 12; j++) begin
-      rows[j] = multiplier[j] ? ({2'b00, words_per_line} << j) : 12'd0;
+      rows[j] = multiplier[j] ? ({14'd0, words_per_line} << j) : 24'd0;
     end
     for (int g = 0; g < 4; g++) begin
       {level1[2 * g], level1[2 * g + 1]} = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
@@ -196,7 +198,7 @@ module line_writer (
         frame_size <= line_position;
       end
       next_base <= frame_base + frame_size;
-      space_limit <= 12'd2048 - {2'b00, words_per_line};
+      space_limit <= 24'd2048 - {14'd0, words_per_line};
     end
   end
 
@@ -284,7 +286,7 @@ module line_writer (
       write_position <= '0;
       words_left <= '0;
     end else if (header_q) begin
-      write_position <= line_position;
+      write_position <= line_position[11:0];
       words_left <= words_per_line;
     end else if (!(line_start || commit_q || abort_q)) begin
       write_position <= write_position + 12'd1;
@@ -325,6 +327,8 @@ module line_writer (
   // TAGS
   // The valid flags open their gate at every header, since the space check is too deep for a gate
   // enable. Each slot's line, frame and good flag load on their own gate, at a commit into the slot.
+  // A frame start drops every tag of the frame four back, whose frame_id the new frame takes over,
+  // so a slot that the new frame leaves unwritten never matches it.
   logic valid_clk;
 
   clock_gate u_valid_gate (
@@ -341,8 +345,12 @@ module line_writer (
       valid_table <= '0;
     end else if (commit_accepted) begin
       valid_table[line_slot] <= 1'b1;
-    end else if (header_q && space_ok) begin
-      valid_table[line_slot] <= 1'b0;
+    end else if (header_q) begin
+      for (int k = 0; k < 8; k++) begin
+        if ((frame_start && (frame_table[k] == frame_id)) || (space_ok && (line_slot == 3'(k)))) begin
+          valid_table[k] <= 1'b0;
+        end
+      end
     end
   end
 

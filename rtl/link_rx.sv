@@ -10,12 +10,14 @@ module link_rx (
   // FALLING EDGE CAPTURE
   // Holds the word launched on the rising edge. These are the only negative-edge
   // flops of the link domain and need a lockup latch or a chain end in scan.
+  // The control captures reset high, so the entries written before the pins
+  // reach them are never idle and the parser cannot frame a packet from its middle.
   logic        fall_ctl;
   logic [15:0] fall_data;
 
   always_ff @(negedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fall_ctl  <= 1'b0;
+      fall_ctl  <= 1'b1;
       fall_data <= '0;
     end else begin
       fall_ctl  <= link_ctl;
@@ -31,9 +33,9 @@ module link_rx (
 
   always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_ctl   <= 1'b0;
+      rise_ctl   <= 1'b1;
       rise_data  <= '0;
-      first_ctl  <= 1'b0;
+      first_ctl  <= 1'b1;
       first_data <= '0;
     end else begin
       rise_ctl   <= link_ctl;

@@ -68,11 +68,11 @@ module panel #(
   logic        tag_good;
   logic [11:0] tag_line;
   logic [1:0]  tag_frame;
-  logic [11:0] frame_base;
+  logic [23:0] frame_base;
   logic [1:0]  frame_id;
   logic [2:0]  tag_offset;
   logic [11:0] newest_end;
-  logic [11:0] read_position;
+  logic [23:0] read_position;
   logic        last_line_commit;
   logic        write_enable;
   logic [10:0] write_address;
@@ -210,7 +210,7 @@ module panel #(
     .link_reset       (link_reset),
     .vsync            (vsync_stage2),
     .newest_end       (newest_end),
-    .read_position    (read_position),
+    .read_position    (read_position[11:0]),
     .sample           (check_strobe),
     .sample_good      (check_good),
     .sample_missing   (check_missing),
