@@ -326,6 +326,7 @@ Software must keep these rules:
 
 * Write a panel's geometry and loop registers only while its PANEL_RESET bit is set.
 * Keep INC_MIN above 0 and no higher than INC_MAX.
+* NOMINAL_INC must lie within INC_MIN to INC_MAX.
 * H_ACTIVE of a panel must equal the pixel length of its VC's packets, or every header is rejected.
 
 Panel bridge
@@ -343,12 +344,15 @@ in DE mode with the rules below.
 * A line is exactly H_ACTIVE pixels. The bridge must count valid pixels to find the end of a line,
   because DE also goes low between the pixels of a line. A bridge that takes DE low as the end of a
   line is not supported.
+* A vsync during the active lines cuts the line on display, so it has fewer than H_ACTIVE pixels,
+  and up to four pixels already in the output stages come out with DE high and data 0x0000.
 * Between the last pixel of a line and the first of the next there are at least H_BLANK pixel
   ticks.
-* A frame begins with one blank line (H_ACTIVE + H_BLANK ticks with DE low) after the shared vsync,
-  and its first pixel comes in the same cycle on all three ports. V_BLANK blank lines follow the
-  last active line, and DE then stays low until the next shared vsync. The chip bounds that wait
-  only by the sources, so while no source delivers a frame DE stays low.
+* A frame begins with one blank line (H_ACTIVE + H_BLANK ticks with DE low) after the shared vsync.
+  Its first pixel comes in the same cycle on panels with equal H_ACTIVE, H_BLANK and increments that
+  left PANEL_RESET in one CONTROL write. V_BLANK blank lines follow the last active line, and DE
+  then stays low until the next shared vsync. The chip bounds that wait only by the sources, so
+  while no source delivers a frame DE stays low.
 * The frame start is seen at the pins as the first pixel after the vertical blanking.
 * A line that was lost or failed its CRC is shown black, with H_ACTIVE pixels of data 0x0000 and
   DE high.

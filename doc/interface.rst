@@ -207,7 +207,10 @@ Each of these is counted in FRAMING_ERRORS:
 * ``ctl`` high in the entry after the CRC entry (overlong packet)
 * a packet that starts without an idle entry before it
 
-After a framing error or an invalid header, every entry is discarded until an idle entry is seen.
+An entry that meets more than one of these rules counts once. After a framing error, an invalid
+header or a VC 3 header, every entry is discarded until an idle entry is seen. While the parser waits
+for an idle entry it counts nothing, so a packet that follows a VC 3 packet, a framing error or an
+invalid header with no idle entry between is lost uncounted.
 
 Commit
 ------
@@ -243,7 +246,9 @@ on ``p?_data``. Between pixels DE is low and data is 0x0000. The pixel rate is s
 phase increment. It is at most one pixel per panel clock, and one pixel every second panel clock at
 the nominal increment 0x80000000.
 
-* A line is exactly H_ACTIVE pixels.
+* A line is exactly H_ACTIVE pixels. A vsync during the active lines cuts the line on display, so it
+  has fewer than H_ACTIVE pixels, and up to four pixels already in the output stages come out with DE
+  high and data 0x0000. They are not counted as underruns.
 * The longest gap between two pixels of a line is ceil(2^32 / INC_MIN) - 1 panel clocks, 3 panel
   clocks at the reset value of INC_MIN.
 * The shortest gap between the last pixel of a line and the first of the next is H_BLANK ticks.
@@ -251,7 +256,7 @@ the nominal increment 0x80000000.
   the end of a line is not supported.
 * A frame begins with one blank line after the shared vsync (H_ACTIVE + H_BLANK ticks with DE low).
   The first pixel of line 0 comes H_ACTIVE + H_BLANK + 1 ticks after the vsync, in the same cycle on
-  all three panels.
+  panels with equal H_ACTIVE, H_BLANK and increments that left PANEL_RESET in one CONTROL write.
 * The remaining vertical blanking (V_BLANK lines, then a wait with DE low for the next vsync) follows
   the last active line.
 * A line shown black still has H_ACTIVE pixels with DE high, each with data 0x0000.
@@ -298,8 +303,8 @@ Registers
 
 Registers are 32 bits at word addresses. Unused bits read 0, unlisted addresses read 0, and writes
 to them and to read-only registers are ignored. Access types: RO read only, RW read and write, W1C
-write 1 to clear, RW0 a counter that any write clears. Counters are 16 bits (bits [15:0]) and
-saturate at 0xFFFF.
+write 1 to clear, RW0 a counter that any write clears. The RW0 counters are 16 bits (bits [15:0])
+and saturate at 0xFFFF.
 
 Global registers
 ----------------
@@ -342,12 +347,11 @@ Global registers
      - FRAMELOCK_STATUS
      - RO, W1C
      - [2:0] SKEW_FAULT per panel (W1C, bit 0 is panel A), [6:4] CONFIG_REFUSED per panel (W1C, bit 4
-       is panel A), [18:16] LAST_SET, the panels in the last
-       round (RO)
+       is panel A), [18:16] LAST_SET, the panels of the round that fired the last vsync (RO)
    * - 0x07
      - FRAME_COUNT
      - RO
-     - [15:0] vsync count
+     - [15:0] vsync count, wraps from 0xFFFF to 0
    * - 0x08
      - CRC_ERRORS
      - RW0
@@ -372,6 +376,9 @@ Global registers
      - LINK_STATUS
      - RO
      - [0] FIFO_OVERFLOW, sticky, cleared by LINK_RESET
+
+LINES_ACCEPTED and CRC_ERRORS count the parser's commits, lines that the space check drops or whose
+panel is in reset included.
 
 Panel registers
 ---------------
@@ -412,7 +419,7 @@ panel B at 0x20 to 0x2F and panel C at 0x30 to 0x3F.
      - NOMINAL_INC
      - RW
      - 0x80000000
-     - [31:0] nominal phase increment
+     - [31:0] nominal phase increment, must lie within INC_MIN to INC_MAX
    * - 5
      - KP
      - RW
@@ -500,17 +507,21 @@ The increment follows the PI update of the specification (section Fill loop and 
 For verification the update is:
 
 * fill = (E_newest - r) modulo 4,096 when that is at most 2,048, else 0 (a full ring reads 2,048)
+* LINK_RESET and PANEL_RESET set E_newest to 0.
+* The fill is sampled 4 ``clk`` cycles after the accumulator step whose carry is the line's first
+  active tick. INCREMENT takes the result exactly 5 ``clk`` cycles after the sample, so the
+  accumulator first adds it on the fifth panel clock after that step.
 * ref = the fill sampled at the first good output line after each vsync, a sample that makes no
   update
 * e = fill - ref, exact, -2,048 to 2,048
 * I = clamp(I + KI x e, -I_LIMIT, +I_LIMIT), without wrap before the clamp
 * INCREMENT = clamp(NOMINAL_INC + KP x e + I, INC_MIN, INC_MAX), with the new I, without wrap
+* INCREMENT reads NOMINAL_INC while PANEL_RESET[p] is set and until the first update.
 
-The increment register takes the result exactly 5 ``clk`` cycles after the fill sample. Under hold
-the integrator keeps its value and the proportional term still applies. Under freeze both keep their
-values. Every vsync freezes the loop until the reference sample, and the commit of the source's last
-line freezes it until the reference sample after the next vsync. After panel reset INCREMENT reads
-NOMINAL_INC.
+Under hold the integrator keeps its value and the proportional term still applies. Under freeze both
+keep their values. Every vsync freezes the loop until the reference sample. The writer's commit of
+line V_ACTIVE-1, good or bad, freezes it until the reference sample after the next vsync. A line
+dropped by the space check or aborted before its CRC entry freezes nothing.
 
 Interrupt
 =========
@@ -534,13 +545,15 @@ Interrupt
      - MBIST sets DONE
    * - 3
      - LINK_ERROR
-     - CRC_ERRORS, HEADER_ERRORS or FRAMING_ERRORS increments
+     - a CRC, header or framing error
    * - 4
      - PANEL_ERROR
-     - any panel's LINES_DROPPED, LINES_BLACK, UNDERRUNS or FRAME_RESTARTS increments
+     - an event of any panel's LINES_DROPPED, LINES_BLACK, UNDERRUNS or FRAME_RESTARTS
    * - 5
      - MBIST_REFUSED
      - a START is refused
+
+Each error sets its bit, also when its counter is saturated.
 
 Resets
 ======
@@ -573,18 +586,19 @@ Resets
      - the next valid header on the panel's VC. DE stays low until the first vsync
 
 While a domain is in reset, its port accepts nothing: link words are dropped and SPI frames are
-ignored. The panel clocks and forwarded clocks keep running under PANEL_RESET. While MBIST is busy,
-the link and panel resets stay asserted whatever CONTROL holds.
+ignored. A panel's counters count nothing while it is in reset. The panel clocks and forwarded clocks
+keep running under PANEL_RESET. While MBIST is busy, the link and panel resets stay asserted whatever
+CONTROL holds.
 
 MBIST
 =====
 
 A write of 1 to MBIST_CTRL.START starts a run only if LINK_RESET and all three PANEL_RESET bits are
 set in CONTROL. Otherwise REFUSED and IRQ_STATUS.MBIST_REFUSED are set and nothing runs. An accepted
-start clears REFUSED, DONE and the FAIL bits and sets BUSY. The run takes 5,120 memory operations
-plus the pipeline, about 44 us. At the end BUSY clears and DONE, the per-macro DONE bits and
-IRQ_STATUS.MBIST_DONE are set. A FAIL bit stays set until the next accepted start. The banks are
-all-zero afterwards. Software must not write START while BUSY is set.
+start clears REFUSED, DONE, the per-macro DONE bits and the FAIL bits and sets BUSY. The run takes
+5,120 memory operations plus the pipeline, about 44 us. At the end BUSY clears and DONE, the
+per-macro DONE bits and IRQ_STATUS.MBIST_DONE are set. A FAIL bit stays set until the next accepted
+start. The banks are all-zero afterwards. Software must not write START while BUSY is set.
 
 Scan test
 =========
@@ -652,11 +666,14 @@ Colliding requests
    * - a line arriving while the ring is full (or too late)
      - The line is dropped and counted in LINES_DROPPED. Nothing is written.
    * - vsync during active lines
-     - The frame restarts at line 0 and FRAME_RESTARTS counts it.
+     - The frame restarts at line 0 and FRAME_RESTARTS counts it. The vsync cuts the line on display,
+       which then has fewer than H_ACTIVE pixels, and up to four pixels already in the output stages
+       come out with DE high and data 0x0000.
    * - vsync during the leading blank line, the trailing blank lines or the wait
      - The frame restarts with its leading blank line. Nothing is counted.
-   * - vsync while the source has not started a new frame since the last vsync, after a line of the
-       frame has begun
+   * - vsync at which the frame is stale, that is, the writer's ``frame_id`` equals the latched one
+       and a line of the latched frame has begun (specification, section Reader, timing generator
+       and port)
      - The frame is shown black (lines counted in LINES_BLACK and UNDERRUNS) and the read position
        stays where it is.
    * - commit of line v and the reader's tag check for line v in one cycle

@@ -271,6 +271,7 @@ At header time the writer compares the line's start P with the reader's position
 d = (P - r) modulo 4,096, the line is accepted only if d < 2,048 and d + WPL <= 2,048. Otherwise it is
 dropped and counted (LINES_DROPPED), and nothing is written. A dropped line still counts for the
 new-frame detection (``frame_base``, ``frame_id``, ``tag_offset``, ``frame_start`` and ``last_line``).
+A line whose frame start fires a vsync is checked against r before that vsync.
 
 Tags
 ----
@@ -392,18 +393,18 @@ an underrun for the fill loop (UNDERRUNS). An empty prefetch FIFO when a pixel i
 as 0 and counts an underrun.
 
 At vsync the reader latches ``base``, ``frame_id`` and ``tag_offset`` from the writer, which belong to
-the newest frame that the writer has started. Output line v then checks slot
-(v + ``tag_offset``) modulo 8. The reader position r is ``base`` + v x WPL plus the words already
+the newest frame that the writer has started, or to its first frame while it has started none.
+Output line v then checks slot (v + ``tag_offset``) modulo 8. The reader position r is ``base`` + v x WPL plus the words already
 fetched. Before the first vsync r is 0, and during the leading blank line r is ``base``. A black line
 advances r by WPL at its end, and after the last line r = ``base`` + V_ACTIVE x WPL. Panel reset sets
 r to 0. The writer uses r for its space check.
 
-A frame can be stale at a vsync. That is the case when the writer has not started a new frame since
-the last vsync (its ``frame_id`` equals the latched one) and a line of the latched frame has already
-begun on the port. The source's last lines of that frame may have overwritten its first lines once
-the reader had passed them, so the frame is shown black, every line counted as missing. r is kept
-where it is, with no rewind to ``base``, and the black lines of a stale frame do not advance it. The
-frame after it is latched as usual at the next vsync.
+A frame is stale at a vsync when the writer's ``frame_id`` equals the latched one and a line of the
+latched frame has begun on the port. After ``rst_n`` or PANEL_RESET the latch holds ``frame_id`` 0 at
+``base`` 0, the writer's first frame. The source's last lines of a stale frame may have overwritten
+its first lines once the reader had passed them, so the frame is shown black, every line counted as
+missing. r is kept where it is, with no rewind to ``base``, and the black lines of a stale frame do
+not advance it. The frame after it is latched as usual at the next vsync.
 
 LINK_RESET clears the writers' frame state (``frame_base``, ``frame_id``, ``tag_offset``) and tags and
 aborts open lines, while the readers keep the frame they latched. The panels therefore show black
@@ -422,7 +423,8 @@ settles at its own skew and none of them fights the framelock.
 * The fill (12 bits, words) is (E_newest - r) modulo 4,096 when that is at most 2,048, and 0
   otherwise. E_newest is the end of the newest good line that the writer has committed, in any
   frame. A full ring reads 2,048, and a result above 2,048 (no good line ahead of r) reads 0.
-* The fill is sampled at the first active tick of each output line, never in vertical blanking.
+* The fill is sampled once per output line, 4 ``clk`` cycles after the accumulator step whose carry
+  is the line's first active tick, and never in vertical blanking.
 * The reference ``ref`` is the fill sampled at the first good output line after each vsync. That
   sample makes no update, because its error is zero by definition.
 * The error e = fill - ref is an exact 13-bit signed difference. Both values lie in 0 to 2,048, so e
@@ -448,10 +450,11 @@ Hold and freeze
   is in reset.
 * Freeze (increment and I unchanged): every vsync freezes the loop until the first good output line
   after it, whose sample loads ``ref``. Updates start with the next sample.
-* The commit of the source's line V_ACTIVE-1 of a frame (writer signal ``last_line_commit``) also
-  freezes the loop, until the first good line after the next vsync. Without this freeze the fill
-  falls through the source's vertical blanking while the reader drains the last lines, and the loop
-  would pull the panel rate every frame.
+* The writer's commit of line V_ACTIVE-1, good or bad, freezes the loop (writer signal
+  ``last_line_commit``) until the first good line after the next vsync. A line dropped by the space
+  check or aborted before its CRC entry freezes nothing. Without this freeze the fill falls through
+  the source's vertical blanking while the reader drains the last lines, and the loop would pull the
+  panel rate every frame.
 * Reset and panel reset enter the same frozen state, so the loop starts at the first good line after
   the first vsync. Panel reset sets I = 0, the increment to NOMINAL_INC and the accumulator to 0.
 
