@@ -657,7 +657,7 @@ Colliding requests
      - Refused. REFUSED and IRQ_STATUS.MBIST_REFUSED are set, and traffic is not disturbed.
    * - LINK_RESET set in mid-packet
      - The open line is aborted and never committed (its tag stays invalid, the panel shows it
-       black). Link words are dropped until release.
+       black). Link words are dropped until release, and after it until an idle entry is on the pins.
    * - PANEL_RESET set in mid-frame or mid-packet
      - The panel's open line is aborted and never committed. The port drives DE and data low. The
        other panels continue.

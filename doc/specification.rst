@@ -57,8 +57,9 @@ Parameters
      - 2,048
      - LINES x 512 words per bank
    * - POS_BITS
-     - 12
-     - ring positions are kept modulo 4,096, one bit more than the ring address
+     - 24
+     - ring positions are kept modulo 2^24, so a frame of the largest size (4,095 lines of 512 words)
+       fits four times over
    * - TAGS
      - 8
      - tag entries per bank, indexed by the line's place in the line sequence modulo 8
@@ -248,28 +249,31 @@ Each SRAM word is ``{pixel 2i+1, pixel 2i}``, with the first pixel in the low ha
 Ring placement
 --------------
 
-Ring positions are 12-bit and count modulo 4,096. The writer keeps ``frame_base`` (12 bits, reset 0),
+Ring positions are 24-bit and count modulo 2^24. The writer keeps ``frame_base`` (24 bits, reset 0),
 ``frame_id`` (2 bits, reset 0), ``tag_offset`` (3 bits, reset 0), ``last_line`` (12 bits) and
 ``started`` (reset 0). Panel reset and link reset both clear them.
 
-* A header-valid line n for this VC starts a new frame when ``started`` is 0 or when n is below
-  ``last_line``. For every new frame except the first after reset, ``frame_base`` advances by
-  V_ACTIVE x WPL (modulo 4,096), ``frame_id`` by 1 and ``tag_offset`` by V_ACTIVE (modulo 8). The
+* A header-valid line n for this VC starts a new frame when ``started`` is 0, when n is 0 or when n is
+  below ``last_line``. For every new frame except the first after reset, ``frame_base`` advances by
+  V_ACTIVE x WPL, ``frame_id`` by 1 and ``tag_offset`` by V_ACTIVE (modulo 8). The
   first line after reset uses ``frame_base`` = 0, ``frame_id`` = 0 and ``tag_offset`` = 0. A new frame
   raises ``frame_start`` to the framelock for one cycle.
-* Line n starts at P = ``frame_base`` + n x WPL and ends at E = P + WPL (both modulo 4,096).
+* Line n starts at P = ``frame_base`` + n x WPL and ends at E = P + WPL (both modulo 2^24).
   Word i of the line is written at ring address (P + i) modulo 2,048, for at most WPL words.
 * ``last_line`` takes n for every header-valid line, accepted or dropped.
 
 The frame base is carried across frames, so positions run on without a jump at the frame boundary.
-At 480 lines of 400 words the base advances by 192,000 modulo 4,096 = 3,584 per frame.
+At 480 lines of 400 words the base advances by 192,000 per frame.
 
 Space check
 -----------
 
 At header time the writer compares the line's start P with the reader's position r. With
-d = (P - r) modulo 4,096, the line is accepted only if d < 2,048 and d + WPL <= 2,048. Otherwise it is
-dropped and counted (LINES_DROPPED), and nothing is written. A dropped line still counts for the
+d = (P - r) modulo 2^24, the line is accepted only if d + WPL <= 2,048. Otherwise it is dropped and
+counted (LINES_DROPPED), and nothing is written. Both positions carry 24 bits, so d is the true
+distance even when the reader stands still for a whole frame and the source writes more than the
+ring ahead of it. A line that would overlap words the reader has not read is therefore always
+dropped, as long as the writer stays less than 2^24 - 2,048 words ahead of r or behind it. A dropped line still counts for the
 new-frame detection (``frame_base``, ``frame_id``, ``tag_offset``, ``frame_start`` and ``last_line``).
 A line whose frame start fires a vsync is checked against r before that vsync.
 
@@ -283,7 +287,10 @@ boundaries too, whatever V_ACTIVE is. With slots taken by n modulo 8 alone, the 
 would take the slots of the previous frame's last lines whenever V_ACTIVE is not a multiple of 8.
 
 On acceptance the line's slot is invalidated. At the commit the slot takes
-``{1, crc_ok, n, frame_id}``. A line aborted before its CRC entry (framing error or link reset) is
+``{1, crc_ok, n, frame_id}``. When the writer starts a frame, every slot that holds the new
+``frame_id`` is invalidated too. Such a slot holds a line of the frame four back, which the new frame's
+lost line in that slot would otherwise match (line n of frames k and k+4 share a slot whenever
+4 x V_ACTIVE is a multiple of 8). A line aborted before its CRC entry (framing error or link reset) is
 never committed and its slot stays invalid. Panel reset and link reset clear the tags.
 
 Arbitration
@@ -328,11 +335,11 @@ block repeats two cases with line 0 at the first tick after vsync.
    3      1536  800     2     A        1360  1478  1200  1399/0/0       1399/0/0       none
    3      1536  800     2     C        1241  1360  1200  0/0/1413       0/0/1413       none
    4      2048  800     4     A        2000  2000  2000  1425/0/0       1425/0/0       none
-   4      2048  800     4     C        2000  2000  2000  284/0/1425     480/0/1425     A
-   4      2048  800     5     A        2000  2000  2000  1425/0/764     1425/0/1432    C
-   4      2048  800     5     C        2000  2000  2000  764/0/1425     1432/0/1425    A
+   4      2048  800     4     C        2000  2000  2000  475/0/1425     480/0/1425     A
+   4      2048  800     5     A        2000  2000  2000  1425/0/955     1425/0/1435    C
+   4      2048  800     5     C        2000  2000  2000  955/0/1425     1435/0/1425    A
    3      1536  800     3     A        1200  1200  1200  1431/0/0       1431/0/0       none
-   3      1536  800     3     C        1200  1200  1200  780/0/1431     952/0/1431     A
+   3      1536  800     3     C        1200  1200  1200  957/0/1431     957/0/1431     A
    4      2048  1024    3     A        2048  2048  2048  1428/0/0       1428/0/0       none
    4      2048  1024    3     C        2048  2048  2048  0/0/1428       0/0/1428       none
    4      2048  1024    4     A        2048  2048  2048  1428/515/0     1428/515/0     none
@@ -357,6 +364,9 @@ We read the runs as follows.
   the link order. With A leading, the lagging source's first header can come before the leader's
   header of line 4, and then no fault is raised. A bench run beyond the limit must therefore use
   C leading or more than four lines.
+* A flagged panel's next frame is stale, so its reader stands still at the base of the frame to come
+  while its source writes that whole frame. Every line that does not fit ahead of the standing reader
+  is dropped, which is why the dropped and black counts of the flagged panel nearly agree.
 * The timeout fires on the header of line LINES whether or not that line fits the ring, so it also
   fires at LINES = 3 and for lines too long to fit (LINES = 3, three lines of skew, C leading).
 
@@ -407,8 +417,11 @@ missing. r is kept where it is, with no rewind to ``base``, and the black lines 
 not advance it. The frame after it is latched as usual at the next vsync.
 
 LINK_RESET clears the writers' frame state (``frame_base``, ``frame_id``, ``tag_offset``) and tags and
-aborts open lines, while the readers keep the frame they latched. The panels therefore show black
-lines until the next vsync re-aligns the readers with the writers.
+aborts open lines, while the readers keep the frame they latched and their position r. Because the
+writers count positions from 0 again, it clears bits [23:12] of r. From LINK_RESET until the next
+vsync a reader matches no tag, so every line is black, and no line marks the latched frame as begun
+for the stale rule. The reader keeps its stale flag, so a stale frame's black lines still leave r
+alone. The next vsync therefore latches the writer's newest frame and re-aligns the reader with it.
 
 The port registers data and DE on ``pclk``. DE is a pixel valid per panel clock: it is high for exactly
 one panel clock per active tick, with the pixel on data, and between ticks DE is low and data is
@@ -502,15 +515,16 @@ lines with their line numbers, taken before the space check.
   live panels at that moment.
 * vsync fires when every panel of the set has started in this round.
 * vsync also fires (timeout) when a started panel of the set receives a header-valid line with number
-  LINES or above, accepted or dropped, because the leader is then LINES lines ahead. The header
+  LINES or above, accepted or dropped, because the leader is then LINES lines ahead. In a frame of
+  LINES lines or fewer the leader's last line (V_ACTIVE-1 of that panel) fires it. The header
   counts even when the line does not fit the ring, so the timeout also fires for lines too long to
   be held. The panels that had not started are flagged (SKEW_FAULT per panel, sticky, interrupt), and
   their late frame start before the next round is ignored.
 * Panels in reset are not in the set and ignore vsync.
 * FRAME_COUNT (16 bits) counts the vsyncs.
 
-The skew limit is therefore LINES-1 lines. The timeout also keeps the other panels running when one
-panel's source is absent.
+The skew limit is therefore LINES-1 lines, or V_ACTIVE-1 lines in frames of LINES lines or fewer. The
+timeout also keeps the other panels running when one panel's source is absent.
 
 vsync is registered in the framelock and then passes two equal register stages per panel, placed near
 each timing generator, so the three timing generators see it in the same cycle. An assertion in
@@ -522,7 +536,9 @@ Resets
 
 Every reset is asserted asynchronously and released synchronously in its own domain. While a domain
 is in reset its port accepts nothing: link words are dropped (the parser then waits for an idle entry
-before it frames a packet), and SPI frames are ignored while ``clk`` is in reset.
+before it frames a packet), and SPI frames are ignored while ``clk`` is in reset. The link capture's
+control bits reset high, so the entries written before the pins reach the capture are never idle, and
+the first idle entry the parser sees is one on the pins.
 
 .. list-table::
    :header-rows: 1

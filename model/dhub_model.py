@@ -72,17 +72,20 @@ def build_packet(vc, line, pixels):
 
 # RING PLACEMENT
 
+POSITION_MODULUS = 1 << 24
+
+
 def ring_modulus(lines=LINES):
     return 2 * lines * 512
 
 
 def next_frame_base(frame_base, v_active, wpl, lines=LINES):
-    return (frame_base + v_active * wpl) % ring_modulus(lines)
+    return (frame_base + v_active * wpl) % POSITION_MODULUS
 
 
 def line_position(frame_base, line, wpl, lines=LINES):
-    start = (frame_base + line * wpl) % ring_modulus(lines)
-    end = (start + wpl) % ring_modulus(lines)
+    start = (frame_base + line * wpl) % POSITION_MODULUS
+    end = (start + wpl) % POSITION_MODULUS
     return start, end
 
 
@@ -91,9 +94,8 @@ def ring_address(position, lines=LINES):
 
 
 def space_ok(start, reader, wpl, lines=LINES):
-    ring = lines * 512
-    distance = (start - reader) % ring_modulus(lines)
-    return distance < ring and distance + wpl <= ring
+    distance = (start - reader) % POSITION_MODULUS
+    return distance + wpl <= lines * 512
 
 
 # FILL LOOP
@@ -310,7 +312,7 @@ def reader_position(bank, now, timing, lines):
         return 0
     if bank["stale"]:
         return bank["base"]
-    modulus = ring_modulus(lines)
+    modulus = POSITION_MODULUS
     wpl = timing["wpl"]
     offset = now - bank["vsync_time"] - timing["first"]
     if offset < 0:
@@ -338,7 +340,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         "h_active": h_active, "v_active": v_active, "first": (1 + porch_ticks) * tick,
     }
     wpl = timing["wpl"]
-    modulus = ring_modulus(lines)
+    modulus = POSITION_MODULUS
     line_period = source_line_ns or timing["line_time"]
     lagging = 2 if lead == 0 else 0
     starts = [skew_lines * line_period / 2] * 3
@@ -410,17 +412,19 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
 
         if kind == "header":
             line = data
-            if round_active and vc in signalled and line >= lines:
+            if round_active and vc in signalled and (line >= lines or line == v_active - 1):
                 missing = {0, 1, 2} - signalled
                 faults.update(missing)
                 ignore.update(missing)
                 fire_vsync(now)
-            if not bank["started"] or line < bank["last_line"]:
+            if not bank["started"] or line == 0 or line < bank["last_line"]:
                 if bank["started"]:
                     bank["frame_base"] = next_frame_base(bank["frame_base"], v_active, wpl, lines)
                     bank["frame_id"] = (bank["frame_id"] + 1) % 4
                     bank["tag_offset"] = (bank["tag_offset"] + v_active) % TAGS
                 bank["started"] = True
+                # The tags of the frame four back carry the new frame_id.
+                bank["tags"] = [None if tag and tag[1] == bank["frame_id"] else tag for tag in bank["tags"]]
                 frame_start(vc, line, now)
             bank["last_line"] = line
             start, end = line_position(bank["frame_base"], line, wpl, lines)
@@ -668,8 +672,10 @@ def selftest():
     expect("zero skew black lines", [bank["black"] for bank in zero_skew["banks"]], [0, 0, 0])
     expect("zero skew vsyncs", zero_skew["vsyncs"], 2)
 
-    expect("frame base carry", next_frame_base(0, 480, 400), 3584)
-    expect("line position", line_position(3584, 2, 400), (288, 688))
+    expect("frame base carry", next_frame_base(0, 480, 400), 192000)
+    expect("line position", line_position(192000, 2, 400), (192800, 193200))
+    expect("space beyond 4,096 words", space_ok(4400, 0, 400), False)
+    expect("position wrap", next_frame_base(POSITION_MODULUS - 400, 1, 400), 0)
     expect("space at 2000", space_ok(1600, 0, 400), True)
     expect("space at 2400", space_ok(2000, 0, 400), False)
     expect("space behind reader", space_ok(100, 200, 400), False)
