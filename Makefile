@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl flow/link_window.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/clock_layers.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
-ECO_INPUTS = flow/eco.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py flow/fill_spacing.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
@@ -124,7 +124,7 @@ ECO_SKIP_link = clk spi_sclk $(PANEL_CLOCKS)
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_eco.odb
 	$(foreach pass,$(ECO_PASSES),$(call eco_pass,$(subst :, ,$(pass))) && ) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR)
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route PROJECT_DIR=$(CURDIR) CORNERS=slow
 	touch $@
 eco_pass = $(ECO) RUN_LOG_NAME_STEM=5_4_eco_$(word 1,$1)_$(word 2,$1)_$(subst +,_,$(word 3,$1))_$(word 4,$1) \
   ECO_REPAIR=$(word 1,$1) ECO_MODE=$(word 2,$1) CORNERS="$(subst +, ,$(word 3,$1))" HOLD_SKIP="$(ECO_SKIP_$(word 4,$1))"

@@ -105,6 +105,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+# The ECO stage routes every signal net again and repairs antennas on its own
+# wires, so the route stage's antenna rounds would be lost work (about 45
+# minutes in run gate5).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DECAP_GAP_SHARE = 1.0
 # Decap takes every row gap that holds one (decap.tcl), and the wider fill
 # cells carry more Activ and GatPoly than sg13g2_fill_2 for the density rules.

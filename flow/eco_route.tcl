@@ -116,6 +116,73 @@ proc violating_gates { report } {
   return $gates
 }
 
+# WIDER CELL IN PLACE
+# Swaps a cell for a wider one of the same pins. The cell keeps its place where
+# the wider cell fits, otherwise it moves left inside its free run, and only
+# decap cells are removed under it. Returns 0 where the run is too short.
+proc place_wider { inst target } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set inst_name [$inst getName]
+
+  # The free run in the cell's row, decap cells counted as free.
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set row ""
+  foreach candidate_row [$block getRows] {
+    set rbox [$candidate_row getBBox]
+    if { [$rbox yMin] == $y0 && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax] } {
+      set row $candidate_row
+    }
+  }
+  if { $row == "" } {
+    utl::warn FLW 977 "No row under $inst_name."
+    return 0
+  }
+  set site [[$row getSite] getWidth]
+  set rx0 [[$row getBBox] xMin]
+  set left [[$row getBBox] xMin]
+  set right [[$row getBBox] xMax]
+  set decaps {}
+  foreach other [$block getInsts] {
+    if { $other == $inst } {
+      continue
+    }
+    set obox [$other getBBox]
+    if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 } {
+      continue
+    }
+    if { [string match sg13g2_decap_* [[$other getMaster] getName]] } {
+      lappend decaps $other
+    } elseif { [$obox xMax] <= [$box xMin] } {
+      set left [expr { max($left, [$obox xMax]) }]
+    } elseif { [$obox xMin] >= [$box xMax] } {
+      set right [expr { min($right, [$obox xMin]) }]
+    } else {
+      set right $left
+    }
+  }
+  set width [[$db findMaster $target] getWidth]
+  set x [$box xMin]
+  if { $x + $width > $right } {
+    set x [expr { $rx0 + (($right - $width - $rx0) / $site) * $site }]
+  }
+  if { $x < $left } {
+    utl::warn FLW 977 "No room for $target at $inst_name."
+    return 0
+  }
+  foreach decap $decaps {
+    set dbox [$decap getBBox]
+    if { [$dbox xMax] > $x && [$dbox xMin] < $x + $width } {
+      odb::dbInst_destroy $decap
+    }
+  }
+  replace_cell $inst_name $target
+  $inst setLocation $x [lindex [$inst getLocation] 1]
+  return 1
+}
+
 proc enlarge_gates { report } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -146,61 +213,9 @@ proc enlarge_gates { report } {
       utl::warn FLW 977 "No larger gate for $inst_name/$pin_name ($master, ratio [format %.2f $factor] times its limit)."
       continue
     }
-    # The free run in the cell's row, decap cells counted as free.
-    set box [$inst getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set row ""
-    foreach candidate_row [$block getRows] {
-      set rbox [$candidate_row getBBox]
-      if { [$rbox yMin] == $y0 && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax] } {
-        set row $candidate_row
-      }
-    }
-    if { $row == "" } {
-      utl::warn FLW 977 "No row under $inst_name."
+    if { ![place_wider $inst $target] } {
       continue
     }
-    set site [[$row getSite] getWidth]
-    set rx0 [[$row getBBox] xMin]
-    set left [[$row getBBox] xMin]
-    set right [[$row getBBox] xMax]
-    set decaps {}
-    foreach other [$block getInsts] {
-      if { $other == $inst } {
-        continue
-      }
-      set obox [$other getBBox]
-      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 } {
-        continue
-      }
-      if { [string match sg13g2_decap_* [[$other getMaster] getName]] } {
-        lappend decaps $other
-      } elseif { [$obox xMax] <= [$box xMin] } {
-        set left [expr { max($left, [$obox xMax]) }]
-      } elseif { [$obox xMin] >= [$box xMax] } {
-        set right [expr { min($right, [$obox xMin]) }]
-      } else {
-        set right $left
-      }
-    }
-    set width [[$db findMaster $target] getWidth]
-    set x [$box xMin]
-    if { $x + $width > $right } {
-      set x [expr { $rx0 + (($right - $width - $rx0) / $site) * $site }]
-    }
-    if { $x < $left } {
-      utl::warn FLW 977 "No room for $target at $inst_name."
-      continue
-    }
-    foreach decap $decaps {
-      set dbox [$decap getBBox]
-      if { [$dbox xMax] > $x && [$dbox xMin] < $x + $width } {
-        odb::dbInst_destroy $decap
-      }
-    }
-    replace_cell [$inst getName] $target
-    $inst setLocation $x [lindex [$inst getLocation] 1]
     utl::info FLW 978 "$inst_name $master to $target for $pin_name at [format %.2f $factor] times its antenna ratio limit."
     incr enlarged
   }
@@ -228,6 +243,75 @@ if { $violations > 0 } {
     log_cmd detailed_route {*}$route_args
   }
 }
+# SLEW AND LOAD ON THE FINAL WIRES
+# The passes of eco.tcl judge slew and load before this route, which can lay a
+# net out much longer: in run gate5 a sg13g2_a21oi_1 came to drive 324.9 fF
+# (limit 300) at 4.15 ns of slew, which took four SRAM read paths to -1.262 ns.
+# The routed chip is therefore extracted here, and the driver of each net over
+# its slew or load limit at the slow corner is upsized in place, up to four
+# times its drive, before the router mends its pins. Pads and macros keep
+# their drivers, and what is left is reported.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_FLOW_DIR)/extract.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/dhub.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_extracted $::env(OBJECTS_DIR)/5_5_eco_route.spef slow
+puts "Slew and load on the routed wires, before"
+report_worst_slack -max -digits 3
+with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+puts $violations
+
+set upsized {}
+foreach line [split $violations \n] {
+  if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    utl::error FLW 966 "No instance $inst_name in the database."
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if { $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if { [lsearch $upsized [$driver getName]] >= 0 || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]
+       || [string match *IOPad* $kind] } {
+    continue
+  }
+  set target ""
+  foreach size {2 3 4 6 8 12 16} {
+    set candidate ${kind}_$size
+    if { $size > $drive && $size <= 4 * $drive && [[ord::get_db] findMaster $candidate] != "NULL"
+         && [lsearch $::env(DONT_USE_CELLS) $candidate] < 0 } {
+      set target $candidate
+    }
+  }
+  if { $target eq "" } {
+    utl::warn FLW 938 "No stronger cell for [$driver getName] ($master) on [$net getName]."
+    continue
+  }
+  if { [place_wider $driver $target] } {
+    utl::info FLW 939 "[$driver getName] $master to $target for [$net getName]."
+    lappend upsized [$driver getName]
+  }
+}
+if { [llength $upsized] > 0 } {
+  check_placement -verbose
+  log_cmd detailed_route {*}$route_args
+  read_extracted $::env(OBJECTS_DIR)/5_5_eco_route.spef slow
+  puts "Slew and load on the routed wires, after [llength $upsized] drivers were upsized"
+  report_worst_slack -max -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 970 "The ECO left nets unrouted."
