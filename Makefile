@@ -200,11 +200,14 @@ layout-image:
 	convert $(BUILD)/dhub_$(FLOW_VARIANT)_large.png -resize 700x700 $(BUILD)/dhub_$(FLOW_VARIANT)_$(IMAGE_STAGE).png
 
 # SIGN-OFF
-# The own checks run whatever the sign-off verdict, and either failing fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run.
+# The own checks run whatever the sign-off verdict, and any failure fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run. Power and IR
+# drop are judged again at the peak load, whose currents the own current-density
+# check reads, while the power goal keeps the whole workload run.
 SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/gds.done
 	status=0; signoff run signoff/dhub.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	  signoff run signoff/dhub_peak.toml --only power,ir --out build/signoff/peak || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:

@@ -4,7 +4,7 @@
 OWN_ODB ?= $(or $(wildcard $(CURDIR)/$(RESULTS)/6_final.odb),$(CHECK_ODB))
 OWN_DIR := build/checks/own
 OWN_NETLIST := $(OWN_DIR)/netlist.v
-OWN_CURRENTS ?= build/signoff/full/ir
+OWN_CURRENTS ?= build/signoff/peak/ir
 OWN_PARASITICS ?= build/signoff/full/parasitics
 SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/dhub/$(FLOW_VARIANT)/scan_chains.rpt
 OWN_PYTHON = openroad -python -no_splash -threads 4

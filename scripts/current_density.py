@@ -8,8 +8,8 @@ from collections import defaultdict
 import odb
 
 # Run as: openroad -python -no_splash scripts/current_density.py DATABASE CURRENT_FOLDER
-# The current files are sign-off's ir/NET.current.csv, in amperes at the workload's power.
-# 70% of DCCURRENTDENSITY at 1.25 times that power is 56% at the workload's current.
+# The current files are sign-off's ir/NET.current.csv, in amperes at the peak load's power.
+# 70% of DCCURRENTDENSITY at 1.25 times that power is 56% at the peak load's current.
 SHARE = 0.56
 TECH_LEF = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 SUPPLY_NETS = ("VDD", "VSS")
