@@ -360,15 +360,23 @@ in DE mode with the rules below.
 Power, IR drop and current density
 ==================================
 
-The workload is the sustained load of the specification: the link at full rate and all three
-panels streaming. Sign-off computes its power from the bench's activity on the final netlist at the
-typical corner, with the SDC's loads and extracted parasitics, and its static IR drop with the core
-grid fed only at the VDD and VSS pads. The targets apply at 1.25 times the workload's power: at most
-2% static drop per rail, and supply current density under 70% of the technology LEF's
-DCCURRENTDENSITY. Drop and current scale with the power, so the figures at 1.25 times it below are
+The peak load of the specification is the link at full rate, with packets back to back, while all
+three panels stream. The workload run of the testbench reaches it only within each source frame,
+because it also holds reset, the register writes, two blank line times per frame and a drain, and
+over its whole length the link carries packets 63.7% of the time. Sign-off therefore computes the
+peak load's power over a window of that run, the fourth frame from the first pixel on all three
+ports to the end of the frame's last packet (681,787 to 786,295 ns), in which the link carries
+packets 99.8% of the time (``signoff/dhub_peak.toml``, checked against the pins by
+``scripts/power_window.py``). Power is computed from the bench's activity on the final netlist at the
+typical corner, with the SDC's loads and extracted parasitics, and the static IR drop at that power
+with the core grid fed only at the VDD and VSS pads. The targets apply at 1.25 times the peak load's
+power: at most 2% static drop per rail, and supply current density under 70% of the technology LEF's
+DCCURRENTDENSITY. The release 2.0 power goal is a comparison with release 1.0 over the whole workload
+run and keeps that basis. Drop and current scale with the power, so the figures at 1.25 times it below are
 the measured ones multiplied by 1.25.
 
-The figures are those of run close3 at flow commit d1c5ef6, with TopMetal1 straps of 2.5 um every
+The figures are those of run close3 at flow commit d1c5ef6, taken over the whole workload run and
+not at the peak load, with TopMetal1 straps of 2.5 um every
 20 um and a clock tree of sg13g2_buf_8, whose nets over 600 um are driven by sg13g2_buf_16.
 
 .. list-table::
@@ -376,7 +384,7 @@ The figures are those of run close3 at flow commit d1c5ef6, with TopMetal1 strap
    :widths: 40 22 22 16
 
    * - figure
-     - at the workload
+     - over the whole workload run
      - at 1.25 times it
      - limit there
    * - power, whole chip
@@ -409,7 +417,8 @@ The figures are those of run close3 at flow commit d1c5ef6, with TopMetal1 strap
      - 70%
 
 The project's current-density check reports each segment against 56% of DCCURRENTDENSITY at the
-workload's current, and read 71.4% on the worst Metal1 segment (a VSS rail at 363.2, 1,580.4 um) and
+peak load's current, which sign-off's peak-load run gives. On run close3's whole-run currents it
+read 71.4% on the worst Metal1 segment (a VSS rail at 363.2, 1,580.4 um) and
 at most 14.9% on TopMetal1. The table gives the same figures as shares of DCCURRENTDENSITY. With
 4 um straps every 40 um and a tree of sg13g2_buf_16 (run base at 2f196c0) the worst Metal1 segment,
 under two large clock buffers in adjacent rows, read 139%.

@@ -806,14 +806,14 @@ Power grid
   across that band and across every full-height stripe, and the floorplan script checks that every
   macro supply stripe has vias.
 
-The targets apply at 1.25 times the power of the sustained workload. Static IR drop must stay within
-2% per rail at that power. Because the drop scales with the current, the limit at the workload's own
-power is:
+The targets apply at 1.25 times the power of the peak load, the window of the workload run in which
+the link runs at full rate and all three panels stream. Static IR drop must stay within 2% per rail
+at that power. Because the drop scales with the current, the limit at the peak load's own power is:
 
     2% / 1.25 = 1.6%, or 19.2 mV at 1.20 V
 
 Current density must stay under 70% of the technology LEF's DCCURRENTDENSITY at 1.25 times the power,
-so the limit at the workload's current is 70% / 1.25 = 56%. It is checked on every wire and cut from
+so the limit at the peak load's current is 70% / 1.25 = 56%. It is checked on every wire and cut from
 the sign-off's current files.
 
 Clock gating
