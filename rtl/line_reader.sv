@@ -24,6 +24,7 @@ module line_reader (
   input  logic [11:0] tag_line,
   input  logic [1:0]  tag_frame,
   output logic [23:0] read_position,
+  output logic        blind,                // from LINK_RESET to the next vsync
   // bank
   output logic        read_request,
   output logic [10:0] read_address,
@@ -49,7 +50,7 @@ module line_reader (
   logic        frame_consumed;             // a line of the latched frame has begun
   logic        frame_repeat;
   logic        frame_stale;                // latched frame was already shown
-  logic        link_blind;                 // from LINK_RESET to the next vsync
+  logic        link_blind;
   logic [2:0]  display_slot;               // tag slot of the displayed line
   logic        tag_present;
   logic        tag_match;
@@ -92,6 +93,7 @@ module line_reader (
   // black and the read position is kept, so it never moves back over words
   // the writer has been given.
   assign frame_repeat = frame_consumed && (frame_id == frame_latched);
+  assign blind = link_blind;
 
   // LINK RESET
   // The writers restart at frame_id 0 and base 0, which the latched frame may

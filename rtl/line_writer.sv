@@ -17,6 +17,7 @@ module line_writer (
   input  logic        line_abort,
   // reader
   input  logic [23:0] read_position,
+  input  logic        reader_blind,         // reader waits for the vsync after LINK_RESET
   input  logic [2:0]  tag_index,
   output logic        tag_valid,
   output logic        tag_good,
@@ -49,6 +50,9 @@ module line_writer (
   logic [23:0] position_carry;
   logic        header_q;
   logic [11:0] line_q;
+  logic [23:0] line_base_q;
+  logic        frame_aligned;               // the frame began with line 0 since the last reset
+  logic [23:0] space_reference;
   logic [2:0]  line_slot;
   logic [2:0]  next_offset;
   logic [23:0] position_sum_q;
@@ -121,8 +125,12 @@ module line_writer (
   assign next_offset = (new_frame && started) ? tag_offset + v_active[2:0] : tag_offset;
 
   // SPACE CHECK
+  // After LINK_RESET the read position has no tie to the restarted writer until the next vsync,
+  // which takes the reader to the base of the frame that fires it. Until then a frame that began
+  // with line 0 is checked against its own base.
   assign line_position = position_sum_q + position_carry_q;
-  assign read_distance = line_position - read_position;
+  assign space_reference = (reader_blind && frame_aligned) ? line_base_q : read_position;
+  assign read_distance = line_position - space_reference;
   assign space_ok = read_distance <= space_limit;
 
   // FRAME STATE
@@ -162,6 +170,8 @@ module line_writer (
       started <= 1'b0;
       last_line <= '0;
       line_q <= '0;
+      line_base_q <= '0;
+      frame_aligned <= 1'b0;
       line_slot <= '0;
       frame_base <= '0;
       frame_id <= '0;
@@ -170,6 +180,8 @@ module line_writer (
       started <= 1'b0;
       last_line <= '0;
       line_q <= '0;
+      line_base_q <= '0;
+      frame_aligned <= 1'b0;
       line_slot <= '0;
       frame_base <= '0;
       frame_id <= '0;
@@ -178,6 +190,10 @@ module line_writer (
       started <= 1'b1;
       last_line <= line_number;
       line_q <= line_number;
+      line_base_q <= line_base;
+      if (new_frame) begin
+        frame_aligned <= line_number == 12'd0;
+      end
       line_slot <= line_number[2:0] + next_offset;
       if (new_frame && started) begin
         frame_base <= next_base;

@@ -73,6 +73,7 @@ module panel #(
   logic [2:0]  tag_offset;
   logic [11:0] newest_end;
   logic [23:0] read_position;
+  logic        reader_blind;
   logic        last_line_commit;
   logic        write_enable;
   logic [10:0] write_address;
@@ -122,6 +123,7 @@ module panel #(
     .line_good        (line_good),
     .line_abort       (line_abort),
     .read_position    (read_position),
+    .reader_blind     (reader_blind),
     .tag_index        (tag_index),
     .tag_valid        (tag_valid),
     .tag_good         (tag_good),
@@ -186,6 +188,7 @@ module panel #(
     .tag_line       (tag_line),
     .tag_frame      (tag_frame),
     .read_position  (read_position),
+    .blind          (reader_blind),
     .read_request   (read_request),
     .read_address   (read_address),
     .read_grant     (read_grant),
