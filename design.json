@@ -20,7 +20,8 @@
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=reset_min", "+test=link_errors", "+test=skew3",
                          "+test=skew_beyond", "+test=loop", "+test=spi", "+test=mbist", "+test=second_review",
-                         "+test=clocks", "+test=refused"]},
+                         "+test=clocks", "+test=refused", "+test=link_reset_reader",
+                         "+test=link_reset_packet"]},
   "spec": "doc/specification.rst",
   "model": "model/dhub_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],

@@ -47,6 +47,7 @@
   longint serial_key    [int];
   real    header_time   [int];
   int     headers_sent  = 0;
+  int     header_errors_sent = 0;   // packets from push_packet that HEADER_ERRORS must count
   bit     mark_in_flight = 0;    // packets on the wire while set become ST_MAYBE
   int     current_serial = -1;   // packet whose entry is on the wire
 
@@ -112,6 +113,18 @@
     return dropped;
   endfunction
 
+  // A ctl-high entry after an idle one is taken as a header. It is a header error unless its check
+  // passes and it is on VC 3 or is a valid header for its panel.
+  function automatic bit lone_entry_is_header_error(logic [15:0] word0, logic [15:0] word1);
+    int vc;
+    if (header_check(word0, word1[15:5]) != word1[4:0])
+      return 1'b1;
+    vc = int'(word0[15:14]);
+    if (vc == 3)
+      return 1'b0;
+    return !(word0[13:12] == 2'b00 && int'(word1[15:5]) == cfg_h[vc] && int'(word0[11:0]) < cfg_v[vc]);
+  endfunction
+
   // PACKET BUILDER
   task automatic push_packet(int vc, int frame, int line, int length, int kind);
     logic [15:0] word0;
@@ -144,9 +157,14 @@
 
     // a lone ctl-high entry in the gap ahead of the packet
     if (kind == K_PHANTOM) begin
-      push_entry({1'b1, 16'($urandom), 1'b1, 16'($urandom)}, -1, 1'b0);
+      entry = {1'b1, 16'($urandom), 1'b1, 16'($urandom)};
+      if (lone_entry_is_header_error(entry[32:17], entry[15:0]))
+        header_errors_sent++;
+      push_entry(entry, -1, 1'b0);
       push_idle(1);
     end
+    if (kind == K_VC_FLIP || kind == K_BAD_CHECK || kind == K_BAD_LENGTH)
+      header_errors_sent++;
 
     push_entry({1'b1, word0, 1'b1, word1}, serial, 1'b1);
     for (int i = 0; i < length / 2; i++) begin
@@ -299,4 +317,45 @@
   task automatic wait_link_idle();
     wait_queue_below(0);
     repeat (4) @(posedge link_clk);
+  endtask
+
+  // TIMED SOURCE
+  // Chosen lines of chosen frames, each queued at a set time rather than in a slot of the schedule.
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime)
+      #(at_ns - $realtime);
+  endtask
+
+  task automatic send_line_at(input real at_ns, input int vc, input int frame, input int line,
+                              output int serial);
+    wait_until(at_ns);
+    serial = packet_serial;
+    push_packet(vc, frame, line, source_h, K_GOOD);
+  endtask
+
+  task automatic wait_header(int serial);
+    while (!header_time.exists(serial))
+      @(posedge link_clk);
+  endtask
+
+  // A VC 3 packet whose every payload entry would pass for a good header of line 0 on VC 0 with the
+  // given length, so a parser that frames a packet from its middle starts a line there.
+  task automatic push_vc3_lookalike(int length, int lookalike);
+    logic [15:0] word0;
+    logic [15:0] word1;
+    logic [15:0] fake0;
+    logic [15:0] fake1;
+    logic [15:0] crc;
+    word0 = {2'd3, 2'b00, 12'(5)};
+    word1 = {11'(length), header_check(word0, 11'(length))};
+    fake0 = {2'd0, 2'b00, 12'd0};
+    fake1 = {11'(lookalike), header_check(fake0, 11'(lookalike))};
+    crc = crc16_word(crc16_word(16'hFFFF, word0), word1);
+    push_entry({1'b1, word0, 1'b1, word1}, -1, 1'b0);
+    for (int i = 0; i < length / 2; i++) begin
+      crc = crc16_word(crc16_word(crc, fake0), fake1);
+      push_entry({1'b1, fake0, 1'b1, fake1}, -1, 1'b0);
+    end
+    push_entry({1'b1, crc, 1'b1, 16'h0000}, -1, 1'b0);
+    push_idle(1);
   endtask

@@ -84,7 +84,32 @@
     frame_rows[p] = 0;
   endfunction
 
+  // BLACK WINDOW
+  // Counts the pixels that a port shows from window_begin until the first pixel of a frame after the
+  // given number of further frame starts, and how many of them are not black.
+  bit window_open   [3];
+  int window_starts [3];
+  int window_pixels [3];
+  int window_lit    [3];
+
+  function automatic void window_begin(int p, int starts_inside);
+    window_open[p] = 1'b1;
+    window_starts[p] = starts_inside;
+    window_pixels[p] = 0;
+    window_lit[p] = 0;
+  endfunction
+
+  function automatic void window_frame_start(int p);
+    if (!window_open[p])
+      return;
+    if (window_starts[p] == 0)
+      window_open[p] = 1'b0;
+    else
+      window_starts[p]--;
+  endfunction
+
   function automatic void start_frame(int p);
+    window_frame_start(p);
     frame_source[p] = -1;
     frame_fault[p] = "";
     frame_rows[p] = 0;
@@ -359,6 +384,12 @@
       line_first[p] = cycle[p];
     end
 
+    if (window_open[p]) begin
+      window_pixels[p]++;
+      if (data != 16'h0000)
+        window_lit[p]++;
+    end
+
     line_buffer[p][count[p]] = data;
     count[p]++;
     last_de[p] = cycle[p];
@@ -370,6 +401,16 @@
   for (genvar p = 0; p < 3; p++) begin : monitor
     always @(posedge panel_clk[p])
       sample(p, panel_de[p], panel_data[p]);
+  end
+
+  // DE COUNT
+  // Panel clocks with DE high, whether or not the monitor is armed.
+  int de_seen [3];
+
+  for (genvar p = 0; p < 3; p++) begin : de_count
+    always @(posedge panel_clk[p])
+      if (panel_de[p] === 1'b1)
+        de_seen[p]++;
   end
 
   // MONITOR CONTROL

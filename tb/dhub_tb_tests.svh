@@ -548,8 +548,10 @@
         mark_in_flight = 0;
       end
     join
+    // Only the frame in which LINK_RESET falls shows black lines. The next vsync comes with line 0
+    // of the next source frame, after this point, so the frame it starts is judged in full.
     for (int p = 0; p < 3; p++)
-      excuse_end(p, 1);
+      excuse_end(p, 0);
     stream_frames(2);
 
     phase("link_clk stopped mid-packet");
@@ -600,7 +602,7 @@
     if (value > packets_good || value < packets_good - maybe)
       fail($sformatf("LINES_ACCEPTED reads %0d, %0d good packets sent, %0d across a reset", value, packets_good, maybe));
     expect_counter(REG_CRC_ERRORS, 4, 7, "CRC_ERRORS");
-    expect_counter(REG_HEADER_ERRORS, 3, 6, "HEADER_ERRORS");
+    expect_counter(REG_HEADER_ERRORS, header_errors_sent, header_errors_sent, "HEADER_ERRORS");
     expect_counter(REG_FRAMING_ERRORS, 2, 8, "FRAMING_ERRORS");
     expect_counter(REG_VC3_PACKETS, 3, 3, "VC3_PACKETS");
     if (irq !== 1'b1)
@@ -1492,6 +1494,307 @@
     expect_refused(3'b010, "settings written while MBIST runs");
   endtask
 
+  // LINK_RESET AND THE LATCHED FRAME
+  // With NOMINAL_INC 0x80000000 a tick comes every second panel clock, so every four clk cycles.
+  function automatic real half_rate_line_ns(int h, int hb);
+    return real'(h + hb) * 4.0 * clk_period;
+  endfunction
+
+  // Case a. Five source frames of two lines bring both writers to frame_id 0, tag offset 0 and base
+  // 3,200, which the fifth vsync latches. LINK_RESET late in the leading blank line after it restarts
+  // the writers at frame_id 0 and base 0, so panel A's line 0 commits just after output line 0 has
+  // begun and its line 1 long before output line 1. Every pixel up to the next vsync must be black.
+  task automatic reader_latched_frame();
+    real line_ns;
+    real start;
+    real vsync_near;
+    int  serial;
+
+    phase("link_reset_reader a: the latched frame after LINK_RESET");
+    source_h = 800;
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, 800, 800, 2, 0, 32'h8000_0000);
+    for (int p = 0; p < 3; p++) begin
+      monitor_arm(p, 1);
+      held[p] = 1'b1;
+    end
+
+    // Panel C stays in PANEL_RESET, so that B's line 0 completes every round.
+    write_control(1'b0, 3'b100);
+    monitor_release(0, 1);
+    monitor_release(1, 1);
+
+    // frames 0 to 3 and line 0 of frame 4, B 9 us behind A
+    line_ns = 1.003 * half_rate_line_ns(800, 800);
+    start = $realtime + 2000.0;
+    for (int f = 0; f < 5; f++)
+      for (int n = 0; n < 2 && !(f == 4 && n == 1); n++)
+        for (int vc = 0; vc < 2; vc++)
+          send_line_at(start + real'(5 * f + n) * line_ns + 9000.0 * real'(vc), vc, 400 + f, n, serial);
+    wait_header(serial);
+    vsync_near = header_time[serial];
+
+    // The release lands about 50 us after the vsync, 4 us before output line 0.
+    wait_until(vsync_near + 40000.0);
+    for (int p = 0; p < 2; p++) begin
+      excuse_begin(p);
+      window_begin(p, 1);
+    end
+    write_control(1'b1, 3'b100);
+    write_control(1'b0, 3'b100);
+    push_idle(4);
+    serial = packet_serial;
+    push_packet(0, 405, 0, 800, K_GOOD);
+    push_packet(0, 405, 1, 800, K_GOOD);
+    wait_header(serial);
+    send_line_at(header_time[serial] + 1.5 * line_ns, 1, 405, 0, serial);
+    push_packet(1, 405, 1, 800, K_GOOD);
+    wait_header(serial);
+
+    // Only the lines up to the next vsync are judged here. B's line 0 comes too late for the frame
+    // after it, and a fresh frame after LINK_RESET is the subject of case b.
+    #(1000.0);
+    for (int p = 0; p < 2; p++)
+      excuse_end(p, 1);
+    wait_until(header_time[serial] + 3.2 * line_ns);
+
+    for (int p = 0; p < 2; p++) begin
+      $display("link_reset_reader a: panel %s showed %0d pixels between LINK_RESET and the next vsync, %0d not black",
+               panel_name[p], window_pixels[p], window_lit[p]);
+      if (window_open[p])
+        fail($sformatf("link_reset_reader a: panel %s began no frame after the vsync that follows LINK_RESET",
+                       panel_name[p]));
+      else if (window_pixels[p] == 0)
+        fail($sformatf("link_reset_reader a: panel %s showed no pixel between LINK_RESET and the next vsync",
+                       panel_name[p]));
+      if (window_lit[p] != 0)
+        fail($sformatf("link_reset_reader a: panel %s showed %0d pixels that are not black among %0d between LINK_RESET and the next vsync, expected 0",
+                       panel_name[p], window_lit[p], window_pixels[p]));
+    end
+  endtask
+
+  // Cases b and c. Panel B alone, with 512-pixel lines and 12 lines a frame. Lines 9 to 11 make the
+  // writer's frame 0, so the next whole frame is frame_id 1 at base 3,072, and its line 0 fires the
+  // first vsync. LINK_RESET in the leading blank line after it restarts the writer at frame_id 0 with
+  // the rest of that frame, and the next source frame becomes frame_id 1 again. The task returns
+  // after that frame's last line, with the time of the first vsync. Line 0 of the next source frame,
+  // which fires the second vsync, is due 13 line times after it.
+  function automatic real prelude_line_ns();
+    return 1.005 * half_rate_line_ns(512, 20);
+  endfunction
+
+  task automatic reader_prelude(input int frame, output real first_vsync);
+    real line_ns;
+    real start;
+    int  serial;
+
+    source_h = 512;
+    wait_link_idle();
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    setup_panel(1, 512, 20, 12, 0, 32'h8000_0000);
+    for (int p = 0; p < 3; p++) begin
+      monitor_arm(p, 1);
+      held[p] = 1'b1;
+    end
+    write_control(1'b0, 3'b101);
+    monitor_release(1, 1);
+
+    line_ns = prelude_line_ns();
+    start = $realtime + 2000.0;
+    for (int n = 9; n < 12; n++)
+      send_line_at(start + real'(n - 9) * line_ns, 1, frame, n, serial);
+    send_line_at(start + 3.0 * line_ns, 1, frame + 1, 0, serial);
+    wait_header(serial);
+    first_vsync = header_time[serial];
+
+    // LINK_RESET once line 0 is in, released before line 1
+    wait_until(first_vsync + 6000.0);
+    write_control(1'b1, 3'b101);
+    write_control(1'b0, 3'b101);
+    for (int n = 1; n < 12; n++)
+      send_line_at(first_vsync + real'(n) * line_ns, 1, frame + 1, n, serial);
+  endtask
+
+  task automatic reader_second_vsync(input int frame, input real first_vsync, output real second_vsync);
+    int serial;
+    send_line_at(first_vsync + 13.0 * prelude_line_ns(), 1, frame, 0, serial);
+    wait_header(serial);
+    second_vsync = header_time[serial];
+  endtask
+
+  // Case b. The writer started the frame after the second vsync after LINK_RESET, so every line of it
+  // must be shown.
+  task automatic reader_fresh_frame();
+    real first_vsync;
+    real second_vsync;
+    real line_ns;
+    int  serial;
+    int  dropped_before;
+    int  dropped_after;
+    int  black_before;
+    int  black_after;
+    int  shown_before;
+    int  checked_before;
+
+    phase("link_reset_reader b: the frame after the second vsync");
+    reader_prelude(600, first_vsync);
+    read_counter(panel_reg(1, P_DROPPED), dropped_before);
+    reader_second_vsync(602, first_vsync, second_vsync);
+    read_counter(panel_reg(1, P_DROPPED), dropped_after);
+    read_counter(panel_reg(1, P_BLACK), black_before);
+    shown_before = lines_shown[1];
+    checked_before = frames_checked[1];
+
+    line_ns = prelude_line_ns();
+    for (int n = 1; n < 12; n++)
+      send_line_at(second_vsync + real'(n) * line_ns, 1, 602, n, serial);
+    wait_until(second_vsync + 14.0 * line_ns);
+
+    read_counter(panel_reg(1, P_BLACK), black_after);
+    $display("link_reset_reader b: panel B showed %0d of 12 lines, LINES_BLACK %0d before the frame and %0d after",
+             lines_shown[1] - shown_before, black_before, black_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("link_reset_reader b: LINES_DROPPED of panel B rose by %0d at line 0 of the frame that fires the second vsync, expected 0",
+                     dropped_after - dropped_before));
+    if (black_after != black_before)
+      fail($sformatf("link_reset_reader b: LINES_BLACK of panel B rose by %0d over the frame after the second vsync, expected 0",
+                     black_after - black_before));
+    if (lines_shown[1] - shown_before != 12)
+      fail($sformatf("link_reset_reader b: panel B showed %0d of the 12 lines of the frame after the second vsync, expected 12",
+                     lines_shown[1] - shown_before));
+    if (frames_checked[1] - checked_before != 1)
+      fail($sformatf("link_reset_reader b: %0d frames of panel B judged after the second vsync, expected 1",
+                     frames_checked[1] - checked_before));
+  endtask
+
+  // Case c. A second LINK_RESET in output line 5 of that frame, with the rest of the source frame not
+  // sent. r must end the frame at 2,048, stale frame or not. Each later LINK_RESET restarts the writer,
+  // which places a lone line n at 256 n, so the space check drops lines 1 to 7 and accepts 8 to 11.
+  task automatic reader_position_probe();
+    real   first_vsync;
+    real   second_vsync;
+    real   line_ns;
+    int    serial;
+    int    dropped_before;
+    int    dropped_after;
+    string seen;
+    string expected;
+
+    phase("link_reset_reader c: the read position after LINK_RESET");
+    reader_prelude(700, first_vsync);
+    reader_second_vsync(702, first_vsync, second_vsync);
+    line_ns = prelude_line_ns();
+    for (int n = 1; n < 6; n++)
+      send_line_at(second_vsync + real'(n) * line_ns, 1, 702, n, serial);
+
+    // output line 5 begins six panel lines after the vsync
+    wait_until(second_vsync + 6.0 * half_rate_line_ns(512, 20) + 3000.0);
+    excuse_begin(1);
+    write_control(1'b1, 3'b101);
+    write_control(1'b0, 3'b101);
+    wait_until(second_vsync + 14.0 * line_ns);
+    excuse_end(1, 0);
+
+    // one line n after each LINK_RESET
+    seen = "";
+    expected = "";
+    read_counter(panel_reg(1, P_DROPPED), dropped_before);
+    for (int n = 1; n < 12; n++) begin
+      write_control(1'b1, 3'b101);
+      write_control(1'b0, 3'b101);
+      push_idle(4);
+      push_packet(1, 703, n, 512, K_GOOD);
+      wait_link_idle();
+      read_counter(panel_reg(1, P_DROPPED), dropped_after);
+      seen = {seen, (dropped_after != dropped_before) ? "D" : "A"};
+      expected = {expected, (n <= 7) ? "D" : "A"};
+      dropped_before = dropped_after;
+    end
+    $display("link_reset_reader c: lines 1 to 11 dropped (D) or accepted (A): %s", seen);
+    if (seen != expected)
+      fail($sformatf("link_reset_reader c: lines 1 to 11 after the frame read %s (D dropped, A accepted), expected %s for r = 2,048",
+                     seen, expected));
+  endtask
+
+  task automatic test_link_reset_reader();
+    reader_latched_frame();
+    reader_fresh_frame();
+    reader_position_probe();
+  endtask
+
+  // LINK_RESET RELEASED IN MID-PACKET
+  // Panel A runs while LINK_RESET holds the link. A VC 3 packet of 2,046 pixels starts, and the release
+  // lands 8 us into it. Nothing of the packet may be framed, since no idle entry has been on the pins
+  // since the release.
+  task automatic link_reset_in_packet(string what, bit lookalike);
+    logic [6:0]  address [6];
+    string       name    [6];
+    int          first   [6];
+    int          last    [6];
+    int          de_before;
+    real         start;
+    logic [31:0] status;
+
+    address = '{REG_HEADER_ERRORS, REG_CRC_ERRORS, REG_FRAMING_ERRORS, REG_VC3_PACKETS, REG_LINES_ACCEPTED,
+                REG_FRAME_COUNT};
+    name = '{"HEADER_ERRORS", "CRC_ERRORS", "FRAMING_ERRORS", "VC3_PACKETS", "LINES_ACCEPTED", "FRAME_COUNT"};
+
+    phase($sformatf("link_reset_packet: release in a VC 3 packet with %s", what));
+    for (int k = 0; k < 6; k++)
+      read_counter(address[k], first[k]);
+    de_before = de_seen[0];
+    write_control(1'b1, 3'b110);
+    wait_link_idle();
+
+    start = $realtime;
+    if (lookalike)
+      push_vc3_lookalike(2046, 1024);
+    else
+      push_vc3_packet(2046);
+
+    // The CONTROL write takes effect at its last rising sclk edge.
+    wait_until(start + 8000.0 - 47.5 * SPI_PERIOD);
+    write_control(1'b0, 3'b110);
+    wait_link_idle();
+
+    // a frame started from the payload would raise DE after its leading blank line
+    #(1.2 * half_rate_line_ns(1024, 160));
+    for (int k = 0; k < 6; k++) begin
+      read_counter(address[k], last[k]);
+      if (last[k] != first[k])
+        fail($sformatf("link_reset_packet, %s: %s went from %0d to %0d, expected no change before an idle entry",
+                       what, name[k], first[k], last[k]));
+    end
+    spi_read(REG_IRQ_STATUS, status);
+    if (status[0] !== 1'b0 || status[3] !== 1'b0)
+      fail($sformatf("link_reset_packet, %s: IRQ_STATUS 0x%08h, expected VSYNC and LINK_ERROR clear", what, status));
+    spi_write(REG_IRQ_STATUS, 32'h0000_003F);
+    if (de_seen[0] != de_before)
+      fail($sformatf("link_reset_packet, %s: panel A DE high in %0d panel clocks, expected none", what,
+                     de_seen[0] - de_before));
+  endtask
+
+  task automatic test_link_reset_packet();
+    pulse_reset(200.0);
+    #(RESET_MIN);
+    setup_panel(0, 1024, 160, 8, 20, 32'h8000_0000);
+    link_reset_in_packet("random payload", 1'b0);
+    link_reset_in_packet("payload entries that read as good VC 0 headers", 1'b1);
+
+    // the first packet after the idle entry is taken
+    phase("link_reset_packet: line 0 after the idle entry");
+    push_packet(0, 800, 0, 1024, K_GOOD);
+    wait_link_idle();
+    expect_counter(REG_LINES_ACCEPTED, 1, 1, "link_reset_packet: LINES_ACCEPTED after a good line 0");
+    expect_counter(REG_FRAME_COUNT, 1, 1, "link_reset_packet: FRAME_COUNT after a good line 0");
+    expect_counter(REG_HEADER_ERRORS, 0, 0, "link_reset_packet: HEADER_ERRORS after a good line 0");
+    expect_counter(REG_CRC_ERRORS, 0, 0, "link_reset_packet: CRC_ERRORS after a good line 0");
+    expect_counter(REG_FRAMING_ERRORS, 0, 0, "link_reset_packet: FRAMING_ERRORS after a good line 0");
+  endtask
+
   // RUN
   initial begin
     rst_n = 1'b0;
@@ -1507,19 +1810,21 @@
     #(1.0);
     $display("test %s, seed %0d, clk %0.3f ns, link data delay %0.2f ns", test_name, seed, clk_period, link_delay);
     case (test_name)
-      "workload":      test_workload();
-      "resets":        test_resets();
-      "reset_min":     test_reset_min();
-      "link_errors":   test_link_errors();
-      "skew3":         test_skew3();
-      "skew_beyond":   test_skew_beyond();
-      "loop":          test_loop();
-      "spi":           test_spi();
-      "mbist":         test_mbist();
-      "second_review": test_second_review();
-      "clocks":        test_clocks();
-      "refused":       test_refused();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "resets":            test_resets();
+      "reset_min":         test_reset_min();
+      "link_errors":       test_link_errors();
+      "skew3":             test_skew3();
+      "skew_beyond":       test_skew_beyond();
+      "loop":              test_loop();
+      "spi":               test_spi();
+      "mbist":             test_mbist();
+      "second_review":     test_second_review();
+      "clocks":            test_clocks();
+      "refused":           test_refused();
+      "link_reset_reader": test_link_reset_reader();
+      "link_reset_packet": test_link_reset_packet();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     monitor_report();
     if (miso_driven > 0)
