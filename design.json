@@ -19,8 +19,9 @@
             "data": ["tests/cases/crc16_vectors.hex", "tests/cases/hdr_vectors.hex", "tests/cases/loop_vectors.hex"],
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=reset_min", "+test=link_errors", "+test=skew3",
-                         "+test=skew_beyond", "+test=loop", "+test=spi", "+test=mbist", "+test=second_review",
-                         "+test=clocks", "+test=refused"]},
+                         "+test=skew_beyond +then=ring_alias", "+test=loop", "+test=spi", "+test=mbist",
+                         "+test=second_review +then=short_frames", "+test=clocks +then=tag_alias",
+                         "+test=refused"]},
   "spec": "doc/specification.rst",
   "model": "model/dhub_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],

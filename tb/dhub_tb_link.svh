@@ -37,6 +37,7 @@
   localparam int K_PHANTOM    = 6;
   localparam int K_BAD_CHECK  = 7;
   localparam int K_BAD_LENGTH = 8;
+  localparam int K_SKIP       = 9;   // timed source only: the line is not sent
 
   // LINK QUEUE
   logic [33:0] link_entries [$];
@@ -299,4 +300,56 @@
   task automatic wait_link_idle();
     wait_queue_below(0);
     repeat (4) @(posedge link_clk);
+  endtask
+
+  // TIMED SOURCE
+  // Each VC sends line l of frame first_frame + f at timed_start[vc] + (f * frame_lines + l) * line_ns,
+  // so sources can run at a panel's own line rate with any offset between them. Lines that fall due
+  // together are queued in timed_order.
+  real timed_start [3] = '{0.0, 0.0, 0.0};
+  int  timed_order [3] = '{0, 1, 2};
+
+  function automatic real timed_due(int vc, int index, real line_ns, int lines, int frame_lines);
+    return timed_start[vc] + real'((index / lines) * frame_lines + index % lines) * line_ns;
+  endfunction
+
+  task automatic timed_stream(real line_ns, int first_frame, int frames, int lines, int frame_lines);
+    int  next [3] = '{0, 0, 0};
+    int  vc;
+    int  frame;
+    int  line;
+    int  kind;
+    real due;
+    real best;
+    longint key;
+
+    forever begin
+      vc = -1;
+      best = 0.0;
+      for (int k = 0; k < 3; k++)
+        if (vc_on[timed_order[k]] && next[timed_order[k]] < frames * lines) begin
+          due = timed_due(timed_order[k], next[timed_order[k]], line_ns, lines, frame_lines);
+          if (vc < 0 || due < best) begin
+            vc = timed_order[k];
+            best = due;
+          end
+        end
+      if (vc < 0)
+        break;
+      if (best > $realtime)
+        #(best - $realtime);
+
+      frame = first_frame + next[vc] / lines;
+      line = next[vc] % lines;
+      next[vc]++;
+      key = line_key(vc, frame, line);
+      kind = inject_kind.exists(key) ? inject_kind[key] : K_GOOD;
+      if (kind == K_SKIP)
+        continue;
+      push_packet(vc, frame, line, source_h, kind);
+      if (kind == K_GOOD || kind == K_PHANTOM)
+        packets_good++;
+      else
+        packets_bad++;
+    end
   endtask

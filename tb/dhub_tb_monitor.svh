@@ -118,6 +118,32 @@
     return " (found nowhere in the lines sent)";
   endfunction
 
+  // SHOWN ROWS
+  // One entry per finished line, so a run can judge chosen rows of chosen frames afterwards. The
+  // three panels share one queue because the simulator loses entries pushed into an array of queues
+  // through a variable index.
+  typedef struct {
+    int panel;
+    int frame_index;   // frame starts seen on the port before this row
+    int row;
+    int frame;         // source frame of the content, -1 for black, -2 for content sent nowhere
+    int line;
+    int wrong;         // pixels that differ from that source line
+  } shown_row_entry;
+
+  shown_row_entry shown_rows [$];
+
+  function automatic void log_row(int p, int frame, int line, int wrong);
+    shown_row_entry entry;
+    entry.panel = p;
+    entry.frame_index = frame_starts[p] - 1;
+    entry.row = row[p];
+    entry.frame = frame;
+    entry.line = line;
+    entry.wrong = wrong;
+    shown_rows.push_back(entry);
+  endfunction
+
   // LINE CHECK
   function automatic void finish_line(int p);
     bit     black;
@@ -142,6 +168,7 @@
     if (black) begin
       black_row[p][row[p]] = 1'b1;
       lines_black[p]++;
+      log_row(p, -1, -1, 0);
     end else begin
       key = content_key(p, line_buffer[p][0], line_buffer[p][1]);
       if (!content_index.exists(key)) begin
@@ -149,6 +176,7 @@
         for (int vc = 0; vc < 3; vc++)
           if (content_index.exists(content_key(vc, line_buffer[p][0], line_buffer[p][1])))
             where = vc;
+        log_row(p, -2, -1, cfg_h[p]);
         if (where >= 0)
           fail($sformatf("panel %s row %0d: shows a line sent on VC %0d", panel_name[p], row[p], where));
         else
@@ -166,10 +194,13 @@
               first_bad = x;
             mismatches++;
           end
+        // a torn line names the line that its first wrong pixels came from
         if (mismatches != 0)
-          fail($sformatf("panel %s row %0d (frame %0d line %0d): %0d pixels wrong, first x=%0d expected %04h seen %04h",
+          fail($sformatf("panel %s row %0d (frame %0d line %0d): %0d pixels wrong, first x=%0d expected %04h seen %04h%s",
                          panel_name[p], row[p], frame, line, mismatches, first_bad,
-                         pixel_value(p, frame, line, first_bad), line_buffer[p][first_bad]));
+                         pixel_value(p, frame, line, first_bad), line_buffer[p][first_bad],
+                         (first_bad + 1 < cfg_h[p]) ? find_pixels(p, line_buffer[p][first_bad], line_buffer[p][first_bad + 1]) : ""));
+        log_row(p, frame, line, mismatches);
         status = status_of(p, frame, line);
         if (status == ST_NEVER)
           fail($sformatf("panel %s row %0d: shows frame %0d line %0d, which was sent bad or dropped",

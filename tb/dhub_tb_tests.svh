@@ -1492,6 +1492,272 @@
     expect_refused(3'b010, "settings written while MBIST runs");
   endtask
 
+  // TIMED RUNS
+  // Panel line time at the programmed increment: (H_ACTIVE + H_BLANK) ticks of 2^32 / increment
+  // panel clocks, each two clk periods.
+  function automatic real panel_line_ns(int p);
+    return real'(cfg_h[p] + cfg_hb[p]) * real'(TWO_POW_32) / real'(cfg_nominal[p]) * 2.0 * clk_period;
+  endfunction
+
+  // A run joined to another in the same simulation starts from here: the chip is reset by the
+  // caller, and the bench's own run state goes back to its start.
+  function automatic void clear_run_state();
+    for (int p = 0; p < 3; p++) begin
+      allow_black[p] = 1'b0;
+      excuse_active[p] = 1'b0;
+      excuse_left[p] = 0;
+      frames_checked[p] = 0;
+      frames_excused[p] = 0;
+      lines_shown[p] = 0;
+      lines_black[p] = 0;
+      black_tolerated[p] = 0;
+      short_lines[p] = 0;
+      last_source[p] = -1;
+      track_failed[p] = 1'b0;
+    end
+    shown_rows.delete();
+    skew = '{0, 0, 0};
+    order = '{0, 1, 2};
+    vc_on = '{1, 1, 1};
+    frame_shift = '{0, 0, 0};
+    timed_order = '{0, 1, 2};
+    slot = 0;
+    inject_kind.delete();
+    mark_in_flight = 0;
+    spi_gap = 200.0;
+  endfunction
+
+  // Reset, program every panel alike at NOMINAL_INC 0x80000000, release the link and the panels in
+  // live; the others stay in PANEL_RESET with their ports watched for DE low.
+  task automatic timed_bring_up(int h, int hb, int v, int vb, logic [2:0] live);
+    wait_link_idle();
+    clk_run = 1;
+    link_run = 1;
+    source_h = h;
+    source_v = v;
+    pulse_reset(200.0);
+    clear_run_state();
+    #(RESET_MIN);
+    spi_expect(REG_ID, DESIGN_ID, "ID after reset");
+    for (int p = 0; p < 3; p++)
+      setup_panel(p, h, hb, v, vb, 32'h8000_0000);
+    for (int p = 0; p < 3; p++) begin
+      monitor_arm(p, 1);
+      held[p] = 1'b1;
+    end
+    write_control(1'b0, ~live);
+    for (int p = 0; p < 3; p++)
+      if (live[p])
+        monitor_release(p, 1);
+  endtask
+
+  // Gaps between lines of a timed source can be longer than the idle time that drain() allows for,
+  // so the last lines get a set number of line times first.
+  task automatic timed_drain(real line_ns, int lines);
+    wait_link_idle();
+    #(line_ns * real'(lines));
+    drain();
+  endtask
+
+  function automatic int whole_rows(int p, int first_frame, int frames);
+    int total = 0;
+    foreach (shown_rows[i])
+      if (shown_rows[i].panel == p && shown_rows[i].frame >= first_frame &&
+          shown_rows[i].frame < first_frame + frames && shown_rows[i].wrong == 0)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int torn_rows(int p);
+    int total = 0;
+    foreach (shown_rows[i])
+      if (shown_rows[i].panel == p && shown_rows[i].frame != -1 && shown_rows[i].wrong != 0)
+        total++;
+    return total;
+  endfunction
+
+  task automatic expect_frame_count(int expected, string what);
+    logic [31:0] value;
+    spi_read(REG_FRAME_COUNT, value);
+    if (int'(value[15:0]) != expected)
+      fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d (one vsync per source frame)", what,
+                     value[15:0], expected));
+  endtask
+
+  // RING POSITION ALIAS
+  // C leads A by 5 line times, so the timeout fires before A's frame start in every round and A is
+  // flagged. At the second and third vsync A's writer has not begun its next frame, so A's frame is
+  // stale and its read position stands at the base of that next frame while the source writes all
+  // 16 lines (6,400 words) of it. Lines 5 and on overlap words not yet read and must be dropped.
+  // Line 11 lies 4,400 words ahead, which a distance taken modulo 4,096 sees as 304.
+  task automatic test_ring_alias();
+    localparam int FIRST = 5000;
+    logic [31:0] value;
+    real line_ns;
+    real start;
+    int  dropped;
+    int  whole;
+    int  torn [3];
+
+    phase("ring alias: 16-line frames, C 5 and B 2.5 line times ahead of A");
+    timed_bring_up(800, 160, 16, 0, 3'b111);
+    for (int p = 0; p < 3; p++)
+      allow_black[p] = 1'b1;
+    line_ns = panel_line_ns(0);
+    start = $realtime + 2000.0;
+    timed_start = '{start + 5.0 * line_ns, start + 2.5 * line_ns, start};
+    timed_order = '{2, 1, 0};
+    timed_stream(line_ns, FIRST, 3, 16, 23);
+    timed_drain(line_ns, 2);
+
+    // the case this run needs
+    spi_read(REG_FRAMELOCK, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("ring alias: FRAMELOCK_STATUS 0x%08h, panel A not flagged, so its frames never went stale", value));
+    read_counter(panel_reg(0, P_DROPPED), dropped);
+    if (dropped == 0)
+      fail("ring alias: panel A LINES_DROPPED reads 0, lines of the frame behind the standing read position were expected to drop");
+
+    // every line shown with DE high is whole
+    for (int p = 0; p < 3; p++)
+      torn[p] = torn_rows(p);
+    if (torn[0] + torn[1] + torn[2] != 0)
+      fail($sformatf("ring alias: %0d/%0d/%0d lines shown torn on panels A/B/C, expected 0", torn[0], torn[1], torn[2]));
+    whole = whole_rows(0, FIRST + 1, 1);
+    if (whole == 0)
+      fail("ring alias: panel A showed no whole line of source frame 1, expected its lines 0 to 4");
+    $display("ring alias: panel A LINES_DROPPED %0d, %0d whole lines of source frame 1 shown", dropped, whole);
+    check_black_counters();
+  endtask
+
+  // TAG ALIAS
+  // V_ACTIVE 2 moves the tag offset by 2 a frame, so line 1 of frames 0 and 4 share slot 1 and, with
+  // a 2-bit frame_id, the same frame_id. Frame 2's line 1 takes ring word 512 after frame 0's, so a
+  // stale match shows frame 2's pixels.
+  task automatic test_tag_alias();
+    localparam int FIRST = 6000;
+    real line_ns;
+    int  found;
+    int  value;
+    shown_row_entry entry;
+
+    phase("tag alias: panel A alone, V_ACTIVE 2, line 1 of frame 4 not sent");
+    timed_bring_up(1024, 60, 2, 0, 3'b001);
+    line_ns = panel_line_ns(0);
+    vc_on = '{1, 0, 0};
+    timed_start = '{$realtime + 2000.0, 0.0, 0.0};
+    inject_kind[line_key(0, FIRST + 4, 1)] = K_SKIP;
+    timed_stream(line_ns, FIRST, 6, 2, 4);
+    timed_drain(line_ns, 4);
+
+    expect_frame_count(6, "tag alias");
+    // only panel A runs, so its rows follow one another in the queue
+    found = 0;
+    foreach (shown_rows[i]) begin
+      if (shown_rows[i].panel != 0 || shown_rows[i].frame != FIRST + 4 || shown_rows[i].line != 0)
+        continue;
+      found = 1;
+      if (i + 1 >= shown_rows.size() || shown_rows[i + 1].frame_index != shown_rows[i].frame_index) begin
+        fail("tag alias: panel A frame showing source frame 4 ended after row 0, expected a black row 1");
+        continue;
+      end
+      entry = shown_rows[i + 1];
+      if (entry.frame >= 0)
+        fail($sformatf("tag alias: panel A row %0d after frame 4 line 0 shows frame %0d line %0d with DE high, expected black",
+                       entry.row, entry.frame - FIRST, entry.line));
+      else if (entry.frame == -2)
+        fail($sformatf("tag alias: panel A row %0d after frame 4 line 0 shows pixels sent nowhere, expected black", entry.row));
+    end
+    if (found == 0)
+      fail("tag alias: panel A never showed line 0 of source frame 4");
+    read_counter(panel_reg(0, P_BLACK), value);
+    if (value != 1)
+      fail($sformatf("tag alias: panel A LINES_BLACK reads %0d, expected 1", value));
+    read_counter(panel_reg(0, P_UNDERRUNS), value);
+    if (value != 1)
+      fail($sformatf("tag alias: panel A UNDERRUNS reads %0d, expected 1", value));
+    expect_counter(panel_reg(0, P_DROPPED), 0, 0, "tag alias: panel A LINES_DROPPED");
+    check_black_counters();
+  endtask
+
+  // SHORT FRAMES
+  // With one active line, line 0 is both the first and the last line of every frame. With four lines
+  // or fewer no line number reaches LINES, so only the last line can end a round for a silent source.
+  task automatic test_short_frames();
+    localparam int FIRST = 7000;
+    logic [31:0] value;
+    real line_ns;
+    int  shown;
+    int  first;
+    string what;
+
+    phase("short frames: V_ACTIVE 1, five source frames");
+    timed_bring_up(512, 40, 1, 1, 3'b111);
+    line_ns = panel_line_ns(0);
+    timed_start = '{$realtime + 2000.0, $realtime + 2000.0, $realtime + 2000.0};
+    timed_stream(line_ns, FIRST, 5, 1, 4);
+    timed_drain(line_ns, 4);
+    expect_frame_count(5, "short frames, V_ACTIVE 1");
+    for (int p = 0; p < 3; p++) begin
+      shown = whole_rows(p, FIRST, 5);
+      if (shown != 5)
+        fail($sformatf("short frames, V_ACTIVE 1: panel %s showed %0d of the 5 source lines, expected 5",
+                       panel_name[p], shown));
+    end
+    check_black_counters();
+
+    for (int v = 2; v <= 4; v++) begin
+      what = $sformatf("short frames, V_ACTIVE %0d, source B silent from frame 2", v);
+      phase(what);
+      first = FIRST + 100 * v;
+      timed_bring_up(512, 40, v, 1, 3'b111);
+      allow_black[1] = 1'b1;
+      for (int f = 2; f < 6; f++)
+        for (int line = 0; line < v; line++)
+          inject_kind[line_key(1, first + f, line)] = K_SKIP;
+      line_ns = panel_line_ns(0);
+      timed_start = '{$realtime + 2000.0, $realtime + 2000.0, $realtime + 2000.0};
+      timed_stream(line_ns, first, 6, v, v + 3);
+      timed_drain(line_ns, v + 3);
+
+      expect_frame_count(6, what);
+      spi_read(REG_FRAMELOCK, value);
+      if (value[2:0] !== 3'b010)
+        fail($sformatf("%s: FRAMELOCK_STATUS 0x%08h, SKEW_FAULT expected 010 (panel B alone flagged)", what, value));
+      for (int p = 0; p < 3; p += 2) begin
+        shown = whole_rows(p, first, 6);
+        if (shown != 6 * v)
+          fail($sformatf("%s: panel %s showed %0d of the %0d source lines, expected all", what, panel_name[p],
+                         shown, 6 * v));
+      end
+      check_black_counters();
+    end
+  endtask
+
+  // A second run may follow the first in the same simulation (+then=NAME).
+  string then_name = "";
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "resets":        test_resets();
+      "reset_min":     test_reset_min();
+      "link_errors":   test_link_errors();
+      "skew3":         test_skew3();
+      "skew_beyond":   test_skew_beyond();
+      "loop":          test_loop();
+      "spi":           test_spi();
+      "mbist":         test_mbist();
+      "second_review": test_second_review();
+      "clocks":        test_clocks();
+      "refused":       test_refused();
+      "ring_alias":    test_ring_alias();
+      "tag_alias":     test_tag_alias();
+      "short_frames":  test_short_frames();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // RUN
   initial begin
     rst_n = 1'b0;
@@ -1506,22 +1772,16 @@
     end
     #(1.0);
     $display("test %s, seed %0d, clk %0.3f ns, link data delay %0.2f ns", test_name, seed, clk_period, link_delay);
-    case (test_name)
-      "workload":      test_workload();
-      "resets":        test_resets();
-      "reset_min":     test_reset_min();
-      "link_errors":   test_link_errors();
-      "skew3":         test_skew3();
-      "skew_beyond":   test_skew_beyond();
-      "loop":          test_loop();
-      "spi":           test_spi();
-      "mbist":         test_mbist();
-      "second_review": test_second_review();
-      "clocks":        test_clocks();
-      "refused":       test_refused();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
-    monitor_report();
+    // one call site, so the simulator builds every test once
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        if (!$value$plusargs("then=%s", then_name))
+          break;
+        phase($sformatf("test %s", then_name));
+      end
+      run_test((k == 0) ? test_name : then_name);
+      monitor_report();
+    end
     if (miso_driven > 0)
       $display("spi_miso seen driven with spi_cs_n high at %0d checks", miso_driven);
     finished = 1;
