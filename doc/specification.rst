@@ -275,7 +275,10 @@ distance even when the reader stands still for a whole frame and the source writ
 ring ahead of it. A line that would overlap words the reader has not read is therefore always
 dropped, as long as the writer stays less than 2^24 - 2,048 words ahead of r or behind it. A dropped line still counts for the
 new-frame detection (``frame_base``, ``frame_id``, ``tag_offset``, ``frame_start`` and ``last_line``).
-A line whose frame start fires a vsync is checked against r before that vsync.
+A line whose frame start fires a vsync is checked against r before that vsync. From LINK_RESET until
+the next vsync r has no tie to the restarted writer, so a line of a frame that began with line 0 since
+the LINK_RESET is checked against that frame's base instead, where the vsync it fires puts the reader.
+Every other line is checked against r.
 
 Tags
 ----
