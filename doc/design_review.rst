@@ -400,7 +400,8 @@ soft resets included, and its findings in the flow and documents are DR-44 to DR
 sign-off then failed on four items whose causes in the flow are DR-50 to DR-52, and its own
 clock-slew check on every tree pin on the one of DR-53. Run gate4's sign-off, with those fixed,
 failed on the items of DR-54 to DR-57, and run gate5's, with the repeater chains measured twice,
-also on the one of DR-58.
+also on the one of DR-58. Release 2.0 was then driven at its pins against the interface and the
+specification, which found DR-59 to DR-64.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +566,9 @@ also on the one of DR-58.
        one net behind ``_46144_`` read 324.9 fF (limit 300) and 4.15 ns, and took four SRAM read
        paths to -1.262 ns of setup.
      - medium
-     - Open, not traced yet.
+     - Fixed in the flow: the ECO route extracts the routed chip after its last route and upsizes,
+       in place, the driver of each net over its slew or load limit at the slow corner, and the
+       router mends those pins in the same session.
      - sign-off electrical and slack checks
    * - DR-57
      - In shift, the forwarded-clock register of port A is clocked 1.304 ns after the mean of the
@@ -582,3 +585,51 @@ also on the one of DR-58.
      - low
      - Open, not traced yet.
      - own floorplan check
+   * - DR-59
+     - After LINK_RESET the readers kept their latched frame and slot while the writers restarted
+       at frame_id 0 and base 0. A new line's tag matched the old latch and was read from the old
+       base, the first line after the reset marked the latched frame as begun so that the next
+       vsync took the fresh frame for a stale one, and LINK_RESET cleared the stale flag so that a
+       stale frame's black lines advanced the read position.
+     - high
+     - Fixed. From LINK_RESET to the next vsync a reader matches no tag and marks no frame as
+       begun, and keeps its stale flag. A frame that the writer began with line 0 since the
+       LINK_RESET is space-checked against its own base until that vsync, since the read position
+       has no tie to the restarted writer.
+     - ``test=resets`` followed by ``link_reset_reader`` (cases a, b and c)
+   * - DR-60
+     - The link capture's control bits reset low, so the first FIFO entry after LINK_RESET read as
+       idle although no idle entry was on the pins, and the parser framed a payload entry of the
+       packet in progress as a header.
+     - high
+     - Fixed. The control captures reset high, so the parser waits for an idle entry from the
+       pins. ``test=link_errors`` expects the exact HEADER_ERRORS count.
+     - ``test=link_errors`` followed by ``link_reset_packet``
+   * - DR-61
+     - The space check took the distance between a line and the read position modulo 4,096. A
+       reader that stood still for a stale frame while the source wrote more than 4,096 words of
+       that frame accepted a line by alias and let it overwrite the frame's first lines, which
+       were then shown torn.
+     - high
+     - Fixed. Ring positions carry 24 bits, so the check sees the true distance. The model's skew
+       runs beyond the skew limit now drop every line that does not fit.
+     - ``test=skew_beyond`` followed by ``ring_alias``, model selftest
+   * - DR-62
+     - With a 2-bit frame_id and tag offsets advancing by V_ACTIVE modulo 8, line n of frames k
+       and k+4 share a slot and a frame_id whenever 4 x V_ACTIVE is a multiple of 8. A lost line
+       then matched frame k's tag and showed words that a later frame had overwritten.
+     - medium
+     - Fixed. A frame start invalidates every tag that holds the new frame's frame_id.
+     - ``test=clocks`` followed by ``tag_alias``
+   * - DR-63
+     - With V_ACTIVE 1 no header started a new frame after the first, since its line number was
+       never below the previous one.
+     - medium
+     - Fixed. Every header of line 0 starts a new frame.
+     - ``test=second_review`` followed by ``short_frames``
+   * - DR-64
+     - The framelock timeout needed a header with line number LINES or above, which a frame of
+       LINES lines or fewer never gives, so one absent source stopped every panel.
+     - medium
+     - Fixed. In such a frame the leader's last line fires the timeout.
+     - ``test=second_review`` followed by ``short_frames``
