@@ -1719,10 +1719,54 @@
                      seen, expected));
   endtask
 
+  // Case d. PANEL_RESET after a shown frame clears the reader's begun and stale flags with the latch,
+  // so the writer's first frame after the release, frame_id 0 like the cleared latch, is shown in
+  // full and not taken for a repeat of the frame shown before the reset.
+  task automatic reader_panel_reset();
+    real first_vsync;
+    real second_vsync;
+    real line_ns;
+    real start;
+    int  serial;
+    int  black_before;
+    int  black_after;
+    int  shown_before;
+
+    phase("link_reset_reader d: the first frame after PANEL_RESET");
+    reader_prelude(800, first_vsync);
+    reader_second_vsync(802, first_vsync, second_vsync);
+    line_ns = prelude_line_ns();
+    for (int n = 1; n < 12; n++)
+      send_line_at(second_vsync + real'(n) * line_ns, 1, 802, n, serial);
+    wait_until(second_vsync + 14.0 * line_ns);
+
+    write_control(1'b0, 3'b111);
+    monitor_hold(1);
+    write_control(1'b0, 3'b101);
+    monitor_release(1, 0);
+    read_counter(panel_reg(1, P_BLACK), black_before);
+    shown_before = lines_shown[1];
+
+    start = $realtime + 2000.0;
+    for (int n = 0; n < 12; n++)
+      send_line_at(start + real'(n) * line_ns, 1, 804, n, serial);
+    wait_until(start + 14.0 * line_ns);
+    read_counter(panel_reg(1, P_BLACK), black_after);
+    $display("link_reset_reader d: panel B showed %0d of 12 lines after PANEL_RESET, LINES_BLACK %0d before and %0d after",
+             lines_shown[1] - shown_before, black_before, black_after);
+    if (black_after != black_before)
+      fail($sformatf("link_reset_reader d: LINES_BLACK of panel B rose by %0d over the first frame after PANEL_RESET, expected 0",
+                     black_after - black_before));
+    if (lines_shown[1] - shown_before != 12)
+      fail($sformatf("link_reset_reader d: panel B showed %0d of the 12 lines of the first frame after PANEL_RESET, expected 12",
+                     lines_shown[1] - shown_before));
+  endtask
+
   task automatic test_link_reset_reader();
     reader_latched_frame();
     reader_fresh_frame();
     reader_position_probe();
+    reader_panel_reset();
   endtask
 
   // LINK_RESET RELEASED IN MID-PACKET
