@@ -9,6 +9,79 @@
 # it again with the new short net. Returns the names of the nets to route.
 # On run gate4's ECO database, read back in a session of its own, both pins got
 # their buffer (sg13g2_buf_8 and buf_4) and the placement stayed legal.
+# FREE SPOT BESIDE A CELL
+# The nearest place, in the cell's row or up to three rows above or below it
+# and within 96 um along the row, where a cell of the given master fits between
+# placed cells, decap and fill cells counted as free. The decap and fill cells
+# under it are removed. Returns {x y row}, or nothing.
+proc free_spot { inst master } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set width [$master getWidth]
+  set rows {}
+  foreach candidate [$block getRows] {
+    set rbox [$candidate getBBox]
+    set distance [expr { abs([$rbox yMin] - [$box yMin]) / $height }]
+    if { $distance <= 3 && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax] } {
+      lappend rows [list $distance $candidate]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set rbox [$row getBBox]
+    set y0 [$rbox yMin]
+    set y1 [$rbox yMax]
+    set site [[$row getSite] getWidth]
+    set rx0 [$rbox xMin]
+    set rx1 [$rbox xMax]
+    set blocked {}
+    set free_cells {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 || [$obox xMax] < [$box xMin] - 100000 || [$obox xMin] > [$box xMax] + 100000 } {
+        continue
+      }
+      if { [regexp {^sg13g2_(decap|fill)_} [[$other getMaster] getName]] } {
+        lappend free_cells $other
+      } else {
+        lappend blocked [list [$obox xMin] [$obox xMax]]
+      }
+    }
+    set best ""
+    set first_right [expr { $rx0 + (([$box xMax] - $rx0 + $site - 1) / $site) * $site }]
+    set first_left [expr { $rx0 + (([$box xMin] - $width - $rx0) / $site) * $site }]
+    for { set step 0 } { $step < 200 && $best eq "" } { incr step } {
+      foreach x [list [expr { $first_right + $step * $site }] [expr { $first_left - $step * $site }]] {
+        if { $x < $rx0 || $x + $width > $rx1 } {
+          continue
+        }
+        set clear 1
+        foreach span $blocked {
+          if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
+            set clear 0
+            break
+          }
+        }
+        if { $clear } {
+          set best $x
+          break
+        }
+      }
+    }
+    if { $best ne "" } {
+      foreach other $free_cells {
+        set obox [$other getBBox]
+        if { [$obox xMax] > $best && [$obox xMin] < $best + $width } {
+          odb::dbInst_destroy $other
+        }
+      }
+      return [list $best $y0 $row]
+    }
+  }
+  return {}
+}
+
 proc buffer_antenna_gates { gates areas } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -41,70 +114,12 @@ proc buffer_antenna_gates { gates areas } {
       utl::warn FLW 937 "No antenna buffer for $inst_name/$pin_name (ratio [format %.2f $factor] times its limit)."
       continue
     }
-    # Nearest free run in the pin's row that holds the buffer.
-    set box [$inst getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set width [$buffer_master getWidth]
-    set row ""
-    foreach candidate [$block getRows] {
-      set rbox [$candidate getBBox]
-      if { [$rbox yMin] == $y0 && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax] } {
-        set row $candidate
-      }
-    }
-    if { $row == "" } {
-      utl::warn FLW 937 "No row under $inst_name."
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    set rx0 [[$row getBBox] xMin]
-    set rx1 [[$row getBBox] xMax]
-    set blocked {}
-    set free_cells {}
-    foreach other [$block getInsts] {
-      set obox [$other getBBox]
-      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 || [$obox xMax] < [$box xMin] - 150000 || [$obox xMin] > [$box xMax] + 150000 } {
-        continue
-      }
-      if { [regexp {^sg13g2_(decap|fill)_} [[$other getMaster] getName]] } {
-        lappend free_cells $other
-      } else {
-        lappend blocked [list [$obox xMin] [$obox xMax]]
-      }
-    }
-    set best ""
-    set first_right [expr { $rx0 + (([$box xMax] - $rx0 + $site - 1) / $site) * $site }]
-    set first_left [expr { $rx0 + (([$box xMin] - $width - $rx0) / $site) * $site }]
-    for { set step 0 } { $step < 200 && $best eq "" } { incr step } {
-      foreach x [list [expr { $first_right + $step * $site }] [expr { $first_left - $step * $site }]] {
-        if { $x < $rx0 || $x + $width > $rx1 } {
-          continue
-        }
-        set clear 1
-        foreach span $blocked {
-          if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
-            set clear 0
-            break
-          }
-        }
-        if { $clear } {
-          set best [list $x]
-          break
-        }
-      }
-    }
-    if { $best eq "" } {
+    set spot [free_spot $inst $buffer_master]
+    if { [llength $spot] == 0 } {
       utl::warn FLW 937 "No room for an antenna buffer at $inst_name."
       continue
     }
-    set x [lindex $best 0]
-    foreach other $free_cells {
-      set obox [$other getBBox]
-      if { [$obox xMax] > $x && [$obox xMin] < $x + $width } {
-        odb::dbInst_destroy $other
-      }
-    }
+    lassign $spot x y0 row
     set buffer [odb::dbInst_create $block $buffer_master "antenna_buffer_$index"]
     set short [odb::dbNet_create $block "antenna_buffered_$index"]
     $buffer setOrient [$row getOrient]

@@ -243,14 +243,48 @@ if { $violations > 0 } {
     log_cmd detailed_route {*}$route_args
   }
 }
+# DRIVER BUFFER
+# A driver with no stronger size of its kind gets a sg13g2_buf_4 beside it,
+# which takes over the net and its loads, so the driver sees only the short net
+# to the buffer. Returns the buffer's name, or nothing where the row is full.
+proc buffer_driver { driver net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set index 0
+  while { [$block findInst "slew_buffer_$index"] != "NULL" } {
+    incr index
+  }
+  set spot [free_spot $driver $master]
+  if { [llength $spot] == 0 } {
+    return ""
+  }
+  lassign $spot x y row
+  set buffer [odb::dbInst_create $block $master "slew_buffer_$index"]
+  set short [odb::dbNet_create $block "slew_buffered_$index"]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [$net getFirstOutput]
+  $output disconnect
+  $output connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [$buffer getName]
+}
+
 # SLEW AND LOAD ON THE FINAL WIRES
 # The passes of eco.tcl judge slew and load before this route, which can lay a
 # net out much longer: in run gate5 a sg13g2_a21oi_1 came to drive 324.9 fF
 # (limit 300) at 4.15 ns of slew, which took four SRAM read paths to -1.262 ns.
 # The routed chip is therefore extracted here, and the driver of each net over
 # its slew or load limit at the slow corner is upsized in place, up to four
-# times its drive, before the router mends its pins. Pads and macros keep
-# their drivers, and what is left is reported.
+# times its drive, or buffered where its kind has no stronger size (in run gate6
+# one sg13g2_a22oi_1 read 2.75 ns), before the router mends its pins. Pads and
+# macros keep their drivers, and what is left is reported.
+source $::env(PROJECT_FLOW_DIR)/antenna_buffers.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_FLOW_DIR)/extract.tcl
@@ -265,6 +299,7 @@ with_output_to_variable violations { report_check_types -max_slew -max_capacitan
 puts $violations
 
 set upsized {}
+global_route -start_incremental
 foreach line [split $violations \n] {
   if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
     continue
@@ -295,14 +330,22 @@ foreach line [split $violations \n] {
     }
   }
   if { $target eq "" } {
-    utl::warn FLW 938 "No stronger cell for [$driver getName] ($master) on [$net getName]."
+    set buffer [buffer_driver $driver $net]
+    if { $buffer eq "" } {
+      utl::warn FLW 945 "No stronger cell and no room for a buffer at [$driver getName] ($master) on [$net getName]."
+    } else {
+      utl::info FLW 947 "$buffer after [$driver getName] ($master) on [$net getName]."
+      lappend upsized [$driver getName]
+    }
     continue
   }
   if { [place_wider $driver $target] } {
-    utl::info FLW 939 "[$driver getName] $master to $target for [$net getName]."
+    utl::info FLW 946 "[$driver getName] $master to $target for [$net getName]."
     lappend upsized [$driver getName]
   }
 }
+global_connect
+global_route -end_incremental
 if { [llength $upsized] > 0 } {
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
