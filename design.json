@@ -20,7 +20,7 @@
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=resets", "+test=reset_min",
                          "+test=link_errors +then=link_reset_packet", "+test=skew3",
-                         "+test=skew_beyond +then=ring_alias", "+test=loop", "+test=spi +then=link_reset_reader", "+test=mbist",
+                         "+test=skew_beyond +then=ring_alias", "+test=loop", "+test=spi +then=link_reset_reader", "+test=mbist +then=ring_alias_c",
                          "+test=second_review +then=short_frames", "+test=clocks +then=tag_alias",
                          "+test=refused"]},
   "spec": "doc/specification.rst",

@@ -1937,8 +1937,9 @@
   // stale and its read position stands at the base of that next frame while the source writes all
   // 16 lines (6,400 words) of it. Lines 5 and on overlap words not yet read and must be dropped.
   // Line 11 lies 4,400 words ahead, which a distance taken modulo 4,096 sees as 304.
-  task automatic test_ring_alias();
+  task automatic ring_alias_case(int lagging);
     localparam int FIRST = 5000;
+    string names = "ABC";
     logic [31:0] value;
     real line_ns;
     real start;
@@ -1946,35 +1947,54 @@
     int  whole;
     int  torn [3];
 
-    phase("ring alias: 16-line frames, C 5 and B 2.5 line times ahead of A");
     timed_bring_up(800, 160, 16, 0, 3'b111);
     for (int p = 0; p < 3; p++)
       allow_black[p] = 1'b1;
     line_ns = panel_line_ns(0);
     start = $realtime + 2000.0;
-    timed_start = '{start + 5.0 * line_ns, start + 2.5 * line_ns, start};
-    timed_order = '{2, 1, 0};
+    if (lagging == 0) begin
+      phase("ring alias: 16-line frames, C 5 and B 2.5 line times ahead of A");
+      timed_start = '{start + 5.0 * line_ns, start + 2.5 * line_ns, start};
+      timed_order = '{2, 1, 0};
+    end else begin
+      phase("ring alias: 16-line frames, A 5 and B 2.5 line times ahead of C");
+      timed_start = '{start, start + 2.5 * line_ns, start + 5.0 * line_ns};
+      timed_order = '{0, 1, 2};
+    end
     timed_stream(line_ns, FIRST, 3, 16, 23);
     timed_drain(line_ns, 2);
 
     // the case this run needs
     spi_read(REG_FRAMELOCK, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("ring alias: FRAMELOCK_STATUS 0x%08h, panel A not flagged, so its frames never went stale", value));
-    read_counter(panel_reg(0, P_DROPPED), dropped);
+    if (value[lagging] !== 1'b1)
+      fail($sformatf("ring alias: FRAMELOCK_STATUS 0x%08h, panel %s not flagged, so its frames never went stale",
+                     value, names.substr(lagging, lagging)));
+    read_counter(panel_reg(lagging, P_DROPPED), dropped);
     if (dropped == 0)
-      fail("ring alias: panel A LINES_DROPPED reads 0, lines of the frame behind the standing read position were expected to drop");
+      fail($sformatf("ring alias: panel %s LINES_DROPPED reads 0, lines of the frame behind the standing read position were expected to drop",
+                     names.substr(lagging, lagging)));
 
     // every line shown with DE high is whole
     for (int p = 0; p < 3; p++)
       torn[p] = torn_rows(p);
     if (torn[0] + torn[1] + torn[2] != 0)
       fail($sformatf("ring alias: %0d/%0d/%0d lines shown torn on panels A/B/C, expected 0", torn[0], torn[1], torn[2]));
-    whole = whole_rows(0, FIRST + 1, 1);
+    whole = whole_rows(lagging, FIRST + 1, 1);
     if (whole == 0)
-      fail("ring alias: panel A showed no whole line of source frame 1, expected its lines 0 to 4");
-    $display("ring alias: panel A LINES_DROPPED %0d, %0d whole lines of source frame 1 shown", dropped, whole);
+      fail($sformatf("ring alias: panel %s showed no whole line of source frame 1, expected its lines 0 to 4",
+                     names.substr(lagging, lagging)));
+    $display("ring alias: panel %s LINES_DROPPED %0d, %0d whole lines of source frame 1 shown",
+             names.substr(lagging, lagging), dropped, whole);
     check_black_counters();
+  endtask
+
+  task automatic test_ring_alias();
+    ring_alias_case(0);
+  endtask
+
+  // The same with panel C lagging, so that each end of the panel row goes stale in some run.
+  task automatic test_ring_alias_c();
+    ring_alias_case(2);
   endtask
 
   // TAG ALIAS
@@ -2099,6 +2119,7 @@
       "clocks":        test_clocks();
       "refused":       test_refused();
       "ring_alias":    test_ring_alias();
+      "ring_alias_c":  test_ring_alias_c();
       "tag_alias":     test_tag_alias();
       "short_frames":  test_short_frames();
       "link_reset_reader": test_link_reset_reader();
