@@ -275,6 +275,22 @@ proc buffer_driver { driver net } {
   return [$buffer getName]
 }
 
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 970 "The ECO left nets unrouted."
+}
+
+# FILL
+proc fill_and_write {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  report_design_area
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
+fill_and_write
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # SLEW AND LOAD ON THE FINAL WIRES
 # The passes of eco.tcl judge slew and load before this route, which can lay a
 # net out much longer: in run gate5 a sg13g2_a21oi_1 came to drive 324.9 fF
@@ -284,6 +300,9 @@ proc buffer_driver { driver net } {
 # times its drive, or buffered where its kind has no stronger size (in run gate6
 # one sg13g2_a22oi_1 read 2.75 ns), before the router mends its pins. Pads and
 # macros keep their drivers, and what is left is reported.
+# The extraction drops the router's minimum-area patches from the wires (run
+# gate7 wrote its database after it and lost 19,301 of them), so the database
+# is written above first and written again only when a driver changed.
 source $::env(PROJECT_FLOW_DIR)/antenna_buffers.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -297,7 +316,13 @@ puts "Slew and load on the routed wires, before"
 report_worst_slack -max -digits 3
 with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
 puts $violations
-
+if { [regexp {\(VIOLATED\)} $violations] } {
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 set upsized {}
 global_route -start_incremental
 foreach line [split $violations \n] {
@@ -349,22 +374,14 @@ global_route -end_incremental
 if { [llength $upsized] > 0 } {
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 970 "The ECO left nets unrouted."
+  }
+  fill_and_write
   read_extracted $::env(OBJECTS_DIR)/5_5_eco_route.spef slow
-  puts "Slew and load on the routed wires, after [llength $upsized] drivers were upsized"
+  puts "Slew and load on the routed wires, after [llength $upsized] drivers were changed"
   report_worst_slack -max -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-if { ![design_is_routed] } {
-  utl::error FLW 970 "The ECO left nets unrouted."
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-report_design_area
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
