@@ -401,7 +401,8 @@ sign-off then failed on four items whose causes in the flow are DR-50 to DR-52, 
 clock-slew check on every tree pin on the one of DR-53. Run gate4's sign-off, with those fixed,
 failed on the items of DR-54 to DR-57, and run gate5's, with the repeater chains measured twice,
 also on the one of DR-58. Release 2.0 was then driven at its pins against the interface and the
-specification, which found DR-59 to DR-64.
+specification, which found DR-59 to DR-64. Run gate7, the build with those repairs, failed on the
+items of DR-65 and DR-66 and on the port skew of DR-57.
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +634,20 @@ specification, which found DR-59 to DR-64.
      - medium
      - Fixed. In such a frame the leader's last line fires the timeout.
      - ``test=second_review`` followed by ``short_frames``
+   * - DR-65
+     - The global route stage's timing repair strung 90 sg13g2_buf_1 rebuffers, one an iteration,
+       onto the branch from port A's ``port_data[0]`` to the next scan input, while it failed to
+       mend the pa_data[0] port budget that the pad's delay bounds. Capture setup on that scan input
+       reads -5.881 ns at the slow corner (run gate7).
+     - high
+     - Open. Next: keep the port registers' output nets out of that repair, or remove the chains
+       after it.
+     - sign-off slack check; the setup goal
+   * - DR-66
+     - The ECO route's slew step extracts the routed chip, and the database was written after the
+       extraction, which drops the router's minimum-area patches: 19,301 Min_Area markers in the
+       router's check, with the kit's DRC clean (run gate7).
+     - high
+     - Fixed in the flow, not yet built: the database is written, with its fill, before that
+       extraction, and again only when a driver changed.
+     - sign-off routing check

@@ -69,6 +69,16 @@ from empty build                                       (func)            (captur
 gate5, release 2.0        e56779e 48098f5 GDS and      -1.262   -4.999   +0.008        0        0 router, 98.0 mW
 from empty build                          sign-off     (func)   (func)   (shift, fast)          0 deck,
                                                                                                 1 antenna
+gate6, release 2.0        fca61d0 c2331a9 GDS and               -0.192        0        19,508    read against
+from empty build                          sign-off                       (shift, slow)          router,   a later tree
+                                                                                                2 deck
+gate7, release 2.0        2ee3e79 2ee3e79 global route -1.725            (flow SDC,    0                  44,473 cells
+from empty build                                       (pa_data          all corners)                     synthesised
+                                                       budget)
+gate7, release 2.0        2ee3e79 2ee3e79 GDS and      -5.881   -5.881   +0.039        0        19,301    99.0 mW
+from empty build                          sign-off     (capture (capture (func, fast)           router,   whole run
+                                                       SCD)     SCD)                            0 deck,
+                                                                                                0 antenna
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -112,6 +122,9 @@ Records:
 - ``gate4.rst``: runs gate3 (stopped after its ECO passes), gate4 (``make signoff`` from an empty
   build at a772f74, with sign-off and own checks) and gate5 (the same at e56779e), and
   the clock-slew experiments on gate3's placement between them.
+- ``gate7.rst``: runs gate6 and gate7 (``make signoff`` from empty builds with the repairs of
+  DR-59 to DR-64), gate7's sign-off lines, the minimum-area markers, the capture path behind a
+  rebuffer chain, the shift port skew and what was not run.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -144,4 +157,5 @@ Records:
 ``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0,
 ``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
 ``dhub_gate2_final.png`` run gate2's, ``dhub_gate4_final.png`` run gate4's and
-``dhub_gate5_final.png`` run gate5's, release 2.0's latest final database.
+``dhub_gate5_final.png`` run gate5's and ``dhub_gate7_final.png`` run gate7's, release 2.0's latest
+final database.

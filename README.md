@@ -7,24 +7,25 @@ each packet's header and CRC-16, and writes each virtual channel's lines into a 
 regenerates the panel's pixel cadence, and a framelock controller starts all three panels' frames on
 one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded clock at half the
 117.5 MHz core clock. An SPI register port, memory BIST over all twelve macros and scan test
-complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 40,212 cells after
-synthesis, ABC's buffers included. Release 2.0 clocks 3,823 of its 4,826 flops through 156 clock
-gates.
+complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 44,473 cells after
+synthesis, ABC's buffers included. Release 2.0 has 5,028 flops and 156 clock gates.
 
-![Routed chip of release 2.0, run gate5 at e56779e: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate5_final.png)
+![Routed chip of release 2.0, run gate7 at 2ee3e79: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate7_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
-recovers core power by clock gating. It is **not signed off yet**. Two builds from empty finished
-their sign-off (`runs/gate4.rst`). Run gate4 at a772f74 draws 95.2 mW at the workload against the
-goal of 107.5 mW (release 1.0: 113.7 mW), meets the setup goal (+0.057 ns) and the register clock
-slew, and fails on two antenna nets, nine pins over the slow corner's slew limit, hold at the slow
-corner in shift and capture, and the shift port skew of port A's forwarded-clock register. Run
-gate5 at e56779e, whose clock tree flow is the one on main, has no hold miss (+0.008 ns, the goal
-being +0.020), register clock slew 69.7 ps and 98.0 mW, and fails on one antenna net, one net of
-4.15 ns slew that takes four SRAM read paths to -1.262 ns of setup, and the same port skew
-(1.968 ns); `tb/pending` lists gate5's misses with their causes. The own clock-slew check on every
-tree pin fails in both (225.7 ps and 12 pins, 202.1 ps and 5 pins, against 260.5 ps and 52 in run
-gate2). Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section Releases).
+recovers core power by clock gating. It is **not signed off yet**. Its RTL carries the repairs
+found by driving it at its pins (design review DR-59 to DR-64): the reader after LINK_RESET, the
+link capture's reset, 24-bit ring positions for the space check, tags of the frame four back, frames
+of one line and the framelock timeout for frames of four lines or fewer. Run gate7 (`make signoff`
+from an empty build at 2ee3e79, `runs/gate7.rst`) is the layout of record. It meets setup in func
+and mbist (+0.090 ns), the hold goal (+0.039 ns), every slew and load limit, the antenna rule, DRC,
+LVS and the power goal (99.0 mW over the whole workload run), and fails on three items, each a row
+of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
+step caused by extracting before the database was written (the flow now writes it first,
+26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 90 repair buffers that the
+global route stage's timing repair strung on it; and the shift port skew, 1.328 ns at three scan
+chain ends. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+Releases).
 
 ## RTL freeze
 
@@ -37,31 +38,36 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures in this table come from run gate4: `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from an empty build at a772f74 (RTL 48098f5), recorded in `runs/gate4.rst`.
-Run gate5 built the flow of e56779e the same way beside it; its figures, which `runs/signoff.csv`
-holds, stand in the status paragraph above and in `runs/gate4.rst`, section Run gate5. The flow on
-main adds antenna buffers in the ECO route (6e32e77), not yet built. Release 1.1's figures are those of run eco1 and of its rebuild (section
-Releases). The goals on power, setup and hold stand in `signoff/dhub.toml`.
+Release 2.0's figures in this table come from run gate7: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from an empty build at 2ee3e79, whose sign-off read the bench and
+configuration of b5ee648 (same RTL, constraints and layout flow), recorded in `runs/gate7.rst`;
+`runs/signoff.csv` holds its figures. The peak-load figures come from the same make run's
+`signoff run signoff/dhub_peak.toml --only power,ir`, which judges power and IR drop over the
+workload run's window with the link at full rate and all three panels streaming. The flow on main
+adds, after run gate7 and not yet built, a buffer for a driver over its slew limit that has no
+stronger size (cada4ab) and the routed database written before the slew step's extraction
+(26ccd66). Release 1.1's figures are those of run eco1 and of its rebuild (section Releases). The
+goals on power, setup and hold stand in `signoff/dhub.toml`.
 
-| target | specification or goal | release 1.1 | release 2.0 (run gate4, a772f74) | status |
+| target | specification or goal | release 1.1 | release 2.0 (run gate7, 2ee3e79) | status |
 | --- | --- | --- | --- | --- |
-| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, `refused` among them); gate simulation 24 of 24 on the synthesised and final netlists, `test=mbist` included | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.4%; 28 of 30, 20 of 20 (survivors: port A's clock multiplexer select stuck at 0, the MBIST enable of DR-49) | met |
-| power at the workload | at most 107.5 mW, pads unchanged | 113.7 mW | 95.2 mW: core 22.9 mW (clock network 13.8, registers 6.4), pads 72.2 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.332 ns func and mbist, +0.057 ns capture (an SPI address register into the register file) | met |
-| hold | at least +0.020 ns | +0.020 ns | -0.140 ns in shift and -0.023 ns in capture at the slow corner, on paths from pads (DR-55); +0.011 ns in func at the fast corner | not met |
-| clock slew at register pins | 150 ps at typical | 97.2 ps | 123.3 ps | met |
-| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.304 ns at port A's forwarded-clock register (DR-57) | not met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 225.7 ps at a repeater input, 12 of 9,358 pins over, in every mode (run gate2: 260.5 ps, 52 pins) | not met |
-| electrical | slew, load and fanout limits | met | 9 pins over the slow corner's 2.507 ns, up to 2.999 ns (DR-56) | not met |
-| clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates over 3,823 flops (enable and SRAM read-path slacks: run gate2, `runs/gate2.rst`) | met |
-| equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass (4,737 registers), 15 of 15 crossings | met |
-| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | routing and DRC clean, LVS 23 of 23; 2 antenna nets (DR-54) | not met |
-| IR drop, current density | 1.6%; 56% of DCCURRENTDENSITY | 0.29%; 71.4% | 0.174%; 46.9% (Metal1) | met |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | pass: 224.9 um, 28.8% least tile, 16 chains shifted intact, no unknown output, floorplan checks | met |
+| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, five of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests); gate simulation 24 of 24 on the synthesised and final netlists | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.2%; 96.7% and 90.0% (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable; panel C's begun flag stuck, killed since by `ring_alias_c` at 1e71180) | met |
+| power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.0 mW: pads 72.2, clock network 16.8, registers 7.2, logic 2.5, macros 0.3 mW | met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.090 ns func and mbist; -5.881 ns in capture on one scan input behind 90 repair buffers (DR-65) | not met |
+| hold | at least +0.020 ns | +0.020 ns | +0.039 ns, func and mbist at the fast corner | met |
+| clock slew at register pins | 150 ps at typical | 97.2 ps | 66.9 ps | met |
+| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.328 ns at three scan chain ends (DR-57) | not met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | OWN_CLOCK_SLEW | OWN_CLOCK_SLEW_STATUS |
+| electrical | slew, load and fanout limits | met | no pin over in any mode or corner | met |
+| clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates (duty and savings: `runs/power_analysis.rst`) | met |
+| equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass, 15 of 15 crossings | met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | antenna 0, kit DRC 0, LVS 23 of 23; router check 19,301 Min_Area markers (DR-66) | not met |
+| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | PEAK_IR (whole run: 0.166% VDD, 0.123% VSS) | PEAK_IR_STATUS |
+| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | OWN_CD | OWN_CD_STATUS |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | OWN_REST | OWN_REST_STATUS |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
-| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | run on gate2's GDS only (`runs/extra_decks.rst`) | open |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate7 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
 
 ## Targets and results, release 1.0
