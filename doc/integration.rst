@@ -576,12 +576,10 @@ model written from the floorplan database of the current flow showed what the wr
 Known limits
 ============
 
-* Release 2.0 is not signed off yet. Its latest builds with a finished sign-off, runs gate4 (flow
-  a772f74) and gate5 (flow e56779e), draw 95.2 and 98.0 mW at the workload, 72.2 mW of it in the
-  pads, with 0.174% and 0.193% IR drop. Antenna nets, slew and load on a few nets after the ECO
-  stage's reroute, the hold goal, the shift port skew of port A's forwarded-clock register and,
-  in gate5, four SRAM read paths' setup are still open (``tb/pending``), so its hand-off views are
-  for planning only.
+* Release 2.0 is not signed off yet. Its latest build, run gate7 (2ee3e79), draws 99.0 mW over
+  the whole workload run, 72.2 mW of it in the pads, which is the basis of the release 2.0 power
+  goal. Minimum-area markers in the router's check, one capture-mode scan path and the shift port
+  skew are still open (``tb/pending``), so its hand-off views are for planning only.
 * The power, IR drop, current density and slack figures elsewhere in these notes come from run
   close3 (flow d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
   capture mode on the ``link_data`` inputs and +0.022 ns of hold at the fast corner (the MBIST read

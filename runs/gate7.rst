@@ -129,6 +129,58 @@ shift mode, worst ``fifo_word[84]`` of panel A's reader at 5.372 ns against a me
 Port A's forwarded-clock register, the worst register of runs gate4 and gate5, is no longer among
 them. Not traced further.
 
+Peak load and own checks
+------------------------
+
+``signoff run signoff/dhub_peak.toml --only power,ir`` (window 681,787 to 786,295 ns of the
+workload run, activity counted over it)::
+
+    PASS  power        5 of 5 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 805 s
+    figures: power_mw=129.57
+
+=============================== ====================== ======================
+figure                          whole workload run     peak-load window
+=============================== ====================== ======================
+power                           99.0 mW                129.6 mW
+of it in the pads               72.2 mW                101.9 mW
+core (clock, registers, logic,  26.8 mW                27.6 mW
+macros, leakage)
+IR drop VDD, VSS (limit 1.6%)   0.166%, 0.123%         0.170%, 0.126%
+=============================== ====================== ======================
+
+The own current-density check read the peak run's currents: worst Metal1 segment 39.5% of its
+bound (56% of DCCURRENTDENSITY), TopMetal1 10.4%, every other layer and cut at most 7.7%. Scan
+shift (16 chains intact), reset (RTL and netlist), spare reach (222.5 um) and decap share (27.49%
+least tile) pass. The clock-slew check on every tree pin fails at 153.7 ps at
+``clock_repeater_459/A`` at the typical corner, 2 pins over 150 ps, in every mode (gate5:
+202.1 ps, 5 pins). The floorplan check fails one item, ``chain 6 does not end on the pc_data[6]
+port register``: its trace follows buffers and delay cells up to 64 levels a hop, and the hop
+behind the 90 rebuffers above is deeper, while the scan-shift simulation shifts that chain intact.
+Its spare reach reads 237.6 um (gate5's 282.2 um of DR-58 is not repeated).
+
+New bench tests on release 2.0's RTL
+------------------------------------
+
+Each test of DR-59 to DR-64 was run on the RTL of ff671e2 before the repair and failed there, for
+example::
+
+    link_reset_reader a: panel A showed 680 pixels that are not black among 1482 between LINK_RESET and the next vsync, expected 0
+    link_reset_reader b: LINES_BLACK of panel B rose by 12 ... expected 0
+    link_reset_reader c: lines 1 to 11 after the frame read AAAAAADDDDD (D dropped, A accepted), expected DDDDDDDAAAA for r = 2,048
+    link_reset_packet: HEADER_ERRORS went from 0 to 1; FRAME_COUNT went from 0 to 1; panel A DE high in 1626 panel clocks, expected none
+    link_errors: HEADER_ERRORS reads 5, expected 4 to 4
+    ring alias: 3/0/0 lines shown torn on panels A/B/C, expected 0
+    tag alias: panel A row 1 after frame 4 line 0 shows frame 2 line 1 with DE high, expected black
+    short frames, V_ACTIVE 1: FRAME_COUNT reads 1, expected 5
+    short frames, V_ACTIVE 2, 3 and 4: FRAME_COUNT reads 2, expected 6; FRAMELOCK_STATUS 0x00070000, SKEW_FAULT expected 010
+
+Case d of ``link_reset_reader`` and ``ring_alias_c`` were added against two survivors of the
+mutant run (the reader's flags not cleared by PANEL_RESET, panel C's begun flag stuck); each fails
+on its mutant built by hand (12 black lines, 3 torn lines on panel C) and passes on the RTL. A
+third survivor, the reader's LINK_RESET flag without its asynchronous reset, is unobservable:
+CONTROL resets with PANEL_RESET set, whose synchronous clear takes priority.
+
 Run gate6
 =========
 

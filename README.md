@@ -19,12 +19,15 @@ link capture's reset, 24-bit ring positions for the space check, tags of the fra
 of one line and the framelock timeout for frames of four lines or fewer. Run gate7 (`make signoff`
 from an empty build at 2ee3e79, `runs/gate7.rst`) is the layout of record. It meets setup in func
 and mbist (+0.090 ns), the hold goal (+0.039 ns), every slew and load limit, the antenna rule, DRC,
-LVS and the power goal (99.0 mW over the whole workload run), and fails on three items, each a row
+LVS and the power goal (99.0 mW over the whole workload run), and fails on three sign-off items, each a row
 of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
 step caused by extracting before the database was written (the flow now writes it first,
 26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 90 repair buffers that the
 global route stage's timing repair strung on it; and the shift port skew, 1.328 ns at three scan
-chain ends. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+chain ends. At the peak load (129.6 mW, the link at full rate with all panels streaming) IR drop
+is 0.170% and the worst current density 39.5% of its bound. The own clock-slew check on every tree
+pin (153.7 ps at 2 pins) and the floorplan check's scan trace (behind the same repair buffers) fail.
+Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
 Releases).
 
 ## RTL freeze
@@ -58,14 +61,14 @@ goals on power, setup and hold stand in `signoff/dhub.toml`.
 | hold | at least +0.020 ns | +0.020 ns | +0.039 ns, func and mbist at the fast corner | met |
 | clock slew at register pins | 150 ps at typical | 97.2 ps | 66.9 ps | met |
 | port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.328 ns at three scan chain ends (DR-57) | not met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | OWN_CLOCK_SLEW | OWN_CLOCK_SLEW_STATUS |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 153.7 ps at a repeater input, 2 pins over, in every mode (gate5: 202.1 ps, 5 pins) | not met |
 | electrical | slew, load and fanout limits | met | no pin over in any mode or corner | met |
 | clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates (duty and savings: `runs/power_analysis.rst`) | met |
 | equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass, 15 of 15 crossings | met |
 | routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | antenna 0, kit DRC 0, LVS 23 of 23; router check 19,301 Min_Area markers (DR-66) | not met |
-| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | PEAK_IR (whole run: 0.166% VDD, 0.123% VSS) | PEAK_IR_STATUS |
-| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | OWN_CD | OWN_CD_STATUS |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | OWN_REST | OWN_REST_STATUS |
+| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.170% VDD (2.04 mV), 0.126% VSS at the peak load's 129.6 mW (pads 101.9 mW); whole run 0.166% VDD | met |
+| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 39.5% of that bound, every other layer at most 10.4% (TopMetal1), at the peak load's currents | met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 222.5 um (floorplan check's measure 237.6 um), decap 27.5% least tile, 16 chains shifted intact, no unknown output; the floorplan check fails its trace of chain 6, whose hop behind the 90 repair buffers of DR-65 is deeper than its 64 levels | not met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
 | extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate7 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
@@ -153,16 +156,17 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage is redone when its inputs' content changes |
-| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill with the Metal2 fill-spacing step, pad ring), the whole sign-off run and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check, clock slew on every tree pin); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill with the Metal2 fill-spacing step, pad ring), the whole sign-off run, the peak-load run of power and IR drop (`signoff/dhub_peak.toml`) and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check, clock slew on every tree pin); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
 | `make check-sram-clock` | the flow's check that no SRAM clock pin lies below a clock gate, on the clock-tree database; sign-off's fault `sram_clock_below_gate` plants one |
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
 From an empty build at 8 threads on this machine, with a second build sharing it, release 2.0's
-`make signoff` took 4 hours 29 minutes (run gate4): synthesis to global route 18 minutes, detailed
-routing 81 (its antenna rounds about 45 of them), the ECO passes and the ECO stage's full reroute
-94, fill and the GDS 9, sign-off 57 and the own checks about 10. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+`make signoff` took about 4 hours 40 minutes (run gate7): synthesis to the clock tree 10 minutes, global
+route 19, detailed routing 50 (no antenna rounds there), the ECO passes 10, the ECO stage's full
+reroute with its antenna rounds and slew step 100, final and GDS 11, sign-off 62, the peak-load run
+14 and the own checks about 5. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Releases
