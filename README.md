@@ -54,7 +54,7 @@ goals on power, setup and hold stand in `signoff/dhub.toml`.
 
 | target | specification or goal | release 1.1 | release 2.0 (run gate7, 2ee3e79) | status |
 | --- | --- | --- | --- | --- |
-| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, five of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests); gate simulation 24 of 24 on the synthesised and final netlists | met |
+| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, six of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests); gate simulation 24 of 24 on the synthesised and final netlists | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.2%; 96.7% and 90.0% (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable; panel C's begun flag stuck, killed since by `ring_alias_c` at 1e71180) | met |
 | power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.0 mW: pads 72.2, clock network 16.8, registers 7.2, logic 2.5, macros 0.3 mW | met |
 | core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.090 ns func and mbist; -5.881 ns in capture on one scan input behind 90 repair buffers (DR-65) | not met |
