@@ -635,7 +635,7 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
      - Fixed. In such a frame the leader's last line fires the timeout.
      - ``test=second_review`` followed by ``short_frames``
    * - DR-65
-     - The global route stage's timing repair strung 90 sg13g2_buf_1 rebuffers, one an iteration,
+     - The global route stage's timing repair strung 89 sg13g2_buf_1 rebuffers (13.38 ns)
        onto the branch from port A's ``port_data[0]`` to the next scan input, while it failed to
        mend the pa_data[0] port budget that the pad's delay bounds. Capture setup on that scan input
        reads -5.881 ns at the slow corner (run gate7).

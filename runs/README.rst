@@ -69,12 +69,14 @@ from empty build                                       (func)            (captur
 gate5, release 2.0        e56779e 48098f5 GDS and      -1.262   -4.999   +0.008        0        0 router, 98.0 mW
 from empty build                          sign-off     (func)   (func)   (shift, fast)          0 deck,
                                                                                                 1 antenna
-gate6, release 2.0        fca61d0 c2331a9 GDS and               -0.192        0        19,508    read against
+gate6, release 2.0        fca61d0 c2331a9 GDS and                        -0.192        0        19,508    read against
 from empty build                          sign-off                       (shift, slow)          router,   a later tree
                                                                                                 2 deck
-gate7, release 2.0        2ee3e79 2ee3e79 global route -1.725            (flow SDC,    0                  44,473 cells
-from empty build                                       (pa_data          all corners)                     synthesised
-                                                       budget)
+gate7, release 2.0        2ee3e79 2ee3e79 global route -1.725                          0                  44,473 cells
+from empty build                                       (pa_data                                           synthesised
+                                                       budget,
+                                                       flow
+                                                       SDC)
 gate7, release 2.0        2ee3e79 2ee3e79 GDS and      -5.881   -5.881   +0.039        0        19,301    99.0 mW
 from empty build                          sign-off     (capture (capture (func, fast)           router,   whole run
                                                        SCD)     SCD)                            0 deck,
@@ -125,6 +127,7 @@ Records:
 - ``gate7.rst``: runs gate6 and gate7 (``make signoff`` from empty builds with the repairs of
   DR-59 to DR-64), gate7's sign-off lines, the minimum-area markers, the capture path behind a
   rebuffer chain, the shift port skew and what was not run.
+- ``gate7_worst_paths.rst``: the worst setup and hold paths of run gate7's sign-off.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the

@@ -108,8 +108,9 @@ Capture setup on a scan branch
 ------------------------------
 
 The worst capture path runs from ``port_data[0]`` to the scan input of ``port_data[6]`` of port A
-through 90 ``rebuffer*`` sg13g2_buf_1 cells (8.3 ns of the 14 ns path at the slow corner). The
-global route stage's timing repair put them there, one an iteration for 122 iterations, while it
+through 89 ``rebuffer*`` sg13g2_buf_1 cells, 13.38 ns of its 19.03 ns arrival at the slow corner
+(``gate7_worst_paths.rst``). The global route stage's timing repair put them there, inserting 90
+buffers over 122 iterations, while it
 tried to mend the pa_data[0] port budget, which the pad's own delay bounds::
 
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.731 |      -73.7 |      -79.0 |    102 | pa_data[0]
@@ -156,7 +157,7 @@ least tile) pass. The clock-slew check on every tree pin fails at 153.7 ps at
 ``clock_repeater_459/A`` at the typical corner, 2 pins over 150 ps, in every mode (gate5:
 202.1 ps, 5 pins). The floorplan check fails one item, ``chain 6 does not end on the pc_data[6]
 port register``: its trace follows buffers and delay cells up to 64 levels a hop, and the hop
-behind the 90 rebuffers above is deeper, while the scan-shift simulation shifts that chain intact.
+behind the 89 rebuffers above is deeper, while the scan-shift simulation shifts that chain intact.
 Its spare reach reads 237.6 um (gate5's 282.2 um of DR-58 is not repeated).
 
 New bench tests on release 2.0's RTL

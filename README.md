@@ -22,7 +22,7 @@ and mbist (+0.090 ns), the hold goal (+0.039 ns), every slew and load limit, the
 LVS and the power goal (99.0 mW over the whole workload run), and fails on three sign-off items, each a row
 of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
 step caused by extracting before the database was written (the flow now writes it first,
-26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 90 repair buffers that the
+26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 89 repair buffers that the
 global route stage's timing repair strung on it; and the shift port skew, 1.328 ns at three scan
 chain ends. At the peak load (129.6 mW, the link at full rate with all panels streaming) IR drop
 is 0.170% and the worst current density 39.5% of its bound. The own clock-slew check on every tree
@@ -57,7 +57,7 @@ goals on power, setup and hold stand in `signoff/dhub.toml`.
 | function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, six of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests); gate simulation 24 of 24 on the synthesised and final netlists | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.2%; 96.7% and 90.0% (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable; panel C's begun flag stuck, killed since by `ring_alias_c` at 1e71180) | met |
 | power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.0 mW: pads 72.2, clock network 16.8, registers 7.2, logic 2.5, macros 0.3 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.090 ns func and mbist; -5.881 ns in capture on one scan input behind 90 repair buffers (DR-65) | not met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.090 ns func and mbist; -5.881 ns in capture on one scan input behind 89 repair buffers (DR-65, `runs/gate7_worst_paths.rst`) | not met |
 | hold | at least +0.020 ns | +0.020 ns | +0.039 ns, func and mbist at the fast corner | met |
 | clock slew at register pins | 150 ps at typical | 97.2 ps | 66.9 ps | met |
 | port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.328 ns at three scan chain ends (DR-57) | not met |
@@ -68,7 +68,7 @@ goals on power, setup and hold stand in `signoff/dhub.toml`.
 | routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | antenna 0, kit DRC 0, LVS 23 of 23; router check 19,301 Min_Area markers (DR-66) | not met |
 | IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.170% VDD (2.04 mV), 0.126% VSS at the peak load's 129.6 mW (pads 101.9 mW); whole run 0.166% VDD | met |
 | current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 39.5% of that bound, every other layer at most 10.4% (TopMetal1), at the peak load's currents | met |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 222.5 um (floorplan check's measure 237.6 um), decap 27.5% least tile, 16 chains shifted intact, no unknown output; the floorplan check fails its trace of chain 6, whose hop behind the 90 repair buffers of DR-65 is deeper than its 64 levels | not met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 222.5 um (floorplan check's measure 237.6 um), decap 27.5% least tile, 16 chains shifted intact, no unknown output; the floorplan check fails its trace of chain 6, whose hop behind the 89 repair buffers of DR-65 is deeper than its 64 levels | not met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
 | extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate7 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
