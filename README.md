@@ -19,8 +19,8 @@ link capture's reset, 24-bit ring positions for the space check, tags of the fra
 of one line and the framelock timeout for frames of four lines or fewer. Run gate7 (`make signoff`
 from an empty build at 2ee3e79, `runs/gate7.rst`) is the layout of record. It meets setup in func
 and mbist (+0.090 ns), the hold goal (+0.039 ns), every slew and load limit, the antenna rule, DRC,
-LVS and the power goal (99.0 mW over the whole workload run), and fails on three sign-off items, each a row
-of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
+LVS and the power goal (99.0 mW over the whole workload run), and fails on three sign-off items (the setup goal
+follows from the second), each a row of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
 step caused by extracting before the database was written (the flow now writes it first,
 26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 89 repair buffers that the
 global route stage's timing repair strung on it; and the shift port skew, 1.328 ns at three scan
