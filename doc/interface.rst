@@ -678,7 +678,7 @@ Colliding requests
        stays where it is.
    * - commit of line v and the reader's tag check for line v in one cycle
      - The line is shown or black. The order is free.
-   * - frame start of the last panel of a round and a timeout header in one cycle
+   * - frame start of the last panel of a round and the round's timeout in one cycle
      - One vsync fires, and the panel is not flagged.
    * - a panel released from PANEL_RESET in mid-frame
      - Its first frame start counts for the framelock only from line 0, so it does not open a round

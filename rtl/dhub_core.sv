@@ -182,6 +182,7 @@ module dhub_core (
   logic [2:0]       vsync_local;
   logic             vsync;
   logic [2:0]       panel_step;
+  logic [2:0]       pixel_tick;
   logic [2:0]       pix_de;
   logic [2:0][15:0] pix_data;
   logic [2:0]       ev_dropped;
@@ -230,6 +231,7 @@ module dhub_core (
       .vsync_local   (vsync_local[p]),
       .vsync         (vsync),
       .panel_step    (panel_step[p]),
+      .pixel_tick    (pixel_tick[p]),
       .pix_de        (pix_de[p]),
       .pix_data      (pix_data[p]),
       .mbist_active  (mbist_running),
@@ -266,6 +268,9 @@ module dhub_core (
     .header_pulse (line_start),
     .header_line  (line_number),
     .v_active     (v_active),
+    .h_active     (h_active),
+    .h_blank      (h_blank),
+    .pixel_tick   (pixel_tick),
     .vsync        (vsync),
     .skew_fault   (skew_fault),
     .last_set     (last_set),

@@ -11,6 +11,9 @@ module framelock #(
   input  logic [2:0]       header_pulse,   // header-valid line, before the space check
   input  logic [11:0]      header_line,
   input  logic [2:0][11:0] v_active,
+  input  logic [2:0][10:0] h_active,
+  input  logic [2:0][11:0] h_blank,
+  input  logic [2:0]       pixel_tick,     // one cycle per pixel tick of each panel
 
   output logic             vsync,          // one cycle, registered
   output logic [2:0]       skew_fault,     // one cycle per flagged panel
@@ -25,6 +28,8 @@ module framelock #(
   logic [2:0] near_top;                    // the last header's line number is below LINES
   logic [2:0] at_top;                      // the last header's line number is 0
   logic [2:0] joined;                      // a frame start seen since the panel's reset
+  logic [2:0] opener;                      // the panel whose frame start opened the round
+  logic [15:0] round_ticks;                // the opener's pixel ticks since the round opened
 
   // ROUND EVALUATION
   logic [2:0] starts;
@@ -35,6 +40,13 @@ module framelock #(
   logic       all_started;
   logic       timeout;
   logic       fire;
+  logic [2:0] first_start;
+  logic [2:0] short_frame;
+  logic [2:0][15:0] lines_ticks;
+  logic       timer_short;
+  logic [15:0] timer_limit;
+  logic       timer_tick;
+  logic       timer_expired;
 
   // A frame start counts only from a line below LINES. After its reset a panel's first frame start
   // counts only from line 0: a panel released mid-frame starts its writer's frame there, which must
@@ -44,16 +56,37 @@ module framelock #(
   assign set_now = active ? (round_set & live) : live;
   assign started_now = ((active ? started : 3'b000) | starts) & set_now;
 
-  // The leader has run LINES lines ahead of a panel that has not started, or has reached its
-  // last line in a frame of LINES lines or fewer. The header counts whether or not the line fits
-  // the ring, so lines too long to fit still end the round.
+  // The leader has run LINES lines ahead of a panel that has not started: a started panel's
+  // header of line LINES or above, or of line 0 (its next frame has begun). The header counts
+  // whether or not the line fits the ring, so lines too long to fit still end the round.
   for (genvar p = 0; p < 3; p++) begin : g_ahead
     assign leader_ahead[p] = started[p] && header_pulse[p]
-                             && ((header_line >= 12'(LINES)) || (header_line + 12'd1 == v_active[p]));
+                             && ((header_line >= 12'(LINES)) || (header_line == 12'd0));
   end
 
+  // A frame of LINES lines or fewer has no line LINES: there the round also ends once the panel
+  // that opened it has counted LINES line times, LINES x (H_ACTIVE + H_BLANK) pixel ticks.
+  assign first_start = starts & ~(starts - 3'd1);          // lowest panel, if several start at once
+  for (genvar p = 0; p < 3; p++) begin : g_short
+    assign short_frame[p] = v_active[p] <= 12'(LINES);
+    assign lines_ticks[p] = 16'(LINES) * (16'(h_active[p]) + 16'(h_blank[p]));
+  end
+  always_comb begin
+    timer_short = 1'b0;
+    timer_limit = '0;
+    timer_tick = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      if (opener[p]) begin
+        timer_short = short_frame[p] && set_now[p];
+        timer_limit = lines_ticks[p];
+        timer_tick = pixel_tick[p];
+      end
+    end
+  end
+  assign timer_expired = timer_short && (round_ticks >= timer_limit);
+
   assign all_started = (started_now == set_now) && (set_now != 3'b000);
-  assign timeout = active && ((leader_ahead & set_now) != 3'b000);
+  assign timeout = active && (((leader_ahead & set_now) != 3'b000) || timer_expired);
   assign fire = (active || open_round) && (all_started || timeout);
 
   // The writer signals a frame start one cycle after the header
@@ -86,6 +119,7 @@ module framelock #(
       vsync       <= 1'b0;
       skew_fault  <= '0;
       last_set    <= '0;
+      opener      <= '0;
     end else if (link_reset) begin
       active     <= 1'b0;
       round_set  <= '0;
@@ -109,6 +143,7 @@ module framelock #(
         round_set <= set_now;
         started   <= started_now;
         ignore    <= '0;
+        opener    <= first_start;
       end else if (active) begin
         round_set <= set_now;
         started   <= started_now;
@@ -122,8 +157,9 @@ module framelock #(
   end
 
   // FRAME COUNT
-  // The gate opens while a round is open or a frame start arrives, which covers every fire. The
-  // round decision itself is too deep for a gate enable, so the count still waits for fire.
+  // The gate opens while a round is open or a frame start arrives, which covers every fire, every
+  // round opening and every tick of the round timer. The round decision itself is too deep for a
+  // gate enable, so the count still waits for fire.
   logic count_clk;
 
   clock_gate u_count_gate (
@@ -136,8 +172,17 @@ module framelock #(
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (fire) begin
-      frame_count <= frame_count + 1'b1;
+      round_ticks <= '0;
+    end else begin
+      if (fire) begin
+        frame_count <= frame_count + 1'b1;
+      end
+      // The round timer restarts when a round opens and stops at its limit
+      if (open_round) begin
+        round_ticks <= '0;
+      end else if (active && timer_tick && (round_ticks != 16'hFFFF)) begin
+        round_ticks <= round_ticks + 16'd1;
+      end
     end
   end
 

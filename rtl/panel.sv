@@ -34,6 +34,7 @@ module panel #(
   input  logic        vsync,
   // port
   input  logic        panel_step,
+  output logic        pixel_tick,       // one clk cycle per pixel tick
   output logic        pix_de,
   output logic [15:0] pix_data,
   // MBIST
@@ -238,6 +239,8 @@ module panel #(
     .increment (increment_now),
     .tick      (tick)
   );
+
+  assign pixel_tick = panel_step && tick;
 
   // TIMING GENERATOR
   timing_gen u_timing (
