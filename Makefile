@@ -24,11 +24,11 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/pad_plan.tcl flow/pad_ring.tcl flow/tracks.
   flow/fastroute.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pdn.tcl flow/pdn_check.tcl flow/rows.tcl
 GLOBAL_PLACE_INPUTS = flow/place_post_global.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl
-PLACE_INPUTS = flow/place_repair.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl flow/link_window.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc
-GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/clock_layers.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
+PLACE_INPUTS = flow/place_repair.tcl flow/port_nets.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/port_nets.tcl flow/scan_heads.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl flow/link_window.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc
+GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/clock_layers.tcl flow/global_route_pre.tcl flow/port_nets.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+ECO_INPUTS = flow/eco.tcl flow/port_nets.tcl flow/extract.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py flow/fill_spacing.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
@@ -96,6 +96,7 @@ HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl PROJECT_DIR=$(CURDIR)
 PANEL_CLOCKS = pa_pclk pb_pclk pc_pclk pa_clk pb_clk pc_clk
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_heads.tcl RUN_LOG_NAME_STEM=4_1_scan_heads PROJECT_DIR=$(CURDIR) CORNERS=slow
 	$(HOLD) RUN_LOG_NAME_STEM=4_2_hold_func HOLD_MODE=func CORNERS="slow fast" HOLD_SKIP="$(PANEL_CLOCKS)"
 	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel_slow HOLD_MODE=func CORNERS=slow HOLD_SKIP="clk link_clk spi_sclk"
 	$(HOLD) RUN_LOG_NAME_STEM=4_3_hold_panel HOLD_MODE=func CORNERS=fast HOLD_SKIP="clk link_clk spi_sclk"

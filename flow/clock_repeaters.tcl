@@ -75,10 +75,13 @@ utl::info FLW 936 "$muxes clock multiplexers upsized to sg13g2_mux2_2."
 # REPEATERS ON LONG TREE NETS
 # The tree builder leaves upper nets that reach leaf buffers 600 to 1,300 um
 # from their driver, and the wire alone gave up to 250 ps of slew at those
-# inputs at the typical corner. Loads beyond 250 um are grouped (within 200 um
+# inputs at the typical corner. Loads beyond 225 um are grouped (within 200 um
 # of the farthest, eight at most) and driven through a chain of sg13g2_buf_16
 # whose last repeater stands at the group's centre and whose others are spaced
-# evenly on the way, so no wire of the chain runs more than 250 um. With 400
+# evenly on the way, so no wire of the chain runs more than 225 um. With 250 um
+# the final wires still gave two repeater inputs 153.7 ps at the typical corner
+# (run gate7, limit 150); a wire's own slew grows about with the square of its
+# length, so 225 um takes about a fifth off that part. With 400
 # and 300 um, and the last repeater short of the centre, the global route
 # estimate still gave 3 tree pins over 150 ps at the typical corner, up to
 # 179 ps (run gate3's placement). The positions are taken on a legal
@@ -97,7 +100,7 @@ proc repeat_far_loads { } {
   set block [ord::get_db_block]
   set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
   set beside_master [[ord::get_db] findMaster sg13g2_buf_8]
-  set far [ord::microns_to_dbu 250]
+  set far [ord::microns_to_dbu 225]
   set span [ord::microns_to_dbu 200]
   set repeaters $::clock_repeaters
   set long_nets {}

@@ -279,7 +279,10 @@ read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(PROJECT_FLOW_DIR)/port_nets.tcl
+hold_port_nets
 repair_timing_helper -setup
+release_port_nets
 
 # The SRAM inputs' slew limit at the typical corner lies below the slow one,
 # so slew is repaired again with the flow's margin.

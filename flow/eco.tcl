@@ -257,7 +257,10 @@ if { $::env(ECO_REPAIR) eq "resize" } {
   # a margin for the new wires and the neighbours that the router moves
   # around them, and the wires that the repair changes are estimated at twice
   # their RC (above).
+  source $::env(PROJECT_FLOW_DIR)/port_nets.tcl
+  hold_port_nets
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  release_port_nets
 } else {
   # The hold margin covers the new wires and the neighbours that the router
   # moves; with every net laid out afresh, hold moved by up to 0.08 ns on an

@@ -59,9 +59,13 @@ set ::env(SLEW_MARGIN) 50
 # Both corners are loaded here, so hold repair would see the panel clocks with
 # the slow corner's divider latency at the fast corner and add chains that no
 # single corner needs. Hold was repaired a corner at a time after the tree.
+# The nets from the port registers to the pads are held from it (port_nets.tcl).
+source $::env(PROJECT_FLOW_DIR)/port_nets.tcl
 if { [info commands ::repair_timing_both] eq "" } {
   rename ::repair_timing_helper ::repair_timing_both
   proc ::repair_timing_helper { args } {
+    ::hold_port_nets
     ::repair_timing_both -setup {*}$args
+    ::release_port_nets
   }
 }

@@ -4,7 +4,10 @@
 # legalised again. Clocks are still ideal, so hold repair here covers the
 # paths that need delay whatever the tree does (SRAM inputs, scan shift).
 estimate_parasitics -placement
+source $::env(PROJECT_FLOW_DIR)/port_nets.tcl
+hold_port_nets
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+release_port_nets
 repair_timing -hold -hold_margin $::env(PLACE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
