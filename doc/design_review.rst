@@ -632,7 +632,8 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
      - The framelock timeout needed a header with line number LINES or above, which a frame of
        LINES lines or fewer never gives, so one absent source stopped every panel.
      - medium
-     - Fixed. In such a frame the leader's last line fires the timeout.
+     - Fixed. In such a frame the round also ends after LINES line times of the panel that opened
+       it (DR-67).
      - ``test=second_review`` followed by ``short_frames``
    * - DR-65
      - The global route stage's timing repair strung 89 sg13g2_buf_1 rebuffers (13.38 ns)
@@ -651,3 +652,16 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
      - Fixed in the flow, not yet built: the database is written, with its fill, before that
        extraction, and again only when a driver changed.
      - sign-off routing check
+   * - DR-67
+     - The repair of DR-64 ended the round at the leader's last line, V_ACTIVE-1 line periods
+       after its line 0, so frames of V_ACTIVE lines, V_ACTIVE below LINES, absorbed only
+       V_ACTIVE-1 lines of source skew: at V_ACTIVE 2, panel C 1.34 line periods behind A was
+       flagged in every frame and two of its lines were shown black.
+     - high
+     - Fixed. Where the panel that opened the round has V_ACTIVE of LINES or less, the round ends
+       once that panel has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks, or
+       V_ACTIVE + V_BLANK line times where that is fewer, so that it ends a line before the
+       leader's next frame; the header of line LINES or above still ends it in longer frames. The
+       skew limit is LINES-1 lines in frames of every length.
+     - ``short_skew`` in the bench (see the run list), ``test=second_review`` followed by
+       ``short_frames``

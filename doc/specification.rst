@@ -518,18 +518,23 @@ lines with their line numbers, taken before the space check.
   live panels at that moment.
 * vsync fires when every panel of the set has started in this round.
 * vsync also fires (timeout) when the leader has run LINES lines ahead: when a started panel of the
-  set receives a header-valid line numbered LINES or above, or numbered 0 (its next frame has
-  begun), accepted or dropped; or, when the panel that opened the round has V_ACTIVE of LINES or
-  less and so sends no line LINES, once that panel has counted LINES line times, LINES x
-  (H_ACTIVE + H_BLANK) pixel ticks, since the round opened. The header counts even when the line
-  does not fit the ring, so the timeout also fires for lines too long to be held. The panels that
-  had not started are flagged (SKEW_FAULT per panel, sticky, interrupt), and their late frame start
-  before the next round is ignored.
+  set receives a header-valid line with number LINES or above, accepted or dropped; or, when the
+  panel that opened the round has V_ACTIVE of LINES or less and so sends no line LINES, once that
+  panel has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks since the round opened, or
+  V_ACTIVE + V_BLANK line times where that is fewer. The header counts even when the line does not
+  fit the ring, so the timeout also fires for lines too long to be held. The panels that had not
+  started are flagged (SKEW_FAULT per panel, sticky, interrupt), and their late frame start before
+  the next round is ignored.
 * Panels in reset are not in the set and ignore vsync.
 * FRAME_COUNT (16 bits) counts the vsyncs.
 
 The skew limit is therefore LINES-1 lines in frames of every length. The timeout also keeps the
-other panels running when one panel's source is absent.
+other panels running when one panel's source is absent. A panel's frame after a vsync lasts
+V_ACTIVE + V_BLANK + 1 lines, and its source's frame period must cover it, so the timeout ends the
+round at least a line before the leader's next frame begins. Only where V_ACTIVE + V_BLANK is below
+LINES does the round end sooner than LINES line times; V_ACTIVE + V_BLANK - 1 lines of skew are
+absorbed there, and in the shortest source frame such a panel allows, a larger skew cannot be told
+from a lead of the other source.
 
 vsync is registered in the framelock and then passes two equal register stages per panel, placed near
 each timing generator, so the three timing generators see it in the same cycle. An assertion in

@@ -268,6 +268,7 @@ module dhub_core (
     .header_pulse (line_start),
     .header_line  (line_number),
     .v_active     (v_active),
+    .v_blank      (v_blank),
     .h_active     (h_active),
     .h_blank      (h_blank),
     .pixel_tick   (pixel_tick),

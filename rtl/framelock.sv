@@ -11,6 +11,7 @@ module framelock #(
   input  logic [2:0]       header_pulse,   // header-valid line, before the space check
   input  logic [11:0]      header_line,
   input  logic [2:0][11:0] v_active,
+  input  logic [2:0][11:0] v_blank,
   input  logic [2:0][10:0] h_active,
   input  logic [2:0][11:0] h_blank,
   input  logic [2:0]       pixel_tick,     // one cycle per pixel tick of each panel
@@ -42,6 +43,10 @@ module framelock #(
   logic       fire;
   logic [2:0] first_start;
   logic [2:0] short_frame;
+  localparam int FW = $clog2(LINES + 1);
+  logic [2:0][12:0] frame_lines;
+  logic [2:0][FW-1:0] timer_lines;
+  logic [2:0][15:0] line_ticks;
   logic [2:0][15:0] lines_ticks;
   logic       timer_short;
   logic [15:0] timer_limit;
@@ -56,20 +61,24 @@ module framelock #(
   assign set_now = active ? (round_set & live) : live;
   assign started_now = ((active ? started : 3'b000) | starts) & set_now;
 
-  // The leader has run LINES lines ahead of a panel that has not started: a started panel's
-  // header of line LINES or above, or of line 0 (its next frame has begun). The header counts
+  // The leader has run LINES lines ahead of a panel that has not started. The header counts
   // whether or not the line fits the ring, so lines too long to fit still end the round.
   for (genvar p = 0; p < 3; p++) begin : g_ahead
-    assign leader_ahead[p] = started[p] && header_pulse[p]
-                             && ((header_line >= 12'(LINES)) || (header_line == 12'd0));
+    assign leader_ahead[p] = started[p] && header_pulse[p] && (header_line >= 12'(LINES));
   end
 
   // A frame of LINES lines or fewer has no line LINES: there the round also ends once the panel
-  // that opened it has counted LINES line times, LINES x (H_ACTIVE + H_BLANK) pixel ticks.
+  // that opened it has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks, or
+  // V_ACTIVE + V_BLANK line times where that is fewer. The panel's frame after a vsync lasts
+  // V_ACTIVE + V_BLANK + 1 lines, which its source's frame period must cover, so the round ends
+  // at least a line before the leader's next frame begins.
   assign first_start = starts & ~(starts - 3'd1);          // lowest panel, if several start at once
   for (genvar p = 0; p < 3; p++) begin : g_short
     assign short_frame[p] = v_active[p] <= 12'(LINES);
-    assign lines_ticks[p] = 16'(LINES) * (16'(h_active[p]) + 16'(h_blank[p]));
+    assign frame_lines[p] = 13'(v_active[p]) + 13'(v_blank[p]);
+    assign line_ticks[p] = 16'(h_active[p]) + 16'(h_blank[p]);
+    assign timer_lines[p] = (frame_lines[p] >= 13'(LINES)) ? FW'(LINES) : FW'(frame_lines[p]);
+    assign lines_ticks[p] = 16'(timer_lines[p]) * line_ticks[p];
   end
   always_comb begin
     timer_short = 1'b0;
