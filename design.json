@@ -21,8 +21,8 @@
             "plusargs": ["+test=workload", "+test=resets", "+test=reset_min",
                          "+test=link_errors +then=link_reset_packet", "+test=skew3",
                          "+test=skew_beyond +then=ring_alias", "+test=loop", "+test=spi +then=link_reset_reader", "+test=mbist +then=ring_alias_c",
-                         "+test=second_review +then=short_frames", "+test=clocks +then=tag_alias",
-                         "+test=refused"]},
+                         "+test=second_review +then=short_frames", "+test=clocks +then=short_skew",
+                         "+test=refused +then=tag_alias"]},
   "spec": "doc/specification.rst",
   "model": "model/dhub_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],

@@ -665,3 +665,11 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
        skew limit is LINES-1 lines in frames of every length.
      - ``short_skew`` in the bench (see the run list), ``test=second_review`` followed by
        ``short_frames``
+   * - DR-68
+     - The round timer counts the ticks of the panel that opened the round, and only while that
+       panel stays in the set. If that panel enters PANEL_RESET during a round of short frames
+       (V_ACTIVE of LINES or less everywhere) while another panel's source is silent, nothing ends
+       the round until that source returns. Found by reading the RTL; not simulated.
+     - low
+     - Open. Next: count the ticks of a started panel that is still in the set.
+     - none yet

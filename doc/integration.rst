@@ -587,7 +587,9 @@ Known limits
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
   load MISO with at most 9.5 pF, the load it is timed with.
 * Source frame skew up to 3 lines is absorbed at 800 pixels per line, in frames of every length
-  (specification, section Framelock and shared vsync). Longer lines absorb less, and
+  (specification, section Framelock and shared vsync). With frames of four lines or fewer on
+  every panel, putting the panel whose frame opened a round into PANEL_RESET while another source
+  is silent stops the shared vsync until that source returns (design review, DR-68). Longer lines absorb less, and
   above 804 pixels a panel drops lines at 3 lines of skew. Beyond the limit lines are dropped and
   FRAMELOCK_STATUS flags the late panel.
 * A DE-mode bridge that ends a line on DE low is not supported (section Panel bridge).

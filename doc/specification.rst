@@ -528,13 +528,13 @@ lines with their line numbers, taken before the space check.
 * Panels in reset are not in the set and ignore vsync.
 * FRAME_COUNT (16 bits) counts the vsyncs.
 
-The skew limit is therefore LINES-1 lines in frames of every length. The timeout also keeps the
-other panels running when one panel's source is absent. A panel's frame after a vsync lasts
-V_ACTIVE + V_BLANK + 1 lines, and its source's frame period must cover it, so the timeout ends the
-round at least a line before the leader's next frame begins. Only where V_ACTIVE + V_BLANK is below
-LINES does the round end sooner than LINES line times; V_ACTIVE + V_BLANK - 1 lines of skew are
-absorbed there, and in the shortest source frame such a panel allows, a larger skew cannot be told
-from a lead of the other source.
+The skew limit is therefore LINES-1 lines, whatever V_ACTIVE. The timeout also keeps the other
+panels running when one panel's source is absent. A panel's frame after a vsync lasts V_ACTIVE +
+V_BLANK + 1 lines, and its source's frame period must cover it, so the timeout ends the round at
+least a line before the leader's next frame begins. A panel programmed with V_ACTIVE + V_BLANK below
+LINES, whose source frames may then last LINES line times or less, ends the round after V_ACTIVE +
+V_BLANK line times and absorbs V_ACTIVE + V_BLANK - 1 lines; in such a frame a larger skew cannot be
+told from a lead of the other source.
 
 vsync is registered in the framelock and then passes two equal register stages per panel, placed near
 each timing generator, so the three timing generators see it in the same cycle. An assertion in

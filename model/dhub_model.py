@@ -272,13 +272,15 @@ class RegisterFile:
 
 # SKEW SIMULATION
 
-def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl):
+def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl, silent=None):
     """Header and commit times of every packet on one link, served round robin over the ready VCs."""
     slot = (wpl + 3) * LINK_PERIOD_NS
+    silent = silent or {}
     queues = []
-    for start in starts:
+    for vc, start in enumerate(starts):
+        sent = min(frames, silent.get(vc, frames))
         queues.append([(start + (frame * frame_lines + line) * line_period, line)
-                       for frame in range(frames) for line in range(v_active)])
+                       for frame in range(sent) for line in range(v_active)])
 
     schedule = []
     link_free = 0.0
@@ -304,6 +306,7 @@ def new_bank():
         "consumed": False, "stale": False, "sequence": 0, "output_lines": 0,
         "dropped": 0, "black": 0, "restarts": 0, "stale_frames": 0,
         "peak": 0, "need": 0, "loop": LoopControl(), "band": 0,
+        "source_frame": -1, "read_frame": -1, "shown": set(),
     }
 
 
@@ -331,8 +334,9 @@ def reader_position(bank, now, timing, lines):
 
 
 def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_active=480, v_blank=20,
-                  source_blank=22, frames=3, leading_blank=True, source_line_ns=None):
-    """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal."""
+                  source_blank=22, frames=3, leading_blank=True, source_line_ns=None, silent=None):
+    """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal.
+    silent maps a VC to the first frame that it does not send."""
     tick = PANEL_PERIOD_NS * (1 << 32) / NOMINAL_INC
     porch_ticks = h_active + h_blank if leading_blank else 0
     timing = {
@@ -346,7 +350,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
     starts = [skew_lines * line_period / 2] * 3
     starts[lead] = 0.0
     starts[lagging] = skew_lines * line_period
-    schedule = link_schedule(starts, line_period, v_active, v_active + source_blank, frames, wpl)
+    schedule = link_schedule(starts, line_period, v_active, v_active + source_blank, frames, wpl, silent)
 
     banks = [new_bank() for _ in range(3)]
     events = []
@@ -355,6 +359,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         heapq.heappush(events, (commit, 0, vc, "commit", line))
 
     round_active = False
+    round_serial = 0
     signalled = set()
     ignore = set()
     faults = set()
@@ -381,6 +386,7 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             bank["sequence"] += 1
             bank["vsync_time"] = now
             bank["read_id"] = bank["frame_id"]
+            bank["read_frame"] = bank["source_frame"]
             bank["read_offset"] = bank["tag_offset"]
             bank["line_good"] = {}
             bank["loop"].vsync()
@@ -388,8 +394,14 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
                 heapq.heappush(events, (now + timing["first"] + line * timing["line_time"], 2, index,
                                         "show", (bank["sequence"], line)))
 
+    def time_out(now):
+        missing = {0, 1, 2} - signalled
+        faults.update(missing)
+        ignore.update(missing)
+        fire_vsync(now)
+
     def frame_start(vc, line, now):
-        nonlocal round_active
+        nonlocal round_active, round_serial
         bank = banks[vc]
         first = not bank["joined"]
         bank["joined"] = True
@@ -400,8 +412,14 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             return
         if not round_active:
             round_active = True
+            round_serial += 1
             ignore.clear()
             signalled.clear()
+            # A frame of LINES lines or fewer sends no line LINES, so the round also ends after LINES
+            # line times of the panel that opened it, or V_ACTIVE + V_BLANK where that is fewer.
+            if v_active <= lines:
+                timer_lines = min(lines, v_active + v_blank)
+                heapq.heappush(events, (now + timer_lines * timing["line_time"], 1, vc, "timer", round_serial))
         signalled.add(vc)
         if signalled == {0, 1, 2}:
             fire_vsync(now)
@@ -412,17 +430,15 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
 
         if kind == "header":
             line = data
-            if round_active and vc in signalled and (line >= lines or line == v_active - 1):
-                missing = {0, 1, 2} - signalled
-                faults.update(missing)
-                ignore.update(missing)
-                fire_vsync(now)
+            if round_active and vc in signalled and line >= lines:
+                time_out(now)
             if not bank["started"] or line == 0 or line < bank["last_line"]:
                 if bank["started"]:
                     bank["frame_base"] = next_frame_base(bank["frame_base"], v_active, wpl, lines)
                     bank["frame_id"] = (bank["frame_id"] + 1) % 4
                     bank["tag_offset"] = (bank["tag_offset"] + v_active) % TAGS
                 bank["started"] = True
+                bank["source_frame"] += 1
                 # The tags of the frame four back carry the new frame_id.
                 bank["tags"] = [None if tag and tag[1] == bank["frame_id"] else tag for tag in bank["tags"]]
                 frame_start(vc, line, now)
@@ -450,6 +466,10 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             if line == v_active - 1:
                 bank["loop"].last_line_commit()
 
+        elif kind == "timer":
+            if round_active and data == round_serial:
+                time_out(now)
+
         elif kind == "show":
             sequence, line = data
             if sequence != bank["sequence"]:
@@ -459,7 +479,9 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             bank["consumed"] = True
             bank["line_good"][line] = good
             bank["output_lines"] += 1
-            if not good:
+            if good:
+                bank["shown"].add((bank["read_frame"], line))
+            else:
                 bank["black"] += 1
             # The sample comes before the line's first word is fetched.
             reader = bank["base"] if bank["stale"] else (bank["base"] + line * wpl) % modulus
@@ -671,6 +693,25 @@ def selftest():
     zero_skew = simulate_skew(0, 0, frames=2)
     expect("zero skew black lines", [bank["black"] for bank in zero_skew["banks"]], [0, 0, 0])
     expect("zero skew vsyncs", zero_skew["vsyncs"], 2)
+
+    # Frames of LINES lines or fewer absorb LINES-1 lines of skew too.
+    for lead, skew, v_active, v_blank, frames in ((0, 1.34, 2, 20, 4), (0, 2.36, 3, 1, 2), (2, 1.57, 2, 1, 2),
+                                                  (2, 1.71, 2, 1, 2), (2, 2.99, 2, 20, 3)):
+        result = simulate_skew(lead, skew, v_active=v_active, v_blank=v_blank, source_blank=v_blank + 3,
+                               frames=frames)
+        name = "V_ACTIVE %d, %s leading by %.2f lines" % (v_active, "AC"[lead // 2], skew)
+        expect(name + ", faults", result["faults"], [])
+        expect(name + ", vsyncs", result["vsyncs"], frames)
+        expect(name + ", lines shown", [len(bank["shown"]) for bank in result["banks"]], [frames * v_active] * 3)
+    result = simulate_skew(0, 4.2, v_active=2, source_blank=23, frames=3)
+    expect("V_ACTIVE 2, 4.2 lines of skew, faults", result["faults"], [2])
+
+    # With V_BLANK 0 the round timer stops at two line times, inside a source frame of three.
+    result = simulate_skew(0, 0, v_active=2, v_blank=0, source_blank=1, frames=5, silent={1: 2})
+    expect("silent source B, faults", result["faults"], [1])
+    expect("silent source B, vsyncs", result["vsyncs"], 5)
+    expect("silent source B, lines shown on A and C",
+           [len(result["banks"][vc]["shown"]) for vc in (0, 2)], [10, 10])
 
     expect("frame base carry", next_frame_base(0, 480, 400), 192000)
     expect("line position", line_position(192000, 2, 400), (192800, 193200))

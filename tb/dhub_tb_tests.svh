@@ -2101,6 +2101,104 @@
     end
   endtask
 
+  // SHORT FRAMES WITH SKEW
+  // In frames of LINES lines or fewer the source frame skew absorbed is still LINES-1 lines. No line
+  // number reaches LINES there, so the round ends once the panel that opened it has counted LINES
+  // line times, or V_ACTIVE + V_BLANK line times where that is fewer.
+  real skew_lead [3];
+
+  task automatic short_skew_case(string what, int first, int v, int vb, int frame_lines, int frames);
+    logic [31:0] value;
+    real line_ns;
+    real start;
+    int  shown;
+    int  dropped;
+
+    phase(what);
+    timed_bring_up(800, 160, v, vb, 3'b111);
+    line_ns = panel_line_ns(0);
+    start = $realtime + 2000.0;
+    for (int p = 0; p < 3; p++)
+      timed_start[p] = start + skew_lead[p] * line_ns;
+    if (skew_lead[2] < skew_lead[0])
+      timed_order = '{2, 1, 0};
+    timed_stream(line_ns, first, frames, v, frame_lines);
+    timed_drain(line_ns, 2);
+
+    spi_read(REG_FRAMELOCK, value);
+    if (value !== 32'h0007_0000)
+      fail($sformatf("%s: FRAMELOCK_STATUS 0x%08h, expected 0x00070000 (no SKEW_FAULT, all three in the last set)",
+                     what, value));
+    expect_frame_count(frames, what);
+    $display("%s: FRAMELOCK_STATUS 0x%08h, whole lines A %0d B %0d C %0d of %0d, black A %0d B %0d C %0d", what,
+             value, whole_rows(0, first, frames), whole_rows(1, first, frames), whole_rows(2, first, frames),
+             frames * v, lines_black[0], lines_black[1], lines_black[2]);
+    for (int p = 0; p < 3; p++) begin
+      shown = whole_rows(p, first, frames);
+      if (shown != frames * v)
+        fail($sformatf("%s: panel %s showed %0d of the %0d source lines whole, expected all", what,
+                       panel_name[p], shown, frames * v));
+      if (lines_black[p] != 0)
+        fail($sformatf("%s: panel %s showed %0d black lines, expected none", what, panel_name[p],
+                       lines_black[p]));
+      read_counter(panel_reg(p, P_DROPPED), dropped);
+      if (dropped != 0)
+        fail($sformatf("%s: panel %s LINES_DROPPED reads %0d, expected 0", what, panel_name[p], dropped));
+    end
+    check_black_counters();
+  endtask
+
+  task automatic test_short_skew();
+    localparam int FIRST = 8000;
+    logic [31:0] value;
+    real line_ns;
+    int  shown;
+    string what;
+
+    // the reported case: lines 0 and 1 of a 25-line source frame
+    skew_lead = '{0.0, 0.67, 1.34};
+    short_skew_case("short skew: V_ACTIVE 2, B 0.67 and C 1.34 line times after A", FIRST, 2, 20, 25, 4);
+
+    // The other cases use short source frames to keep the run short. With V_BLANK 1 their round
+    // timer runs V_ACTIVE + V_BLANK = 3 or LINES = 4 line times, beyond each case's skew.
+    skew_lead = '{0.0, 0.67, 2.36};
+    short_skew_case("short skew: V_ACTIVE 3, B 0.67 and C 2.36 line times after A", FIRST + 100, 3, 1, 6, 2);
+    skew_lead = '{1.57, 0.67, 0.0};
+    short_skew_case("short skew: V_ACTIVE 2, C 0.67 and 1.57 line times ahead of B and A", FIRST + 200, 2, 1, 5, 2);
+    skew_lead = '{1.71, 0.67, 0.0};
+    short_skew_case("short skew: V_ACTIVE 2, C 0.67 and 1.71 line times ahead of B and A", FIRST + 300, 2, 1, 5, 2);
+
+    // A source frame of three line times is shorter than LINES line times. With V_BLANK 0 the round
+    // timer runs V_ACTIVE + V_BLANK = 2 line times, so for a silent source the round ends a line
+    // before the leader's next frame, and both remaining panels show the round's own frame.
+    what = "short skew: V_ACTIVE 2, 3-line source frames, source B silent from frame 2";
+    phase(what);
+    timed_bring_up(800, 160, 2, 0, 3'b111);
+    allow_black[1] = 1'b1;
+    for (int f = 2; f < 5; f++)
+      for (int line = 0; line < 2; line++)
+        inject_kind[line_key(1, FIRST + 400 + f, line)] = K_SKIP;
+    line_ns = panel_line_ns(0);
+    timed_start = '{$realtime + 2000.0, $realtime + 2000.0, $realtime + 2000.0};
+    timed_stream(line_ns, FIRST + 400, 5, 2, 3);
+    timed_drain(line_ns, LINES + 3);
+
+    expect_frame_count(5, what);
+    spi_read(REG_FRAMELOCK, value);
+    if (value !== 32'h0007_0002)
+      fail($sformatf("%s: FRAMELOCK_STATUS 0x%08h, expected 0x00070002 (panel B alone flagged)", what, value));
+    $display("%s: FRAMELOCK_STATUS 0x%08h, whole lines A %0d C %0d of 10, black A %0d B %0d C %0d", what, value,
+             whole_rows(0, FIRST + 400, 5), whole_rows(2, FIRST + 400, 5), lines_black[0], lines_black[1],
+             lines_black[2]);
+    for (int p = 0; p < 3; p += 2) begin
+      shown = whole_rows(p, FIRST + 400, 5);
+      if (shown != 10)
+        fail($sformatf("%s: panel %s showed %0d of the 10 source lines whole, expected all", what,
+                       panel_name[p], shown));
+    end
+    check_black_counters();
+  endtask
+
   // A second run may follow the first in the same simulation (+then=NAME).
   string then_name = "";
 
@@ -2122,6 +2220,7 @@
       "ring_alias_c":  test_ring_alias_c();
       "tag_alias":     test_tag_alias();
       "short_frames":  test_short_frames();
+      "short_skew":    test_short_skew();
       "link_reset_reader": test_link_reset_reader();
       "link_reset_packet": test_link_reset_packet();
       default:         fail($sformatf("unknown test %s", name));
