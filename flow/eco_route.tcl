@@ -329,9 +329,15 @@ foreach line [split $violations \n] {
   if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
     continue
   }
+  # The report prints bus indices of hierarchical names bare, the database
+  # keeps them escaped (u_core.g_panel\[0\]...), and an SRAM pin's name
+  # carries its own index after the slash.
   set inst [$block findInst $inst_name]
   if { $inst == "NULL" } {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
   }
   if { $inst == "NULL" } {
     utl::error FLW 966 "No instance $inst_name in the database."
