@@ -402,7 +402,8 @@ clock-slew check on every tree pin on the one of DR-53. Run gate4's sign-off, wi
 failed on the items of DR-54 to DR-57, and run gate5's, with the repeater chains measured twice,
 also on the one of DR-58. Release 2.0 was then driven at its pins against the interface and the
 specification, which found DR-59 to DR-64. Run gate7, the build with those repairs, failed on the
-items of DR-65 and DR-66 and on the port skew of DR-57.
+items of DR-65 and DR-66 and on the port skew of DR-57. Run gate8, with the short-frame mend of
+DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what is left of DR-57.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +578,10 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
        the repeater chains deepened the tree (median insertion delay 2.338 ns against 2.164). Run
        gate5, with more repeaters, read 1.968 ns.
      - medium
-     - Open, not traced further yet.
+     - Partly fixed. After the tree a session moves to the front of each chain whose first flop
+       lies more than 0.1 ns from the port registers' mean the chain's flop nearest that mean
+       (flow/scan_heads.tcl); in run gate8 no rising-edge head is over the limit. Open: port A's
+       forwarded-clock register read 1.466 ns after the mean in run gate8.
      - sign-off clocks check (port skew)
    * - DR-58
      - With the second repeater pass (121 more repeaters), the floorplan check found a cell
@@ -641,16 +645,17 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
        mend the pa_data[0] port budget that the pad's delay bounds. Capture setup on that scan input
        reads -5.881 ns at the slow corner (run gate7).
      - high
-     - Open. Next: keep the port registers' output nets out of that repair, or remove the chains
-       after it.
+     - Fixed. Every setup repair of the flow holds the nets from the pads' core-side inputs back to
+       their registers (flow/port_nets.tcl); run gate8's global route repair held 96 nets and
+       strung no chain on them.
      - sign-off slack check; the setup goal
    * - DR-66
      - The ECO route's slew step extracts the routed chip, and the database was written after the
        extraction, which drops the router's minimum-area patches: 19,301 Min_Area markers in the
        router's check, with the kit's DRC clean (run gate7).
      - high
-     - Fixed in the flow, not yet built: the database is written, with its fill, before that
-       extraction, and again only when a driver changed.
+     - Fixed: the database is written, with its fill, before that extraction, and again only when
+       a driver changed. Run gate8's router check found no marker.
      - sign-off routing check
    * - DR-67
      - The repair of DR-64 ended the round at the leader's last line, V_ACTIVE-1 line periods
@@ -673,3 +678,20 @@ items of DR-65 and DR-66 and on the port skew of DR-57.
      - low
      - Open. Next: count the ticks of a started panel that is still in the set.
      - none yet
+   * - DR-69
+     - The ECO route's slew step looked up each instance over a limit by the name that the timing
+       report prints, whose bus indices are bare, while the database keeps them escaped; it
+       stopped (FLW-0966) on three SRAM inputs over their slew limit in run gate8, whose drivers it
+       would have upsized.
+     - medium
+     - Fixed in the flow, not yet built: the escaped form is looked up too.
+     - sign-off electrical check
+   * - DR-70
+     - Run gate8 missed setup by 0.162 ns on panel C's reader position update, behind an
+       sg13g2_o21ai_1 that the ECO route's full reroute left driving 161 fF at 2.40 ns, and shift
+       hold by 0.077 ns at the slow corner at a scan chain head that the head step had moved,
+       whose scan input hangs behind the pad's hold cells on 350 fF.
+     - medium
+     - Open. Next: judge setup on the final wires as the slew step judges slew, and keep a moved
+       head near its pad.
+     - sign-off slack check; the setup and hold goals

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run uses the flow in ``flow/`` through ``make`` on this machine
-(``NUM_CORES=8``). Timing is at the slow corner (1.08 V, 125 C) with
+(``NUM_CORES=8``; run gate8 ``NUM_CORES=10``). Timing is at the slow corner (1.08 V, 125 C) with
 placement parasitics and ideal clocks unless a record says otherwise.
 Figures left empty were not reached by that run.
 
@@ -81,6 +81,15 @@ gate7, release 2.0        2ee3e79 2ee3e79 GDS and      -5.881   -5.881   +0.039 
 from empty build                          sign-off     (capture (capture (func, fast)           router,   whole run
                                                        SCD)     SCD)                            0 deck,
                                                                                                 0 antenna
+gate8, release 2.0        166a5ea 25e7fba global route -2.210                          0                  45,767 cells
+from empty build                                       (pa_data                                           synthesised
+                                                       budget,
+                                                       flow
+                                                       SDC)
+gate8, release 2.0        166a5ea 25e7fba GDS and      -0.162   -0.162   -0.077        0        0 router, 100.4 mW
+from empty build                          sign-off     (func)   (func)   (shift, slow)          0 deck,   whole run
+                                          (slew step                                            0 antenna
+                                          stopped)
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -128,6 +137,11 @@ Records:
   DR-59 to DR-64), gate7's sign-off lines, the minimum-area markers, the capture path behind a
   rebuffer chain, the shift port skew and what was not run.
 - ``gate7_worst_paths.rst``: the worst setup and hold paths of run gate7's sign-off.
+- ``gate8.rst``: run gate8 (``make signoff`` from an empty build at 25e7fba with the short-frame
+  framelock mend and the flow changes after gate7), the ECO route's stopped slew step, gate8's
+  sign-off lines, the scan chain heads, the peak-load run, the own checks and the new bench test
+  on three RTLs.
+- ``gate8_worst_paths.rst``: the worst setup and hold paths of run gate8's sign-off.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -160,5 +174,5 @@ Records:
 ``dhub_close3_final.png`` run close3's, the signed-off database of release 1.0,
 ``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
 ``dhub_gate2_final.png`` run gate2's, ``dhub_gate4_final.png`` run gate4's and
-``dhub_gate5_final.png`` run gate5's and ``dhub_gate7_final.png`` run gate7's, release 2.0's latest
-final database.
+``dhub_gate5_final.png`` run gate5's, ``dhub_gate7_final.png`` run gate7's and
+``dhub_gate8_final.png`` run gate8's, release 2.0's latest final database.

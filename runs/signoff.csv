@@ -1,19 +1,19 @@
 name,figure,value
 dhub,bench_link_mpps,99.26
-dhub,cell_area_um2,755658
+dhub,cell_area_um2,769522
 dhub,core_area_um2,3.7956e+06
 dhub,die_area_um2,7.1289e+06
-dhub,excepted_endpoints,20073
+dhub,excepted_endpoints,20018
 dhub,exceptions,29
-dhub,hold_slack_ns,0.038614
+dhub,hold_slack_ns,-0.077037
 dhub,max_delays_ns,81.53
 dhub,multicycles,3
 dhub,period_ns,8.51
-dhub,power_mw,99.0113
-dhub,setup_slack_ns,-5.881
-dhub,synth_cells,44473
-dhub,timed_endpoints,52578
-dhub,wire_length_um,2.73634e+06
+dhub,power_mw,100.441
+dhub,setup_slack_ns,-0.162419
+dhub,synth_cells,45767
+dhub,timed_endpoints,52768
+dhub,wire_length_um,2.79559e+06
 dhub_eco1,bench_link_mpps,99.26
 dhub_eco1,cell_area_um2,714309
 dhub_eco1,core_area_um2,3.7956e+06

@@ -7,27 +7,27 @@ each packet's header and CRC-16, and writes each virtual channel's lines into a 
 regenerates the panel's pixel cadence, and a framelock controller starts all three panels' frames on
 one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded clock at half the
 117.5 MHz core clock. An SPI register port, memory BIST over all twelve macros and scan test
-complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 44,473 cells after
-synthesis, ABC's buffers included. Release 2.0 has 5,028 flops and 156 clock gates.
+complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 45,767 cells after
+synthesis, ABC's buffers included (run gate8). Release 2.0 has 5,028 flops and 156 clock gates.
 
-![Routed chip of release 2.0, run gate7 at 2ee3e79: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate7_final.png)
+![Routed chip of release 2.0, run gate8 at 25e7fba: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate8_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
 recovers core power by clock gating. It is **not signed off yet**. Its RTL carries the repairs
-found by driving it at its pins (design review DR-59 to DR-64): the reader after LINK_RESET, the
-link capture's reset, 24-bit ring positions for the space check, tags of the frame four back, frames
-of one line and the framelock timeout for frames of four lines or fewer. Run gate7 (`make signoff`
-from an empty build at 2ee3e79, `runs/gate7.rst`) is the layout of record. It meets setup in func
-and mbist (+0.090 ns), the hold goal (+0.039 ns), every slew and load limit, the antenna rule, DRC,
-LVS and the power goal (99.0 mW over the whole workload run), and fails on three sign-off items (the setup goal
-follows from the second), each a row of `tb/pending`: 19,301 minimum-area markers in the router's check, which the ECO route's new slew
-step caused by extracting before the database was written (the flow now writes it first,
-26ccd66, not yet built); one capture-mode scan path at -5.881 ns behind 89 repair buffers that the
-global route stage's timing repair strung on it; and the shift port skew, 1.328 ns at three scan
-chain ends. At the peak load (129.6 mW, the link at full rate with all panels streaming) IR drop
-is 0.170% and the worst current density 39.5% of its bound. The own clock-slew check on every tree
-pin (153.7 ps at 2 pins) and the floorplan check's scan trace (behind the same repair buffers) fail.
-Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+found by driving it at its pins (design review DR-59 to DR-64) and the short-frame framelock mend
+(DR-67: frames of four lines or fewer absorb three lines of source skew again). Run gate8 (`make
+signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an empty build at 25e7fba, `runs/gate8.rst`) is
+the layout of record. Its ECO route's slew step stopped on an instance lookup (DR-69, mended in
+442249c and not built), so the build went on from the routed database that the step had written
+before it. It meets the router check (no marker), the antenna rule, DRC, LVS, equivalence, the
+bench (17 of 17), gate simulation, the power goal (100.4 mW over the whole workload run), every own
+check (clock slew on every tree pin 126.5 ps, floorplan, scan, spares, decap, current density) and
+IR drop at the peak load (0.179% at 130.9 mW), and fails on four items, each a row of `tb/pending`:
+setup -0.162 ns in func and capture on one reader path that the ECO route's full reroute lengthened
+(DR-70), shift hold -0.077 ns at the slow corner at one moved scan chain head (DR-70), three SRAM
+inputs over their slew limit that the stopped slew step would have mended (DR-69), and the shift
+port skew, 1.466 ns at port A's forwarded-clock register (DR-57); the setup and hold goals follow
+from the first two. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
 Releases).
 
 ## RTL freeze
@@ -41,36 +41,36 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures in this table come from run gate7: `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from an empty build at 2ee3e79, whose sign-off read the bench and
-configuration of b5ee648 (same RTL, constraints and layout flow), recorded in `runs/gate7.rst`;
-`runs/signoff.csv` holds its figures. The peak-load figures come from the same make run's
-`signoff run signoff/dhub_peak.toml --only power,ir`, which judges power and IR drop over the
-workload run's window with the link at full rate and all three panels streaming. The flow on main
-adds, after run gate7 and not yet built, a buffer for a driver over its slew limit that has no
-stronger size (cada4ab) and the routed database written before the slew step's extraction
-(26ccd66). Release 1.1's figures are those of run eco1 and of its rebuild (section Releases). The
-goals on power, setup and hold stand in `signoff/dhub.toml`.
+Release 2.0's figures in this table come from run gate8: `make signoff NUM_CORES=10
+SIGNOFF_ARGS=--record` from an empty build at 25e7fba (RTL 25e7fba, flow 166a5ea), whose ECO stage
+ended at the slew step's stop and whose final stage, GDS and sign-off then ran from the routed
+database (`runs/gate8.rst`); `runs/signoff.csv` holds its figures. The peak-load figures come from
+`signoff run signoff/dhub_peak.toml --only power,ir` on the same GDS, run beside the main sign-off,
+and the own checks ran after both; `make signoff` runs the three in turn. The flow on main adds,
+after run gate8 and not yet built, the slew step's instance lookup (442249c). Release 1.1's figures
+are those of run eco1 and of its rebuild (section Releases). The goals on power, setup and hold
+stand in `signoff/dhub.toml`.
 
-| target | specification or goal | release 1.1 | release 2.0 (run gate7, 2ee3e79) | status |
+| target | specification or goal | release 1.1 | release 2.0 (run gate8, 25e7fba) | status |
 | --- | --- | --- | --- | --- |
-| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, six of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests); gate simulation 24 of 24 on the synthesised and final netlists | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.1%, 97.2%; 96.7% and 90.0% (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable; panel C's begun flag stuck, killed since by `ring_alias_c` at 1e71180) | met |
-| power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.0 mW: pads 72.2, clock network 16.8, registers 7.2, logic 2.5, macros 0.3 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.090 ns func and mbist; -5.881 ns in capture on one scan input behind 89 repair buffers (DR-65, `runs/gate7_worst_paths.rst`) | not met |
-| hold | at least +0.020 ns | +0.020 ns | +0.039 ns, func and mbist at the fast corner | met |
-| clock slew at register pins | 150 ps at typical | 97.2 ps | 66.9 ps | met |
-| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.328 ns at three scan chain ends (DR-57) | not met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 153.7 ps at a repeater input, 2 pins over, in every mode (gate5: 202.1 ps, 5 pins) | not met |
-| electrical | slew, load and fanout limits | met | no pin over in any mode or corner | met |
+| function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, seven of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests, and `short_skew` for source skew in frames of four lines or fewer); gate simulation 24 of 24 on the synthesised and final netlists | met |
+| source frame skew | LINES-1 = 3 lines, frames of every length | 3 lines (long frames) | `short_skew`: 1.34 lines at V_ACTIVE 2, 2.36 at V_ACTIVE 3, 1.57 and 1.71 with C leading, no fault and no line lost; fails on 66a2626 (`runs/gate8.rst`) | met on RTL |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.2%, 97.3%; 29 of 30 (96.7%) and 19 of 20 (95%) (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable) | met |
+| power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 100.4 mW: pads 72.2, clock network 18.3, registers 7.2, logic 2.4, macros 0.3 mW | met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.162 ns in func and capture, 4 endpoints on panel C's reader position update behind a weak driver that the ECO route's reroute lengthened (DR-70, `runs/gate8_worst_paths.rst`); gate7's capture path behind 89 rebuffers is gone (DR-65) | not met |
+| hold | at least +0.020 ns | +0.020 ns | -0.077 ns in shift at the slow corner at one scan chain head (DR-70); func at the fast corner +0.035 ns | not met |
+| clock slew at register pins | 150 ps at typical | 97.2 ps | 64.4 ps | met |
+| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.466 ns at port A's forwarded-clock register, every rising-edge chain head within the limit (DR-57) | not met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 126.5 ps at a repeater input, no pin over (gate7: 153.7 ps at 2 pins) | met |
+| electrical | slew, load and fanout limits | met | 3 SRAM inputs over their slew limit at the slow corner, up to 0.702 ns for 0.595, one at the typical corner, each behind a sg13g2_buf_4 that the stopped slew step would have upsized (DR-69) | not met |
 | clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates (duty and savings: `runs/power_analysis.rst`) | met |
 | equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass, 15 of 15 crossings | met |
-| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | antenna 0, kit DRC 0, LVS 23 of 23; router check 19,301 Min_Area markers (DR-66) | not met |
-| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.170% VDD (2.04 mV), 0.126% VSS at the peak load's 129.6 mW (pads 101.9 mW); whole run 0.166% VDD | met |
-| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 39.5% of that bound, every other layer at most 10.4% (TopMetal1), at the peak load's currents | met |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 222.5 um (floorplan check's measure 237.6 um), decap 27.5% least tile, 16 chains shifted intact, no unknown output; the floorplan check fails its trace of chain 6, whose hop behind the 89 repair buffers of DR-65 is deeper than its 64 levels | not met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | router check 0 markers (DR-66 fixed), antenna 0, kit DRC 0, LVS 23 of 23 | met |
+| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.179% VDD (2.15 mV), 0.133% VSS at the peak load's 130.9 mW (pads 101.9 mW); whole run 0.175% VDD | met |
+| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 44.7% of that bound, every other layer at most 10.9% (TopMetal1), at the peak load's currents | met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 224.9 um, decap 29.4% least tile, 16 chains shifted intact, no unknown output; the floorplan check passes, its scan trace included | met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
-| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate7 | open |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate8 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
 
 ## Targets and results, release 1.0
@@ -162,11 +162,11 @@ Other targets:
 | `make check-sram-clock` | the flow's check that no SRAM clock pin lies below a clock gate, on the clock-tree database; sign-off's fault `sram_clock_below_gate` plants one |
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
-From an empty build at 8 threads on this machine, with a second build sharing it, release 2.0's
-`make signoff` took about 4 hours 40 minutes (run gate7): synthesis to the clock tree 10 minutes, global
-route 19, detailed routing 50 (no antenna rounds there), the ECO passes 10, the ECO stage's full
-reroute with its antenna rounds and slew step 100, final and GDS 11, sign-off 62, the peak-load run
-14 and the own checks about 5. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+From an empty build at 10 threads on this machine, with nothing else of the flow running, release
+2.0's `make signoff` took about 3 hours 25 minutes (run gate8): synthesis to the clock tree 12
+minutes, global route 16, detailed routing 40, the ECO passes 10, the ECO stage's full reroute with
+two antenna rounds 73 and its slew step 5, final and GDS 13, sign-off 35 with the peak-load run
+beside it (16) and the own checks after them about 13. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Releases
