@@ -163,7 +163,9 @@ Other targets:
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
 From an empty build at 10 threads on this machine, with nothing else of the flow running, release
-2.0's `make signoff` took about 3 hours 25 minutes (run gate8): synthesis to the clock tree 12
+2.0's build and sign-off took about 3 hours 25 minutes (run gate8, whose slew step stopped, with
+the peak-load run beside the sign-off; `make signoff` runs it after, about 16 minutes more):
+synthesis to the clock tree 12
 minutes, global route 16, detailed routing 40, the ECO passes 10, the ECO stage's full reroute with
 two antenna rounds 73 and its slew step 5, final and GDS 13, sign-off 35 with the peak-load run
 beside it (16) and the own checks after them about 13. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
