@@ -86,7 +86,7 @@ from empty build                                       (pa_data                 
                                                        budget,
                                                        flow
                                                        SDC)
-gate8, release 2.0        166a5ea 25e7fba GDS and      -0.162   -0.162   -0.077        0        0 router, 100.4 mW
+gate8, release 2.0        166a5ea 25e7fba GDS and      -0.162   -0.514   -0.077        0        0 router, 100.4 mW
 from empty build                          sign-off     (func)   (func)   (shift, slow)          0 deck,   whole run
                                           (slew step                                            0 antenna
                                           stopped)

@@ -113,8 +113,10 @@ now holds gate8's misses. Against run gate7:
 =============================== ====================== ======================
 figure                          gate7 (2ee3e79)        gate8 (25e7fba)
 =============================== ====================== ======================
-setup, func and mbist, slow     +0.090 ns              -0.162 ns (4 endpoints,
-                                                       panel C's reader)
+setup, func and mbist, slow     +0.090 ns              func -0.162 ns (4
+                                                       endpoints, TNS -0.514 ns,
+                                                       panel C's reader); mbist
+                                                       +0.113 ns
 setup, capture, slow            -5.881 ns (one SCD)    -0.162 ns (the same path)
 worst hold                      +0.039 ns (func, fast) -0.077 ns (shift, slow,
                                                        one scan head); func fast

@@ -57,7 +57,7 @@ stand in `signoff/dhub.toml`.
 | source frame skew | LINES-1 = 3 lines, frames of every length | 3 lines (long frames) | `short_skew`: 1.34 lines at V_ACTIVE 2, 2.36 at V_ACTIVE 3, 1.57 and 1.71 with C leading, no fault and no line lost; fails on 66a2626 (`runs/gate8.rst`) | met on RTL |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.2%, 97.3%; 29 of 30 (96.7%) and 19 of 20 (95%) (survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, which CONTROL's reset values make unobservable) | met |
 | power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 100.4 mW: pads 72.2, clock network 18.3, registers 7.2, logic 2.4, macros 0.3 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.162 ns in func and capture, 4 endpoints on panel C's reader position update behind a weak driver that the ECO route's reroute lengthened (DR-70, `runs/gate8_worst_paths.rst`); gate7's capture path behind 89 rebuffers is gone (DR-65) | not met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.162 ns in func and capture (func TNS -0.514 ns), 4 endpoints on panel C's reader position update behind a weak driver that the ECO route's reroute lengthened (DR-70, `runs/gate8_worst_paths.rst`); mbist +0.113 ns; gate7's capture path behind 89 rebuffers is gone (DR-65) | not met |
 | hold | at least +0.020 ns | +0.020 ns | -0.077 ns in shift at the slow corner at one scan chain head (DR-70); func at the fast corner +0.035 ns | not met |
 | clock slew at register pins | 150 ps at typical | 97.2 ps | 64.4 ps | met |
 | port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | capture met; shift 1.466 ns at port A's forwarded-clock register, every rising-edge chain head within the limit (DR-57) | not met |
