@@ -29,8 +29,7 @@ module framelock #(
   logic [2:0] near_top;                    // the last header's line number is below LINES
   logic [2:0] at_top;                      // the last header's line number is 0
   logic [2:0] joined;                      // a frame start seen since the panel's reset
-  logic [2:0] opener;                      // the panel whose frame start opened the round
-  logic [15:0] round_ticks;                // the opener's pixel ticks since the round opened
+  logic [2:0][15:0] round_ticks;           // each started panel's pixel ticks since its frame start
 
   // ROUND EVALUATION
   logic [2:0] starts;
@@ -41,16 +40,13 @@ module framelock #(
   logic       all_started;
   logic       timeout;
   logic       fire;
-  logic [2:0] first_start;
   logic [2:0] short_frame;
   localparam int FW = $clog2(LINES + 1);
   logic [2:0][12:0] frame_lines;
   logic [2:0][FW-1:0] timer_lines;
   logic [2:0][15:0] line_ticks;
   logic [2:0][15:0] lines_ticks;
-  logic       timer_short;
-  logic [15:0] timer_limit;
-  logic       timer_tick;
+  logic [2:0] timer_done;
   logic       timer_expired;
 
   // A frame start counts only from a line below LINES. After its reset a panel's first frame start
@@ -67,32 +63,22 @@ module framelock #(
     assign leader_ahead[p] = started[p] && header_pulse[p] && (header_line >= 12'(LINES));
   end
 
-  // A frame of LINES lines or fewer has no line LINES: there the round also ends once the panel
-  // that opened it has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks, or
-  // V_ACTIVE + V_BLANK line times where that is fewer. The panel's frame after a vsync lasts
-  // V_ACTIVE + V_BLANK + 1 lines, which its source's frame period must cover, so the round ends
-  // at least a line before the leader's next frame begins.
-  assign first_start = starts & ~(starts - 3'd1);          // lowest panel, if several start at once
+  // A frame of LINES lines or fewer has no line LINES: there the round also ends once a started
+  // panel of the set with such frames has counted LINES line times of its H_ACTIVE + H_BLANK pixel
+  // ticks since its own frame start. Each started panel has a timer of its own, so the round ends
+  // whichever panels leave the set. The register table bounds V_ACTIVE + V_BLANK below by LINES, so
+  // a panel's frame after a vsync, V_ACTIVE + V_BLANK + 1 lines, and the source frame period that
+  // covers it are longer than the timer. Below that bound the timer runs V_ACTIVE + V_BLANK line
+  // times instead, which still ends the round before that panel's next frame.
   for (genvar p = 0; p < 3; p++) begin : g_short
     assign short_frame[p] = v_active[p] <= 12'(LINES);
     assign frame_lines[p] = 13'(v_active[p]) + 13'(v_blank[p]);
     assign line_ticks[p] = 16'(h_active[p]) + 16'(h_blank[p]);
     assign timer_lines[p] = (frame_lines[p] >= 13'(LINES)) ? FW'(LINES) : FW'(frame_lines[p]);
     assign lines_ticks[p] = 16'(timer_lines[p]) * line_ticks[p];
+    assign timer_done[p] = started[p] && set_now[p] && short_frame[p] && (round_ticks[p] >= lines_ticks[p]);
   end
-  always_comb begin
-    timer_short = 1'b0;
-    timer_limit = '0;
-    timer_tick = 1'b0;
-    for (int p = 0; p < 3; p++) begin
-      if (opener[p]) begin
-        timer_short = short_frame[p] && set_now[p];
-        timer_limit = lines_ticks[p];
-        timer_tick = pixel_tick[p];
-      end
-    end
-  end
-  assign timer_expired = timer_short && (round_ticks >= timer_limit);
+  assign timer_expired = timer_done != 3'b000;
 
   assign all_started = (started_now == set_now) && (set_now != 3'b000);
   assign timeout = active && (((leader_ahead & set_now) != 3'b000) || timer_expired);
@@ -128,7 +114,6 @@ module framelock #(
       vsync       <= 1'b0;
       skew_fault  <= '0;
       last_set    <= '0;
-      opener      <= '0;
     end else if (link_reset) begin
       active     <= 1'b0;
       round_set  <= '0;
@@ -152,7 +137,6 @@ module framelock #(
         round_set <= set_now;
         started   <= started_now;
         ignore    <= '0;
-        opener    <= first_start;
       end else if (active) begin
         round_set <= set_now;
         started   <= started_now;
@@ -186,11 +170,14 @@ module framelock #(
       if (fire) begin
         frame_count <= frame_count + 1'b1;
       end
-      // The round timer restarts when a round opens and stops at its limit
-      if (open_round) begin
-        round_ticks <= '0;
-      end else if (active && timer_tick && (round_ticks != 16'hFFFF)) begin
-        round_ticks <= round_ticks + 16'd1;
+      // A panel's round timer restarts at the frame start with which it starts in a round and stops
+      // at its limit
+      for (int p = 0; p < 3; p++) begin
+        if (starts[p] && !(active && started[p])) begin
+          round_ticks[p] <= '0;
+        end else if (active && started[p] && pixel_tick[p] && (round_ticks[p] < lines_ticks[p])) begin
+          round_ticks[p] <= round_ticks[p] + 16'd1;
+        end
       end
     end
   end
