@@ -124,15 +124,18 @@ export SPARE_DISTANCE_MAX = 250
 # load and setup) or hold.
 # CORNERS joined by '+'; SKIP leaves out hold to the panel clocks (panel),
 # to every other clock (core), to every clock but link_clk (link) or none.
-# The last pass repairs link_clk again after the test modes' passes, whose
-# delay cells on the link inputs take load off the pads (flow/link_window.tcl). With the slow and the fast corner in one
+# The link_clk pass after the test modes' passes repairs link_clk again, since
+# their delay cells on the link inputs take load off the pads
+# (flow/link_window.tcl), and shift hold, on the scan inputs behind the same
+# pads, is repaired once more after it. With the slow and the fast corner in one
 # session, the panel clocks' dividers carry the slow latency at the fast corner
 # too, so their hold is repaired at each corner alone.
 export ECO_PASSES = resize:func:slow:none design:func:slow:none hold:func:slow+fast:panel hold:func:slow:core hold:func:fast:core \
   hold:mbist:slow+fast:panel hold:mbist:slow:core hold:mbist:fast:core hold:shift:slow+fast:none \
-  hold:capture:slow+fast:none hold:func:slow+fast:link
+  hold:capture:slow+fast:none hold:func:slow+fast:link hold:shift:slow+fast:none
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.08
+export ECO_HOLD_MARGIN_SHIFT = 0.20
 
 # GDS
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds

@@ -268,7 +268,15 @@ if { $::env(ECO_REPAIR) eq "resize" } {
   # the slow corner loaded, the setup margin keeps hold buffers off the paths
   # whose setup they would break: a fast-corner pass alone had put them on the
   # MBIST compare path and left it at -0.244 ns after the route.
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # The scan inputs run 600 to 2,200 um from their link_data pads to the chain
+  # heads, and in run gate8 one of them lost 0.157 ns of hold between its pass
+  # and sign-off. Shift setup has the 20 ns half cycle to spare, so shift
+  # hold takes a larger margin.
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  if { $mode eq "shift" } {
+    set hold_margin $::env(ECO_HOLD_MARGIN_SHIFT)
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
 # ROOM FOR NEW AND RESIZED CELLS

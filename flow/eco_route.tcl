@@ -316,14 +316,47 @@ puts "Slew and load on the routed wires, before"
 report_worst_slack -max -digits 3
 with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
 puts $violations
-if { [regexp {\(VIOLATED\)} $violations] } {
-  foreach inst [$block getInsts] {
-    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
-      odb::dbInst_destroy $inst
-    }
+# The fill cells leave the rows for the changes below, and return only where
+# the database is written again.
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
   }
 }
+# A driver is upsized in place up to four times its drive, or buffered where
+# its kind has no stronger size. Pads and macros keep their drivers.
 set upsized {}
+proc strengthen { driver net } {
+  global upsized
+  set master [[$driver getMaster] getName]
+  if { [lsearch $upsized [$driver getName]] >= 0 || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]
+       || [string match *IOPad* $kind] } {
+    return
+  }
+  set target ""
+  foreach size {2 3 4 6 8 12 16} {
+    set candidate ${kind}_$size
+    if { $size > $drive && $size <= 4 * $drive && [[ord::get_db] findMaster $candidate] != "NULL"
+         && [lsearch $::env(DONT_USE_CELLS) $candidate] < 0 } {
+      set target $candidate
+    }
+  }
+  if { $target eq "" } {
+    set buffer [buffer_driver $driver $net]
+    if { $buffer eq "" } {
+      utl::warn FLW 945 "No stronger cell and no room for a buffer at [$driver getName] ($master) on [$net getName]."
+    } else {
+      utl::info FLW 947 "$buffer after [$driver getName] ($master) on [$net getName]."
+      lappend upsized [$driver getName]
+    }
+    return
+  }
+  if { [place_wider $driver $target] } {
+    utl::info FLW 946 "[$driver getName] $master to $target for [$net getName]."
+    lappend upsized [$driver getName]
+  }
+}
+
 global_route -start_incremental
 foreach line [split $violations \n] {
   if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
@@ -346,33 +379,34 @@ foreach line [split $violations \n] {
   if { $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
     continue
   }
-  set driver [[$net getFirstOutput] getInst]
-  set master [[$driver getMaster] getName]
-  if { [lsearch $upsized [$driver getName]] >= 0 || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]
-       || [string match *IOPad* $kind] } {
-    continue
-  }
-  set target ""
-  foreach size {2 3 4 6 8 12 16} {
-    set candidate ${kind}_$size
-    if { $size > $drive && $size <= 4 * $drive && [[ord::get_db] findMaster $candidate] != "NULL"
-         && [lsearch $::env(DONT_USE_CELLS) $candidate] < 0 } {
-      set target $candidate
+  strengthen [[$net getFirstOutput] getInst] $net
+}
+
+# SETUP ON THE FINAL WIRES
+# A net can also come out long without passing a limit: in run gate8 an
+# sg13g2_o21ai_1 of panel C's reader came to drive 161 fF at 2.40 ns of slew,
+# under its limit, and took func setup to -0.162 ns where the ECO passes had
+# read +0.095 ns. On each path of the func constraints less than
+# ECO_SETUP_MARGIN from failing, every cell output over 0.6 ns of slew gets a
+# stronger driver in the same way.
+set setup_paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+  -group_path_count 1000 -endpoint_path_count 1]
+utl::info FLW 948 "[llength $setup_paths] endpoints within [format %.2f $::env(ECO_SETUP_MARGIN)] ns of a setup miss on the routed wires."
+foreach path_end $setup_paths {
+  foreach pin [[$path_end path] pins] {
+    if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+      continue
     }
-  }
-  if { $target eq "" } {
-    set buffer [buffer_driver $driver $net]
-    if { $buffer eq "" } {
-      utl::warn FLW 945 "No stronger cell and no room for a buffer at [$driver getName] ($master) on [$net getName]."
-    } else {
-      utl::info FLW 947 "$buffer after [$driver getName] ($master) on [$net getName]."
-      lappend upsized [$driver getName]
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= 0.6 } {
+      continue
     }
-    continue
-  }
-  if { [place_wider $driver $target] } {
-    utl::info FLW 946 "[$driver getName] $master to $target for [$net getName]."
-    lappend upsized [$driver getName]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial]
+         || [[$iterm getNet] getSigType] eq "CLOCK" } {
+      continue
+    }
+    strengthen [$iterm getInst] [$iterm getNet]
   }
 }
 global_connect

@@ -9,12 +9,11 @@
 # With the tree built, this session reads the shift constraints at the slow
 # corner and, in each chain that starts with a rising-edge flop that is no
 # port register and whose arrival lies more than 0.1 ns from the mean of the
-# other port registers, moves the chain's rising-edge flop nearest that mean
-# to the front (in steps of 50 ps; within a step an output port register,
-# which hangs on the same kind of branch as the others, then the flop nearest
-# the head). The moved flop's neighbours are joined, each scan input keeps the
-# net (and any hold cell) that fed its position, and hold is repaired after
-# this session. Chains that start with falling-edge flops keep their order.
+# other port registers, moves a rising-edge flop of the chain near that mean
+# and near its scan input pad to the front (ranked below). The moved flop's
+# neighbours are joined, each scan input keeps the net (and any hold cell)
+# that fed its position, and hold is repaired after this session. Chains
+# that start with falling-edge flops keep their order.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -223,10 +222,15 @@ for { set k 0 } { $k < $chains } { incr k } {
     puts $report "chain $k: head [$head getName] at [format %.3f $late] ns, kept"
     continue
   }
-  # The flop nearest the mean in steps of 50 ps; within a step an output port
-  # register, which hangs on the same kind of branch as the others, and then
-  # the flop nearest the head.
-  lassign [$head getLocation] head_x head_y
+  # Every flop within head_skew of the mean ranks alike, the others by their
+  # distance from it in steps of 50 ps. Within a rank the flop nearest the
+  # scan input pad wins, in steps of 50 um, then an output port register,
+  # which hangs on the same kind of branch as the others. In run gate8 the
+  # 50 ps step nearest the mean held only a flop far from the pad, whose scan
+  # input net of 350 fF missed shift hold on the final wires.
+  set pad_box [[pad_of "link_data\[$k\]"] getBBox]
+  set pad_x [expr { ([$pad_box xMin] + [$pad_box xMax]) / 2 }]
+  set pad_y [expr { ([$pad_box yMin] + [$pad_box yMax]) / 2 }]
   set best "NULL"
   set best_key {}
   for { set index 1 } { $index < [llength $order] - 1 } { incr index } {
@@ -236,9 +240,10 @@ for { set k 0 } { $k < $chains } { incr k } {
       continue
     }
     lassign [$candidate getLocation] x y
-    set distance [expr { abs($x - $head_x) + abs($y - $head_y) }]
-    set bucket [expr { int(abs($arrival - $mean) / 0.05) }]
-    set key [list $bucket [expr { [dict exists $arrivals [$candidate getName]] ? 0 : 1 }] $distance]
+    set distance [expr { abs($x - $pad_x) + abs($y - $pad_y) }]
+    set offset [expr { abs($arrival - $mean) }]
+    set bucket [expr { $offset <= $head_skew ? 0 : 1 + int(($offset - $head_skew) / 0.05) }]
+    set key [list $bucket [expr { $distance / 50000 }] [expr { [dict exists $arrivals [$candidate getName]] ? 0 : 1 }] $distance]
     if { $best == "NULL" || [key_less $key $best_key] } {
       set best $candidate
       set best_key $key
@@ -264,6 +269,119 @@ for { set k 0 } { $k < $chains } { incr k } {
     [format %.3f $best_arrival] ns moved to the front from position $best_index"
   incr moved
 }
-close $report
 utl::info FLW 958 "$moved scan chain heads replaced by a flop nearer the port registers' clock arrival."
+
+# FORWARDED CLOCK REGISTERS
+# Each p?_clk register switches on the falling clk edge, which the clk pad
+# passes about 0.8 ns after a rising one at the slow corner. clock_balance.tcl
+# taps its inverter from the clock-gate tree net of its port, which can lie far
+# from the register: in run gate8 port A's register was clocked 1.466 ns after
+# the port registers' mean in shift mode (limit 1.2 ns; design review DR-57).
+# The inverter therefore moves to the free-running tree net, driven within
+# 225 um of the register so that it needs no repeater, whose falling-edge
+# arrival plus the inverter's delay lies nearest the mean. A net counts as
+# free-running where buffers alone lead from it to a net above the old tap.
+# The SRAM clock chains keep their loads, matched to their read registers.
+# Repeaters that are left driving nothing are removed.
+set half_period [expr { [get_property [get_clocks clk] period] / 2.0 }]
+
+proc falling_latency { pin } {
+  sta::redirect_string_begin
+  report_arrival $pin
+  set text [sta::redirect_string_end]
+  if { [regexp {\(clk v\) r [0-9.]+:([0-9.]+)} $text all late]
+       || [regexp {\(clk v\) r \S+ f [0-9.]+:([0-9.]+)} $text all late] } {
+    return [expr { $late - $::half_period }]
+  }
+  return ""
+}
+
+proc buffer_input { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set reach [ord::microns_to_dbu 225]
+set retapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match u_core.g_port*.u_port_out.port_clk* $name] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set inverter [[[$clock_pin getNet] getFirstOutput] getInst]
+  set old_tap [[$inverter findITerm A] getNet]
+  set register_latency [falling_latency [get_pins $name/CLK]]
+  set tap_latency [falling_latency [get_pins [$inverter getName]/A]]
+  if { $register_latency eq "" || $tap_latency eq "" } {
+    utl::error FLW 959 "No falling clk arrival at $name."
+  }
+  set inverter_delay [expr { $register_latency - $tap_latency }]
+  set above {}
+  for { set net $old_tap } { $net != "NULL" && [llength $above] < 60 } { set net [buffer_input $net] } {
+    lappend above [$net getName]
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set best $old_tap
+  set best_error [expr { abs($register_latency - $mean) }]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] ne "CLOCK" || $driver == "NULL" || $net == $old_tap
+         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+      continue
+    }
+    if { [string match sram_clock_* [$net getName]] } {
+      continue
+    }
+    set free 0
+    set walk $net
+    for { set depth 0 } { $walk != "NULL" && $depth < 60 } { incr depth } {
+      if { [lsearch -exact $above [$walk getName]] >= 0 } {
+        set free 1
+        break
+      }
+      set walk [buffer_input $walk]
+    }
+    if { !$free } {
+      continue
+    }
+    set latency [falling_latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if { $latency eq "" } {
+      continue
+    }
+    set error [expr { abs($latency + $inverter_delay - $mean) }]
+    if { $error < $best_error } {
+      set best $net
+      set best_error $error
+    }
+  }
+  if { $best == $old_tap } {
+    puts $report "$name at [format %.3f $register_latency] ns, tap [$old_tap getName] kept"
+    continue
+  }
+  set old_name [$old_tap getName]
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect $best
+  set net $old_tap
+  while { [llength [$net getITerms]] == 1 && [string match clock_repeater_* [[[$net getFirstOutput] getInst] getName]] } {
+    set repeater [[$net getFirstOutput] getInst]
+    set input [[$repeater findITerm A] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  set new_latency [format %.3f [falling_latency [get_pins $name/CLK]]]
+  puts $report "$name at [format %.3f $register_latency] ns from $old_name; at $new_latency ns from [$best getName]"
+  utl::info FLW 960 "$name clocked from [$best getName] at $new_latency ns, was [format %.3f $register_latency] ns."
+  incr retapped
+}
+utl::info FLW 961 "$retapped forwarded-clock registers moved to a tree net nearer the mean arrival."
+close $report
 write_db $::env(RESULTS_DIR)/4_cts.odb
