@@ -18,7 +18,7 @@
   "bench": {"top": "dhub_tb", "files": ["tb/dhub_tb.sv"], "inc": ["tb"],
             "data": ["tests/cases/crc16_vectors.hex", "tests/cases/hdr_vectors.hex", "tests/cases/loop_vectors.hex"],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=resets", "+test=reset_min",
+            "plusargs": ["+test=workload", "+test=resets", "+test=reset_min +then=opener_reset",
                          "+test=link_errors +then=link_reset_packet", "+test=skew3",
                          "+test=skew_beyond +then=ring_alias", "+test=loop", "+test=spi +then=link_reset_reader", "+test=mbist +then=ring_alias_c",
                          "+test=second_review +then=short_frames", "+test=clocks +then=short_skew",

@@ -636,8 +636,8 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
      - The framelock timeout needed a header with line number LINES or above, which a frame of
        LINES lines or fewer never gives, so one absent source stopped every panel.
      - medium
-     - Fixed. In such a frame the round also ends after LINES line times of the panel that opened
-       it (DR-67).
+     - Fixed. In such a frame the round also ends after LINES line times of a started panel
+       (DR-67, DR-68).
      - ``test=second_review`` followed by ``short_frames``
    * - DR-65
      - The global route stage's timing repair strung 89 sg13g2_buf_1 rebuffers (13.38 ns)
@@ -663,21 +663,25 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
        V_ACTIVE-1 lines of source skew: at V_ACTIVE 2, panel C 1.34 line periods behind A was
        flagged in every frame and two of its lines were shown black.
      - high
-     - Fixed. Where the panel that opened the round has V_ACTIVE of LINES or less, the round ends
-       once that panel has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks, or
-       V_ACTIVE + V_BLANK line times where that is fewer, so that it ends a line before the
-       leader's next frame; the header of line LINES or above still ends it in longer frames. The
-       skew limit is LINES-1 lines in frames of every length.
+     - Fixed. Where a started panel has V_ACTIVE of LINES or less, the round ends once that
+       panel has counted LINES line times of its H_ACTIVE + H_BLANK pixel ticks (each started
+       panel on a timer of its own, DR-68); the header of line LINES or above still ends it in
+       longer frames. With V_ACTIVE + V_BLANK at least LINES (DR-71) the skew limit is LINES-1
+       lines for every V_ACTIVE.
      - ``short_skew`` in the bench (see the run list), ``test=second_review`` followed by
        ``short_frames``
    * - DR-68
      - The round timer counts the ticks of the panel that opened the round, and only while that
        panel stays in the set. If that panel enters PANEL_RESET during a round of short frames
        (V_ACTIVE of LINES or less everywhere) while another panel's source is silent, nothing ends
-       the round until that source returns. Found by reading the RTL; not simulated.
-     - low
-     - Open. Next: count the ticks of a started panel that is still in the set.
-     - none yet
+       the round until that source returns, and the same holds where only the opener has long
+       frames. At V_ACTIVE 2 with panel C's source silent and panel A, the opener, reset in its
+       third frame, FRAME_COUNT stayed at 2 over eight source frames.
+     - medium
+     - Fixed. Each panel restarts a timer of its own at the frame start with which it starts in a
+       round, and the round ends when any started panel of the set with V_ACTIVE of LINES or less
+       has counted LINES line times, so the panels left in the set keep the round's end.
+     - ``opener_reset`` in the bench (see the run list)
    * - DR-69
      - The ECO route's slew step looked up each instance over a limit by the name that the timing
        report prints, whose bus indices are bare, while the database keeps them escaped; it
@@ -695,3 +699,13 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
      - Open. Next: judge setup on the final wires as the slew step judges slew, and keep a moved
        head near its pad.
      - sign-off slack check; the setup and hold goals
+   * - DR-71
+     - The register table allowed V_ACTIVE + V_BLANK below LINES, where the round ended after
+       V_ACTIVE + V_BLANK line times and so absorbed V_ACTIVE + V_BLANK - 1 lines of source skew,
+       against the requirements' LINES-1: at V_ACTIVE 2, V_BLANK 0 with 23-line source frames,
+       panel C 2.19 line periods behind A was flagged and two of its lines were shown black.
+     - medium
+     - Fixed in the specification and the interface: V_ACTIVE + V_BLANK must be at least LINES,
+       so the source frame period, which covers the panel's frame of V_ACTIVE + V_BLANK + 1
+       lines, always exceeds the timer's LINES line times. The chip does not check the bound.
+     - ``short_skew``'s case at V_ACTIVE 2, V_BLANK 2, panel C 2.19 line periods late

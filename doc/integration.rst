@@ -587,15 +587,21 @@ Known limits
   enable into a bank B SRAM).
 * spi_miso's tristate pad is tabled to 10 pF in total, so with its own 0.17 pF pin the board must
   load MISO with at most 9.5 pF, the load it is timed with.
-* Source frame skew up to 3 lines is absorbed at 800 pixels per line, in frames of every length
-  (specification, section Framelock and shared vsync). With frames of four lines or fewer on
-  every panel, putting the panel whose frame opened a round into PANEL_RESET while another source
-  is silent stops the shared vsync until that source returns (design review, DR-68). Longer lines absorb less, and
-  above 804 pixels a panel drops lines at 3 lines of skew. Beyond the limit lines are dropped and
-  FRAMELOCK_STATUS flags the late panel.
+* Source frame skew up to 3 lines is absorbed at 800 pixels per line, for every V_ACTIVE, where
+  V_ACTIVE + V_BLANK is at least 4 as the register table requires (specification, section
+  Framelock and shared vsync). Longer lines absorb less, and above 804 pixels a panel drops lines
+  at 3 lines of skew. Beyond the limit lines are dropped and FRAMELOCK_STATUS flags the late
+  panel.
+* While one panel's source is silent, each round ends on a timeout, and in frames longer than 4
+  lines that is the leader's line 4, one line beyond the skew limit. The other panels then drop
+  every line after their line 4 (specification, section Skew capacity) until the silent panel is
+  put into PANEL_RESET. The bench's ``opener_reset`` shows this at V_ACTIVE 8.
+* A panel released from PANEL_RESET in mid-frame writes the rest of that frame from the ring's
+  base, where its reader stands. At V_ACTIVE 8 and 800 pixels the bench saw the whole of its next
+  source frame dropped, and the panel's first whole frame came one source frame later.
 * A DE-mode bridge that ends a line on DE low is not supported (section Panel bridge).
 * In release 1.0 the geometry and loop registers of a running panel must not be written. Release
-  1.1 refuses such a write and sets CONFIG_REFUSED (``doc/interface.rst``).
+  1.1 refuses such a write and sets CONFIG_REFUSED (interface, section Settings writes).
 * No simultaneous switching budget has been derived or checked for the 54 panel outputs at 16 mA on
   four IOVDD and four IOVSS pads. The kit gives no package or pad ring resistance data for it.
 * The Liberty timing models carry no arcs for the panel ports (section Hand-off views).

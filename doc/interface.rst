@@ -414,7 +414,8 @@ panel B at 0x20 to 0x2F and panel C at 0x30 to 0x3F.
      - V_BLANK
      - RW
      - 20
-     - [11:0] blank lines after the last active line
+     - [11:0] blank lines after the last active line, with V_ACTIVE + V_BLANK at least 4 (not
+       checked by the chip)
    * - 4
      - NOMINAL_INC
      - RW

@@ -377,7 +377,8 @@ Reader, timing generator and port
 =================================
 
 The timing generator of each panel counts ticks. The registers H_ACTIVE (pixels), H_BLANK (ticks,
-at least 4), V_ACTIVE (lines, 1 to 4,095) and V_BLANK (lines, 0 or more) set the frame.
+at least 4), V_ACTIVE (lines, 1 to 4,095) and V_BLANK (lines, with V_ACTIVE + V_BLANK at least
+LINES) set the frame.
 
 * On the shared vsync the generator restarts and counts one blank line (H_ACTIVE + H_BLANK ticks,
   DE low). The first active tick of line 0 comes H_ACTIVE + H_BLANK + 1 ticks after the vsync
@@ -518,23 +519,21 @@ lines with their line numbers, taken before the space check.
   live panels at that moment.
 * vsync fires when every panel of the set has started in this round.
 * vsync also fires (timeout) when the leader has run LINES lines ahead: when a started panel of the
-  set receives a header-valid line with number LINES or above, accepted or dropped; or, when the
-  panel that opened the round has V_ACTIVE of LINES or less and so sends no line LINES, once that
-  panel has counted LINES line times of H_ACTIVE + H_BLANK pixel ticks since the round opened, or
-  V_ACTIVE + V_BLANK line times where that is fewer. The header counts even when the line does not
-  fit the ring, so the timeout also fires for lines too long to be held. The panels that had not
-  started are flagged (SKEW_FAULT per panel, sticky, interrupt), and their late frame start before
-  the next round is ignored.
+  set receives a header-valid line with number LINES or above, accepted or dropped; or, since a
+  panel with V_ACTIVE of LINES or less sends no line LINES, when such a panel of the set has counted
+  LINES line times of its own H_ACTIVE + H_BLANK pixel ticks since its frame start in this round.
+  Each started panel counts for itself, so the round ends whichever panels leave the set. The
+  header counts even when the line does not fit the ring, so the timeout also fires for lines too
+  long to be held. The panels that had not started are flagged (SKEW_FAULT per panel, sticky,
+  interrupt), and their late frame start before the next round is ignored.
 * Panels in reset are not in the set and ignore vsync.
 * FRAME_COUNT (16 bits) counts the vsyncs.
 
-The skew limit is therefore LINES-1 lines, whatever V_ACTIVE. The timeout also keeps the other
-panels running when one panel's source is absent. A panel's frame after a vsync lasts V_ACTIVE +
-V_BLANK + 1 lines, and its source's frame period must cover it, so the timeout ends the round at
-least a line before the leader's next frame begins. A panel programmed with V_ACTIVE + V_BLANK below
-LINES, whose source frames may then last LINES line times or less, ends the round after V_ACTIVE +
-V_BLANK line times and absorbs V_ACTIVE + V_BLANK - 1 lines; in such a frame a larger skew cannot be
-told from a lead of the other source.
+The skew limit is therefore LINES-1 lines for every setting that the register table allows. The
+timeout also keeps the other panels running when one panel's source is absent. A panel's frame
+after a vsync lasts V_ACTIVE + V_BLANK + 1 lines, and its source's frame period must cover it.
+V_ACTIVE + V_BLANK must be at least LINES, so that period is longer than LINES line times and the
+round ends before a started panel's next frame begins.
 
 vsync is registered in the framelock and then passes two equal register stages per panel, placed near
 each timing generator, so the three timing generators see it in the same cycle. An assertion in

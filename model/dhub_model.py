@@ -272,15 +272,21 @@ class RegisterFile:
 
 # SKEW SIMULATION
 
+def per_panel(value):
+    return list(value) if isinstance(value, (list, tuple)) else [value] * 3
+
+
 def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl, silent=None):
-    """Header and commit times of every packet on one link, served round robin over the ready VCs."""
+    """Header and commit times of every packet on one link, served round robin over the ready VCs.
+    v_active may differ by VC."""
     slot = (wpl + 3) * LINK_PERIOD_NS
     silent = silent or {}
+    v_active = per_panel(v_active)
     queues = []
     for vc, start in enumerate(starts):
         sent = min(frames, silent.get(vc, frames))
-        queues.append([(start + (frame * frame_lines + line) * line_period, line)
-                       for frame in range(sent) for line in range(v_active)])
+        queues.append([(start + (frame * frame_lines + line) * line_period, frame, line)
+                       for frame in range(sent) for line in range(v_active[vc])])
 
     schedule = []
     link_free = 0.0
@@ -291,8 +297,8 @@ def link_schedule(starts, line_period, v_active, frame_lines, frames, wpl, silen
             vc = (last_vc + step) % 3
             if queues[vc] and queues[vc][0][0] <= now:
                 break
-        ready, line = queues[vc].pop(0)
-        schedule.append((now, vc, line, now + slot))
+        ready, frame, line = queues[vc].pop(0)
+        schedule.append((now, vc, frame, line, now + slot))
         link_free = now + slot
         last_vc = vc
     return schedule
@@ -334,31 +340,44 @@ def reader_position(bank, now, timing, lines):
 
 
 def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_active=480, v_blank=20,
-                  source_blank=22, frames=3, leading_blank=True, source_line_ns=None, silent=None):
+                  source_blank=22, frames=3, leading_blank=True, source_line_ns=None, silent=None,
+                  starts=None, frame_lines=None, resets=()):
     """Three sources on one link, the leading one skew_lines ahead, the increment held at nominal.
-    silent maps a VC to the first frame that it does not send."""
+    silent maps a VC to the first frame that it does not send. v_active and v_blank may be given per
+    panel, starts (source start of each VC in line periods) replaces lead and skew_lines, and resets
+    lists (time in line periods, panel, 1 to set PANEL_RESET or 0 to clear it)."""
     tick = PANEL_PERIOD_NS * (1 << 32) / NOMINAL_INC
     porch_ticks = h_active + h_blank if leading_blank else 0
-    timing = {
-        "wpl": h_active // 2, "tick": tick, "line_time": (h_active + h_blank) * tick,
-        "h_active": h_active, "v_active": v_active, "first": (1 + porch_ticks) * tick,
-    }
-    wpl = timing["wpl"]
+    v_actives = per_panel(v_active)
+    v_blanks = per_panel(v_blank)
+    line_time = (h_active + h_blank) * tick
+    timings = [{
+        "wpl": h_active // 2, "tick": tick, "line_time": line_time,
+        "h_active": h_active, "v_active": v_actives[vc], "first": (1 + porch_ticks) * tick,
+    } for vc in range(3)]
+    wpl = h_active // 2
     modulus = POSITION_MODULUS
-    line_period = source_line_ns or timing["line_time"]
+    line_period = source_line_ns or line_time
     lagging = 2 if lead == 0 else 0
-    starts = [skew_lines * line_period / 2] * 3
-    starts[lead] = 0.0
-    starts[lagging] = skew_lines * line_period
-    schedule = link_schedule(starts, line_period, v_active, v_active + source_blank, frames, wpl, silent)
+    if starts is None:
+        starts = [skew_lines / 2] * 3
+        starts[lead] = 0.0
+        starts[lagging] = skew_lines
+    frame_lines = frame_lines or v_actives[0] + source_blank
+    schedule = link_schedule([start * line_period for start in starts], line_period, v_actives, frame_lines,
+                             frames, wpl, silent)
 
     banks = [new_bank() for _ in range(3)]
     events = []
-    for header, vc, line, commit in schedule:
-        heapq.heappush(events, (header, 1, vc, "header", line))
+    for header, vc, frame, line, commit in schedule:
+        heapq.heappush(events, (header, 1, vc, "header", (frame, line)))
         heapq.heappush(events, (commit, 0, vc, "commit", line))
+    for at, vc, asserted in resets:
+        heapq.heappush(events, (at * line_period, 1, vc, "reset", asserted))
 
+    live = {0, 1, 2}
     round_active = False
+    round_set = set()
     round_serial = 0
     signalled = set()
     ignore = set()
@@ -371,9 +390,12 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         round_active = False
         vsyncs.append(now)
         for index, bank in enumerate(banks):
+            if index not in live:
+                continue
+            timing = timings[index]
             if bank["vsync_time"] is not None:
                 active_start = bank["vsync_time"] + timing["first"]
-                if active_start <= now < active_start + v_active * timing["line_time"]:
+                if active_start <= now < active_start + timing["v_active"] * line_time:
                     bank["restarts"] += 1
             repeat = bank["consumed"] and bank["frame_id"] == bank["read_id"]
             if repeat:
@@ -390,18 +412,18 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             bank["read_offset"] = bank["tag_offset"]
             bank["line_good"] = {}
             bank["loop"].vsync()
-            for line in range(v_active):
-                heapq.heappush(events, (now + timing["first"] + line * timing["line_time"], 2, index,
+            for line in range(timing["v_active"]):
+                heapq.heappush(events, (now + timing["first"] + line * line_time, 2, index,
                                         "show", (bank["sequence"], line)))
 
     def time_out(now):
-        missing = {0, 1, 2} - signalled
+        missing = round_set - signalled
         faults.update(missing)
         ignore.update(missing)
         fire_vsync(now)
 
     def frame_start(vc, line, now):
-        nonlocal round_active, round_serial
+        nonlocal round_active, round_serial, round_set
         bank = banks[vc]
         first = not bank["joined"]
         bank["joined"] = True
@@ -413,32 +435,63 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
         if not round_active:
             round_active = True
             round_serial += 1
+            round_set = set(live)
             ignore.clear()
             signalled.clear()
-            # A frame of LINES lines or fewer sends no line LINES, so the round also ends after LINES
-            # line times of the panel that opened it, or V_ACTIVE + V_BLANK where that is fewer.
-            if v_active <= lines:
-                timer_lines = min(lines, v_active + v_blank)
-                heapq.heappush(events, (now + timer_lines * timing["line_time"], 1, vc, "timer", round_serial))
+        if vc not in round_set or vc in signalled:
+            return
+        # A frame of LINES lines or fewer sends no line LINES, so the round also ends once a started
+        # panel of the set with such frames has counted LINES line times since its own frame start,
+        # or V_ACTIVE + V_BLANK where that is fewer.
+        if v_actives[vc] <= lines:
+            timer_lines = min(lines, v_actives[vc] + v_blanks[vc])
+            heapq.heappush(events, (now + timer_lines * line_time, 1, vc, "timer", round_serial))
         signalled.add(vc)
-        if signalled == {0, 1, 2}:
+        if signalled == round_set:
             fire_vsync(now)
+
+    def panel_reset(vc, asserted, now):
+        nonlocal round_active
+        if not asserted:
+            live.add(vc)
+            return
+        live.discard(vc)
+        kept = banks[vc]
+        banks[vc] = new_bank()
+        for name in ("dropped", "black", "restarts", "stale_frames", "shown"):
+            banks[vc][name] = kept[name]
+        banks[vc]["sequence"] = kept["sequence"] + 1
+        open_line[vc] = None
+        ignore.discard(vc)
+        if round_active and vc in round_set:
+            round_set.discard(vc)
+            signalled.discard(vc)
+            if not round_set:
+                round_active = False
+            elif signalled == round_set:
+                fire_vsync(now)
 
     while events:
         now, _, vc, kind, data = heapq.heappop(events)
         bank = banks[vc]
+        timing = timings[vc]
 
-        if kind == "header":
-            line = data
+        if kind == "reset":
+            panel_reset(vc, data, now)
+
+        elif kind == "header":
+            frame, line = data
+            if vc not in live:
+                continue
             if round_active and vc in signalled and line >= lines:
                 time_out(now)
             if not bank["started"] or line == 0 or line < bank["last_line"]:
                 if bank["started"]:
-                    bank["frame_base"] = next_frame_base(bank["frame_base"], v_active, wpl, lines)
+                    bank["frame_base"] = next_frame_base(bank["frame_base"], v_actives[vc], wpl, lines)
                     bank["frame_id"] = (bank["frame_id"] + 1) % 4
-                    bank["tag_offset"] = (bank["tag_offset"] + v_active) % TAGS
+                    bank["tag_offset"] = (bank["tag_offset"] + v_actives[vc]) % TAGS
                 bank["started"] = True
-                bank["source_frame"] += 1
+                bank["source_frame"] = frame
                 # The tags of the frame four back carry the new frame_id.
                 bank["tags"] = [None if tag and tag[1] == bank["frame_id"] else tag for tag in bank["tags"]]
                 frame_start(vc, line, now)
@@ -463,11 +516,11 @@ def simulate_skew(lead, skew_lines, lines=LINES, h_active=800, h_blank=160, v_ac
             bank["newest_end"] = end
             reader = reader_position(bank, now, timing, lines)
             bank["peak"] = max(bank["peak"], (end - reader) % modulus)
-            if line == v_active - 1:
+            if line == v_actives[vc] - 1:
                 bank["loop"].last_line_commit()
 
         elif kind == "timer":
-            if round_active and data == round_serial:
+            if round_active and data == round_serial and vc in round_set and vc in signalled:
                 time_out(now)
 
         elif kind == "show":
@@ -712,6 +765,31 @@ def selftest():
     expect("silent source B, vsyncs", result["vsyncs"], 5)
     expect("silent source B, lines shown on A and C",
            [len(result["banks"][vc]["shown"]) for vc in (0, 2)], [10, 10])
+
+    # At the register table's least frame, V_ACTIVE + V_BLANK = LINES, the timer runs LINES line times.
+    result = simulate_skew(0, 0, v_active=2, v_blank=2, frames=4, frame_lines=23, starts=[0.0, 1.1, 2.19])
+    expect("V_ACTIVE 2, V_BLANK 2, faults", result["faults"], [])
+    expect("V_ACTIVE 2, V_BLANK 2, lines shown", [len(bank["shown"]) for bank in result["banks"]], [8, 8, 8])
+
+    # PANEL_RESET of A, the panel that opens every round, two line periods into frame 2 and its release
+    # six line periods into frame 5, each 0.15 line periods late for the SPI write. Source C is silent
+    # and B starts a line period after A, so B's own timer ends the rounds of frames 2 to 5. With long
+    # frames on A the round ends on A's line LINES, so A keeps lines 0 to LINES of a frame. Its frame 6
+    # starts V_ACTIVE lines ahead of the read position that the reset cleared and is not judged. This
+    # model checks the line that ends the round after the vsync, and the RTL drops it.
+    for a_active, a_blank, a_kept in ((2, 20, 2), (8, 14, LINES + 1)):
+        result = simulate_skew(0, 0, v_active=[a_active, 2, 2], v_blank=[a_blank, 20, 20], frames=8,
+                               frame_lines=25, starts=[0.0, 1.0, 0.0], silent={2: 0},
+                               resets=[(52.15, 0, 1), (131.15, 0, 0)])
+        name = "opener reset, V_ACTIVE %d on A" % a_active
+        judged = (0, 1, 6, 7) if a_active <= LINES else (0, 1, 7)
+        expect(name + ", vsyncs", result["vsyncs"], 8)
+        expect(name + ", faults", result["faults"], [2])
+        expect(name + ", lines shown on B", sorted(result["banks"][1]["shown"]),
+               [(frame, line) for frame in range(8) for line in range(2)])
+        expect(name + ", lines shown on A", sorted(shown for shown in result["banks"][0]["shown"]
+                                                   if shown[0] != 6 or 6 in judged),
+               [(frame, line) for frame in judged for line in range(a_kept)])
 
     expect("frame base carry", next_frame_base(0, 480, 400), 192000)
     expect("line position", line_position(192000, 2, 400), (192800, 193200))

@@ -108,9 +108,16 @@
   end
 
   // WATCHDOG
+  // A test that runs longer than the default gives itself time from its own start.
+  function automatic void watchdog_allow(real test_us);
+    if ($realtime / 1000.0 + test_us > watchdog_us)
+      watchdog_us = $realtime / 1000.0 + test_us;
+  endfunction
+
   initial begin
     #1;
-    #(watchdog_us * 1000.0);
+    while (1.0 + watchdog_us * 1000.0 - $realtime > 1.0)
+      #(1.0 + watchdog_us * 1000.0 - $realtime);
     if (!finished) begin
       fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
       $display("BENCH FAIL");

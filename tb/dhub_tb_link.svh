@@ -363,9 +363,11 @@
 
   // Each VC sends line l of frame first_frame + f at timed_start[vc] + (f * frame_lines + l) * line_ns,
   // so sources can run at a panel's own line rate with any offset between them. Lines that fall due
-  // together are queued in timed_order.
+  // together are queued in timed_order. A VC with timed_lines above 0 sends that many lines a frame
+  // instead of the run's own number.
   real timed_start [3] = '{0.0, 0.0, 0.0};
   int  timed_order [3] = '{0, 1, 2};
+  int  timed_lines [3] = '{0, 0, 0};
 
   function automatic real timed_due(int vc, int index, real line_ns, int lines, int frame_lines);
     return timed_start[vc] + real'((index / lines) * frame_lines + index % lines) * line_ns;
@@ -373,6 +375,7 @@
 
   task automatic timed_stream(real line_ns, int first_frame, int frames, int lines, int frame_lines);
     int  next [3] = '{0, 0, 0};
+    int  sent [3];
     int  vc;
     int  frame;
     int  line;
@@ -381,12 +384,15 @@
     real best;
     longint key;
 
+    for (int k = 0; k < 3; k++)
+      sent[k] = (timed_lines[k] > 0) ? timed_lines[k] : lines;
+
     forever begin
       vc = -1;
       best = 0.0;
       for (int k = 0; k < 3; k++)
-        if (vc_on[timed_order[k]] && next[timed_order[k]] < frames * lines) begin
-          due = timed_due(timed_order[k], next[timed_order[k]], line_ns, lines, frame_lines);
+        if (vc_on[timed_order[k]] && next[timed_order[k]] < frames * sent[timed_order[k]]) begin
+          due = timed_due(timed_order[k], next[timed_order[k]], line_ns, sent[timed_order[k]], frame_lines);
           if (vc < 0 || due < best) begin
             vc = timed_order[k];
             best = due;
@@ -397,8 +403,8 @@
       if (best > $realtime)
         #(best - $realtime);
 
-      frame = first_frame + next[vc] / lines;
-      line = next[vc] % lines;
+      frame = first_frame + next[vc] / sent[vc];
+      line = next[vc] % sent[vc];
       next[vc]++;
       key = line_key(vc, frame, line);
       kind = inject_kind.exists(key) ? inject_kind[key] : K_GOOD;

@@ -1868,6 +1868,7 @@
     vc_on = '{1, 1, 1};
     frame_shift = '{0, 0, 0};
     timed_order = '{0, 1, 2};
+    timed_lines = '{0, 0, 0};
     slot = 0;
     inject_kind.delete();
     mark_in_flight = 0;
@@ -1875,8 +1876,10 @@
   endfunction
 
   // Reset, program every panel alike at NOMINAL_INC 0x80000000, release the link and the panels in
-  // live; the others stay in PANEL_RESET with their ports watched for DE low.
-  task automatic timed_bring_up(int h, int hb, int v, int vb, logic [2:0] live);
+  // live; the others stay in PANEL_RESET with their ports watched for DE low. Panel other_panel, where
+  // given, gets V_ACTIVE other_v and V_BLANK other_vb instead.
+  task automatic timed_bring_up(int h, int hb, int v, int vb, logic [2:0] live, int other_panel = -1,
+                                int other_v = 0, int other_vb = 0);
     wait_link_idle();
     clk_run = 1;
     link_run = 1;
@@ -1887,7 +1890,10 @@
     #(RESET_MIN);
     spi_expect(REG_ID, DESIGN_ID, "ID after reset");
     for (int p = 0; p < 3; p++)
-      setup_panel(p, h, hb, v, vb, 32'h8000_0000);
+      if (p == other_panel)
+        setup_panel(p, h, hb, other_v, other_vb, 32'h8000_0000);
+      else
+        setup_panel(p, h, hb, v, vb, 32'h8000_0000);
     for (int p = 0; p < 3; p++) begin
       monitor_arm(p, 1);
       held[p] = 1'b1;
@@ -2049,7 +2055,7 @@
 
   // SHORT FRAMES
   // With one active line, line 0 is both the first and the last line of every frame. With four lines
-  // or fewer no line number reaches LINES, so only the last line can end a round for a silent source.
+  // or fewer no line number reaches LINES, so for a silent source the round timer ends the round.
   task automatic test_short_frames();
     localparam int FIRST = 7000;
     logic [31:0] value;
@@ -2058,6 +2064,9 @@
     int  first;
     string what;
 
+    // V_ACTIVE 1 with V_BLANK 1 lies below the register table's bound of LINES on V_ACTIVE + V_BLANK.
+    // All three sources send, so each round ends when its last panel starts, and the run shows one
+    // vsync per source frame there too.
     phase("short frames: V_ACTIVE 1, five source frames");
     timed_bring_up(512, 40, 1, 1, 3'b111);
     line_ns = panel_line_ns(0);
@@ -2073,6 +2082,10 @@
     end
     check_black_counters();
 
+    // With V_BLANK 1, V_ACTIVE 2 lies below the register table's bound, V_ACTIVE 3 meets it and
+    // V_ACTIVE 4 lies above it. Below the bound the round timer runs V_ACTIVE + V_BLANK = 3 line
+    // times, and the run shows that the round still ends for the silent source, with one vsync per
+    // source frame.
     for (int v = 2; v <= 4; v++) begin
       what = $sformatf("short frames, V_ACTIVE %0d, source B silent from frame 2", v);
       phase(what);
@@ -2103,8 +2116,8 @@
 
   // SHORT FRAMES WITH SKEW
   // In frames of LINES lines or fewer the source frame skew absorbed is still LINES-1 lines. No line
-  // number reaches LINES there, so the round ends once the panel that opened it has counted LINES
-  // line times, or V_ACTIVE + V_BLANK line times where that is fewer.
+  // number reaches LINES there, so the round ends once a started panel of the set has counted LINES
+  // line times since its own frame start, or V_ACTIVE + V_BLANK line times where that is fewer.
   real skew_lead [3];
 
   task automatic short_skew_case(string what, int first, int v, int vb, int frame_lines, int frames);
@@ -2155,12 +2168,22 @@
     int  shown;
     string what;
 
+    watchdog_allow(9500.0);
+
     // the reported case: lines 0 and 1 of a 25-line source frame
     skew_lead = '{0.0, 0.67, 1.34};
     short_skew_case("short skew: V_ACTIVE 2, B 0.67 and C 1.34 line times after A", FIRST, 2, 20, 25, 4);
 
-    // The other cases use short source frames to keep the run short. With V_BLANK 1 their round
-    // timer runs V_ACTIVE + V_BLANK = 3 or LINES = 4 line times, beyond each case's skew.
+    // least frame of the register table
+    skew_lead = '{0.0, 1.1, 2.19};
+    short_skew_case("short skew: V_ACTIVE 2, V_BLANK 2, B 1.1 and C 2.19 line times after A", FIRST + 500, 2, 2,
+                    23, 4);
+
+    // The next cases use short source frames and V_BLANK 1 to keep the run short. V_ACTIVE 3 meets
+    // the register table's bound of LINES on V_ACTIVE + V_BLANK, and its round timer runs LINES line
+    // times. V_ACTIVE 2 lies below the bound, where the timer runs V_ACTIVE + V_BLANK = 3 line times.
+    // That is still beyond each case's skew, and the runs show no skew fault and one vsync per source
+    // frame.
     skew_lead = '{0.0, 0.67, 2.36};
     short_skew_case("short skew: V_ACTIVE 3, B 0.67 and C 2.36 line times after A", FIRST + 100, 3, 1, 6, 2);
     skew_lead = '{1.57, 0.67, 0.0};
@@ -2168,9 +2191,11 @@
     skew_lead = '{1.71, 0.67, 0.0};
     short_skew_case("short skew: V_ACTIVE 2, C 0.67 and 1.71 line times ahead of B and A", FIRST + 300, 2, 1, 5, 2);
 
-    // A source frame of three line times is shorter than LINES line times. With V_BLANK 0 the round
-    // timer runs V_ACTIVE + V_BLANK = 2 line times, so for a silent source the round ends a line
-    // before the leader's next frame, and both remaining panels show the round's own frame.
+    // V_ACTIVE 2 with V_BLANK 0 lies below the register table's bound, and a source frame of three
+    // line times is shorter than LINES line times. The round timer runs V_ACTIVE + V_BLANK = 2 line
+    // times there, so for a silent source the round still ends a line before the leader's next
+    // frame. The run shows one vsync per source frame, and both remaining panels show the round's
+    // own frame.
     what = "short skew: V_ACTIVE 2, 3-line source frames, source B silent from frame 2";
     phase(what);
     timed_bring_up(800, 160, 2, 0, 3'b111);
@@ -2199,6 +2224,101 @@
     check_black_counters();
   endtask
 
+  // OPENER RESET
+  // Sources A and B send their lines once every 25 line periods, B one line period after A, and
+  // source C sends nothing, so every round ends on a timeout and flags C. Panel A opens the rounds.
+  // It is put in PANEL_RESET two line periods into frame 2, after B's frame start and before the
+  // round's four line times, and released six line periods into frame 5. The rounds of frames 2 to 5
+  // must still time out on panel B's own timer.
+  task automatic opener_reset_case(string what, int first, int a_lines, int a_blank);
+    localparam int FRAMES = 8;
+    localparam int FRAME_LINES = 25;
+    logic [31:0] value;
+    real line_ns;
+    real start;
+    int  a_whole;
+    int  expected;
+    int  dropped;
+    int  whole [FRAMES];
+    int  torn [3];
+
+    phase(what);
+    timed_bring_up(800, 160, 2, 20, 3'b111, 0, a_lines, a_blank);
+    allow_black[2] = 1'b1;
+    vc_on = '{1, 1, 0};
+    timed_lines = '{a_lines, 2, 2};
+    line_ns = panel_line_ns(0);
+    start = $realtime + 2000.0;
+    timed_start = '{start, start + line_ns, start};
+
+    // With long frames on A the round ends on A's line LINES, one line beyond the skew that the ring
+    // absorbs, so A drops every later line of its frames.
+    a_whole = a_lines;
+    if (a_lines > LINES) begin
+      allow_black[0] = 1'b1;
+      a_whole = LINES + 1;
+    end
+
+    fork
+      timed_stream(line_ns, first, FRAMES, 2, FRAME_LINES);
+      begin
+        wait_until(start + real'(2 * FRAME_LINES + 2) * line_ns);
+        hold_panels(3'b001);
+        wait_until(start + real'(5 * FRAME_LINES + 6) * line_ns);
+        write_control(1'b0, 3'b000);
+        monitor_release(0, 0);
+      end
+    join
+    timed_drain(line_ns, 8);
+
+    // vsync and flags
+    expect_frame_count(FRAMES, what);
+    spi_read(REG_FRAMELOCK, value);
+    if (value[2:0] !== 3'b100)
+      fail($sformatf("%s: FRAMELOCK_STATUS 0x%08h, SKEW_FAULT expected 100 (panel C alone flagged)", what, value));
+    for (int f = 0; f < FRAMES; f++)
+      whole[f] = whole_rows(0, first + f, 1);
+    read_counter(panel_reg(0, P_DROPPED), dropped);
+    $display("%s: FRAMELOCK_STATUS 0x%08h, whole lines B %0d of %0d, black A %0d B %0d C %0d", what, value,
+             whole_rows(1, first, FRAMES), 2 * FRAMES, lines_black[0], lines_black[1], lines_black[2]);
+    $display("%s: panel A whole lines of frames 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d, LINES_DROPPED %0d", what,
+             whole[0], whole[1], whole[2], whole[3], whole[4], whole[5], whole[6], whole[7], dropped);
+
+    // panel B runs on
+    if (whole_rows(1, first, FRAMES) != 2 * FRAMES)
+      fail($sformatf("%s: panel B showed %0d of the %0d source lines whole, expected all", what,
+                     whole_rows(1, first, FRAMES), 2 * FRAMES));
+    if (lines_black[1] != 0)
+      fail($sformatf("%s: panel B showed %0d black lines, expected none", what, lines_black[1]));
+
+    // Panel A shows nothing of frames 2 to 5 and joins again at frame 6. In the long-frame case its
+    // writer restarts at base 0 with line 7 of frame 5, so frame 6 starts V_ACTIVE lines ahead of the
+    // read position that PANEL_RESET cleared, and its lines are dropped. Frame 6 is not judged there,
+    // because the space check of its line LINES, whose header ends the round, may see the read
+    // position before or after that vsync.
+    for (int f = 0; f < FRAMES; f++) begin
+      if (f == 6 && a_lines > LINES)
+        continue;
+      expected = (f < 2 || f >= 6) ? a_whole : 0;
+      if (whole[f] != expected)
+        fail($sformatf("%s: panel A showed %0d lines of source frame %0d whole, expected %0d", what, whole[f], f,
+                       expected));
+    end
+
+    for (int p = 0; p < 3; p++)
+      torn[p] = torn_rows(p);
+    if (torn[0] + torn[1] + torn[2] != 0)
+      fail($sformatf("%s: %0d/%0d/%0d lines shown torn on panels A/B/C, expected 0", what, torn[0], torn[1],
+                     torn[2]));
+    check_black_counters();
+  endtask
+
+  task automatic test_opener_reset();
+    watchdog_allow(15000.0);
+    opener_reset_case("opener reset: V_ACTIVE 2 on panels A and B, source C silent", 9000, 2, 20);
+    opener_reset_case("opener reset: V_ACTIVE 8 on panel A and 2 on panel B, source C silent", 9100, 8, 14);
+  endtask
+
   // A second run may follow the first in the same simulation (+then=NAME).
   string then_name = "";
 
@@ -2221,6 +2341,7 @@
       "tag_alias":     test_tag_alias();
       "short_frames":  test_short_frames();
       "short_skew":    test_short_skew();
+      "opener_reset":  test_opener_reset();
       "link_reset_reader": test_link_reset_reader();
       "link_reset_packet": test_link_reset_packet();
       default:         fail($sformatf("unknown test %s", name));
