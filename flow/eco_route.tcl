@@ -35,6 +35,15 @@ if { $unrouted == 0 } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The antenna repair below places its diodes with detailed placement, which
+  # found no room for a hold cell among the west pads' scan input hold cells
+  # with the fill cells in the rows (DPL-0036, run gate9). The fill cells
+  # leave the rows here and come back where the database is written.
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
   source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
   log_cmd pin_access
