@@ -36,11 +36,14 @@ if { $unrouted == 0 } {
     }
   }
   # The antenna repair below places its diodes with detailed placement, which
-  # found no room for a hold cell among the west pads' scan input hold cells
-  # with the fill cells in the rows (DPL-0036, run gate9). The fill cells
-  # leave the rows here and come back where the database is written.
+  # takes decap and fill cells for fixed: in run gate9 it found no site for a
+  # hold cell among the scan input hold cells by the west link_data pads
+  # (DPL-0036). Both leave the rows here. The decap goes back in every row gap
+  # before the detailed route, as at the route stage, and the fill where the
+  # database is written.
   foreach inst [$block getInsts] {
-    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    if { [string match sg13g2_fill_* [[$inst getMaster] getName]]
+         || [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
       odb::dbInst_destroy $inst
     }
   }
@@ -53,6 +56,7 @@ if { $unrouted == 0 } {
   # diodes (126 nets in run close). Without that, this reroute left 94 nets
   # to the rounds below, and five of them stayed.
   log_cmd repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  source $::env(PROJECT_FLOW_DIR)/decap.tcl
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
 }
