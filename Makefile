@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/place_repair.tcl flow/port_nets.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/port_nets.tcl flow/scan_heads.tcl flow/clock_balance.tcl flow/clock_repeaters.tcl flow/sram_clock_check.tcl flow/hold.tcl flow/link_window.tcl constraints/dhub.sdc constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc
 GLOBAL_ROUTE_INPUTS = flow/fastroute.tcl flow/clock_layers.tcl flow/global_route_pre.tcl flow/port_nets.tcl flow/global_route_post.tcl
 ROUTE_INPUTS = flow/decap.tcl
-ECO_INPUTS = flow/eco.tcl flow/port_nets.tcl flow/extract.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+ECO_INPUTS = flow/eco.tcl flow/port_nets.tcl flow/extract.tcl flow/clock_layers.tcl flow/link_window.tcl flow/eco_route.tcl flow/antenna_buffers.tcl flow/decap.tcl flow/fastroute.tcl constraints/dhub.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
 GDS_INPUTS = flow/gds_merge.py flow/fill_spacing.py
 
 CONFIG_UNTIL_synth = FLOORPLAN
