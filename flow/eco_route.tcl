@@ -399,32 +399,50 @@ foreach line [split $violations \n] {
 # A net can also come out long without passing a limit: in run gate8 an
 # sg13g2_o21ai_1 of panel C's reader came to drive 161 fF at 2.40 ns of slew,
 # under its limit, and took func setup to -0.162 ns where the ECO passes had
-# read +0.095 ns. On each path of the func constraints less than
-# ECO_SETUP_MARGIN from failing, every cell output over 0.6 ns of slew gets a
-# stronger driver in the same way.
-set setup_paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-  -group_path_count 1000 -endpoint_path_count 1]
-utl::info FLW 948 "[llength $setup_paths] endpoints within [format %.2f $::env(ECO_SETUP_MARGIN)] ns of a setup miss on the routed wires."
-foreach path_end $setup_paths {
-  foreach pin [[$path_end path] pins] {
-    if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
-      continue
+# read +0.095 ns. In run gate9 the worst path, at -0.559 ns, ran through an
+# sg13g2_inv_1 on 66 fF and two sg13g2_nand2_1 on 43 and 46 fF at 0.41 to
+# 0.46 ns, which a bound of 0.6 ns had let pass. On each path of the func
+# constraints less than ECO_SETUP_MARGIN from failing, every cell output over
+# 0.3 ns of slew therefore gets a stronger driver in the same way; hold delay
+# cells keep theirs. The router mends the changed pins, the chip is extracted
+# again, and a second round follows where paths are still within the margin.
+proc setup_paths {} {
+  return [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1]
+}
+
+proc strengthen_setup_paths { paths } {
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" || $slew <= 0.3 } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial]
+           || [[$iterm getNet] getSigType] eq "CLOCK"
+           || [string match sg13g2_dly* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      strengthen [$iterm getInst] [$iterm getNet]
     }
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= 0.6 } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial]
-         || [[$iterm getNet] getSigType] eq "CLOCK" } {
-      continue
-    }
-    strengthen [$iterm getInst] [$iterm getNet]
   }
 }
-global_connect
-global_route -end_incremental
-if { [llength $upsized] > 0 } {
+
+set routed_changes 0
+for { set round 1 } { $round <= 2 } { incr round } {
+  set paths [setup_paths]
+  utl::info FLW 948 "Round $round: [llength $paths] endpoints within [format %.2f $::env(ECO_SETUP_MARGIN)] ns of a setup miss on the routed wires."
+  strengthen_setup_paths $paths
+  global_connect
+  global_route -end_incremental
+  if { [llength $upsized] == $routed_changes } {
+    break
+  }
+  set routed_changes [llength $upsized]
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
@@ -433,8 +451,16 @@ if { [llength $upsized] > 0 } {
   }
   fill_and_write
   read_extracted $::env(OBJECTS_DIR)/5_5_eco_route.spef slow
-  puts "Slew and load on the routed wires, after [llength $upsized] drivers were changed"
+  puts "Slew, load and setup on the routed wires, after round $round, $routed_changes drivers changed"
   report_worst_slack -max -digits 3
   report_check_types -max_slew -max_capacitance -violators
+  if { $round == 2 || [llength [setup_paths]] == 0 } {
+    break
+  }
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
 }
-
