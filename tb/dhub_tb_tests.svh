@@ -2062,6 +2062,8 @@
     real line_ns;
     int  shown;
     int  first;
+    int  silent;
+    int  torn;
     string what;
 
     // V_ACTIVE 1 with V_BLANK 1 lies below the register table's bound of LINES on V_ACTIVE + V_BLANK.
@@ -2110,6 +2112,42 @@
           fail($sformatf("%s: panel %s showed %0d of the %0d source lines, expected all", what, panel_name[p],
                          shown, 6 * v));
       end
+      check_black_counters();
+    end
+
+    // In the cases below one panel's source sends, the next panel is live with a silent source and
+    // the third is held in PANEL_RESET. Only the sender's own round timer can then end a round.
+    watchdog_allow(2500.0);
+    for (int p = 0; p < 3; p++) begin
+      silent = (p + 1) % 3;
+      what = $sformatf("short frames, V_ACTIVE 2, V_BLANK 2, panel %s alone sends, %s live and silent, %s held",
+                       panel_name[p], panel_name[silent], panel_name[(p + 2) % 3]);
+      phase(what);
+      first = FIRST + 500 + 100 * p;
+      timed_bring_up(512, 40, 2, 2, (3'b001 << p) | (3'b001 << silent));
+      allow_black[silent] = 1'b1;
+      vc_on = '{0, 0, 0};
+      vc_on[p] = 1'b1;
+      line_ns = panel_line_ns(p);
+      timed_start = '{$realtime + 2000.0, $realtime + 2000.0, $realtime + 2000.0};
+      timed_stream(line_ns, first, 5, 2, 5);
+      timed_drain(line_ns, 6);
+
+      // vsync and flags
+      expect_frame_count(5, what);
+      spi_read(REG_FRAMELOCK, value);
+      if (value[2:0] !== 3'b001 << silent)
+        fail($sformatf("%s: FRAMELOCK_STATUS 0x%08h, SKEW_FAULT expected %03b (panel %s alone flagged)", what,
+                       value, 3'b001 << silent, panel_name[silent]));
+
+      // lines shown
+      shown = whole_rows(p, first, 5);
+      if (shown != 10)
+        fail($sformatf("%s: panel %s showed %0d of the 10 source lines whole, expected all", what, panel_name[p],
+                       shown));
+      torn = torn_rows(0) + torn_rows(1) + torn_rows(2);
+      if (torn != 0)
+        fail($sformatf("%s: %0d lines shown torn, expected 0", what, torn));
       check_black_counters();
     end
   endtask
