@@ -404,6 +404,8 @@ also on the one of DR-58. Release 2.0 was then driven at its pins against the in
 specification, which found DR-59 to DR-64. Run gate7, the build with those repairs, failed on the
 items of DR-65 and DR-66 and on the port skew of DR-57. Run gate8, with the short-frame mend of
 DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what is left of DR-57.
+Driving release 2.0 at its pins again found DR-68's hang and DR-71. Run gate9, with the per-panel
+round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone (DR-70).
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +580,12 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
        the repeater chains deepened the tree (median insertion delay 2.338 ns against 2.164). Run
        gate5, with more repeaters, read 1.968 ns.
      - medium
-     - Partly fixed. After the tree a session moves to the front of each chain whose first flop
-       lies more than 0.1 ns from the port registers' mean the chain's flop nearest that mean
-       (flow/scan_heads.tcl); in run gate8 no rising-edge head is over the limit. Open: port A's
-       forwarded-clock register read 1.466 ns after the mean in run gate8.
+     - Fixed. After the tree a session moves to the front of each chain whose first flop lies
+       more than 0.1 ns from the port registers' mean a flop of the chain within 0.1 ns of it,
+       the one nearest the chain's scan input pad, and hangs each forwarded-clock register's
+       inverter on the free-running tree net within 225 um whose arrival brings the register
+       nearest the mean (flow/scan_heads.tcl). Run gate9's shift port skew is 0.792 ns at worst,
+       no port register over the limit.
      - sign-off clocks check (port skew)
    * - DR-58
      - With the second repeater pass (121 more repeaters), the floorplan check found a cell
@@ -688,7 +692,8 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
        stopped (FLW-0966) on three SRAM inputs over their slew limit in run gate8, whose drivers it
        would have upsized.
      - medium
-     - Fixed in the flow, not yet built: the escaped form is looked up too.
+     - Fixed: the escaped form is looked up too. Run gate9 has no pin over its slew or load
+       limit.
      - sign-off electrical check
    * - DR-70
      - Run gate8 missed setup by 0.162 ns on panel C's reader position update, behind an
@@ -696,8 +701,12 @@ DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what i
        hold by 0.077 ns at the slow corner at a scan chain head that the head step had moved,
        whose scan input hangs behind the pad's hold cells on 350 fF.
      - medium
-     - Open. Next: judge setup on the final wires as the slew step judges slew, and keep a moved
-       head near its pad.
+     - Hold fixed: shift hold takes a margin of 0.20 ns and is repaired again after the link
+       pass, and a moved head is the eligible flop nearest its pad; run gate9's shift hold is
+       +0.110 ns at the slow corner. Setup open: the ECO route now upsizes drivers on paths near a
+       miss on the final wires, but run gate9 missed by 0.559 ns on panel A's reader, whose path
+       holds four hold delay cells and three drive-1 cells at 0.41 to 0.51 ns of slew, under the
+       step's first bound of 0.6 ns. The bound is 0.3 ns since 9c9126d.
      - sign-off slack check; the setup and hold goals
    * - DR-71
      - The register table allowed V_ACTIVE + V_BLANK below LINES, where the round ended after
