@@ -405,7 +405,8 @@ specification, which found DR-59 to DR-64. Run gate7, the build with those repai
 items of DR-65 and DR-66 and on the port skew of DR-57. Run gate8, with the short-frame mend of
 DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what is left of DR-57.
 Driving release 2.0 at its pins again found DR-68's hang and DR-71. Run gate9, with the per-panel
-round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone (DR-70).
+round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone (DR-70), and run
+gate10, with a lower bound for the ECO route's setup step, left setup open at -0.257 ns.
 
 .. list-table::
    :header-rows: 1
@@ -703,10 +704,12 @@ round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone
      - medium
      - Hold fixed: shift hold takes a margin of 0.20 ns and is repaired again after the link
        pass, and a moved head is the eligible flop nearest its pad; run gate9's shift hold is
-       +0.110 ns at the slow corner. Setup open: the ECO route now upsizes drivers on paths near a
-       miss on the final wires, but run gate9 missed by 0.559 ns on panel A's reader, whose path
-       holds four hold delay cells and three drive-1 cells at 0.41 to 0.51 ns of slew, under the
-       step's first bound of 0.6 ns. The bound is 0.3 ns since 9c9126d.
+       +0.110 ns at the slow corner. Setup open: the ECO route upsizes every output over 0.3 ns of
+       slew on paths near a miss on the final wires, in two rounds (9c9126d; run gate9's first
+       bound of 0.6 ns left -0.559 ns). Run gate10 misses by 0.257 ns on panel A's reader, whose
+       path holds four hold delay cells (2.67 ns) that the cone needs at panel A's SRAM inputs.
+       Next: a smaller size where the wider cell finds no room, and those hold cells moved onto
+       the branches to the SRAM pins, judged at the fast corner in a session of its own.
      - sign-off slack check; the setup and hold goals
    * - DR-71
      - The register table allowed V_ACTIVE + V_BLANK below LINES, where the round ended after

@@ -576,10 +576,10 @@ model written from the floorplan database of the current flow showed what the wr
 Known limits
 ============
 
-* Release 2.0 is not signed off yet. Its latest build, run gate9 (RTL 6517ab5), draws 99.4 mW
+* Release 2.0 is not signed off yet. Its latest build, run gate10 (RTL 6517ab5), draws 99.4 mW
   over the whole workload run, 72.2 mW of it in the pads, against the release 2.0 power goal of
-  107.5 mW. Setup (-0.559 ns on panel A's reader position update) and the clock slew at one tree
-  pin (168.7 ps against 150 ps) are still open (``tb/pending``), so its hand-off views are for
+  107.5 mW. Setup (-0.257 ns on panel A's reader) and the clock slew at one tree pin (168.7 ps
+  against 150 ps) are still open (``tb/pending``), so its hand-off views are for
   planning only.
 * The power, IR drop, current density and slack figures elsewhere in these notes come from run
   close3 (flow d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run uses the flow in ``flow/`` through ``make`` on this machine
-(``NUM_CORES=8``; runs gate8 and gate9 ``NUM_CORES=10``). Timing is at the slow corner (1.08 V, 125 C) with
+(``NUM_CORES=8``; runs gate8 to gate10 ``NUM_CORES=10``). Timing is at the slow corner (1.08 V, 125 C) with
 placement parasitics and ideal clocks unless a record says otherwise.
 Figures left empty were not reached by that run.
 
@@ -98,6 +98,9 @@ gate9, release 2.0        782654a 6517ab5 global route -2.104                   
 gate9, release 2.0        cf7ae6b 6517ab5 GDS and      -0.559   -4.879   +0.062        0        0 router, 99.4 mW
 (ECO stage at cf7ae6b)                    sign-off     (func)   (func)   (func, fast)           0 deck,   whole run
                                                                                                 0 antenna
+gate10, release 2.0       9c9126d 6517ab5 GDS and      -0.257   -0.820   +0.062        0        0 router, 99.4 mW
+(ECO stage on gate9's                     sign-off     (func)   (func)   (func, fast)           0 deck,   whole run
+route)                                                                                          0 antenna
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -155,6 +158,10 @@ Records:
   the forwarded-clock registers and chain heads, the peak-load run, the own checks, the new bench
   test on two RTLs and the new mutant survivors.
 - ``gate9_worst_paths.rst``: the worst setup and hold paths of run gate9's sign-off.
+- ``gate10.rst``: run gate10 (the ECO route's setup step at a 0.3 ns bound, on gate9's route),
+  the step's changes, gate10's sign-off lines, the setup path, the peak-load run and the own
+  checks.
+- ``gate10_worst_paths.rst``: the worst setup and hold paths of run gate10's sign-off.
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the
@@ -188,5 +195,5 @@ Records:
 ``dhub_eco1_final.png`` run eco1's with only the nets that release 1.1 routed drawn, and
 ``dhub_gate2_final.png`` run gate2's, ``dhub_gate4_final.png`` run gate4's and
 ``dhub_gate5_final.png`` run gate5's, ``dhub_gate7_final.png`` run gate7's and
-``dhub_gate8_final.png`` run gate8's and ``dhub_gate9_final.png`` run gate9's, release 2.0's
-latest final database.
+``dhub_gate8_final.png`` run gate8's, ``dhub_gate9_final.png`` run gate9's and
+``dhub_gate10_final.png`` run gate10's, release 2.0's latest final database.

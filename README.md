@@ -8,26 +8,25 @@ regenerates the panel's pixel cadence, and a framelock controller starts all thr
 one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded clock at half the
 117.5 MHz core clock. An SPI register port, memory BIST over all twelve macros and scan test
 complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 46,104 cells after
-synthesis, ABC's buffers included (run gate9). Release 2.0 has 5,076 flops and 156 clock gates.
+synthesis, ABC's buffers included (runs gate9 and gate10). Release 2.0 has 5,076 flops and 156 clock gates.
 
-![Routed chip of release 2.0, run gate9 at 6517ab5: pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate9_final.png)
+![Routed chip of release 2.0, run gate10 at 9c9126d (RTL 6517ab5): pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate10_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
 recovers core power by clock gating. It is **not signed off yet**. Its RTL carries the repairs
 found by driving it at its pins (design review DR-59 to DR-64), the short-frame framelock mend
 (DR-67) and a round timer for each started panel (DR-68: a short-frame round now ends whichever
-panels leave it); the register table bounds V_ACTIVE + V_BLANK below by 4 (DR-71). Run gate9
-(`runs/gate9.rst`) is the layout of record: `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`,
-whose stages up to the detailed route ran at 782654a and whose ECO stage, GDS and sign-off ran at
-cf7ae6b after a stop in the ECO route. It meets the router check (no marker), the antenna rule,
-DRC, LVS, equivalence, the bench (17 of 17), gate simulation, the power goal (99.4 mW over the
-whole workload run), the hold goal (+0.062 ns), every electrical limit, the port skew (0.792 ns in
-shift, DR-57 fixed) and IR drop at the peak load (0.172% at 129.9 mW). It fails on func and
-capture setup, -0.559 ns on panel A's reader position update, whose path after the ECO route's
-full reroute holds four hold delay cells and three drive-1 cells at 0.41 to 0.51 ns of slew
-(DR-70), and the setup goal with it; of the own checks, the clock slew on every tree pin reads
-168.7 ps at one repeater input (limit 150 ps). Each is a row of `tb/pending`. The flow on main
-adds, after run gate9, a lower slew bound for the ECO route's setup step (9c9126d). Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+panels leave it); the register table bounds V_ACTIVE + V_BLANK below by 4 (DR-71). Run gate10
+(`runs/gate10.rst`) is the layout of record: `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` at
+9c9126d on run gate9's build (`runs/gate9.rst`), whose stages up to the detailed route ran at
+782654a with the same inputs, so only the ECO stage, the GDS and sign-off ran again. Its sign-off
+is SIGNOFF OPEN: 28 checks pass, among them the router check (no marker), the antenna rule, DRC,
+LVS, equivalence, the bench (17 of 17), gate simulation, mutants, the power goal (99.4 mW over the
+whole workload run), the hold goal (+0.062 ns), every electrical limit and the port skew (0.792 ns
+in shift), and IR drop at the peak load passes (0.172% at 129.9 mW). Func and capture
+setup miss by 0.257 ns on panel A's reader, whose path holds four hold delay cells (DR-70), and the
+setup goal with it; of the own checks, the clock slew on every tree pin reads 168.7 ps at one
+repeater input (limit 150 ps). Each stands in `tb/pending`. The other own checks pass. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
 Releases).
 
 ## RTL freeze
@@ -41,22 +40,22 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures in this table come from run gate9 (`runs/gate9.rst`): `make signoff
-NUM_CORES=10 SIGNOFF_ARGS=--record`, the clock tree to the detailed route at 782654a (synthesis
-and placement, with the same inputs, by `make place` at 6517ab5) and the ECO stage, final stage,
-GDS and sign-off at cf7ae6b, with the bench and documents of b4e6b3c; `runs/signoff.csv` holds its
-figures. The peak-load figures come from `signoff run signoff/dhub_peak.toml --only power,ir` on
-the same GDS and the own checks ran after it; `make signoff` runs the three in turn. Release 1.1's
-figures are those of run eco1 and of its rebuild (section Releases). The goals on power, setup and
-hold stand in `signoff/dhub.toml`.
+Release 2.0's figures in this table come from run gate10 (`runs/gate10.rst`): `make signoff
+NUM_CORES=10 SIGNOFF_ARGS=--record` at 9c9126d, whose ECO stage, final stage, GDS and sign-off ran
+on run gate9's build (`runs/gate9.rst`; clock tree to detailed route at 782654a, synthesis and
+placement, with the same inputs, by `make place` at 6517ab5), with the bench of 6a9e159;
+`runs/signoff.csv` holds its figures. The peak-load figures come from `signoff run
+signoff/dhub_peak.toml --only power,ir` on the same GDS and the own checks ran after it; `make
+signoff` runs the three in turn. Release 1.1's figures are those of run eco1 and of its rebuild
+(section Releases). The goals on power, setup and hold stand in `signoff/dhub.toml`.
 
-| target | specification or goal | release 1.1 | release 2.0 (run gate9, RTL 6517ab5) | status |
+| target | specification or goal | release 1.1 | release 2.0 (run gate10, RTL 6517ab5) | status |
 | --- | --- | --- | --- | --- |
 | function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, eight of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests, `short_skew` for source skew in short frames and `opener_reset` for the opening panel's PANEL_RESET in a short-frame round); gate simulation 24 of 24 on the synthesised and final netlists | met |
 | source frame skew | LINES-1 = 3 lines for every setting the register table allows | 3 lines (long frames) | `short_skew`: 1.34 lines at V_ACTIVE 2, 2.36 at V_ACTIVE 3, 2.19 at V_ACTIVE 2 with V_BLANK 2 (the least V_ACTIVE + V_BLANK allowed), 1.57 and 1.71 with C leading, no fault and no line lost; `opener_reset`: a vsync per source frame with the opener reset and a source silent, fails on ad00b9d (`runs/gate9.rst`) | met on RTL |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.2%, 97.2%; 28 of 30 (93.3%) and 18 of 20 (90%). Survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, unobservable while CONTROL resets with PANEL_RESET set; panel A's pixel tick stuck at 0, which the `short_frames` cases of 6a9e159 catch (after the run, seen on a copy of the RTL); panel B's round timer restart condition, observable only for a source that restarts its frame within a round, which no run drives | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.2%, 97.2%; 29 of 30 (96.7%) and 18 of 20 (90%). Survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, unobservable while CONTROL resets with PANEL_RESET set; panel B's round timer restart condition, observable only for a source that restarts its frame within a round, which no run drives. Panel A's pixel tick stuck at 0, which survived run gate9, is caught by the `short_frames` cases of 6a9e159 | met |
 | power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.4 mW: pads 72.2, clock network 16.9, registers 7.2, logic 2.8, macros 0.3 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.559 ns in func and capture (func TNS -4.879 ns over 20 endpoints), panel A's writer to its reader position update through four hold delay cells and three drive-1 cells that the ECO route's reroute loaded (DR-70, `runs/gate9_worst_paths.rst`); mbist +0.174 ns, shift +0.043 ns | not met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.257 ns in func and capture (func TNS -0.820 ns over 6 endpoints; gate9 -0.559 ns), panel A's writer to its reader's fetch count through four hold delay cells that the cone needs at panel A's SRAM inputs (DR-70, `runs/gate10_worst_paths.rst`); mbist +0.174 ns, shift +0.043 ns | not met |
 | hold | at least +0.020 ns | +0.020 ns | +0.062 ns (func and mbist, fast); shift +0.110 ns at the slow corner (DR-70's hold part fixed) | met |
 | clock slew at register pins | 150 ps at typical | 97.2 ps | 67.3 ps | met |
 | port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | shift 0.792 ns (spi_miso's register), 0 of 98 port registers over; capture 0.383 ns (DR-57 fixed) | met |
@@ -69,7 +68,7 @@ hold stand in `signoff/dhub.toml`.
 | current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 59.9% of that bound, every other layer at most 10.4% (TopMetal1), at the peak load's currents | met |
 | spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 221.9 um, decap 25.4% least tile, 16 chains shifted intact, no unknown output; the floorplan check passes | met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
-| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate9 | open |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate10 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
 
 ## Targets and results, release 1.0
