@@ -139,5 +139,6 @@ Not run or not judged
 
 * The release run (``--release``), the hand-off views and the kit's extra rule decks, since
   sign-off is not passed.
-* CI (``.ci/run``) was not run on this stop's commits; the sign-off bench of 6a9e159 passed in a
-  separate ``signoff run --only lock,design,bench`` (17 of 17 items, 87 s of runs).
+* CI: ``.ci/run`` from a fresh clone of 28d4b65 with an empty HOME passed in 15.0 minutes
+  (design, bench 17 of 17, coverage, mutants, the flow through global placement, the early run
+  and the floorplan check).
