@@ -548,10 +548,10 @@ gate10, with a lower bound for the ECO route's setup step, left setup open at -0
        (run gate4). Neither cell has a larger size, so the step that enlarges such gates passed
        them by.
      - medium
-     - Fixed in the flow, not yet built: the ECO route puts the smallest buffer whose gate area
-       covers the ratio with 20% to spare ahead of such a pin, and the router mends both nets in
-       the same session.
-     - sign-off antenna check (next build)
+     - Fixed: the ECO route puts the smallest buffer whose gate area covers the ratio with 20% to
+       spare ahead of such a pin, and the router mends both nets in the same session. Every build
+       from run gate5 on has the step; runs gate7 to gate10 pass sign-off's antenna check.
+     - sign-off antenna check
    * - DR-55
      - The ECO passes repair hold on the routed database, and the stage then routes every signal
        net again, because the router refuses its own wires read back (DRT-1010). The repaired
