@@ -179,13 +179,15 @@ check-floorplan:
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through global placement with its own checks, the early sign-off
-# run on the placed database, and the floorplan and scan targets on that database.
+# run on the placed database, the floorplan and scan targets on that database, and the TopMetal2
+# spacing check on its drawn cases.
 CI_ODB = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 .PHONY: ci ci-function ci-early check-sram-clock
 # The floorplan targets are held on the legalised placement, where the spare
 # groups and repair buffers stand in their final rows.
 ci: ci-function ci-flow ci-early $(STAMPS)/place.done
 	$(MAKE) check-floorplan CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb
+	$(MAKE) own-topmetal2-space-cases
 
 ci-function:
 	signoff run signoff/dhub.toml --only lock,design,bench,coverage,mutants --out build/ci/function

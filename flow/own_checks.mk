@@ -7,9 +7,10 @@ OWN_NETLIST := $(OWN_DIR)/netlist.v
 OWN_CURRENTS ?= build/signoff/peak/ir
 OWN_PARASITICS ?= build/signoff/full/parasitics
 SCAN_REPORT ?= $(BUILD)/reports/ihp-sg13g2/dhub/$(FLOW_VARIANT)/scan_chains.rpt
+OWN_GDS ?= $(CURDIR)/$(RESULTS)/6_final.gds
 OWN_PYTHON = openroad -python -no_splash -threads 4
 OWN_CHECKS = own-scan-shift own-reset-x-rtl own-reset-x-netlist own-current-density own-spare-distance own-decap-share \
-  own-floorplan own-clock-slew
+  own-floorplan own-clock-slew own-topmetal2-space own-topmetal2-space-cases
 
 .PHONY: own-checks own-netlist $(OWN_CHECKS)
 own-checks:
@@ -52,3 +53,16 @@ own-floorplan:
 own-clock-slew:
 	CHECK_ODB=$(OWN_ODB) PARASITICS=$(OWN_PARASITICS) CLOCK_SLEW_LOGS=$(OWN_DIR)/clock_slew \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_slew.tcl
+
+# The kit's recommended TopMetal2 rule TM2.bR on the merged GDS: 5.0 um beside a
+# line wider than 5.0 um over a parallel run of more than 50 um
+# (scripts/topmetal2_space.py). Sign-off's deck does not report it. The cases
+# target runs the same check on small drawn cases, four that break the rule and
+# four that keep it (tests/faults/topmetal2_space_cases.py).
+own-topmetal2-space:
+	@test -f "$(OWN_GDS)" || { echo "own-checks: FAIL: no merged GDS $(OWN_GDS)"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/topmetal2_space.py "$(OWN_GDS)" dhub | tee $(OWN_DIR)/topmetal2_space.txt; exit $${PIPESTATUS[0]}
+
+own-topmetal2-space-cases:
+	python3 tests/faults/topmetal2_space_cases.py $(OWN_DIR)/topmetal2_space_cases

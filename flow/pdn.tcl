@@ -11,13 +11,16 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # CORE GRID
 # The ring lies outside the core, between the pads and the rows, and joins
 # every core supply pad. TopMetal2 straps spread the pad current over the core.
+# The two rings are 10 um wide and run the whole core edge, so the kit's
+# recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um
+# over a parallel run of more than 50 um) sets their spacing.
 # Metal5 runs parallel to the Metal1 rails, so each Metal5 strap sits in the
 # middle of a row, clear of both rails. A strap over a rail, or within about
 # 1 um of it, blocks that rail's via stack up to TopMetal1, and pdngen then
 # tries to repair every such row as a channel (PDN-0179). Straps of 1.6 um
 # already fail, 1.4 um pass.
 define_pdn_grid -name {core} -voltage_domains {CORE}
-add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0} \
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
   -core_offsets {4.0} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 
