@@ -406,7 +406,9 @@ items of DR-65 and DR-66 and on the port skew of DR-57. Run gate8, with the shor
 DR-67 and those flow fixes, failed on the items of DR-69 and DR-70 and on what is left of DR-57.
 Driving release 2.0 at its pins again found DR-68's hang and DR-71. Run gate9, with the per-panel
 round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone (DR-70), and run
-gate10, with a lower bound for the ECO route's setup step, left setup open at -0.257 ns.
+gate10, with a lower bound for the ECO route's setup step, left setup open at -0.257 ns. The kit's
+recommended TopMetal2 rule, which sign-off's deck does not report, found DR-72. Run gate11, the
+first build with its fix, met setup in every mode and failed on the slew limit at one net (DR-69).
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +696,9 @@ gate10, with a lower bound for the ECO route's setup step, left setup open at -0
        would have upsized.
      - medium
      - Fixed: the escaped form is looked up too. Run gate9 has no pin over its slew or load
-       limit.
+       limit. Open again in run gate11: place11566 (sg13g2_buf_4) drives panel A's SRAM
+       A_DIN[25] pins of macros 2 and 0 about 320 um away at 0.755 ns against 0.595 ns; the step
+       found no room for an sg13g2_buf_16 and tries no smaller size.
      - sign-off electrical check
    * - DR-70
      - Run gate8 missed setup by 0.162 ns on panel C's reader position update, behind an
@@ -708,8 +712,10 @@ gate10, with a lower bound for the ECO route's setup step, left setup open at -0
        slew on paths near a miss on the final wires, in two rounds (9c9126d; run gate9's first
        bound of 0.6 ns left -0.559 ns). Run gate10 misses by 0.257 ns on panel A's reader, whose
        path holds four hold delay cells (2.67 ns) that the cone needs at panel A's SRAM inputs.
-       Next: a smaller size where the wider cell finds no room, and those hold cells moved onto
-       the branches to the SRAM pins, judged at the fast corner in a session of its own.
+       Run gate11, the same flow from an empty build with the rings of DR-72, meets setup in
+       every mode (func and capture +0.225 ns) and misses the setup goal by 0.018 ns on shift
+       mode's spi_miso output (+0.032 ns). Next: a smaller size where the wider cell finds no
+       room.
      - sign-off slack check; the setup and hold goals
    * - DR-71
      - The register table allowed V_ACTIVE + V_BLANK below LINES, where the round ended after
@@ -721,3 +727,14 @@ gate10, with a lower bound for the ECO route's setup step, left setup open at -0
        so the source frame period, which covers the panel's frame of V_ACTIVE + V_BLANK + 1
        lines, always exceeds the timer's LINES line times. The chip does not check the bound.
      - ``short_skew``'s case at V_ACTIVE 2, V_BLANK 2, panel C 2.19 line periods late
+   * - DR-72
+     - The VDD and VSS core rings, each 10 um wide, stood 4.0 um apart, which breaks the kit's
+       recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel
+       run of more than 50 um) along the north and south core edges, at (1334.88, 346.88) and
+       (1334.88, 2325.58). The kit's deck, which sign-off runs, writes the rule as a separation
+       of TopMetal2 from its own wide part, which reports nothing where both lines are wide.
+     - medium
+     - Fixed for release 2.0: the rings stand 5.0 um apart, and an own check measures the rule on
+       the merged GDS. Releases 1.0 and 1.1 keep their rings (integration notes, Known limits).
+     - own checks ``own-topmetal2-space`` (run gate11: 0 places; 2 places on a floorplan with
+       the 4.0 um rings) and ``own-topmetal2-space-cases``

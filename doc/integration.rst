@@ -576,11 +576,11 @@ model written from the floorplan database of the current flow showed what the wr
 Known limits
 ============
 
-* Release 2.0 is not signed off yet. Its latest build, run gate10 (RTL 6517ab5), draws 99.4 mW
+* Release 2.0 is not signed off yet. Its latest build, run gate11 (RTL 6517ab5), draws 99.4 mW
   over the whole workload run, 72.2 mW of it in the pads, against the release 2.0 power goal of
-  107.5 mW. Setup (-0.257 ns on panel A's reader) and the clock slew at one tree pin (168.7 ps
-  against 150 ps) are still open (``tb/pending``), so its hand-off views are for
-  planning only.
+  107.5 mW. The slew at two of panel A's SRAM data pins (0.755 ns against 0.595 ns), the setup
+  goal (+0.032 ns against +0.050 ns) and the clock slew at two tree pins (170.4 ps against
+  150 ps) are still open (``tb/pending``), so its hand-off views are for planning only.
 * The power, IR drop, current density and slack figures elsewhere in these notes come from run
   close3 (flow d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
   capture mode on the ``link_data`` inputs and +0.022 ns of hold at the fast corner (the MBIST read
@@ -611,6 +611,12 @@ Known limits
 * The kit's extra DRC rule decks were run once on each release's GDS (``runs/extra_decks.rst``).
   Release 1.0's merged Metal2 fill breaks the fill spacing M2Fil.b at 27 places. Release 1.1 takes
   those fill squares out.
+* Releases 1.0 and 1.1 break the kit's recommended rule TM2.bR (``dhub:drc:rule/TM2.bR``): their
+  10 um core rings stand 4.0 um apart on TopMetal2 along the north and south core edges, where
+  the rule asks 5.0 um. On a floorplan drawn with their ring settings, the own check
+  ``own-topmetal2-space`` reports 2 places, (1334.88, 346.88) and (1334.88, 2325.58), 4.00 um
+  over 1,983.76 um each (``runs/gate11.rst``); the check was not run on the releases' own GDS.
+  Sign-off's deck does not report it. Release 2.0's rings stand 5.0 um apart.
 * Release 1.1 (run eco1) was release 1.0's layout with 35 spare cells wired in and 78 nets routed
   again, and ``make release-1.1`` rebuilds it from its commit. Its timing differs from release
   1.0's by a few picoseconds: setup +0.083 ns in func and +0.056 ns in capture, hold +0.020 ns at

@@ -782,6 +782,9 @@ Power grid
 
 * Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps over the whole core and over the
   macros, a core ring, and TopMetal2 where it lowers the drop. Each supply pad joins the ring.
+* The core ring is a VDD and a VSS ring, each 10 um wide on TopMetal2 (north and south) and
+  TopMetal1 (east and west), 5.0 um apart: the kit's recommended rule TM2.bR asks 5.0 um beside a
+  TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um.
 * TopMetal1 straps are 2.5 um wide at a 20 um pitch. The Metal1 rails are fed only at the via
   stacks under these straps, so the pitch sets how many cells share one rail segment. With 4 um
   straps every 40 um and a clock tree of sg13g2_buf_16, a VSS rail segment under two clock buffers

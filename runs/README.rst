@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run uses the flow in ``flow/`` through ``make`` on this machine
-(``NUM_CORES=8``; runs gate8 to gate10 ``NUM_CORES=10``). Timing is at the slow corner (1.08 V, 125 C) with
+(``NUM_CORES=8``; runs gate8 to gate11 ``NUM_CORES=10``). Timing is at the slow corner (1.08 V, 125 C) with
 placement parasitics and ideal clocks unless a record says otherwise.
 Figures left empty were not reached by that run.
 
@@ -101,6 +101,9 @@ gate9, release 2.0        cf7ae6b 6517ab5 GDS and      -0.559   -4.879   +0.062 
 gate10, release 2.0       9c9126d 6517ab5 GDS and      -0.257   -0.820   +0.062        0        0 router, 99.4 mW
 (ECO stage on gate9's                     sign-off     (func)   (func)   (func, fast)           0 deck,   whole run
 route)                                                                                          0 antenna
+gate11, release 2.0       8e996c0 6517ab5 GDS and      +0.225   0        +0.064        0        0 router, 99.4 mW
+from empty build                          sign-off     (func)            (func, fast)           0 deck,   whole run
+(rings 5.0 um apart)                                                                            0 antenna
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -162,6 +165,12 @@ Records:
   the step's changes, gate10's sign-off lines, the setup path, the peak-load run and the own
   checks.
 - ``gate10_worst_paths.rst``: the worst setup and hold paths of run gate10's sign-off.
+- ``gate11.rst``: run gate11 (the core rings 5.0 um apart for the kit's rule TM2.bR, from an
+  empty build), the TopMetal2 spacing check on gate11's GDS and on a floorplan with the 4.0 um
+  rings, gate11's sign-off lines, the slew and setup-goal misses, the peak-load run and the own
+  checks.
+- ``gate11_worst_paths.rst``: the worst setup and hold paths of run gate11's sign-off.
+- ``dhub_gate11_final.png``: run gate11's routed chip (``make layout-image IMAGE_STAGE=6_final``).
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.
 - ``place_scan_enable.rst``: the scan enable that synthesis merges away, the

@@ -8,25 +8,28 @@ regenerates the panel's pixel cadence, and a framelock controller starts all thr
 one shared vsync. Each panel port is 16-bit SDR data plus DE with a forwarded clock at half the
 117.5 MHz core clock. An SPI register port, memory BIST over all twelve macros and scan test
 complete the chip: 98 pads, twelve RM_IHPSG13_1P_512x32_c2_bm_bist macros and 46,104 cells after
-synthesis, ABC's buffers included (runs gate9 and gate10). Release 2.0 has 5,076 flops and 156 clock gates.
+synthesis, ABC's buffers included (runs gate9 to gate11). Release 2.0 has 5,076 flops and 156 clock gates.
 
-![Routed chip of release 2.0, run gate10 at 9c9126d (RTL 6517ab5): pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate10_final.png)
+![Routed chip of release 2.0, run gate11 at 8e996c0 (RTL 6517ab5): pad ring, banks A (north), B (east, below the keep-out) and C (south), standard cells and signal wires between them, supply nets hidden](runs/dhub_gate11_final.png)
 
 The sources carry **release 2.0**, an all-layer revision that folds in release 1.1's function and
 recovers core power by clock gating. It is **not signed off yet**. Its RTL carries the repairs
 found by driving it at its pins (design review DR-59 to DR-64), the short-frame framelock mend
 (DR-67) and a round timer for each started panel (DR-68: a short-frame round now ends whichever
-panels leave it); the register table bounds V_ACTIVE + V_BLANK below by 4 (DR-71). Run gate10
-(`runs/gate10.rst`) is the layout of record: `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` at
-9c9126d on run gate9's build (`runs/gate9.rst`), whose stages up to the detailed route ran at
-782654a with the same inputs, so only the ECO stage, the GDS and sign-off ran again. Its sign-off
-is SIGNOFF OPEN: 28 checks pass, among them the router check (no marker), the antenna rule, DRC,
-LVS, equivalence, the bench (17 of 17), gate simulation, mutants, the power goal (99.4 mW over the
-whole workload run), the hold goal (+0.062 ns), every electrical limit and the port skew (0.792 ns
-in shift), and IR drop at the peak load passes (0.172% at 129.9 mW). Func and capture
-setup miss by 0.257 ns on panel A's reader, whose path holds four hold delay cells (DR-70), and the
-setup goal with it; of the own checks, the clock slew on every tree pin reads 168.7 ps at one
-repeater input (limit 150 ps). Each stands in `tb/pending`. The other own checks pass. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+panels leave it); the register table bounds V_ACTIVE + V_BLANK below by 4 (DR-71). Run gate11
+(`runs/gate11.rst`) is the layout of record: `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` at
+8e996c0 on an empty build folder, the first build with the core rings 5.0 um apart, as the kit's
+TopMetal2 rule TM2.bR asks (DR-72). Its sign-off is SIGNOFF FAIL: 27 checks pass, among them the
+router check (no marker), the antenna rule, DRC, LVS, equivalence, the bench (17 of 17), gate
+simulation, mutants, the power goal (99.4 mW over the whole workload run), the hold goal
+(+0.064 ns) and setup in every mode (func and capture +0.225 ns), and IR drop at the peak load
+passes (0.173% at 129.9 mW). The slew limit fails at two SRAM data pins of panel A (0.755 ns
+against 0.595 ns), the setup goal misses by 0.018 ns (+0.032 ns in shift, the spi_miso output), and
+of the own checks the clock slew on every tree pin reads 170.4 ps at two repeater inputs (limit
+150 ps); each stands in `tb/pending`. The slack check failed only on run gate10's pending setup
+rows, which are removed since nothing fails under them. With the new list, `signoff run
+signoff/dhub.toml --only slack,electrical,goals` on the same layout read slack as passed and the
+slew items and the setup goal as open; a whole sign-off run with that list was not made. The other own checks pass, the TopMetal2 spacing check among them. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
 Releases).
 
 ## RTL freeze
@@ -40,35 +43,35 @@ release 1.1's.
 
 ## Targets and results, release 2.0
 
-Release 2.0's figures in this table come from run gate10 (`runs/gate10.rst`): `make signoff
-NUM_CORES=10 SIGNOFF_ARGS=--record` at 9c9126d, whose ECO stage, final stage, GDS and sign-off ran
-on run gate9's build (`runs/gate9.rst`; clock tree to detailed route at 782654a, synthesis and
-placement, with the same inputs, by `make place` at 6517ab5), with the bench of 6a9e159;
-`runs/signoff.csv` holds its figures. The peak-load figures come from `signoff run
+Release 2.0's figures in this table come from run gate11 (`runs/gate11.rst`): `make signoff
+NUM_CORES=10 SIGNOFF_ARGS=--record` at 8e996c0 on an empty build folder, every stage from synthesis
+to sign-off, with the RTL of 6517ab5 and the bench of 6a9e159; `runs/signoff.csv` holds its
+figures. The peak-load figures come from `signoff run
 signoff/dhub_peak.toml --only power,ir` on the same GDS and the own checks ran after it; `make
 signoff` runs the three in turn. Release 1.1's figures are those of run eco1 and of its rebuild
 (section Releases). The goals on power, setup and hold stand in `signoff/dhub.toml`.
 
-| target | specification or goal | release 1.1 | release 2.0 (run gate10, RTL 6517ab5) | status |
+| target | specification or goal | release 1.1 | release 2.0 (run gate11, RTL 6517ab5) | status |
 | --- | --- | --- | --- | --- |
 | function | release 1.1's pins and registers, ID 0x44480204 | bench 17 of 17 items (12 runs) | bench 17 of 17 items (12 runs, eight of them followed by a second test with `+then`: the LINK_RESET, ring alias, tag alias and short-frame tests, `short_skew` for source skew in short frames and `opener_reset` for the opening panel's PANEL_RESET in a short-frame round); gate simulation 24 of 24 on the synthesised and final netlists | met |
 | source frame skew | LINES-1 = 3 lines for every setting the register table allows | 3 lines (long frames) | `short_skew`: 1.34 lines at V_ACTIVE 2, 2.36 at V_ACTIVE 3, 2.19 at V_ACTIVE 2 with V_BLANK 2 (the least V_ACTIVE + V_BLANK allowed), 1.57 and 1.71 with C leading, no fault and no line lost; `opener_reset`: a vsync per source frame with the opener reset and a source silent, fails on ad00b9d (`runs/gate9.rst`) | met on RTL |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.0%, 97.4%; 29 of 30, 18 of 20 | 98.2%, 97.2%; 29 of 30 (96.7%) and 18 of 20 (90%). Survivors: port A's clock multiplexer select stuck at 0; the reader's LINK_RESET flag never reset, unobservable while CONTROL resets with PANEL_RESET set; panel B's round timer restart condition, observable only for a source that restarts its frame within a round, which no run drives. Panel A's pixel tick stuck at 0, which survived run gate9, is caught by the `short_frames` cases of 6a9e159 | met |
 | power, whole workload run | at most 107.5 mW, pads unchanged | 113.7 mW | 99.4 mW: pads 72.2, clock network 16.9, registers 7.2, logic 2.8, macros 0.3 mW | met |
-| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | -0.257 ns in func and capture (func TNS -0.820 ns over 6 endpoints; gate9 -0.559 ns), panel A's writer to its reader's fetch count through four hold delay cells that the cone needs at panel A's SRAM inputs (DR-70, `runs/gate10_worst_paths.rst`); mbist +0.174 ns, shift +0.043 ns | not met |
-| hold | at least +0.020 ns | +0.020 ns | +0.062 ns (func and mbist, fast); shift +0.110 ns at the slow corner (DR-70's hold part fixed) | met |
-| clock slew at register pins | 150 ps at typical | 97.2 ps | 67.3 ps | met |
-| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | shift 0.792 ns (spi_miso's register), 0 of 98 port registers over; capture 0.383 ns (DR-57 fixed) | met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 168.7 ps at clock_repeater_422/A, 1 pin over, in every mode (gate8: 126.5 ps) | not met |
-| electrical | slew, load and fanout limits | met | no pin over (DR-69 fixed) | met |
+| core clock, setup | at least +0.050 ns | +0.083 ns func, +0.056 ns capture | +0.032 ns in shift, the spi_miso output, whose register drives 266 fF at 0.86 ns of slew; func and capture +0.225 ns (panel C's writer to its reader's fetch count), mbist +0.232 ns (`runs/gate11_worst_paths.rst`); every setup check passes, the goal of +0.050 ns is missed by 0.018 ns (gate10: -0.257 ns in func) | not met (goal) |
+| hold | at least +0.020 ns | +0.020 ns | +0.064 ns (func, fast, panel A's reader to its port register); shift +0.313 ns at the slow corner | met |
+| clock slew at register pins | 150 ps at typical | 97.2 ps | 67.5 ps | met |
+| port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | shift 0.789 ns (spi_miso's register), 0 of 98 port registers over; capture 0.373 ns | met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 170.4 ps at clock_repeater_95/A and 161.1 ps at clock_repeater_422/A, 2 pins over, in every mode (gate10: 168.7 ps, 1 pin) | not met |
+| electrical | slew, load and fanout limits | met | slew over its limit at 2 pins on one net, panel A's SRAM A_DIN[25] of macros 2 and 0: 0.755 and 0.658 ns against 0.595 ns at the slow corner, 0.514 against 0.476 ns at typical, in every mode (`tb/pending`); no load or fanout miss | not met |
 | clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates (duty and savings: `runs/power_analysis.rst`) | met |
 | equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass, 15 of 15 crossings | met |
 | routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | router check 0 markers, antenna 0, kit DRC 0, LVS 23 of 23 | met |
-| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.172% VDD (2.06 mV), 0.147% VSS at the peak load's 129.9 mW (pads 101.9 mW); whole run 0.167% VDD | met |
-| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 59.9% of that bound, every other layer at most 10.4% (TopMetal1), at the peak load's currents | met |
-| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 221.9 um, decap 25.4% least tile, 16 chains shifted intact, no unknown output; the floorplan check passes | met |
+| TopMetal2 space beside wide lines (own check) | the kit's recommended rule TM2.bR: 5.0 um beside a line wider than 5.0 um over more than 50 um | core rings 4.0 um apart, against the rule's 5.0 um (Known limits) | 0 places, core rings 5.0 um apart (DR-72); sign-off's deck does not report this rule | met |
+| IR drop at the peak load | 1.6% per rail | 0.29% (whole run) | 0.173% VDD (2.08 mV), 0.146% VSS at the peak load's 129.9 mW; whole run 0.169% VDD | met |
+| current density at the peak load (own check) | 56% of DCCURRENTDENSITY | 71.4% (whole run) | worst Metal1 segment 57.3% of that bound, every other layer at most 10.5% (TopMetal1), at the peak load's currents | met |
+| spare cells, decap, scan, reset, floorplan | own checks | pass | spare reach 224.9 um, decap 25.5% least tile, 16 chains shifted intact, no unknown output; the floorplan check passes | met |
 | SRAM clock below a gate | flow stops (PWR-1) | | sign-off fault `sram_clock_below_gate` caught | met |
-| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate10 | open |
+| extra DRC decks | no marker in the project's own shapes | 0 markers, 863 rules | not run on gate11 | open |
 | release run, hand-off | `--release` with nothing open; 14 views | met | not made, since sign-off fails | open |
 
 ## Targets and results, release 1.0
@@ -96,7 +99,7 @@ d1c5ef6, with RTL efd5c5b; the commits in between changed only the ECO stage and
 | pads by edge, pad cells, supplies | plan's sides and pad cells, 5 VDD and 5 VSS on all edges | 80 of 80 signal ports on their planned pad cells | floorplan check on run close3 (d1c5ef6) | met |
 | routing, LVS | clean | 0 router violations, 0 opens and shorts; LVS 23 of 23 | run close3 (d1c5ef6) | met |
 | antenna | every net within the rule | 0 nets over | run close3 (d1c5ef6) | met |
-| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration, and run on their own later gave 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`, at 6d9d05c) | run close3 (d1c5ef6) | met (extra rule decks: 27 markers, fixed in release 1.1) |
+| DRC | kit deck, no waiver, with density | 0 markers on the merged GDS, density included; the extra rule decks are left out of the configuration, and run on their own later gave 27 M2Fil.b markers in the merge's Metal2 fill (`runs/extra_decks.rst`, at 6d9d05c); the kit's recommended rule TM2.bR, which sign-off's deck does not report, is broken along the north and south core edges, where the core rings stand 4.0 um apart (`doc/integration.rst`, Known limits) | run close3 (d1c5ef6) | met on sign-off's deck (extra rule decks: 27 markers, fixed in release 1.1; TM2.bR: 2 places, not met) |
 | IR drop | 1.6% at the workload power | 0.29% VDD (3.43 mV) at the workload's 113.7 mW (72.2 mW in the pads) | run close3 (d1c5ef6) | met |
 | current density | 56% of DCCURRENTDENSITY at the workload current | worst Metal1 rail segment 71.4% of that bound, every other layer at most 14.9% | own check on run close3 (d1c5ef6) | met |
 | spare cells | every cell within 250 um of a spare group | farthest cell 222.4 um | own check on run close3 (d1c5ef6) | met |
@@ -112,8 +115,9 @@ gate of a pin that its antenna rounds leave; in run close3 the rounds ended at n
 did not run). An incremental ECO route does not serve this chip (the router refuses its own wires
 read back from the database), so the ECO stage routes the chip again in full. What stays outside
 sign-off is listed in `doc/integration.rst`, section Known limits: the kit's extra DRC rule decks,
-run on their own, find 27 fill-spacing markers in release 1.0 (none in 1.1), and no simultaneous
-switching budget was derived for the panel outputs.
+run on their own, find 27 fill-spacing markers in release 1.0 (none in 1.1), the core rings of
+releases 1.0 and 1.1 break the kit's recommended TopMetal2 rule TM2.bR at 2 places, and no
+simultaneous switching budget was derived for the panel outputs.
 
 ## Targets and results, release 1.1
 
@@ -132,7 +136,7 @@ run eco1 and holds.
 | core clock, setup | 8.510 ns, slow corner | +0.085 ns func, +0.050 ns capture | +0.083 ns func and mbist, +0.056 ns capture, the same paths as 1.0 (`runs/eco1_worst_paths.rst`) | met |
 | hold | fast corner | +0.022 ns | +0.020 ns, the MBIST read enable into a bank B SRAM as in 1.0 (`runs/eco1_worst_paths.rst`) | met |
 | electrical, clock slew, port skew | as for 1.0 | met; 97.2 ps; 0.930 ns | no pin over; 97.2 ps; 0.934 ns | met |
-| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0 router violations, 0 antenna nets, 0 markers, 23 of 23 | met |
+| routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | 0 router violations, 0 antenna nets, 0 markers, 23 of 23; the kit's recommended rule TM2.bR, which sign-off's deck does not report, broken at 2 places, as in 1.0 (TopMetal2 frozen) | met on sign-off's deck; TM2.bR not met |
 | IR drop, power | 1.6% | 0.29%, 113.7 mW | 0.29% (3.43 mV), 113.7 mW | met |
 | spare cells | every cell within 250 um of a group that keeps a tied flop, nand2, nor2 and inverter | 49 groups, 222.4 um | 49 of 49 groups count, 35 spare cells used, 222.4 um | met |
 | own checks | scan shift, reset, current density, decap, floorplan | pass | pass (scan chains unchanged; 3 flags off the chains, 142 of 292,462 fault sites) | met |
@@ -147,26 +151,25 @@ The test command, run by `.ci/run`:
 
 It runs the installed sign-off command on the design description and bench (lock, design, bench,
 coverage, mutants), the flow through global placement with its own checks (`make ci-flow`), the
-early sign-off run on the placed database, and the floorplan and scan target check.
+early sign-off run on the placed database, the floorplan and scan target check, and the TopMetal2
+spacing check on its drawn cases (`make own-topmetal2-space-cases`).
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage is redone when its inputs' content changes |
-| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill with the Metal2 fill-spacing step, pad ring), the whole sign-off run, the peak-load run of power and IR drop (`signoff/dhub_peak.toml`) and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check, clock slew on every tree pin); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to the merged GDS (seal ring, fill with the Metal2 fill-spacing step, pad ring), the whole sign-off run, the peak-load run of power and IR drop (`signoff/dhub_peak.toml`) and `make own-checks` (scan shift, reset, current density, spare distance, decap share, floorplan check, clock slew on every tree pin, the kit's TopMetal2 rule TM2.bR on the merged GDS and that check's drawn cases); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff` from the final database: merged GDS, LEF abstract, Liberty models of the ports at three corners in func, netlists plain and with supplies, SPEF per corner and SDC per mode (`doc/integration.rst`) |
 | `make check-floorplan`, `make timing` | the floorplan and scan targets on a database; timing of one mode at one corner a session |
 | `make check-sram-clock` | the flow's check that no SRAM clock pin lies below a clock gate, on the clock-tree database; sign-off's fault `sram_clock_below_gate` plants one |
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its own commit, checked out under `build/release-1.0` or `build/release-1.1` (section Releases) |
 
 From an empty build at 10 threads on this machine, with nothing else of the flow running, release
-2.0's build and sign-off took about 3 hours 25 minutes (run gate8, whose slew step stopped, with
-the peak-load run beside the sign-off; `make signoff` runs it after, about 16 minutes more):
-synthesis to the clock tree 12
-minutes, global route 16, detailed routing 40, the ECO passes 10, the ECO stage's full reroute with
-two antenna rounds 73 and its slew step 5, final and GDS 13, sign-off 35 with the peak-load run
-beside it (16) and the own checks after them about 13. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
+2.0's `make signoff` took 3 hours 41 minutes (run gate11): synthesis to the clock tree 7 minutes,
+global route 6, detailed routing 19, the ECO passes 10, the ECO stage's full reroute with its
+antenna rounds and setup step 86, final and GDS 11, sign-off 51, the peak-load run 23 and the own
+checks 8. `make handoff` builds its 14 views from the final database in about 2 minutes. `python3 model/dhub_model.py skew|vectors|selftest` runs the reference
 model. `build/` holds every result and is rebuilt from the committed files.
 
 ## Releases
@@ -253,5 +256,5 @@ KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Python's docutils builds the d
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets and derived sizes.
 - `doc/interface.rst`: ports, timing at the pins, packet format, SPI frame and register map.
-- `doc/design_review.rst`: the review tables (DR-1 to DR-58, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
+- `doc/design_review.rst`: the review tables (DR-1 to DR-72, release 1.1 from DR-29, release 2.0 from DR-41) and the test or run covering each row.
 - `doc/integration.rst`: notes for chip and board integration, and the hand-off views.
