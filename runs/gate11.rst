@@ -172,3 +172,11 @@ decap 205.8% and 25.52% in the least tile, the floorplan check, the TopMetal2 sp
 its cases pass. The clock slew on every tree pin fails: 170.4 ps at clock_repeater_95/A at the
 typical corner, 2 pins over 150 ps in every mode (221.4 ps at the slow corner, 9 pins over, where
 the check sets no limit).
+
+Continuous integration
+======================
+
+``.ci/run`` in a fresh clone of 41da2e8 with an empty HOME, calling ``make ci`` (the README's test
+command), passed in 27.0 minutes: the function checks (bench 17 of 17, coverage, mutants with the
+same three survivors), the flow through placement, the early sign-off run, the floorplan check and
+the TopMetal2 spacing check's eight drawn cases.
