@@ -37,9 +37,11 @@ proc free_spot { inst master } {
     set rx1 [$rbox xMax]
     set blocked {}
     set free_cells {}
+    # Every cell that a candidate place can reach: 200 sites and the new cell's width on either side.
+    set reach [expr { 201 * $site + $width }]
     foreach other [$block getInsts] {
       set obox [$other getBBox]
-      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 || [$obox xMax] < [$box xMin] - 100000 || [$obox xMin] > [$box xMax] + 100000 } {
+      if { [$obox yMax] <= $y0 || [$obox yMin] >= $y1 || [$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach } {
         continue
       }
       if { [regexp {^sg13g2_(decap|fill)_} [[$other getMaster] getName]] } {

@@ -136,6 +136,10 @@ export ECO_PASSES = resize:func:slow:none design:func:slow:none hold:func:slow+f
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.08
 export ECO_HOLD_MARGIN_SHIFT = 0.20
+# Bound on the slew at every clock tree pin at the slow corner on the ECO
+# route's final wires (eco_route.tcl): about 135 ps at the typical corner,
+# where the own clock-slew check's limit is 150 ps.
+export ECO_CLOCK_SLEW_BOUND = 0.175
 
 # GDS
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds

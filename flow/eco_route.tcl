@@ -308,14 +308,13 @@ file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
 # The passes of eco.tcl judge slew and load before this route, which can lay a
 # net out much longer: in run gate5 a sg13g2_a21oi_1 came to drive 324.9 fF
 # (limit 300) at 4.15 ns of slew, which took four SRAM read paths to -1.262 ns.
-# The routed chip is therefore extracted here, and the driver of each net over
-# its slew or load limit at the slow corner is upsized in place, up to four
-# times its drive, or buffered where its kind has no stronger size (in run gate6
-# one sg13g2_a22oi_1 read 2.75 ns), before the router mends its pins. Pads and
-# macros keep their drivers, and what is left is reported.
+# The routed chip is therefore extracted here, and each net over its slew or
+# load limit at the slow corner is repaired in the rounds below (in run gate6
+# one sg13g2_a22oi_1 read 2.75 ns) before the router mends its pins; what is
+# left is reported.
 # The extraction drops the router's minimum-area patches from the wires (run
 # gate7 wrote its database after it and lost 19,301 of them), so the database
-# is written above first and written again only when a driver changed.
+# is written above first and written again only after a round changed it.
 source $::env(PROJECT_FLOW_DIR)/antenna_buffers.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -336,48 +335,164 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-# A driver is upsized in place up to four times its drive, or buffered where
-# its kind has no stronger size. Pads and macros keep their drivers.
+# A driver is upsized in place, up to four times its drive, or buffered where
+# its kind has no stronger size. Where the largest such size finds no room
+# beside the driver, each smaller one that is still stronger is tried in turn
+# (in run gate11 a sg13g2_buf_4 driving panel A's SRAM A_DIN[25] pins found no
+# room for a buf_16, and the net kept 0.755 ns against 0.595). A net whose
+# driver has no stronger size that fits, or that is still over its limit in a
+# later round after its driver changed, is split: the loads over their limit
+# move to a new buffer halfway from the driver to their centre (split_net).
+# Pads and macros keep their drivers; they are split alone. What no step
+# brings within its limit is reported at the end.
 set upsized {}
-proc strengthen { driver net } {
-  global upsized
-  set master [[$driver getMaster] getName]
-  if { [lsearch $upsized [$driver getName]] >= 0 || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]
-       || [string match *IOPad* $kind] } {
-    return
+set ::eco_changes 0
+set ::unrepaired [dict create]
+
+proc stronger_sizes { master } {
+  # The stronger sizes of the cell's kind up to four times its drive, largest first.
+  if { ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive] || [string match *IOPad* $kind] } {
+    return {}
   }
-  set target ""
-  foreach size {2 3 4 6 8 12 16} {
+  set sizes {}
+  foreach size {16 12 8 6 4 3 2} {
     set candidate ${kind}_$size
     if { $size > $drive && $size <= 4 * $drive && [[ord::get_db] findMaster $candidate] != "NULL"
          && [lsearch $::env(DONT_USE_CELLS) $candidate] < 0 } {
-      set target $candidate
+      lappend sizes $candidate
     }
   }
-  if { $target eq "" } {
-    set buffer [buffer_driver $driver $net]
-    if { $buffer eq "" } {
-      utl::warn FLW 945 "No stronger cell and no room for a buffer at [$driver getName] ($master) on [$net getName]."
-    } else {
-      utl::info FLW 947 "$buffer after [$driver getName] ($master) on [$net getName]."
-      lappend upsized [$driver getName]
-    }
-    return
-  }
-  if { [place_wider $driver $target] } {
-    utl::info FLW 946 "[$driver getName] $master to $target for [$net getName]."
-    lappend upsized [$driver getName]
-  }
+  return $sizes
 }
 
-global_route -start_incremental
-foreach line [split $violations \n] {
-  if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
-    continue
+proc upsize_driver { driver net } {
+  # The largest stronger size that fits beside the driver. Returns 1 on a change.
+  global upsized
+  set master [[$driver getMaster] getName]
+  foreach target [stronger_sizes $master] {
+    if { [place_wider $driver $target] } {
+      utl::info FLW 946 "[$driver getName] $master to $target for [$net getName]."
+      lappend upsized [$driver getName]
+      incr ::eco_changes
+      return 1
+    }
   }
-  # The report prints bus indices of hierarchical names bare, the database
-  # keeps them escaped (u_core.g_panel\[0\]...), and an SRAM pin's name
-  # carries its own index after the slash.
+  return 0
+}
+
+# SPLIT NET
+# The given loads of a net move to a new buffer of the given master, placed at
+# the free spot nearest to the point halfway from the driver to the loads'
+# centre (free_spot, beside the placed core cell nearest to that point). The
+# old net's wires are destroyed, so the router routes both nets again. Returns
+# the buffer's name, or nothing where no spot was found.
+proc split_net { net loads master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] == 0 } {
+      return ""
+    }
+    lassign [[lindex $bterms 0] getFirstPinLocation] found driver_x driver_y
+  } else {
+    lassign [$driver getAvgXY] found driver_x driver_y
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set target_x [expr { ($driver_x + $sum_x / [llength $loads]) / 2 }]
+  set target_y [expr { ($driver_y + $sum_y / [llength $loads]) / 2 }]
+  set nearest ""
+  set best 0
+  foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    if { ![$inst_master isCore] || [regexp {^sg13g2_(decap|fill)_} [$inst_master getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  if { $nearest eq "" } {
+    return ""
+  }
+  set spot [free_spot $nearest $master]
+  if { [llength $spot] == 0 } {
+    return ""
+  }
+  lassign $spot x y row
+  set index 0
+  while { [$block findInst "slew_repeater_$index"] != "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master "slew_repeater_$index"]
+  set repeated [odb::dbNet_create $block "slew_repeated_$index"]
+  $repeated setSigType [$net getSigType]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $repeated
+  foreach load $loads {
+    $load disconnect
+    $load connect $repeated
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr ::eco_changes
+  return [$buffer getName]
+}
+
+# A net over a slew or load limit: its driver is upsized where it has not been
+# changed yet and a stronger size fits, buffered beside it where its kind has
+# no stronger size, and otherwise the loads over their limit are split off
+# behind a sg13g2_buf_8. A load limit alone (no load pin over) is met by the
+# driver's size or the buffer beside it.
+proc strengthen { driver net { loads {} } } {
+  global upsized
+  set master [[$driver getMaster] getName]
+  set fresh [expr { [lsearch $upsized [$driver getName]] < 0 }]
+  if { $fresh && [upsize_driver $driver $net] } {
+    return
+  }
+  if { $fresh && [llength [stronger_sizes $master]] == 0 && [regexp {^sg13g2_} $master]
+       && ![string match *IOPad* $master] && [llength $loads] == 0 } {
+    set buffer [buffer_driver $driver $net]
+    if { $buffer ne "" } {
+      utl::info FLW 947 "$buffer after [$driver getName] ($master) on [$net getName]."
+      lappend upsized [$driver getName]
+      incr ::eco_changes
+      return
+    }
+  }
+  if { [llength $loads] } {
+    set buffer [split_net $net $loads sg13g2_buf_8]
+    if { $buffer ne "" } {
+      utl::info FLW 949 "$buffer (sg13g2_buf_8) takes [llength $loads] loads over their limit off [$net getName] ([$driver getName], $master)."
+      return
+    }
+  }
+  utl::warn FLW 945 "No stronger cell, no room for a buffer and no split at [$driver getName] ($master) on [$net getName]."
+  dict set ::unrepaired [$net getName] "[$driver getName] ($master)"
+}
+
+# NETS OVER THEIR SLEW OR LOAD LIMIT
+# Parsed from report_check_types: each violating pin's net, with the load pins
+# over their limit. The report prints bus indices of hierarchical names bare,
+# the database keeps them escaped (u_core.g_panel\[0\]...), and an SRAM pin's
+# name carries its own index after the slash.
+proc find_iterm { inst_name pin_name } {
+  set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   if { $inst == "NULL" } {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -388,11 +503,186 @@ foreach line [split $violations \n] {
   if { $inst == "NULL" } {
     utl::error FLW 966 "No instance $inst_name in the database."
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  if { $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
-    continue
+  return [$inst findITerm $pin_name]
+}
+
+proc over_limit_nets {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set iterm [find_iterm $inst_name $pin_name]
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $nets $name] } {
+      dict set nets $name {}
+    }
+    if { [$iterm isInputSignal] && [lsearch [dict get $nets $name] $iterm] < 0 } {
+      dict lappend nets $name $iterm
+    }
   }
-  strengthen [[$net getFirstOutput] getInst] $net
+  return $nets
+}
+
+proc repair_over_limit { nets } {
+  set block [ord::get_db_block]
+  dict for {name loads} $nets {
+    set net [$block findNet $name]
+    set output [$net getFirstOutput]
+    if { [llength $loads] == 0 } {
+      # Over a load limit alone: a split takes every load off the driver.
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+    }
+    if { $output == "NULL" } {
+      utl::warn FLW 945 "No repair for $name, which no cell drives."
+      dict set ::unrepaired $name "no driving cell"
+      continue
+    }
+    if { [[[$output getInst] getMaster] isBlock] || [[[$output getInst] getMaster] isPad] } {
+      # A macro or pad output keeps its driver; its loads over the limit are split off.
+      set buffer [split_net $net $loads sg13g2_buf_8]
+      if { $buffer ne "" } {
+        utl::info FLW 949 "$buffer (sg13g2_buf_8) takes [llength $loads] loads over their limit off $name (macro or pad driver)."
+      } else {
+        utl::warn FLW 945 "No repair for $name, driven by a macro or pad."
+        dict set ::unrepaired $name "macro or pad"
+      }
+      continue
+    }
+    strengthen [$output getInst] $net $loads
+  }
+}
+
+# CLOCK SLEW ON THE FINAL WIRES
+# The repeater chains of the tree are spaced on placed distances
+# (clock_repeaters.tcl), and the reroute above can lay a chain's wire out
+# longer or lower: in run gate11 two sg13g2_buf_16 repeaters about 215 um
+# below their drivers read 170.4 and 161.1 ps at the typical corner (limit
+# 150 ps, the own clock-slew check). Every pin of the tree is therefore read
+# here on the extracted final wires, from the register and macro clock pins
+# back through the buffers, inverters, multiplexers and clock gates, as the
+# own check reads it. This session times the slow corner alone, so the bound
+# is ECO_CLOCK_SLEW_BOUND at the slow corner: in run gate11 the worst tree pin
+# read 221.4 ps at the slow corner against 170.4 ps at the typical one, 1.30
+# times, and the bound of 0.175 ns stands for about 135 ps at the typical
+# corner. The driver of a net with a load pin over the bound becomes a
+# sg13g2_buf_16 where it is a smaller buffer and one fits; a net whose driver
+# cannot grow, or that is still over in a later round, has its loads over the
+# bound split off behind a new sg13g2_buf_16 halfway to them.
+# The tree pins are the register and macro clock pins and the listed inputs
+# of the tree's cells (::tree_pins, keyed by the database's pin), as the own
+# check reads them; a tree net's other loads, such as the scan input of the
+# register after a clock divider, are not tree pins.
+proc tree_inputs { master } {
+  if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+    return {A}
+  } elseif { [string match sg13g2_mux2_* $master] } {
+    return {A0 A1}
+  } elseif { [string match sg13g2_mux4_* $master] } {
+    return {A0 A1 A2 A3}
+  } elseif { [string match sg13g2_*lgcp_* $master] } {
+    return {CLK}
+  }
+  return {}
+}
+
+proc clock_tree_nets {} {
+  set nets {}
+  set waiting {}
+  set ::tree_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set ::tree_pins $iterm 1
+    lappend waiting [$iterm getNet]
+  }
+  set seen [dict create]
+  while { [llength $waiting] } {
+    set waiting [lassign $waiting net]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    foreach input [tree_inputs [[[$driver getInst] getMaster] getName]] {
+      set iterm [[$driver getInst] findITerm $input]
+      dict set ::tree_pins $iterm 1
+      lappend waiting [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc clock_pins_over { bound } {
+  # Nets of the tree with the load pins over the bound, and the worst pin.
+  set over [dict create]
+  set worst 0.0
+  set worst_pin ""
+  foreach net [clock_tree_nets] {
+    foreach iterm [$net getITerms] {
+      if { ![dict exists $::tree_pins $iterm] } {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "NULL" || $pin eq "" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" } {
+        continue
+      }
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if { $slew > $bound } {
+        dict lappend over [$net getName] $iterm
+      }
+    }
+  }
+  return [list $over $worst $worst_pin]
+}
+
+proc repair_clock_slew { bound } {
+  global upsized
+  set block [ord::get_db_block]
+  lassign [clock_pins_over $bound] over worst worst_pin
+  utl::info FLW 951 "Worst clock tree pin [format %.3f $worst] ns at $worst_pin at the slow corner, [dict size $over] tree nets with a pin over [format %.3f $bound] ns."
+  dict for {name loads} $over {
+    set net [$block findNet $name]
+    set output [$net getFirstOutput]
+    set fresh [expr { $output != "NULL" && [lsearch $upsized [[$output getInst] getName]] < 0 }]
+    if { $fresh && [regexp {^sg13g2_buf_(\d+)$} [[[$output getInst] getMaster] getName] -> drive] && $drive < 16
+         && [place_wider [$output getInst] sg13g2_buf_16] } {
+      utl::info FLW 952 "[[$output getInst] getName] sg13g2_buf_$drive to sg13g2_buf_16 for tree net $name."
+      lappend upsized [[$output getInst] getName]
+      incr ::eco_changes
+      continue
+    }
+    set buffer [split_net $net $loads sg13g2_buf_16]
+    if { $buffer ne "" } {
+      utl::info FLW 953 "$buffer (sg13g2_buf_16) takes [llength $loads] tree pins over the bound off $name."
+      if { $output != "NULL" } {
+        lappend upsized [[$output getInst] getName]
+      }
+    } else {
+      utl::warn FLW 954 "No repair for tree net $name: no room for a repeater."
+      dict set ::unrepaired $name "clock tree"
+    }
+  }
+  return [dict size $over]
 }
 
 # SETUP ON THE FINAL WIRES
@@ -404,14 +694,14 @@ foreach line [split $violations \n] {
 # 0.46 ns, which a bound of 0.6 ns had let pass. On each path of the func
 # constraints less than ECO_SETUP_MARGIN from failing, every cell output over
 # 0.3 ns of slew therefore gets a stronger driver in the same way; hold delay
-# cells keep theirs. The router mends the changed pins, the chip is extracted
-# again, and a second round follows where paths are still within the margin.
+# cells keep theirs.
 proc setup_paths {} {
   return [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1]
 }
 
 proc strengthen_setup_paths { paths } {
+  global upsized
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
       if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
@@ -424,7 +714,8 @@ proc strengthen_setup_paths { paths } {
       set iterm [sta::sta_to_db_pin $pin]
       if { $iterm eq "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial]
            || [[$iterm getNet] getSigType] eq "CLOCK"
-           || [string match sg13g2_dly* [[[$iterm getInst] getMaster] getName]] } {
+           || [string match sg13g2_dly* [[[$iterm getInst] getMaster] getName]]
+           || [lsearch $upsized [[$iterm getInst] getName]] >= 0 } {
         continue
       }
       strengthen [$iterm getInst] [$iterm getNet]
@@ -432,17 +723,28 @@ proc strengthen_setup_paths { paths } {
   }
 }
 
-set routed_changes 0
-for { set round 1 } { $round <= 2 } { incr round } {
+# ROUNDS
+# Each round repairs the nets over a slew or load limit, the tree pins over the
+# clock bound and the paths within the setup margin, the router mends the
+# changed pins and nets, and the chip is extracted again. The rounds stop when
+# a round finds nothing to change, after the third round at most.
+set bound $::env(ECO_CLOCK_SLEW_BOUND)
+for { set round 1 } { $round <= 3 } { incr round } {
+  set changes $::eco_changes
+  set ::unrepaired [dict create]
+  global_route -start_incremental
+  set nets [over_limit_nets]
+  utl::info FLW 950 "Round $round: [dict size $nets] nets over a slew or load limit on the routed wires."
+  repair_over_limit $nets
+  repair_clock_slew $bound
   set paths [setup_paths]
   utl::info FLW 948 "Round $round: [llength $paths] endpoints within [format %.2f $::env(ECO_SETUP_MARGIN)] ns of a setup miss on the routed wires."
   strengthen_setup_paths $paths
   global_connect
   global_route -end_incremental
-  if { [llength $upsized] == $routed_changes } {
+  if { $::eco_changes == $changes } {
     break
   }
-  set routed_changes [llength $upsized]
   check_placement -verbose
   log_cmd detailed_route {*}$route_args
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
@@ -451,16 +753,25 @@ for { set round 1 } { $round <= 2 } { incr round } {
   }
   fill_and_write
   read_extracted $::env(OBJECTS_DIR)/5_5_eco_route.spef slow
-  puts "Slew, load and setup on the routed wires, after round $round, $routed_changes drivers changed"
+  puts "Slew, load and setup on the routed wires, after round $round, $::eco_changes changes in all"
   report_worst_slack -max -digits 3
   report_check_types -max_slew -max_capacitance -violators
-  if { $round == 2 || [llength [setup_paths]] == 0 } {
-    break
-  }
   foreach inst [$block getInsts] {
     if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
       odb::dbInst_destroy $inst
     }
   }
-  global_route -start_incremental
+}
+
+# WHAT IS LEFT
+# The last state of the database is the one written above (or the route's,
+# where no round changed anything); it is read once more for the report.
+set left_nets [over_limit_nets]
+lassign [clock_pins_over $bound] left_clock worst worst_pin
+utl::info FLW 955 "Left: [dict size $left_nets] nets over a slew or load limit, [dict size $left_clock] tree nets over [format %.3f $bound] ns at the slow corner (worst [format %.3f $worst] ns at $worst_pin)."
+dict for {name loads} $left_nets {
+  utl::warn FLW 956 "Still over a slew or load limit: $name."
+}
+dict for {name loads} $left_clock {
+  utl::warn FLW 957 "Still over the clock slew bound: tree net $name."
 }
