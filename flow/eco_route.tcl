@@ -342,12 +342,13 @@ foreach inst [$block getInsts] {
 # room for a buf_16, and the net kept 0.755 ns against 0.595). A net whose
 # driver has no stronger size that fits, or that is still over its limit in a
 # later round after its driver changed, is split: the loads over their limit
-# move to a new buffer halfway from the driver to their centre (split_net).
+# move to a new sg13g2_buf_8 (or buf_4) on the way to them (split_net).
 # Pads and macros keep their drivers; they are split alone. What no step
 # brings within its limit is reported at the end.
 set upsized {}
 set ::eco_changes 0
 set ::unrepaired [dict create]
+set ::tried {}
 
 proc stronger_sizes { master } {
   # The stronger sizes of the cell's kind up to four times its drive, largest first.
@@ -381,24 +382,22 @@ proc upsize_driver { driver net } {
 }
 
 # SPLIT NET
-# The given loads of a net move to a new buffer of the given master, placed at
-# the free spot nearest to the point halfway from the driver to the loads'
-# centre (free_spot, beside the placed core cell nearest to that point). The
-# old net's wires are destroyed, so the router routes both nets again. Returns
-# the buffer's name, or nothing where no spot was found.
-proc split_net { net loads master_name } {
+# The given loads of a net move to a new buffer, placed at the free spot
+# nearest to a point on the way from the driver to the loads' centre
+# (free_spot, beside the placed core cell nearest to that point): halfway
+# first, then 0.4, 0.6, 0.3, 0.7, 0.2 and 0.8 of the way, with each of the
+# given masters in turn, strongest first. In a trial on the route stage's
+# database at cad34d7, after that round's other repairs, the halfway point of
+# panel C's pixel clock chain (clock_repeated_421) found no room for a
+# sg13g2_buf_16. The old net's wires are destroyed, so the router routes both
+# nets again. Returns the buffer's name, or nothing where no spot was found.
+proc split_net { net loads masters } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
   set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    set bterms [$net getBTerms]
-    if { [llength $bterms] == 0 } {
-      return ""
-    }
-    lassign [[lindex $bterms 0] getFirstPinLocation] found driver_x driver_y
-  } else {
-    lassign [$driver getAvgXY] found driver_x driver_y
+  if { $driver == "NULL" || [llength $loads] == 0 } {
+    return ""
   }
+  lassign [$driver getAvgXY] found driver_x driver_y
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -406,26 +405,41 @@ proc split_net { net loads master_name } {
     incr sum_x $x
     incr sum_y $y
   }
-  set target_x [expr { ($driver_x + $sum_x / [llength $loads]) / 2 }]
-  set target_y [expr { ($driver_y + $sum_y / [llength $loads]) / 2 }]
-  set nearest ""
-  set best 0
+  set center_x [expr { $sum_x / [llength $loads] }]
+  set center_y [expr { $sum_y / [llength $loads] }]
+  set cells {}
   foreach inst [$block getInsts] {
     set inst_master [$inst getMaster]
-    if { ![$inst_master isCore] || [regexp {^sg13g2_(decap|fill)_} [$inst_master getName]] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
-    if { $nearest eq "" || $distance < $best } {
-      set nearest $inst
-      set best $distance
+    if { [$inst_master isCore] && ![regexp {^sg13g2_(decap|fill)_} [$inst_master getName]] } {
+      lappend cells $inst {*}[$inst getLocation]
     }
   }
-  if { $nearest eq "" } {
-    return ""
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+      set target_x [expr { $driver_x + ($center_x - $driver_x) * $fraction }]
+      set target_y [expr { $driver_y + ($center_y - $driver_y) * $fraction }]
+      set nearest ""
+      set best 0
+      foreach { inst x y } $cells {
+        set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
+        if { $nearest eq "" || $distance < $best } {
+          set nearest $inst
+          set best $distance
+        }
+      }
+      if { $nearest eq "" } {
+        return ""
+      }
+      set spot [free_spot $nearest $master]
+      if { [llength $spot] } {
+        break
+      }
+    }
+    if { [llength $spot] } {
+      break
+    }
   }
-  set spot [free_spot $nearest $master]
   if { [llength $spot] == 0 } {
     return ""
   }
@@ -450,7 +464,7 @@ proc split_net { net loads master_name } {
     odb::dbWire_destroy [$net getWire]
   }
   incr ::eco_changes
-  return [$buffer getName]
+  return "[$buffer getName] ($master_name, [format %.1f [expr { 100 * $fraction }]]% of the way)"
 }
 
 # A net over a slew or load limit: its driver is upsized where it has not been
@@ -476,14 +490,15 @@ proc strengthen { driver net { loads {} } } {
     }
   }
   if { [llength $loads] } {
-    set buffer [split_net $net $loads sg13g2_buf_8]
+    set buffer [split_net $net $loads {sg13g2_buf_8 sg13g2_buf_4}]
     if { $buffer ne "" } {
-      utl::info FLW 949 "$buffer (sg13g2_buf_8) takes [llength $loads] loads over their limit off [$net getName] ([$driver getName], $master)."
+      utl::info FLW 949 "$buffer takes [llength $loads] loads over their limit off [$net getName] ([$driver getName], $master)."
       return
     }
   }
   utl::warn FLW 945 "No stronger cell, no room for a buffer and no split at [$driver getName] ($master) on [$net getName]."
   dict set ::unrepaired [$net getName] "[$driver getName] ($master)"
+  lappend ::tried [$driver getName]
 }
 
 # NETS OVER THEIR SLEW OR LOAD LIMIT
@@ -549,9 +564,9 @@ proc repair_over_limit { nets } {
     }
     if { [[[$output getInst] getMaster] isBlock] || [[[$output getInst] getMaster] isPad] } {
       # A macro or pad output keeps its driver; its loads over the limit are split off.
-      set buffer [split_net $net $loads sg13g2_buf_8]
+      set buffer [split_net $net $loads {sg13g2_buf_8 sg13g2_buf_4}]
       if { $buffer ne "" } {
-        utl::info FLW 949 "$buffer (sg13g2_buf_8) takes [llength $loads] loads over their limit off $name (macro or pad driver)."
+        utl::info FLW 949 "$buffer takes [llength $loads] loads over their limit off $name (macro or pad driver)."
       } else {
         utl::warn FLW 945 "No repair for $name, driven by a macro or pad."
         dict set ::unrepaired $name "macro or pad"
@@ -577,7 +592,7 @@ proc repair_over_limit { nets } {
 # corner. The driver of a net with a load pin over the bound becomes a
 # sg13g2_buf_16 where it is a smaller buffer and one fits; a net whose driver
 # cannot grow, or that is still over in a later round, has its loads over the
-# bound split off behind a new sg13g2_buf_16 halfway to them.
+# bound split off behind a new sg13g2_buf_16 (or buf_8) on the way to them.
 # The tree pins are the register and macro clock pins and the listed inputs
 # of the tree's cells (::tree_pins, keyed by the database's pin), as the own
 # check reads them; a tree net's other loads, such as the scan input of the
@@ -671,9 +686,9 @@ proc repair_clock_slew { bound } {
       incr ::eco_changes
       continue
     }
-    set buffer [split_net $net $loads sg13g2_buf_16]
+    set buffer [split_net $net $loads {sg13g2_buf_16 sg13g2_buf_8}]
     if { $buffer ne "" } {
-      utl::info FLW 953 "$buffer (sg13g2_buf_16) takes [llength $loads] tree pins over the bound off $name."
+      utl::info FLW 953 "$buffer takes [llength $loads] tree pins over the bound off $name."
       if { $output != "NULL" } {
         lappend upsized [[$output getInst] getName]
       }
@@ -715,7 +730,8 @@ proc strengthen_setup_paths { paths } {
       if { $iterm eq "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial]
            || [[$iterm getNet] getSigType] eq "CLOCK"
            || [string match sg13g2_dly* [[[$iterm getInst] getMaster] getName]]
-           || [lsearch $upsized [[$iterm getInst] getName]] >= 0 } {
+           || [lsearch $upsized [[$iterm getInst] getName]] >= 0
+           || [lsearch $::tried [[$iterm getInst] getName]] >= 0 } {
         continue
       }
       strengthen [$iterm getInst] [$iterm getNet]
