@@ -47,6 +47,18 @@ if { $unrouted == 0 } {
       odb::dbInst_destroy $inst
     }
   }
+  # CLOCK NETS ON THE UPPER LAYERS HERE TOO
+  # The global router tells a clock net by the timing graph, and this session
+  # had read no Liberty and no SDC: run gate12's reroute found 0 clock nets
+  # (GRT-0019) where the route stage's global route had found 2,489, so the
+  # tree was routed as signal nets from Metal2 up and not on Metal4 and above
+  # (clock_layers.tcl). That is how the repeater wires of runs gate9 to gate11
+  # came out longer and lower than their placed distance. The libraries of the
+  # session's corners and the route stage's SDC are read first.
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  set ::libraries_read 1
+  set ::clock_tree_built 1
+  read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
   source $::env(PROJECT_FLOW_DIR)/fastroute.tcl
   source $::env(PROJECT_FLOW_DIR)/clock_layers.tcl
   log_cmd pin_access
@@ -316,7 +328,9 @@ file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
 # gate7 wrote its database after it and lost 19,301 of them), so the database
 # is written above first and written again only after a round changed it.
 source $::env(PROJECT_FLOW_DIR)/antenna_buffers.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if { ![info exists ::libraries_read] } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
