@@ -408,7 +408,9 @@ Driving release 2.0 at its pins again found DR-68's hang and DR-71. Run gate9, w
 round timer and the flow fixes for DR-57, DR-69 and DR-70, failed on setup alone (DR-70), and run
 gate10, with a lower bound for the ECO route's setup step, left setup open at -0.257 ns. The kit's
 recommended TopMetal2 rule, which sign-off's deck does not report, found DR-72. Run gate11, the
-first build with its fix, met setup in every mode and failed on the slew limit at one net (DR-69).
+first build with its fix, met setup in every mode and failed on the slew limit at one net (DR-69)
+and on the own clock-slew check (DR-53). Run gate12's unfinished ECO route showed the cause of
+the latter: its full reroute saw no clock net.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +544,15 @@ first build with its fix, met setup in every mode and failed on the slew limit a
        the same placement gave no pin over 150 ps (worst 132.6 ps, with the divider rule at
        100 um). Run gate4, with the first version of these rules (300 um, no second pass), read
        225.7 ps and 12 pins over at sign-off where the estimate had read 139.2 ps: the estimate
-       undershoots sign-off's extraction by up to 1.6 times on these nets.
-     - own clock-slew check on every tree pin (runs gate4 and gate5)
+       undershoots sign-off's extraction by up to 1.6 times on these nets. Runs gate9 to gate11
+       kept one or two repeater inputs over 150 ps at the typical corner (170.4 ps in gate11).
+       Their cause is in the ECO route's full reroute, which read no Liberty and no SDC, so the
+       global router found 0 clock nets (run gate12's log; 2,489 at the route stage) and routed
+       the tree as signal nets from Metal2 up. Mended on main, not yet laid out: the reroute reads
+       the libraries and the route stage's SDC first (84db1f4), and every tree pin is read on
+       the extracted final wires at the slow corner, a net over 0.175 ns getting a sg13g2_buf_16
+       driver or a new repeater on the way to its far pins (a7af60c).
+     - own clock-slew check on every tree pin (runs gate4, gate5 and gate11)
    * - DR-54
      - After the ECO stage's antenna rounds, two pins stayed over their antenna ratio on Metal2:
        a sg13g2_dlygate4sd3_1 hold cell at 3.17 times its limit and a sg13g2_nand3_1 at 1.06 times
@@ -698,7 +707,12 @@ first build with its fix, met setup in every mode and failed on the slew limit a
      - Fixed: the escaped form is looked up too. Run gate9 has no pin over its slew or load
        limit. Open again in run gate11: place11566 (sg13g2_buf_4) drives panel A's SRAM
        A_DIN[25] pins of macros 2 and 0 about 320 um away at 0.755 ns against 0.595 ns; the step
-       found no room for an sg13g2_buf_16 and tries no smaller size.
+       found no room for an sg13g2_buf_16 and tried no smaller size. Mended on main, not yet laid
+       out (a7af60c): every stronger size that fits is tried, largest first, and otherwise the
+       loads over their limit move behind a new sg13g2_buf_8 or buf_4 on the way to them, in up to
+       three rounds of repair, routing and extraction; what is left is reported. In run gate12's
+       first round, which did not finish, place11566 found no room for a buf_16 or a buf_8 and
+       the two SRAM pins were split off behind a new buf_8.
      - sign-off electrical check
    * - DR-70
      - Run gate8 missed setup by 0.162 ns on panel C's reader position update, behind an
@@ -714,8 +728,8 @@ first build with its fix, met setup in every mode and failed on the slew limit a
        path holds four hold delay cells (2.67 ns) that the cone needs at panel A's SRAM inputs.
        Run gate11, the same flow from an empty build with the rings of DR-72, meets setup in
        every mode (func and capture +0.225 ns) and misses the setup goal by 0.018 ns on shift
-       mode's spi_miso output (+0.032 ns). Next: a smaller size where the wider cell finds no
-       room.
+       mode's spi_miso output (+0.032 ns). The setup step now also tries each smaller stronger
+       size where the first finds no room (a7af60c, not yet laid out).
      - sign-off slack check; the setup and hold goals
    * - DR-71
      - The register table allowed V_ACTIVE + V_BLANK below LINES, where the round ended after

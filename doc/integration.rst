@@ -580,7 +580,8 @@ Known limits
   over the whole workload run, 72.2 mW of it in the pads, against the release 2.0 power goal of
   107.5 mW. The slew at two of panel A's SRAM data pins (0.755 ns against 0.595 ns), the setup
   goal (+0.032 ns against +0.050 ns) and the clock slew at two tree pins (170.4 ps against
-  150 ps) are still open (``tb/pending``), so its hand-off views are for planning only.
+  150 ps) are still open (``tb/pending``), so its hand-off views are for planning only. The
+  flow's mends of the slew and clock-slew misses are not yet in a finished layout.
 * The power, IR drop, current density and slack figures elsewhere in these notes come from run
   close3 (flow d1c5ef6), the signed-off database of release 1.0. Its margins are small: +0.050 ns of setup in
   capture mode on the ``link_data`` inputs and +0.022 ns of hold at the fast corner (the MBIST read

@@ -52,9 +52,10 @@ if { $unrouted == 0 } {
   # had read no Liberty and no SDC: run gate12's reroute found 0 clock nets
   # (GRT-0019) where the route stage's global route had found 2,489, so the
   # tree was routed as signal nets from Metal2 up and not on Metal4 and above
-  # (clock_layers.tcl). That is how the repeater wires of runs gate9 to gate11
-  # came out longer and lower than their placed distance. The libraries of the
-  # session's corners and the route stage's SDC are read first.
+  # (clock_layers.tcl). Runs gate9 to gate11 rerouted in the same order, which
+  # explains why their repeater wires came out longer and lower than their
+  # placed distance. The libraries of the session's corners and the route
+  # stage's SDC are read first.
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   set ::libraries_read 1
   set ::clock_tree_built 1

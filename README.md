@@ -29,7 +29,20 @@ of the own checks the clock slew on every tree pin reads 170.4 ps at two repeate
 150 ps); each stands in `tb/pending`. The slack check failed only on run gate10's pending setup
 rows, which are removed since nothing fails under them. With the new list, `signoff run
 signoff/dhub.toml --only slack,electrical,goals` on the same layout read slack as passed and the
-slew items and the setup goal as open; a whole sign-off run with that list was not made. The other own checks pass, the TopMetal2 spacing check among them. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
+slew items and the setup goal as open; a whole sign-off run with that list was not made. The other own checks pass, the TopMetal2 spacing check among them.
+
+The flow on main carries three mends of the ECO route for the slew and clock-slew misses
+(`flow/eco_route.tcl`): where a driver's first size finds no room, every smaller stronger size is
+tried and the loads over their limit are otherwise split behind a new buffer (a7af60c); every
+clock tree pin is read on the extracted final wires at the slow corner and repaired above
+0.175 ns, about 135 ps at typical (a7af60c); and the full reroute reads the libraries and the
+route stage's SDC first, so that the global router sees the 2,489 clock nets and keeps them on
+Metal4 and above, which run gate12's reroute had not done (0 clock nets in its log; 84db1f4, the
+cause of the clock misses). **No finished layout carries them yet: the last finished layout is run gate11, of commit
+8e996c0.** Run gate12 (`runs/gate12.rst`), the build at a7af60c, was still in the ECO route's
+first repair round when this was written; that round split panel A's A_DIN[25] net behind a
+new sg13g2_buf_8 and the three repeater chains over the bound behind new sg13g2_buf_16
+repeaters. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
 Releases).
 
 ## RTL freeze
@@ -61,8 +74,8 @@ signoff` runs the three in turn. Release 1.1's figures are those of run eco1 and
 | hold | at least +0.020 ns | +0.020 ns | +0.064 ns (func, fast, panel A's reader to its port register); shift +0.313 ns at the slow corner | met |
 | clock slew at register pins | 150 ps at typical | 97.2 ps | 67.5 ps | met |
 | port skew | clk 1.2 ns in shift, 0.5 ns in capture | met | shift 0.789 ns (spi_miso's register), 0 of 98 port registers over; capture 0.373 ns | met |
-| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 170.4 ps at clock_repeater_95/A and 161.1 ps at clock_repeater_422/A, 2 pins over, in every mode (gate10: 168.7 ps, 1 pin) | not met |
-| electrical | slew, load and fanout limits | met | slew over its limit at 2 pins on one net, panel A's SRAM A_DIN[25] of macros 2 and 0: 0.755 and 0.658 ns against 0.595 ns at the slow corner, 0.514 against 0.476 ns at typical, in every mode (`tb/pending`); no load or fanout miss | not met |
+| clock slew at every tree pin (own check) | 150 ps at typical, every mode | not measured | 170.4 ps at clock_repeater_95/A and 161.1 ps at clock_repeater_422/A, 2 pins over, in every mode (gate10: 168.7 ps, 1 pin); mends on main (a7af60c, 84db1f4), not yet laid out | not met |
+| electrical | slew, load and fanout limits | met | slew over its limit at 2 pins on one net, panel A's SRAM A_DIN[25] of macros 2 and 0: 0.755 and 0.658 ns against 0.595 ns at the slow corner, 0.514 against 0.476 ns at typical, in every mode (`tb/pending`); no load or fanout miss; mend on main (a7af60c), not yet laid out | not met |
 | clock gating | groups of 8+ flops under half duty gated, enables from registers | 31 gates, 669 flops | 156 gates (duty and savings: `runs/power_analysis.rst`) | met |
 | equivalence, structure, crossings, rtl | final netlist against synthesis and RTL | pass | pass, 15 of 15 crossings | met |
 | routing, antenna, DRC, LVS | clean, kit deck with density | 0, 0, 0, 23 of 23 | router check 0 markers, antenna 0, kit DRC 0, LVS 23 of 23 | met |
@@ -235,16 +248,9 @@ cycles sits behind a clock gate (specification, section Clock gating). The flow 
 clock ahead of its read-data gate and stops when a macro clock lies below a gate, places the read
 registers at their SRAM pins, and rebuilds the tree with repeaters on its long nets.
 
-Closed so far, in run gate4 or gate5: the power goal (95.2 and 98.0 mW against 107.5), the fold
-of release 1.1 with its twelve bench runs, the link input window (DR-50), the test clock taps of
-the link and SPI registers (DR-51), register clock slew at the typical corner (DR-52) and the
-capture port skew; run gate4 also met the setup goal and run gate5 every hold check. Open
-(`tb/pending`, design review DR-53 to DR-58): antenna nets at gates without a larger size (the
-flow on main now buffers them), slew and load on nets that the ECO stage's full reroute lengthens,
-the hold goal (+0.008 ns in gate5, -0.140 ns in gate4), the shift port skew of port A's
-forwarded-clock register, the own clock-slew check on every tree pin, and in gate5 the floorplan
-check's spare reach (282.2 um against 250). The release run and the final extra-deck run wait for
-a signed-off build.
+Open in release 2.0 are the items of `tb/pending`, from run gate11: the slew at panel A's SRAM
+data pins, the setup goal and the own clock-slew check. The release run and the final
+extra-deck run wait for a signed-off build.
 
 ## Tools
 
