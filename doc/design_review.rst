@@ -551,7 +551,10 @@ the latter: its full reroute saw no clock net.
        the tree as signal nets from Metal2 up. Mended on main, not yet laid out: the reroute reads
        the libraries and the route stage's SDC first (84db1f4), and every tree pin is read on
        the extracted final wires at the slow corner, a net over 0.175 ns getting a sg13g2_buf_16
-       driver or a new repeater on the way to its far pins (a7af60c).
+       driver or a new repeater on the way to its far pins (a7af60c). Run gate12, with a7af60c
+       and without 84db1f4, split the three chains over the bound, after which the ECO route's
+       own extraction read 0.160 ns at the worst tree pin at the slow corner; the build stopped
+       before sign-off and the own check.
      - own clock-slew check on every tree pin (runs gate4, gate5 and gate11)
    * - DR-54
      - After the ECO stage's antenna rounds, two pins stayed over their antenna ratio on Metal2:
@@ -711,8 +714,9 @@ the latter: its full reroute saw no clock net.
        out (a7af60c): every stronger size that fits is tried, largest first, and otherwise the
        loads over their limit move behind a new sg13g2_buf_8 or buf_4 on the way to them, in up to
        three rounds of repair, routing and extraction; what is left is reported. In run gate12's
-       first round, which did not finish, place11566 found no room for a buf_16 or a buf_8 and
-       the two SRAM pins were split off behind a new buf_8.
+       ECO route place11566 found no room for a buf_16 or a buf_8, the two SRAM pins were split
+       off behind a new buf_8, and the stage's own extraction then read no pin over a slew or
+       load limit at the slow corner; the build stopped before sign-off.
      - sign-off electrical check
    * - DR-70
      - Run gate8 missed setup by 0.162 ns on panel C's reader position update, behind an

@@ -104,9 +104,9 @@ route)                                                                          
 gate11, release 2.0       8e996c0 6517ab5 GDS and      +0.225   0        +0.064        0        0 router, 99.4 mW
 from empty build                          sign-off     (func)            (func, fast)           0 deck,   whole run
 (rings 5.0 um apart)                                                                            0 antenna
-gate12, release 2.0       a7af60c 6517ab5 ECO route,   +0.078                                             not reached
-from empty build, not                     round 1, not (func)
-finished                                  finished
+gate12, release 2.0       a7af60c 6517ab5 ECO route    +0.225                                             not reached
+from empty build, not                     (stopped at  (func)
+finished                                  its end)
 ========================= ======= ======= ============ ======== ======== ============= ======== ========= ==================
 
 From the full-core Metal5 runs on, WNS and TNS are the worse of func and
@@ -114,7 +114,7 @@ mbist at the slow corner, and hold the worse of both at the corner named, each
 read by ``make timing`` with one corner loaded. Placed timing uses ideal
 clocks, later stages the built tree, and global route its own parasitics.
 Run gate12's WNS is the ECO route's own reading of func on its extracted
-reroute, before its repair rounds.
+wires after its repair rounds.
 Cell area counts every standard cell in the core, with repair buffers, hold
 buffers, spares and antenna diodes, but no fill or decap cells. Routed
 timing reads the final extracted SPEF. The DRC column gives the router's own
@@ -176,8 +176,9 @@ Records:
   checks.
 - ``gate11_worst_paths.rst``: the worst setup and hold paths of run gate11's sign-off.
 - ``gate12.rst``: run gate12 (the ECO route's slew and clock-slew repairs on the final wires,
-  from an empty build), unfinished: the stages it reached, the first repair round's changes, and
-  the cause of the clock misses that its log shows (0 clock nets at the ECO's full reroute).
+  from an empty build), unfinished: the stages it reached, the repair rounds' changes and
+  readings, the script error that stopped it, and the cause of the clock misses that its log
+  shows (0 clock nets at the ECO's full reroute).
 - ``dhub_gate11_final.png``: run gate11's routed chip (``make layout-image IMAGE_STAGE=6_final``).
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.

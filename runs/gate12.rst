@@ -8,9 +8,12 @@ a new buffer (cad34d7, a7af60c), and every clock tree pin is read on the extract
 the slow corner and repaired over a bound of 0.175 ns (``ECO_CLOCK_SLEW_BOUND``). It is ``make
 route NUM_CORES=10`` on an empty build folder at cad34d7's parent 046a3c3 (the stages up to
 detailed routing equal 8e996c0's flow), then ``make signoff NUM_CORES=10 SIGNOFF_ARGS=--record``
-at a7af60c, on a machine of 15 cores. **It did not finish in its session**: the ECO stage was
-still in its first round of repairs when the session's work was landed, so it has no final
-database, no GDS and no sign-off. The last finished layout stays run gate11, of commit 8e996c0.
+at a7af60c, on a machine of 15 cores. **It did not finish**: the ECO route completed its
+repairs and wrote its database, then stopped on a script error at its last line, because
+``flow/eco_route.tcl`` was edited (84db1f4, 1a264b3) while the stage ran: the error names line
+798, which only the edited file has (a7af60c's has 793), so the running session went on reading
+the edited file. The stage is therefore marked failed, and final, GDS, sign-off and the own
+checks did not run. The last finished layout stays run gate11, of commit 8e996c0.
 
 What ran
 ========
@@ -27,7 +30,9 @@ ECO passes                 00:47      ``make signoff`` started at 00:26 (a first
 ECO route, full reroute    about      DRT-1010 on read-back wires as in gate11; the reroute took
 and antenna rounds         03:36      3,994 s, its antenna rounds 1,931, 1,871 and 1,539 s (63, 6, 1,
                                       0 nets)
-ECO route, repair round 1  running    the round's detailed route was under way at 03:50
+ECO route, repair round 1  04:13      7 changes; the round's detailed route took 1,934 s, 0 violations
+ECO route, round 2         04:14      nothing left to change; the stage then stopped with ``invalid
+                                      command name "tInsts]"`` at line 798 of the edited script
 ========================== ========== ==================================================================
 
 A continuous-integration run ran beside the ECO stage: ``.ci/run`` in a fresh clone of a7af60c
@@ -56,8 +61,21 @@ slow corner) behind place11566, and four of panel A's reader registers at 2.67 n
 
 The three chains are gate11's: clock_repeater_95 behind clock_repeater_94, clock_repeater_407
 behind clock_repeater_90, and clock_repeater_422 behind clock_repeater_421, each about 210 um
-straight down from y = 907 to 915 um to y = 694 to 701 um at x = 1,463 to 1,556 um. None of the
-repairs was read again on new wires in this run, and no figure of sign-off came from it.
+straight down from y = 907 to 915 um to y = 694 to 701 um at x = 1,463 to 1,556 um. After the
+round's route and extraction, the stage's own reading (func mode, slow corner)::
+
+    Slew, load and setup on the routed wires, after round 1, 7 changes in all
+    worst slack max 0.225
+    [INFO FLW-0950] Round 2: 0 nets over a slew or load limit on the routed wires.
+    [INFO FLW-0951] Worst clock tree pin 0.160 ns at clock_repeater_319/A at the slow corner, 0 tree nets with a pin over 0.175 ns.
+    [INFO FLW-0948] Round 2: 0 endpoints within 0.10 ns of a setup miss on the routed wires.
+    [INFO FLW-0955] Left: 0 nets over a slew or load limit, 0 tree nets over 0.175 ns at the slow corner (worst 0.160 ns at clock_repeater_319/A).
+
+The slew report after round 1 lists only the pad pins (``*/pad``, the board loads that sign-off
+reads under its macro-pin settings), as before the round. These are the flow's own figures on
+its own extraction, in func mode at the slow corner alone: sign-off's electrical check, the own
+clock-slew check at the typical corner in every mode, hold and the other modes were not run,
+and no figure of sign-off came from this run.
 
 The cause of the clock misses
 =============================

@@ -39,11 +39,13 @@ clock tree pin is read on the extracted final wires at the slow corner and repai
 route stage's SDC first, so that the global router sees the 2,489 clock nets and keeps them on
 Metal4 and above, which run gate12's reroute had not done (0 clock nets in its log; 84db1f4, the
 cause of the clock misses). **No finished layout carries them yet: the last finished layout is run gate11, of commit
-8e996c0.** Run gate12 (`runs/gate12.rst`), the build at a7af60c, was still in the ECO route's
-first repair round when this was written; that round split panel A's A_DIN[25] net behind a
-new sg13g2_buf_8 and the three repeater chains over the bound behind new sg13g2_buf_16
-repeaters. Releases 1.0 and 1.1 are signed off and are rebuilt from their commits (section
-Releases).
+8e996c0.** Run gate12 (`runs/gate12.rst`), the build at a7af60c, split panel A's A_DIN[25] net
+behind a new sg13g2_buf_8 and the three repeater chains over the bound behind new sg13g2_buf_16
+repeaters; its ECO route then read, on its own extraction in func at the slow corner, no pin
+over a slew or load limit, the worst tree pin at 0.160 ns and setup at +0.225 ns. It stopped at
+the stage's last line on a script error, since the script was edited while it ran, so final,
+GDS, sign-off and the own checks did not run on it. Releases 1.0 and 1.1 are signed off and are
+rebuilt from their commits (section Releases).
 
 ## RTL freeze
 
