@@ -179,6 +179,10 @@ Records:
   from an empty build), unfinished: the stages it reached, the repair rounds' changes and
   readings, the script error that stopped it, and the cause of the clock misses that its log
   shows (0 clock nets at the ECO's full reroute).
+- ``gate12_worst_paths.rst``: the worst setup paths of run gate12's ECO route database at the
+  slow corner, func and shift, on the flow's own extraction (no sign-off reports exist).
+- ``dhub_gate12_eco_route.png``: run gate12's ECO route database (``make layout-image
+  IMAGE_STAGE=5_route``); it has no final database.
 - ``dhub_gate11_final.png``: run gate11's routed chip (``make layout-image IMAGE_STAGE=6_final``).
 
 - ``synthesis.rst``: first synthesis of the real RTL, cells by kind.

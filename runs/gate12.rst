@@ -107,3 +107,11 @@ Trials
   found no room halfway on ``clock_repeated_421`` after the round's other repairs; a7af60c tries
   further points and a smaller buffer. That trial then stopped where this database's wires are
   read back into the router (DRT-1010), which the real stage avoids by routing in its own session.
+
+After the stop
+==============
+
+The ECO route's database, ``5_route.odb``, was extracted again with the flow's own extraction and
+timed at the slow corner (``gate12_worst_paths.rst``): func setup +0.225 ns and hold +0.148 ns,
+shift setup +0.034 ns (the spi_miso output, gate11's +0.032 ns at sign-off) and hold +0.313 ns.
+Its picture is ``dhub_gate12_eco_route.png`` (``make layout-image IMAGE_STAGE=5_route``).
